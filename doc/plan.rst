@@ -1,0 +1,180 @@
+VMG implementation plan
+=======================
+
+VMG checks every codeword that the tape drive writes by reading it back and decoding it. Two tracks are graded at a
+time, one from each 16-track half of the head. Each half's equalized samples go through a soft-output Viterbi
+detector, one layered min-sum decoder handles both codewords, and a grade record for each codeword goes to the
+rewrite controller. The ports, registers and arithmetic are specified in the interface specification. This document
+describes how the block is built and laid out, and derives its main sizes and margins.
+
+The block is one flat level, ``vmg``, with top module ``vmg_top``, on ASAP7 at 900 MHz (SS, 0.63 V, 100 C). At
+about 50,000 cells and 17 SRAM macros a flat run fits the machine, and it keeps the skew schedule and the decoder's
+SRAM paths in one clock tree and one timing session.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+     - macros
+   * - ``smp_fifo``
+     - smp_clk, core_clk
+     - two-clock FIFO of 64-bit words (48 sample bits, track, framing) as two 64-word rings, one per half, each
+       with its own Gray pointers
+     - 1 fakeregfile_128x64
+   * - ``smp_ingest``
+     - core_clk
+     - framing per half, writes each beat into its half's filling sample buffer
+     -
+   * - ``smp_buffer``
+     - core_clk
+     - two ping-pong buffers per half, one codeword (256 words) each
+     - 4 fakeram_256x64
+   * - ``slot_control``
+     - core_clk
+     - starts pair and lone slots, feeds the detectors in lockstep, tracks the posterior sets, starts the decoder
+     -
+   * - ``sova_detector`` (2)
+     - core_clk
+     - branch metrics, 8-state ACS, register-exchange survivors, reliability window, 8-bit LLRs
+     -
+   * - ``llr_packer`` (2)
+     - core_clk
+     - packs 32 LLRs into one 256-bit circulant word
+     -
+   * - ``ldpc_decoder``
+     - core_clk
+     - layer and pass sequencer, 256-bit rotators, 32 lanes, row minima in flops, syndrome
+     - 8 fakeregfile_128x64, 2 fakeram7_64x256, 2 fakeram7_256x32
+   * - ``grade_unit``
+     - core_clk
+     - unsatisfied counts, four-bin histogram, grade, 96-bit record, output buffer
+     -
+   * - ``vmg_config``
+     - hclk, core_clk
+     - AHB-Lite slave, staged and committed settings, crossings of settings and status
+     -
+
+Memories, clock gates, clock multiplexers and synchronizers sit behind wrappers (``vmg_ram_*``,
+``vmg_clock_gate``, ``vmg_clock_mux``, ``vmg_sync``, ``vmg_reset_sync``). The macros' behavioural models are the
+project's own (``macros/``), because the kit ships empty or wrong ones for some of these types.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - count
+     - macro
+     - words x bits
+     - ports
+   * - sample FIFO
+     - 1
+     - fakeregfile_128x64
+     - 128 x 64
+     - write on smp_clk, read on core_clk
+   * - sample buffers
+     - 4
+     - fakeram_256x64
+     - 256 x 64
+     - single
+   * - posterior LLRs
+     - 8
+     - fakeregfile_128x64
+     - 128 x 64
+     - one write, one read
+   * - layer differences
+     - 2
+     - fakeram7_64x256
+     - 64 x 256
+     - single
+   * - check-message signs
+     - 2
+     - fakeram7_256x32
+     - 256 x 32
+     - single
+
+The posterior macros form two sets of four. A set is 256 bits wide (32 LLRs) and 128 words deep, words 0 to 63
+holding half 0's codeword and 64 to 127 half 1's. The detectors fill one set while the decoder works in the other.
+The difference macros hold Q = P - R of one layer, even layers in one and odd layers in the other, so that the
+add-write phase of a layer reads one macro while the next layer's read phase writes the other. The sign macros are
+split the same way and hold both codewords (2 halves x 2 layers x 64 columns = 256 words). Row minima live in flops:
+one stored set per layer and one working set, 32 rows each.
+
+Schedule
+--------
+
+Each detector takes one sample per core cycle, so a codeword takes 2,048 cycles and a pair slot exactly 2,048 cycles.
+At 225 MHz the read channel delivers 8 samples a beat, 1,800 Msample/s in all, which is exactly what the two
+detectors take at 900 MHz. At the nominal 200 MHz the input is 11% slower than the detectors, and slots then follow
+at the input's pace.
+
+A decoder pass is 4 layers of 64 circulants. The read phase of a layer reads P, rotates it, subtracts the old
+message, stores Q and updates the minima. The add-write phase adds the new message to Q and writes P back. Layer
+L+1 reads a column only after layer L has written it, so each layer costs 64 + 7 cycles and a pass at most
+4 x 71 = 284 cycles. Two codewords with two passes each take at most 4 x 284 = 1,136 cycles, which leaves 912 cycles
+of the slot for the last pass's write-out and the grading.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - domain
+   * - core_clk
+     - 1.111 ns
+     - 33 / 8 ps
+     - everything but the two below
+   * - smp_clk
+     - 4.444 ns (225 MHz)
+     - 120 / 8 ps
+     - FIFO write side
+   * - hclk
+     - 5.0 ns
+     - 150 / 8 ps
+     - AHB slave and its registers
+   * - scan_clk
+     - 10.0 ns
+     - 150 / 8 ps
+     - every scanned register, in shift mode only
+
+The three functional clocks are asynchronous to each other. The crossings are the FIFO's Gray pointers and its reset
+handshake, the settings transfer from hclk to core_clk, the status snapshot back, and the resets. Each crossing is
+bounded by one core period (set_max_delay with -ignore_clock_latency, hold cut), never by a clock group. The scan
+clock's uncertainty is not given by the requirements, so the worst functional figure is used.
+
+In mode ``func`` scan_mode and scan_en are 0. In mode ``shift`` both are 1: a clock multiplexer at each root selects
+scan_clk, the clock gates are held open and the SDC defines scan_clk alone. The flow times one SDC with scan_mode and
+scan_en free, because a gate whose test enable is held at 1 passes no edge in the timer and shift paths would get no
+hold repair. The sign-off modes hold them by case analysis.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - cells
+     - 50,000 placed (detectors 15,000, decoder 16,000, the rest 7,000, buffers and tree 12,000); the limits set
+       100,000, so synthesis may give up to 150,000
+   * - slow-corner path
+     - 1,111 ps less 33 ps uncertainty, with 5% derate (10% on macros), scan flop and clock-to-output; placed slack
+       within 56 ps
+   * - hold buffers
+     - under 10% of standard-cell area, at the fast corner
+   * - SLVT
+     - at most 25% of cells
+   * - throughput
+     - 2,048 core cycles per codeword pair, printed by the workload run as ``FIGURE cycles_per_pair N``

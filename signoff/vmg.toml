@@ -1,0 +1,31 @@
+include = "signoff/vmg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/vmg_synth.v"
+def = "build/layout/vmg_final.def"
+gds = "build/layout/vmg_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vmg_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vmg_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
