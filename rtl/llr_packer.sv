@@ -1,0 +1,71 @@
+// Packs 32 detector LLRs into one 256-bit posterior word per block column
+//
+// Lane j of the word takes the LLR of bit 32c + j as it arrives, and word_valid follows the lane 31 write.
+// Lane 0 is written from a staging register together with lane 1, so word_data and word_column still hold
+// the finished word in the cycle after word_valid, when the second packer's word goes to the decoder.
+module llr_packer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  input  logic         in_first,
+  input  logic [7:0]   in_llr,
+  output logic         word_valid,
+  output logic [5:0]   word_column,
+  output logic [255:0] word_data,
+  output logic         word_last
+);
+
+  // bit index in the codeword
+  logic [10:0] index;
+  logic [10:0] next_index;
+
+  assign index = in_first ? 11'd0 : next_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_index <= 11'd0;
+    end else if (in_valid) begin
+      next_index <= index + 11'd1;
+    end
+  end
+
+  // lanes
+  logic [7:0] first_lane;
+
+  always_ff @(posedge clk) begin
+    if (in_valid && index[4:0] == 5'd0) begin
+      first_lane <= in_llr;
+    end
+    if (in_valid && index[4:0] == 5'd1) begin
+      word_data[7:0] <= first_lane;
+    end
+  end
+
+  for (genvar j = 1; j < 32; j++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (in_valid && index[4:0] == 5'(j)) begin
+        word_data[8*j +: 8] <= in_llr;
+      end
+    end
+  end
+
+  // word done
+  logic word_done;
+
+  assign word_done = in_valid && index[4:0] == 5'd31;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_column <= 6'd0;
+      word_last <= 1'b0;
+    end else begin
+      word_valid <= word_done;
+      if (word_done) begin
+        word_column <= index[10:5];
+        word_last <= index[10:5] == 6'd63;
+      end
+    end
+  end
+
+endmodule
