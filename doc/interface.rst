@@ -138,24 +138,28 @@ is the smp_track of its first beat.
 
 Framing rules, applied per half:
 
-* A beat with smp_sof starts a new codeword. If a codeword of that half was in progress, it is discarded.
-* A beat without smp_sof while no codeword is in progress is dropped.
-* A codeword is complete when its 256th beat carries smp_eof. A beat with smp_eof before the 256th, or a 256th beat
-  without smp_eof, ends the codeword as a framing error: it is discarded and beats are dropped until the next
+* A beat with smp_sof starts a new codeword. If a codeword of that half was in progress, it is discarded and one
+  framing error is counted.
+* A codeword is complete when its 256th beat carries smp_eof.
+* A beat with smp_eof before the 256th beat (smp_sof and smp_eof on one beat included), or a 256th beat without
+  smp_eof, discards the codeword with one framing error, and the half then drops beats silently until the next
   smp_sof.
-* smp_sof and smp_eof on one beat count as an smp_eof on the first beat, which is a framing error.
+* A beat without smp_sof while no codeword is in progress is dropped with one framing error, and the half then drops
+  beats silently until the next smp_sof.
+* After the reset of the sample FIFO each half drops beats silently until its next smp_sof.
 
-A discarded codeword leaves its sample buffer empty. Every framing error increments the framing error count
-(``GRADED`` register). A discarded codeword produces no record.
+So each malformed codeword (missing or extra start, missing or early end, wrong beat count) counts exactly one
+framing error in the ``GRADED`` register, which saturates at 255. A discarded codeword leaves its sample buffer
+empty and produces no record.
 
 Back-pressure
 ~~~~~~~~~~~~~
 
-smp_ready is registered. It is low while either side of the sample FIFO is in reset and while either half's ring
-has too few free words to take four more beats. A beat offered while smp_ready is low is not taken and must be held.
+smp_ready is driven from flops. It is low while either side of the sample FIFO is in reset and while either half's
+ring has too few free words to take four more beats. A beat offered while smp_ready is low is not taken and must be held.
 Nothing is lost at any input rate. The sustained rate is one codeword pair every 2,048 core cycles when the two
-halves' codeword starts lie at most 48 beats apart (counted in beats of the interleaved stream, see the workload
-test). A larger offset slows the stream through smp_ready and loses nothing.
+halves' codeword starts lie at most 120 beats apart, counted in beats of the interleaved stream (the leading half's
+ring absorbs about half the offset). A larger offset slows the stream through smp_ready and loses nothing.
 
 Slots
 -----
@@ -216,7 +220,8 @@ slot are sent in the order half 0, half 1. rec_data is stable while rec_valid is
      - generation
      - the settings generation that graded the codeword
 
-The four bins always add up to 2,048. The grade is rewrite when unsat_final is not zero or bin0 exceeds the rewrite
+The four bins add up to 2,048 when edge1 <= edge2 <= edge3, which software must keep. With edges out of order each
+bin still follows its own definition, so the bins no longer add up. The grade is rewrite when unsat_final is not zero or bin0 exceeds the rewrite
 threshold, else marginal when bin0 + bin1 exceeds the marginal threshold, else good.
 
 Registers
@@ -275,15 +280,17 @@ Every transfer completes with no wait state unless it errs. Reset values apply a
      - records[15:0] sent since the core reset, framing_errors[23:16] (saturating at 255)
      -
 
-Unlisted bits read 0 and are ignored on write.
+Unlisted bits read 0 and are ignored on write. STATUS.core_ready is 1 while the core is out of reset and holds a
+set. GRADED is a snapshot of the core's counts that trails them by a few hclk cycles.
 
 Settings
 ~~~~~~~~
 
 TAPS, OFFSET, BINS and THRESH are staged. A write to COMMIT increments the generation (modulo 128) and transfers the
 staged values with it to the core as one set. STATUS.pending is high from the COMMIT write until the core holds the
-set, which takes at most 16 hclk cycles while the core runs. A COMMIT while pending is high is held and taken once the
-earlier one completes; further COMMITs while one is held are merged into it. The core takes a copy of its current
+set, which takes at most 16 hclk cycles while the core runs. A COMMIT while pending is high is held, with the staged
+values of its own write, and sent once the earlier one completes. A further COMMIT while one is held replaces it, so
+the core only sees the newest set and may skip generations. The core takes a copy of its current
 set at the start of each slot, and that copy grades both codewords of the slot, so a slot never mixes two
 generations. The generation field of each record tells which set graded it. After hresetn the staged and committed
 values return to their reset values with generation 0, and the core receives that set through the same transfer.
@@ -298,11 +305,12 @@ Reset
 * smp_rst_n alone: the sample FIFO is reset as a whole and each half drops its partly received codeword. Codewords
   already complete in a sample buffer are graded.
 * hresetn alone: the registers return to their reset values and the default set reaches the core as generation 0.
-  Slots already started keep their copy.
+  STATUS.pending reads 1 until the core holds it. Slots already started keep their copy.
 
 smp_ready stays low while either side of the FIFO is in reset and until both sides have seen the reset end. After
 any FIFO reset each half drops beats until the next smp_sof. rec_valid is low while core_rst_n is asserted. hreadyout
-is high and hresp OKAY during hresetn, and an address phase in the first hclk cycle after hresetn rises is taken.
+is high and hresp OKAY from the first hclk edge at which hresetn is low, and an address phase in the first hclk cycle
+after hresetn rises is taken.
 
 Detector arithmetic
 -------------------

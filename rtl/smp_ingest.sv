@@ -115,8 +115,8 @@ module smp_ingest (
   assign beat_error = beat_store && (word_eof != (beat_index == 8'd255));
 
   // A stray beat (no smp_sof, no codeword in progress) counts once, and the half then drops beats silently until
-  // the next smp_sof. The same silent drop follows a FIFO reset and a 256th beat without smp_eof, so one bad
-  // codeword counts one error.
+  // the next smp_sof. The same silent drop follows a FIFO reset and a wrong end of codeword, so one bad codeword
+  // counts one error.
   logic [1:0] resync;
   logic [1:0] stray_error;
   logic [1:0] restart_error;
@@ -145,7 +145,7 @@ module smp_ingest (
         resync[h] <= 1'b0;
       end else if (stray_error[h]) begin
         resync[h] <= 1'b1;
-      end else if (beat_here && beat_error && !word_eof) begin
+      end else if (beat_here && beat_error) begin
         resync[h] <= 1'b1;
       end
     end
