@@ -12,9 +12,10 @@ export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 MACROS = fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32
 
-# Floorplan: core of 212.382 x 132.840 um (1.6:1, 53% of the first synthesis) inside a 2.16 um margin
-export DIE_AREA = 0 0 216.702 137.160
-export CORE_AREA = 2.160 2.160 214.542 135.000
+# Floorplan: core of 216.864 x 135.540 um (1.6:1, 53% of the synthesis at RELIABILITY_WINDOW 24, scan flops
+# included) inside a 2.16 um margin
+export DIE_AREA = 0 0 221.184 139.860
+export CORE_AREA = 2.160 2.160 219.024 137.700
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl

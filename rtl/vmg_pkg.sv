@@ -1,7 +1,7 @@
 package vmg_pkg;
 
   // sizing: depth of the detectors' reliability-update window (12 to 24)
-  localparam int unsigned RELIABILITY_WINDOW = 16;
+  localparam int unsigned RELIABILITY_WINDOW = 24;
 
   // one committed set of settings, carried with a slot
   typedef struct packed {

@@ -320,7 +320,7 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       lappend pending [[$inst findITerm Y] getNet]
     } elseif {[[$iterm getMTerm] getName] eq "SE"} {
       incr reached

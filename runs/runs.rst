@@ -1,0 +1,43 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) in ps. Placed
+runs are timed with placement wire estimates and ideal clocks, before the clock tree. Macro timing rests on the
+typical-only SRAM views with a 10% derate, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow (gcell edges)
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - r01
+     - 7a655cf
+     - global placement
+     - +82.9
+     - 0
+     - +23.2
+     - 13
+     - not run
+     - 42,449
+     - 6,757
+     - :doc:`r01_trial_window16`
+   * - r02
+     - see record
+     - global placement
+     - +119.8
+     - 0
+     - +23.4
+     - 1
+     - not run
+     - 46,061
+     - 7,405
+     - :doc:`r02_trial_window24`
