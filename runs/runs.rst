@@ -31,7 +31,7 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 6,757
      - :doc:`r01_trial_window16`
    * - r02
-     - see record
+     - 9a6f09f
      - global placement
      - +119.8
      - 0
