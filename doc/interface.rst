@@ -148,8 +148,9 @@ Framing rules, applied per half:
   beats silently until the next smp_sof.
 * After the reset of the sample FIFO each half drops beats silently until its next smp_sof.
 
-So each malformed codeword (missing or extra start, missing or early end, wrong beat count) counts exactly one
-framing error in the ``GRADED`` register, which saturates at 255. A discarded codeword leaves its sample buffer
+A missing start, a missing or early end and a wrong beat count thus count one framing error each. An extra start
+counts one for the codeword it discards, and the codeword it starts counts its own error if it turns out short.
+The count is in the ``GRADED`` register and saturates at 255. A discarded codeword leaves its sample buffer
 empty and produces no record.
 
 Back-pressure

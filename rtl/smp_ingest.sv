@@ -141,11 +141,11 @@ module smp_ingest (
     always_ff @(posedge clk) begin
       if (!rst_n || !fifo_running) begin
         resync[h] <= 1'b1;
+      end else if (beat_here && beat_error) begin
+        resync[h] <= 1'b1;
       end else if (beat_seen && word_sof) begin
         resync[h] <= 1'b0;
       end else if (stray_error[h]) begin
-        resync[h] <= 1'b1;
-      end else if (beat_here && beat_error) begin
         resync[h] <= 1'b1;
       end
     end
