@@ -6,7 +6,11 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 FILE_LIST ?= rtl/files.f
 
 include tools/tools.mk
--include model/cases.mk
+include tools/fourstate.mk
+include model/cases.mk
+include tests/unit/unit.mk
+
+.DEFAULT_GOAL := all
 
 SYNTH_DIR = build/synth
 FLOW_DIR = build/flow
@@ -24,7 +28,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
 	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place check-floorplan early clean-flow
+.PHONY: all synth floorplan place check-floorplan early clean-flow bench early-signoff ci cts route eco finish
 
 all: place
 
@@ -85,5 +89,73 @@ check-floorplan: $(DEFS)/3_place.def
 early: $(DEFS)/3_place.def
 	cp $< $(FLOW_DIR)/vmg_placed.def
 
+# Clock tree, skew schedule and timing repair at both corners
+CLOCK_SCRIPTS = flow/cts_setup.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl
+CLOCK_REPORT = SDC=constraints/vmg_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT)
+
+cts: $(DEFS)/4_cts.def $(FLOW_DIR)/clock_tree_4_cts.rpt $(FLOW_DIR)/skew_schedule_4_cts.rpt
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CLOCK_SCRIPTS)
+	rm -f $(RESULTS)/4_*
+	$(FLOW) cts
+
+$(FLOW_DIR)/clock_tree_%.rpt: $(RESULTS)/%.odb scripts/report_clock_tree.tcl flow/timing_session.tcl
+	ODB=$< $(CLOCK_REPORT) scripts/report_clock_tree.tcl > $@.tmp 2>&1 || (tail $@.tmp; false)
+	mv $@.tmp $@
+
+$(FLOW_DIR)/skew_schedule_%.rpt: $(RESULTS)/%.odb scripts/report_skew_schedule.tcl flow/timing_session.tcl
+	ODB=$< $(CLOCK_REPORT) scripts/report_skew_schedule.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; false)
+	mv $@.tmp $@
+
+# Global route with repair, detailed route with antenna repair, fill cells
+route: $(DEFS)/5_route.def
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_*
+	$(FLOW) route
+
+# Timing ECO on the routed database, in the first finishing step
+eco: $(RESULTS)/6_1_fill.odb
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl
+	rm -f $(RESULTS)/6_*
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc
+
+# Final database, DEF and GDS for sign-off, with the clock reports and a picture of the routed block
+LAYOUT_DIR = build/layout
+
+finish: $(LAYOUT_DIR)/vmg_final.def $(LAYOUT_DIR)/vmg_final.gds $(LAYOUT_DIR)/vmg_routed.png \
+	$(FLOW_DIR)/clock_tree_6_final.rpt $(FLOW_DIR)/skew_schedule_6_final.rpt
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb flow/final_setup.tcl
+	$(FLOW) do-6_final.sdc do-6_report do-gds
+
+$(LAYOUT_DIR)/vmg_final.%: $(RESULTS)/6_final.odb
+	mkdir -p $(LAYOUT_DIR)
+	cp $(RESULTS)/6_final.$* $@
+
+$(LAYOUT_DIR)/vmg_routed.png: $(LAYOUT_DIR)/vmg_final.def flow/picture.tcl
+	DEF=$< IMAGE=$@ WIRES=1 PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/picture.tcl
+
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(DEFS)
+
+# Sign-off checks that need only the sources, and the early run on the placed design
+SIGNOFF = signoff run signoff/vmg.toml -j $(CORES)
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
+
+bench:
+	$(SIGNOFF) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
+
+early-signoff: early
+	$(SIGNOFF) --early $(FLOW_DIR)/vmg_placed.def --out build/signoff/early
+
+# Continuous integration: unit benches, model tests, sign-off's source checks, the flow through placement with its
+# checks, equivalence of the placed netlist and the early sign-off run
+ci:
+	$(MAKE) -j4 unit
+	$(PYTHON) -m pytest model -q
+	$(MAKE) fourstate
+	$(MAKE) bench
+	$(MAKE) synth place check-floorplan
+	$(MAKE) early-signoff

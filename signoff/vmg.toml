@@ -29,3 +29,9 @@ model = ["macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; shift is tested by the scan shift simulation of the final netlist"
