@@ -158,6 +158,99 @@ scan_clk, the clock gates are held open and the SDC defines scan_clk alone. The 
 scan_en free, because a gate whose test enable is held at 1 passes no edge in the timer and shift paths would get no
 hold repair. The sign-off modes hold them by case analysis.
 
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 with its long side north, sized for 53% starting utilization of cells and
+macros over the core. At RELIABILITY_WINDOW 24 synthesis gives 6,389 um2 of cells (scan flops included) and the
+macros take 9,151 um2, so the core needs (6,389 + 9,151) / 0.53 = 29,320 um2. With 502 rows of 0.27 um that is
+a core of 216.864 x 135.540 um (1.600:1, 52.9%), inside a die of 221.184 x 139.860 um.
+
+Every pin is on the north edge (M5), in the order of ``constraints/pin_order.tcl``: the read channel in the west,
+then the records, core_clk and core_rst_n near the middle, the fabric, and the test pins at the east end. A band of
+30 um along the north edge is kept free of macros for the pin lanes, the FIFO control, the record output and the
+AHB slave.
+
+The macros follow the data flow. Their signal pins are all on one edge (M4), and that edge always faces logic or a
+channel that nothing else stands in:
+
+* The FIFO and the four sample buffers stand at the west edge, close to the read channel's pins. The sample
+  buffers form two columns whose pin edges face a shared channel of 8 um.
+* The eight posterior macros form a row along the south edge, in back-to-back pairs whose pin edges face a shared
+  8 um channel, with the decoder's lanes directly above. A pair holds the same slice of both posterior sets.
+* The two difference macros are stacked at the east edge with their pin edges west, in front of a clear channel of
+  12 um, because each has 521 pins.
+* The two sign macros stand in the south-east corner as a facing pair west of that channel.
+
+Cell rows are cut out of every pin channel, so no cell stands in front of a pin edge, and the floorplan check holds
+these clearances on every run.
+
+Power grid
+----------
+
+Signals route on M2 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails, M5 straps (0.12 um every
+5.4 um) that also cross the macros' horizontal M4 supply pins, M6 straps (0.288 um every 5.4 um), M7 straps
+(0.544 um every 10.8 um) under an M8 and M9 mesh (1.6 um every 10.8 um), whose M9 straps are the block's supply
+pins. The M7 straps are there because the grid builder makes no via stack from M6 to M8 directly. The cuts between
+M6 and M7 and between M8 and M9 use a wider pitch than the kit's default arrays, which break the cut spacing rules.
+
+A first estimate of power is 110 mW on 0.03 mm2 (3.7 W/mm2), of which the 17 macros take 43 mW (2.0 mW for each
+single-port and 3.0 mW for each two-port macro). The static drop limit is 3% per rail. The strap widths above are a
+first choice and are to be confirmed by the drop analysis.
+
+Clock tree and skew schedule
+----------------------------
+
+core_clk enters at the middle of the north edge. Clock gates stand where whole units go idle (the detectors, the
+decoder's lanes and minima, the sample buffers' read side), and every gated net is balanced by the tree builder.
+Insertion delay must stay within 350 ps, excluding scheduled offsets, and skew within 80 ps outside the scheduled
+groups. smp_clk and hclk are small local trees.
+
+Scheduled skew is applied by the clock scripts from one table and checked on the routed design by a script that
+reports arrivals against it. Offsets are planned and checked at the slow corner and also reported at the fast
+corner, where buffer delay roughly halves. The first table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - members
+     - offset
+     - reason
+   * - posterior read
+     - rclk of the 8 posterior macros
+     - -100 ps
+     - the macro's 240 ps clock-to-output starts the read-rotate-subtract path
+   * - posterior write
+     - wclk of the 8 posterior macros
+     - +40 ps
+     - the add-write path ends at the macro's 55 ps setup
+   * - decoder macros
+     - clk of the difference and sign macros
+     - -80 ps
+     - their read data feeds the subtract and add stages
+   * - sample buffers
+     - clk of the 4 sample buffers
+     - -60 ps
+     - read data feeds the branch metrics
+   * - ACS
+     - path-metric, decision and metric-difference registers of both detectors
+     - 0 ps
+     - the loop can't borrow, so the offset is set from the slack into and out of it
+   * - lanes
+     - decoder registers that capture posterior read data
+     - +40 ps
+     - lends time to the macro read path
+
+Scan
+----
+
+Every register except the synchronizers' is replaced by a scan flop after the floorplan and stitched by location
+after the first global placement into 8 chains, balanced within one flop (1,280 or 1,281 flops at window 24). A
+lockup latch stands wherever a chain passes from one clock tree to another, and no chain ends on a synchronizer's
+first stage. Clock gates take scan_en on their test enable, and scan_en is buffered as a tree of at most 64 loads a
+net. ASAP7's scan flop has only an inverted output, so chains invert from flop to flop.
+
 Budgets
 -------
 
