@@ -37,7 +37,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/vmg_func.sdc
-synthesize
+synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
