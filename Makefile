@@ -158,4 +158,8 @@ ci:
 	$(MAKE) fourstate
 	$(MAKE) bench
 	$(MAKE) synth place check-floorplan
+	$(MAKE) eqcheck
 	$(MAKE) early-signoff
+
+# Equivalence of the placed netlist with the RTL
+include tools/eqcheck.mk
