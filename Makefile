@@ -159,7 +159,11 @@ ci:
 	$(MAKE) bench
 	$(MAKE) synth place check-floorplan
 	$(MAKE) eqcheck
+	$(MAKE) scan-shift slvt-share
 	$(MAKE) early-signoff
 
 # Equivalence of the placed netlist with the RTL
 include tools/eqcheck.mk
+
+# Own checks of a layout: scan shift through every chain, hold-buffer and SLVT shares
+include scripts/checks.mk

@@ -1,0 +1,70 @@
+# Scan shift through every chain, hold-buffer share and SLVT share of a layout
+
+checks_default_goal := $(.DEFAULT_GOAL)
+
+include tools/scan.mk
+
+PYTHON ?= python3
+SCAN_DIR = build/scan
+SCAN_TIMEOUT ?= 110
+
+# Layout under test. The defaults are the placed design, and the routed netlist and DEF replace them once they exist.
+SCAN_DATABASE ?= $(RESULTS)/3_place.odb
+SCAN_NETLIST ?= $(SCAN_DIR)/vmg_placed.v
+CHECK_LAYOUT ?= $(RESULTS)/3_place.odb
+
+.PHONY: scan-shift hold-share slvt-share
+
+$(SCAN_DIR)/vmg_placed.v: $(SCAN_DATABASE) tests/scan/netlist.tcl
+	@mkdir -p $(SCAN_DIR)
+	ODB=$< NETLIST=$@ $(LAYOUT) tests/scan/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+		|| (tail $(SCAN_DIR)/netlist.log; rm -f $@; false)
+	test -s $@
+
+# Cell models and the traced chains are written again on every run, so that they always match the netlist given
+scan-shift: $(SCAN_NETLIST) tests/scan/vmg_scan_tb.sv tests/scan/liberty_models.py tests/scan/scan_chains.py
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/cells.v $(SCAN_DIR)/chains.svh $(SCAN_DIR)/scan_shift.log
+	@start=$$(date +%s); \
+	log=$(SCAN_DIR)/scan_shift.log; \
+	if ! $(PYTHON) tests/scan/liberty_models.py --netlist $(SCAN_NETLIST) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+			--macros $(basename $(notdir $(shell cat macros/files.f))) --output $(SCAN_DIR)/cells.v; then \
+		result="FAIL (no cell models)"; \
+	elif ! $(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+			--header $(SCAN_DIR)/chains.svh; then \
+		result="FAIL (chains do not trace)"; \
+	else \
+		timeout $(SCAN_TIMEOUT) $(call SCAN_SIMULATION,$(SCAN_DIR),$(shell cat macros/files.f) $(SCAN_DIR)/cells.v \
+			$(SCAN_NETLIST) tests/scan/vmg_scan_tb.sv,vmg_scan_tb) > $$log 2>&1; \
+		status=$$?; \
+		grep -E '^(chain|FAIL)' $$log; \
+		if [ $$status -eq 124 ]; then \
+			result="FAIL (time-out after $(SCAN_TIMEOUT) s, see $$log)"; \
+		elif [ $$status -ne 0 ]; then \
+			result="FAIL (exit status $$status, see $$log)"; \
+		elif ! grep -qxF 'PASS vmg_scan_tb' $$log; then \
+			result="FAIL (no pass line, see $$log)"; \
+		else \
+			result=PASS; \
+		fi; \
+	fi; \
+	echo "scan-shift: $$result on $(SCAN_NETLIST), $$(( $$(date +%s) - start )) s"; \
+	[ "$$result" = PASS ]
+
+# Each script prints one PASS or FAIL line. A missing line counts as a failure.
+hold-share slvt-share: check_script = $(if $(filter hold-share,$@),report_hold_buffers,report_slvt_share)
+hold-share slvt-share: $(CHECK_LAYOUT) scripts/report_hold_buffers.tcl scripts/report_slvt_share.tcl
+	@mkdir -p $(SCAN_DIR)
+	@LAYOUT_DESIGN=$(CHECK_LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) scripts/$(check_script).tcl \
+		> $(SCAN_DIR)/$@.log 2>&1; \
+	status=$$?; \
+	line=$$(grep -E '^(PASS|FAIL) ' $(SCAN_DIR)/$@.log | tail -1); \
+	if [ -z "$$line" ]; then \
+		tail -5 $(SCAN_DIR)/$@.log; \
+		line="FAIL (no result, see $(SCAN_DIR)/$@.log)"; \
+	fi; \
+	echo "$@: $$line on $(CHECK_LAYOUT)"; \
+	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
+
+# Keep the default goal of the including Makefile
+.DEFAULT_GOAL := $(checks_default_goal)
