@@ -63,7 +63,12 @@ puts [format "utilization       %5.1f %%" [expr {100.0 * ($cell_area + $macro_ar
 
 # Congestion by a global route on the placement
 puts "\n== congestion"
+# The router writes the report only when some edge overflows, so an empty one stands for a clean route.
+file delete -force $::env(CONGESTION)
 global_route -allow_congestion -congestion_report_file $::env(CONGESTION)
+if {![file exists $::env(CONGESTION)]} {
+  close [open $::env(CONGESTION) w]
+}
 set overflowing 0
 set overflow 0
 set report [open $::env(CONGESTION)]
