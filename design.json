@@ -97,7 +97,8 @@
       "+test=backpressure",
       "+test=second_pass",
       "+test=registers",
-      "+test=review"
+      "+test=review",
+      "+test=slow_channel"
     ],
     "timescale": "1ns/1ps"
   },

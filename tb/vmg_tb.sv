@@ -644,6 +644,16 @@ module vmg_tb;
     send(codeword(CASE_WORKLOAD, 0));
     send(codeword(CASE_WORKLOAD, 2));
     drain();
+    core_cycles(300);
+
+    // A lone codeword on half 0 whose successor trickles in over about 20,000 cycles. Half 1 stays empty, so the
+    // first codeword must be graded within the bound and not wait for the second.
+    send(codeword(CASE_WORKLOAD, 4));
+    wait_idle();
+    source.idle_percent = 95;
+    send(codeword(CASE_WORKLOAD, 6));
+    drain();
+    source.idle_percent = 0;
     check_graded();
   endtask
 
@@ -876,6 +886,26 @@ module vmg_tb;
     check_graded();
   endtask
 
+  // The read channel a little slower than the core, so that each slot starts a few cycles after the previous one
+  // ends, while the detectors still flush the codewords before it. The core keeps ahead, so smp_ready stays high.
+  task automatic test_slow_channel();
+    real periods [3] = '{4.46, 4.48, 4.52};
+    int base;
+    scoreboard.check_pairs = 1;
+    foreach (periods[i]) begin
+      smp_period = periods[i];
+      base = source.taken;
+      stream(CASE_WORKLOAD, 16 * (i % 2), 16, 1, 8 * i);
+      wait_taken(base + PAIR_BEATS);
+      ready_low_steady = 0;
+      expect_ready_high = 1;
+      wait_taken(base + 7 * PAIR_BEATS);
+      expect_ready_high = 0;
+      drain();
+    end
+    check_graded();
+  endtask
+
   // Watchdog
   task automatic watchdog(int microseconds);
     #(microseconds * 1us);
@@ -925,6 +955,7 @@ module vmg_tb;
       "second_pass": test_second_pass();
       "registers": test_registers();
       "review": test_review();
+      "slow_channel": test_slow_channel();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
