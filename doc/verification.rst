@@ -1,0 +1,106 @@
+Verification
+============
+
+The block is verified against the interface specification at three levels: a bit-exact reference model, unit
+testbenches for each major unit, and a self-checking testbench of the whole top that was written from the
+specification alone. Layout-level checks then hold the netlists to the RTL.
+
+Reference model
+---------------
+
+``model/vmg_model.py`` implements the detector as a stream, the layered decoder and the grading, and
+``model/channel.py`` makes valid codewords of the code (its parity-check matrix has rank 125, so 1,923 data bits)
+and passes them through the four-tap target with Gaussian noise. ``make cases`` writes every run's stimulus and the
+expected records under each settings set into ``tests/cases/``, with fixed seeds. The model's own tests
+(``python3 -m pytest model``) compare it with separately written per-state versions of the detector and decoder,
+and check that a codeword's LLRs do not depend on what comes before or after it.
+
+Top-level testbench
+-------------------
+
+``tb/vmg_tb.sv`` compares every record with the model's record for the settings generation that the record carries.
+It also checks the AHB-Lite protocol, that rec_data holds while rec_valid waits, and that rec_valid is low in core
+reset. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog bounds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - workload
+     - sustained traffic at smp_clk 225 MHz, both halves interleaved beat by beat, prints
+       ``FIGURE cycles_per_pair`` (2,048)
+   * - offset
+     - halves' codeword starts 8 and 120 beats apart, 2,048 cycles per pair with smp_ready high
+   * - resets
+     - each reset alone in mid-traffic, a 2 ns smp_rst_n pulse after an smp_clk edge, a core reset with smp_clk
+       stopped, and an access in the first cycle after each reset
+   * - framing
+     - missing and extra starts, missing and early ends, a one-beat codeword, the framing error count
+   * - bursts
+     - a burst of one pair, an odd count, a lone codeword with the other half silent, a time bound on every record
+   * - backpressure
+     - rec_ready low for 10,000 core cycles, no record lost, smp_ready falls and recovers
+   * - second_pass
+     - codewords that need the second pass
+   * - registers
+     - every register, error responses, settings committed while codewords are in flight
+   * - review
+     - the second round of the design review: one codeword after two different predecessors and after idle gives
+       one record, and a partial codeword left by a sample-side reset blocks nothing
+   * - slow_channel
+     - sample clock slightly below 225 MHz, so each slot starts while the previous lane is still flushing
+
+All ten runs take about 4 s in Verilator. The sign-off command runs them, with coverage (99.7% of lines and 98.6%
+of branches) and mutants.
+
+Mutants
+-------
+
+The last mutant run caught 27 of 30 mutants over all modules and 17 of 20 in control logic. Every survivor was
+studied, and two of the earlier survivors got the tests above. The others stand for these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``sova_branch_metric``: bit 2 of the magnitude stuck at 1 in the saturation compare
+     - equivalent: the compare against 63 depends only on bits 8 to 6
+   * - ``grade_unit``: ``!codeword_open`` stuck at 1 in ``idle``
+     - equivalent: the term is always 1 whenever the rest of the condition holds
+   * - ``ldpc_decoder``: sign RAM read enable stuck at 1
+     - equivalent: the extra reads reach only signals that are masked in the first pass
+   * - clock gate test enable stuck at 1 on a detector
+     - power only: the gated detector's state never reaches an LLR, because of the three truncated steps
+   * - ``smp_ingest``: ring arbitration on a tie
+     - shifts one beat by one cycle, which the specification leaves open; nothing is lost or reordered
+   * - ``settings_cdc``: held set loaded every cycle
+     - with the core running, the set it takes is unchanged; STATUS may show a newer generation a few hclk
+       cycles early, and the specification gives no time for it
+
+Unit testbenches and own checks
+-------------------------------
+
+``make unit`` runs the unit testbenches of the detector (windows 12, 16 and 24), the decoder, the FIFO, the slot
+controller, the register slave and the grade unit, each against its own reference data. ``make fourstate`` checks
+in four-state simulation that no control output is unknown after reset. ``make eqcheck`` proves the placed netlist
+equal to the RTL, and ``make scan-shift`` shifts patterns through every scan chain of a layout's netlist. Each of
+these was seen to fail on a deliberately broken input.
+
+Known weaknesses
+----------------
+
+* Marginal grades are rare in realistic data, because a successful decode drives almost every magnitude to 127.
+  The generator finds them with two dropouts of 18 to 28 bits. A rewrite caused by bin0 alone, with every check
+  satisfied, appears only under the extreme settings set.
+* The minimum search's tie rule can't be seen at the ports, since min1 equals min2 on a tie. Only the model's test
+  checks it.
+* The record time bound of the bursts run allows 256 cycles for the FIFO crossing, the detector flush and the
+  grading, a figure that the specification does not give.
+* A codeword completed just before a sample-side reset may still be in the FIFO, so its record is optional in the
+  resets run.
+* A one-cycle hresetn pulse within about three core cycles of a settings request is safe only with the core clock
+  above about 600 MHz. At 900 MHz it holds.
+* The ingest's guard against two beats of one half arriving less than four core cycles apart has no margin at
+  exactly 225 MHz against 900 MHz. The synchronizer's timing keeps it safe in simulation.
