@@ -236,7 +236,7 @@ proc chain_loads {net} {
         lappend found $iterm
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         lappend pending [[lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0] getNet]
       }
     }
