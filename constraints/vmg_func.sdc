@@ -46,9 +46,8 @@ set_input_delay {*}$outside -min 0 $other_inputs
 set_output_delay {*}$outside -max 445 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
 
-# scan_clk reaches no register in this mode, since its multiplexer inputs are blocked. It gets a plain delay,
-# because a reference pin behind its own multiplexer would close a loop through the clock tree.
-set_input_delay -clock core_clk -max 445 [get_ports scan_clk]
-set_input_delay -clock core_clk -min 0 [get_ports scan_clk]
+# The test controller holds scan_clk low outside scan shift. Case analysis says so, which also keeps the timer
+# from treating the blocked multiplexer input as a clock-gating check against the functional clocks.
+set_case_analysis 0 [get_ports scan_clk]
 
 source constraints/vmg_crossings.sdc

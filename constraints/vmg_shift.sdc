@@ -12,14 +12,18 @@ source constraints/vmg_ports.sdc
 
 # Test controller, at half the scan period on every port
 set outside [at_mean_arrival scan_clk]
-set shift_inputs [concat $reset_inputs $sample_inputs $record_inputs $fabric_inputs $other_inputs]
+set shift_inputs [concat $sample_inputs $record_inputs $fabric_inputs $other_inputs]
 set shift_outputs [all_outputs]
 set_input_delay {*}$outside -max 5000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 set_output_delay {*}$outside -max 5000 $shift_outputs
 set_output_delay {*}$outside -min 0 $shift_outputs
 
-# The functional clock inputs reach no register in this mode, since their multiplexer inputs are blocked. They
-# get a plain delay, because a reference pin behind their own multiplexers would close a loop through the tree.
-set_input_delay -clock scan_clk -max 5000 [get_ports {core_clk smp_clk hclk}]
-set_input_delay -clock scan_clk -min 0 [get_ports {core_clk smp_clk hclk}]
+# The root multiplexers block the functional clocks in this mode. Case analysis holds those inputs low, so no
+# blocked input is timed as data or as a gating check against scan_clk.
+set_case_analysis 0 [get_ports {core_clk smp_clk hclk}]
+
+# The test controller keeps both asynchronous resets released while it shifts. With scan_mode high the reset
+# synchronizers pass the raw reset straight through, so a reset edge in shift would be a combinational path to
+# every register and to smp_ready that no shift pattern uses.
+set_case_analysis 1 [get_ports {core_rst_n smp_rst_n}]

@@ -1,10 +1,13 @@
 include = "signoff/vmg.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/vmg_synth.v"
-def = "build/layout/vmg_final.def"
-gds = "build/layout/vmg_final.gds"
+def = "$layout/vmg_final.def"
+gds = "$layout/vmg_final.gds"
 
 [[mode]]
 name = "func"
