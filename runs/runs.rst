@@ -41,3 +41,14 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 46,061
      - 7,405
      - :doc:`r02_trial_window24`
+   * - r03
+     - 1647289
+     - routed, whole sign-off
+     - +84.7 (func SS), -515 (shift)
+     - see record
+     - -7.4 (func SS), -78.5 (shift)
+     - 0
+     - 0
+     - 51,662
+     - 7,931
+     - :doc:`r03_first_signoff`
