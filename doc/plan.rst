@@ -201,10 +201,19 @@ first choice and are to be confirmed by the drop analysis.
 Clock tree and skew schedule
 ----------------------------
 
-core_clk enters at the middle of the north edge. Clock gates stand where whole units go idle (the detectors, the
-decoder's lanes and minima, the sample buffers' read side), and every gated net is balanced by the tree builder.
-Insertion delay must stay within 350 ps, excluding scheduled offsets, and skew within 80 ps outside the scheduled
-groups. smp_clk and hclk are small local trees.
+core_clk enters at the middle of the north edge and gets a buffer at the port. Five clock gates stand where whole
+units go idle (the two detectors, the decoder's lanes and two groups of minima registers), each driving 600 to
+2,400 registers. The tree builder alone builds the tree, with LVT buffers of drive 4 to 12 and clock wires priced on
+M5. It places the five gates right below the root buffer and balances their branches with the free registers. The
+plan first called for a hand-built trunk on M6 and M7 with the gates at its taps, but with so few gates the tree
+builder reached 24 ps of skew without one, so the trunk was not built. Insertion delay must stay within 350 ps,
+excluding scheduled offsets, and skew within 80 ps outside the scheduled groups. smp_clk and hclk are small local
+trees.
+
+Each macro clock pin of a scheduled group gets a buffer of its own, fed by a chain of BUFx12 from the root buffer
+(or, for the earliest groups, from the root multiplexer), whose length sets the offset. The lane registers get one
+delay buffer per leaf net, and the ACS group needs none. After routing, an ECO step measures the arrivals on
+extracted wires and trims each tap by resizing it, moving it along its chain or adding a delay buffer.
 
 Scheduled skew is applied by the clock scripts from one table and checked on the routed design by a script that
 reports arrivals against it. Offsets are planned and checked at the slow corner and also reported at the fast

@@ -37,3 +37,31 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Cells kept out of repair. DFFHQx4 has no scan twin, and no new clock gate or latch may appear. The platform
 # sets this list after the design does, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* DHL* DLL*
+
+# Timing at the slow and fast corners from the floorplan on, SRAM views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/vmg_flow.sdc
+
+# Clock tree: low-Vt buffers on M5-priced wires. Repair waits for the skew schedule and the port budgets of the
+# built tree, both in the post-tree hook.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_setup.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_schedule.tcl
+
+# Timing repair margins in ps
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# Routing: blockages that keep vias off the macro pins. Finishing: the fakeregfile views have no layout, like
+# the fakerams.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_setup.tcl
+export SKIP_REPORT_METRICS = 1
+
+# Timing ECO on the routed database, in the first finishing step. That step drops the fill cell list.
+export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/eco.tcl
+export ECO_FILL_CELLS = $(FILL_CELLS)

@@ -123,7 +123,9 @@ foreach {west_inst east_inst} $posterior {
   lassign [put_macro $west_inst $x $core_bottom MY] west_x
   lassign [put_macro $east_inst [expr {$west_x + $posterior_width + $channel}] $core_bottom R0] east_x
   clear_rows [expr {$west_x + $posterior_width}] $core_bottom $east_x [expr {$core_bottom + $posterior_height}]
-  set x [expr {$east_x + $posterior_width}]
+  # Pairs stand back to back one site apart. Snapped to the site grid alone they would stand 0.01 um apart,
+  # under the spacing of the macros' M1 to M3 obstructions.
+  set x [expr {$east_x + $posterior_width + 0.054}]
 }
 set posterior_right $x
 

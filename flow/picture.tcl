@@ -9,5 +9,10 @@ foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32
 }
 read_def $::env(DEF)
 
-# Cells and macros only, with the placement blockages of the pin channels
-save_image -resolution 0.25 -display_option {Layers/* false} -display_option {Blockages/* true} $::env(IMAGE)
+# Cells and macros only, with the placement blockages of the pin channels, or the routed wires too
+if {[info exists ::env(WIRES)] && $::env(WIRES)} {
+  save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(IMAGE)
+} else {
+  save_image -resolution 0.25 -display_option {Layers/* false} -display_option {Blockages/* true} $::env(IMAGE)
+}

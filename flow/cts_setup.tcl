@@ -1,0 +1,19 @@
+# Clock wires priced as M5, where the tree is routed, in place of the platform's mean over all layers
+set_wire_rc -clock -layer M5
+
+# Clock ports drive their root multiplexers directly. Each gets a buffer of its own, as every port that
+# switches needs one, and the tree starts behind it.
+set block [ord::get_db_block]
+foreach port {core_clk smp_clk hclk scan_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -buffer_name ${port}_port_buffer \
+      -net_name ${port}_port
+  }
+}

@@ -1,0 +1,209 @@
+# ECO on the routed database with extracted wires at both corners: the skew schedule is trimmed, then hold and
+# setup are repaired. It runs after the copy of the routed database in the first finishing step, and writes its
+# result over that copy.
+
+source flow/clock_arrivals.tcl
+source flow/skew_schedule.tcl
+source flow/extract_wires.tcl
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+extract_wires $::env(RCX_RULES)
+
+proc report_corners {title} {
+  puts "\n== $title"
+  foreach corner {slow fast} {
+    puts [format "%-5s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %9.1f" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+# Pins of every signal net, to find the nets that an edit touches
+proc net_pins {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set found [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  }
+  return $found
+}
+
+proc instance_places {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found [$inst getName] [$inst getLocation]
+  }
+  return $found
+}
+
+# One round of edits: the body runs inside an incremental global route, cells are legalized, the wires of every
+# net whose pins changed or moved are routed anew, and the wires are extracted again.
+proc eco_round {title body} {
+  set block [ord::get_db_block]
+  set before [net_pins]
+  set places [instance_places]
+  global_route -start_incremental
+  uplevel 1 $body
+  detailed_placement
+
+  set after [net_pins]
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} break
+      set inst [$iterm getInst]
+      set changed [expr {![dict exists $places [$inst getName]] || \
+        [dict get $places [$inst getName]] ne [$inst getLocation]}]
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  extract_wires $::env(RCX_RULES)
+  utl::info FLW 980 "ECO $title: wires of $touched nets routed anew"
+}
+
+report_corners "routed, before the ECO"
+
+# Skew schedule: each tap cell that the clock scripts placed is trimmed against its plan
+set ::members [schedule_members $skew_schedule]
+set ::macro_pins [macro_clock_pins]
+set ::offsets {}
+foreach entry $skew_schedule {
+  lassign $entry group query offset
+  dict set ::offsets $group $offset
+}
+# Sizes whose edge at the pins is slower than 70 ps at the slow corner are passed over, since sign-off allows
+# 60 ps at the typical one.
+set ::slew_limit 70.0
+set ::ladder {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Scheduled sinks behind a tap cell, and their mean distance from plan at the slow corner
+proc tap_pins {inst} {
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::db_to_sta_pin $iterm]
+    if {[dict exists $::members [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc tap_error {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin slow core_clk] - $::reference - \
+      [dict get $::offsets [dict get $::members [get_full_name $pin]]]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc trim_taps {} {
+  set ::reference [reference_arrival [sink_arrivals [clock_sinks core_clk] slow core_clk] $::members \
+    $::macro_pins]
+  set trimmed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^skew_.*_end_\d+$|^skew_lanes_\d+$} [$inst getName]]} continue
+    set pins [tap_pins $inst]
+    if {![llength $pins]} continue
+    set error [tap_error $pins]
+    if {abs($error) <= 5.0} continue
+
+    # Late by more than the sizes can mend: the tap moves one stage up its chain, and is sized in the next
+    # round once its new wire is routed.
+    set input [$inst findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    set stage [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$error > 15.0 && $stage ne "NULL" && [regexp {^skew_.*_\d+$} [$stage getName]] &&
+        ![regexp {_end_\d+$} [$stage getName]]} {
+      set upstream [[$stage findITerm A] getNet]
+      set upstream_driver [$upstream getFirstOutput]
+      if {$upstream_driver ne "NULL" && [string match skew_* [[$upstream_driver getInst] getName]]} {
+        set cell [sta::db_to_sta_inst $inst]
+        unset_dont_touch $cell
+        $input disconnect
+        $input connect $upstream
+        set_dont_touch $cell
+        puts [format "trim %s: %+.1f ps, moved ahead of %s" [$inst getName] $error [$stage getName]]
+        incr trimmed
+        continue
+      }
+    }
+
+    # Sizes tried on the present wires
+    set cell [sta::db_to_sta_inst $inst]
+    unset_dont_touch $cell
+    set original [[$inst getMaster] getName]
+    set best $original
+    set best_error $error
+    foreach name $::ladder {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      set trial [tap_error $pins]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+      if {$slew <= $::slew_limit && abs($trial) < abs($best_error)} {
+        set best $name
+        set best_error $trial
+      }
+    }
+    set changed [expr {$best ne $original}]
+    $inst swapMaster [[ord::get_db] findMaster $best]
+
+    # Still early: a delay buffer ahead of the tap
+    if {$best_error < -10.0} {
+      set changed 1
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set box [$inst getBBox]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 0.27}]]
+      set input [get_pins -of_objects $cell -filter "direction==input"]
+      set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input -location $location \
+        -buffer_name [$inst getName]_trim -net_name [$inst getName]_trim_clk]
+    }
+    set_dont_touch $cell
+    if {$changed} {
+      puts [format "trim %s: %+.1f ps, %s, %+.1f ps expected" [$inst getName] $error $best $best_error]
+      incr trimmed
+    }
+  }
+  return $trimmed
+}
+
+remove_fillers
+for {set round 1} {$round <= 3} {incr round} {
+  set trimmed 0
+  eco_round "skew trim $round" {
+    set trimmed [trim_taps]
+  }
+  if {!$trimmed} break
+}
+
+# Hold at a small margin, then setup, each at both corners
+report_corners "after the skew trim"
+set setup_miss [expr {[worst_slack -max] < 0}]
+set hold_miss [expr {[worst_slack -min] < 0}]
+if {$setup_miss || $hold_miss} {
+  eco_round "timing repair" {
+    set_dont_use $::env(DONT_USE_CELLS)
+    if {$hold_miss} {
+      repair_timing -hold -hold_margin 2 -verbose
+    }
+    if {$setup_miss} {
+      repair_timing -setup -verbose
+    }
+  }
+}
+
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+report_corners "after the ECO"

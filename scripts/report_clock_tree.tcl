@@ -1,0 +1,84 @@
+# core_clk insertion delay and skew outside the scheduled groups, at the slow and fast corners
+
+source flow/timing_session.tcl
+source flow/clock_arrivals.tcl
+source flow/skew_schedule.tcl
+
+set insertion_limit 350.0
+set skew_limit 80.0
+
+set sinks [clock_sinks core_clk]
+set members [schedule_members $skew_schedule]
+set macro_pins [macro_clock_pins]
+set offsets [dict create]
+foreach entry $skew_schedule {
+  lassign $entry group query offset
+  dict set offsets $group $offset
+}
+if {[llength $sinks] < 1000} {
+  utl::error FLW 950 "core_clk reaches only [llength $sinks] sinks"
+}
+
+set failures {}
+puts [format "%-6s %7s %9s %9s %9s %8s %-s" corner sinks earliest mean latest skew "latest sink"]
+foreach corner {slow fast} {
+  set arrivals [sink_arrivals $sinks $corner core_clk]
+  if {[dict size $arrivals] != [llength $sinks]} {
+    set missing {}
+    foreach pin $sinks {
+      if {![dict exists $arrivals [get_full_name $pin]]} {
+        lappend missing [get_full_name $pin]
+      }
+    }
+    lappend failures "$corner: no core_clk arrival at [llength $missing] sinks: [lrange $missing 0 4]"
+  }
+  set reference [reference_arrival $arrivals $members $macro_pins]
+
+  # Skew over the unscheduled sinks, macros included. Insertion over all sinks, each scheduled one less its
+  # planned offset.
+  set earliest 1e9
+  set latest -1e9
+  set insertion -1e9
+  set latest_sink ""
+  dict for {name time} $arrivals {
+    if {[dict exists $members $name]} {
+      set insertion [expr {max($insertion, $time - [dict get $offsets [dict get $members $name]])}]
+      continue
+    }
+    set insertion [expr {max($insertion, $time)}]
+    if {$time > $latest} {
+      set latest $time
+      set latest_sink $name
+    }
+    set earliest [expr {min($earliest, $time)}]
+  }
+  set skew [expr {$latest - $earliest}]
+  puts [format "%-6s %7d %9.1f %9.1f %9.1f %8.1f %s" $corner [dict size $arrivals] $earliest $reference $latest \
+    $skew $latest_sink]
+  puts [format "%-6s insertion %.1f ps, skew %.1f ps" $corner $insertion $skew]
+  if {$insertion > $insertion_limit} {
+    lappend failures [format "%s: insertion delay %.1f ps over %.0f ps" $corner $insertion $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "%s: skew %.1f ps over %.0f ps" $corner $skew $skew_limit]
+  }
+
+  # Earliest sinks, for the diagnosis of a miss
+  set ranked [lsort -real -stride 2 -index 1 $arrivals]
+  set unscheduled {}
+  foreach {name time} $ranked {
+    if {![dict exists $members $name]} {
+      lappend unscheduled [format "%s %.1f" $name $time]
+    }
+  }
+  puts "  earliest: [join [lrange $unscheduled 0 2] {, }]"
+  puts "  latest:   [join [lrange $unscheduled end-2 end] {, }]"
+}
+
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL $failure"
+  }
+  utl::error FLW 951 "core_clk tree misses its limits"
+}
+puts "core_clk tree within ${insertion_limit} ps insertion and ${skew_limit} ps skew"
