@@ -88,6 +88,44 @@ in four-state simulation that no control output is unknown after reset. ``make e
 equal to the RTL, and ``make scan-shift`` shifts patterns through every scan chain of a layout's netlist. Each of
 these was seen to fail on a deliberately broken input.
 
+Own sign-off scripts
+--------------------
+
+The sign-off command does not measure every target, so these scripts stand beside it. ``make signoff`` runs them
+after the command on the final layout. Each was seen to fail once on a deliberately broken input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - holds
+     - seen to fail on
+   * - ``scripts/check_floorplan.tcl``
+     - outline and starting utilization, pin band, channel clearances, pin side and order, macro orientation,
+       routing layers, scan chains and the scan-enable tree
+     - a DEF with the FIFO moved into the pin band and two pins swapped
+   * - ``scripts/report_clock_tree.tcl``
+     - core_clk insertion within 350 ps and skew within 80 ps outside the scheduled groups, slow and fast corners
+     - the tree without the schedule (390 ps insertion), and 50 registers moved onto the root net (247 ps skew)
+   * - ``scripts/report_skew_schedule.tcl``
+     - every scheduled group within 20 ps of plan and every offset within 120 ps
+     - the tree without the schedule, and an earlier routed run with four groups 23 to 38 ps off
+   * - ``scripts/report_hold_buffers.tcl``
+     - hold buffers under 10% of standard-cell area
+     - a DEF with cells renamed as hold buffers (46%)
+   * - ``scripts/report_slvt_share.tcl``
+     - SLVT cells at most 25% of standard cells
+     - a DEF with every RVT cell changed to SLVT (93%)
+   * - ``make scan-shift``
+     - every chain carries its pattern from scan_in to scan_out in exactly its length, with its inversion parity
+     - a flop's scan enable tied low, a clock gate's test enable tied low, a flop bypassed
+   * - ``make fourstate``
+     - no control output unknown after reset
+     - RTL copies with an unreset ready flop and an unreset register
+   * - ``make eqcheck``
+     - the placed netlist equal to the RTL in functional mode
+     - a netlist with an output inverted, and one with an XOR changed to XNOR
+
 Known weaknesses
 ----------------
 
