@@ -182,3 +182,7 @@ include tools/eqcheck.mk
 
 # Own checks of a layout: scan shift through every chain, hold-buffer and SLVT shares
 include scripts/checks.mk
+
+# Hand-off views and the whole sign-off sequence
+include flow/handoff.mk
+include flow/signoff.mk
