@@ -38,15 +38,20 @@ module smp_fifo (
   logic [1:0]      write_state;
   logic [1:0]      read_state;
   logic            request_at_write;
+  logic            released_at_write;
   logic [1:0]      write_state_at_read;
   logic [1:0][6:0] write_gray;
   logic [1:0][6:0] read_gray;
 
+  // Bit 0 of the read state is low only in READ_REQUEST. It crosses straight from its flop, with no gate ahead of
+  // the synchronizer, and is inverted on the write side.
   vmg_sync u_request_sync (
     .clk      (write_clk),
-    .async_in (read_state == READ_REQUEST),
-    .sync_out (request_at_write)
+    .async_in (read_state[0]),
+    .sync_out (released_at_write)
   );
+
+  assign request_at_write = !released_at_write;
 
   vmg_sync #(
     .WIDTH (2)
