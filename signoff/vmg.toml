@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 layout = "build/layout"
+netlist = "build/synth"
 
 [files]
-synth = "build/synth/vmg_synth.v"
+synth = "$netlist/vmg_synth.v"
 def = "$layout/vmg_final.def"
 gds = "$layout/vmg_final.gds"
 
