@@ -52,3 +52,14 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 51,662
      - 7,931
      - :doc:`r03_first_signoff`
+   * - r04
+     - e848491
+     - routed, whole sign-off
+     - +115.9
+     - 0
+     - +11.8
+     - 1
+     - 0
+     - 52,077
+     - 7,964
+     - :doc:`r04_second_signoff`
