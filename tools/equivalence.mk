@@ -52,7 +52,7 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
 $(EQUIVALENCE_INPUTS):
 	mkdir -p $@
@@ -77,7 +77,7 @@ $(EQUIVALENCE_INPUTS)/stages/hints.lec: $(NETLIST) | $(EQUIVALENCE_INPUTS)
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages
 
 # Only exit status 0 passes. A difference, no answer, a refused input or the time-out all fail.
-eqcheck: $(EQUIVALENCE_INPUTS)/vmg_ref.v $(EQUIVALENCE_INPUTS)/vmg_placed.v $(EQUIVALENCE_INPUTS)/stages/hints.lec
+equivalence: $(EQUIVALENCE_INPUTS)/vmg_ref.v $(EQUIVALENCE_INPUTS)/vmg_placed.v $(EQUIVALENCE_INPUTS)/stages/hints.lec
 	$(file > $(EQUIVALENCE_DIR)/job.yaml,$(EQUIVALENCE_JOB))
 	@cd "$$(readlink -f $(EQUIVALENCE_DIR))" && rm -f report.json eqcheck.log && \
 	start=$$(date +%s); \
