@@ -172,13 +172,13 @@ ci:
 	$(MAKE) fourstate
 	$(MAKE) bench
 	$(MAKE) synth place check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) scan-shift slvt-share
 	$(MAKE) early-signoff
 	@echo "ci: 10 passed, 0 failed"
 
 # Equivalence of the placed netlist with the RTL
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # Own checks of a layout: scan shift through every chain, hold-buffer and SLVT shares
 include scripts/checks.mk

@@ -280,3 +280,11 @@ Budgets
      - at most 25% of cells
    * - throughput
      - 2,048 core cycles per codeword pair, printed by the workload run as ``FIGURE cycles_per_pair N``
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9ac3d90, the last change that a sign-off run called for (the FIFO's request
+synchronizer, run r04). From then on an RTL change needs a reason from a report, a review or a failing test. The
+outline frozen with it is a die of 221.184 x 139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized
+for 53% starting utilization.

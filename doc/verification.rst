@@ -84,7 +84,7 @@ Unit testbenches and own checks
 
 ``make unit`` runs the unit testbenches of the detector (windows 12, 16 and 24), the decoder, the FIFO, the slot
 controller, the register slave and the grade unit, each against its own reference data. ``make fourstate`` checks
-in four-state simulation that no control output is unknown after reset. ``make eqcheck`` proves the placed netlist
+in four-state simulation that no control output is unknown after reset. ``make equivalence`` proves the placed netlist
 equal to the RTL, and ``make scan-shift`` shifts patterns through every scan chain of a layout's netlist. Each of
 these was seen to fail on a deliberately broken input.
 
@@ -122,7 +122,7 @@ after the command on the final layout. Each was seen to fail once on a deliberat
    * - ``make fourstate``
      - no control output unknown after reset
      - RTL copies with an unreset ready flop and an unreset register
-   * - ``make eqcheck``
+   * - ``make equivalence``
      - the placed netlist equal to the RTL in functional mode
      - a netlist with an output inverted, and one with an XOR changed to XNOR
 
