@@ -1,13 +1,13 @@
-# Equivalence of the placed, scan-stitched netlist with the RTL (make eqcheck)
+# Equivalence of the placed, scan-stitched netlist with the RTL (make equivalence)
 
 eqcheck_default_goal := $(.DEFAULT_GOAL)
 
 # The rules below name the placed database and the synthesis netlist in their prerequisites
 ifeq ($(RESULTS),)
-$(error tools/eqcheck.mk must be included after RESULTS and NETLIST are set)
+$(error tools/equivalence.mk must be included after RESULTS and NETLIST are set)
 endif
 
-EQUIVALENCE_DIR = build/eqcheck
+EQUIVALENCE_DIR = build/equivalence
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/in
 EQUIVALENCE_BUDGET ?= 300
 
@@ -64,7 +64,7 @@ $(EQUIVALENCE_INPUTS)/vmg_placed.v: $(RESULTS)/3_place.odb flow/netlist_for_equi
 	test -s $@
 
 # Reference from the RTL, with the macros as boxes
-$(EQUIVALENCE_INPUTS)/vmg_ref.v: $(FILE_LIST) $(RTL_SOURCES) tools/eqcheck.mk | $(EQUIVALENCE_INPUTS)
+$(EQUIVALENCE_INPUTS)/vmg_ref.v: $(FILE_LIST) $(RTL_SOURCES) tools/equivalence.mk | $(EQUIVALENCE_INPUTS)
 	gatesyn ref --top vmg_top $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
 		--findings $(EQUIVALENCE_DIR)/ref_findings.txt -o $@ $(RTL_SOURCES) \
 		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail $(EQUIVALENCE_DIR)/ref.log; rm -f $@; false)
