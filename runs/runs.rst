@@ -63,3 +63,14 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 52,077
      - 7,964
      - :doc:`r04_second_signoff`
+   * - r05
+     - fd9c221
+     - routed, whole sign-off, SIGNOFF PASS
+     - +78.2
+     - 0
+     - +10.7
+     - 1
+     - 0
+     - 52,196
+     - 8,023
+     - :doc:`r05_signoff_pass`
