@@ -7,7 +7,10 @@ ifeq ($(RESULTS),)
 $(error tools/equivalence.mk must be included after RESULTS and NETLIST are set)
 endif
 
-EQUIVALENCE_DIR = build/equivalence
+EQUIVALENCE_DIR ?= build/equivalence
+EQUIVALENCE_DB ?= $(RESULTS)/3_place.odb
+PHYSICAL_CELLS = TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) \
+	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/in
 EQUIVALENCE_BUDGET ?= 300
 
@@ -57,9 +60,10 @@ endef
 $(EQUIVALENCE_INPUTS):
 	mkdir -p $@
 
-# Placed netlist, written by the router from the last database of the placement
-$(EQUIVALENCE_INPUTS)/vmg_placed.v: $(RESULTS)/3_place.odb flow/netlist_for_equivalence.tcl | $(EQUIVALENCE_INPUTS)
-	ODB=$< NETLIST=$@ PHYSICAL_CELLS=TAPCELL_ASAP7_75t_R $(LAYOUT) flow/netlist_for_equivalence.tcl \
+# Layout netlist, written by the router from the last database of the placement, or of the routing with
+# EQUIVALENCE_DB set to the final database
+$(EQUIVALENCE_INPUTS)/vmg_placed.v: $(EQUIVALENCE_DB) flow/netlist_for_equivalence.tcl | $(EQUIVALENCE_INPUTS)
+	ODB=$< NETLIST=$@ PHYSICAL_CELLS="$(PHYSICAL_CELLS)" $(LAYOUT) flow/netlist_for_equivalence.tcl \
 		> $(EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail $(EQUIVALENCE_DIR)/netlist.log; rm -f $@; false)
 	test -s $@
 
