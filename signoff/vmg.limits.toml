@@ -103,3 +103,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_pair"
 max = 2048
+
+# Outline frozen at RTL freeze: 1.6:1 core at 53% starting utilization, inside the die of 221.184 x 139.860 um.
+[[goal]]
+figure = "die_area_um2"
+max = 30935
