@@ -4,3 +4,13 @@ SYNTHESIS = PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(CORES) gatesyn tools/synth.
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT = $(LAYOUT_EXE) -no_init -threads $(CORES) -exit
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Every tool of the team must be on PATH; continuous integration stops here when one is missing
+TEAM_TOOLS = gatesyn laypnr poppy eqcheck
+
+.PHONY: check-tools
+check-tools:
+	@missing=""; \
+	for tool in $(TEAM_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "check-tools: not installed:$$missing (see tools/README.rst)"; exit 1; fi; \
+	echo "check-tools: $(TEAM_TOOLS) found"
