@@ -164,9 +164,10 @@ bench:
 early-signoff: early
 	$(SIGNOFF) --early $(FLOW_DIR)/vmg_placed.def --out build/signoff/early
 
-# Continuous integration: unit benches, model tests, sign-off's source checks, the flow through placement with its
-# checks, equivalence of the placed netlist and the early sign-off run
+# Continuous integration: the tools, unit benches, model tests, sign-off's source checks, the flow through
+# placement with its checks, equivalence of the placed netlist and the early sign-off run
 ci:
+	$(MAKE) check-tools
 	$(MAKE) -j4 unit
 	$(PYTHON) -m pytest model -q
 	$(MAKE) fourstate
@@ -175,7 +176,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) scan-shift slvt-share
 	$(MAKE) early-signoff
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
