@@ -33,11 +33,37 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 all: place
 
+# Content stamps. A checkout gives every file a new date, so each stage depends on a stamp of its committed
+# inputs, and the stamp's date moves only when their checksum does. A kept build folder is then reused as long as
+# the sources that made it are unchanged.
+STAMPS = build/stamps
+stamp_inputs_synth = $(FILE_LIST) $(shell cat $(FILE_LIST) 2>/dev/null) tools/synth.tcl constraints/vmg_func.sdc \
+	constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
+stamp_inputs_flow_sdc = constraints/vmg_flow.sdc constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
+stamp_inputs_floorplan = flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl \
+	constraints/pin_order.tcl
+stamp_inputs_place = flow/scan_stitch.tcl
+stamp_inputs_cts = flow/cts_setup.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl
+stamp_inputs_route = flow/route_setup.tcl
+stamp_inputs_eco = flow/eco.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl flow/extract_wires.tcl
+stamp_inputs_final = flow/final_setup.tcl
+stamp_inputs_clock_reports = scripts/report_clock_tree.tcl scripts/report_skew_schedule.tcl flow/timing_session.tcl \
+	flow/extract_wires.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl constraints/vmg_flow.sdc \
+	constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
+
+$(STAMPS)/%.md5: FORCE
+	@mkdir -p $(@D)
+	$(if $(stamp_inputs_$*),,$(error no inputs are listed for the stamp $*))
+	@md5sum $(stamp_inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(FILE_LIST) $(shell cat $(FILE_LIST) 2>/dev/null) tools/synth.tcl constraints/vmg_func.sdc \
-		constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
+$(NETLIST): $(STAMPS)/synth.md5
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIS) $(FILE_LIST) $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	test -s $@
@@ -46,22 +72,21 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
 	cp $< $@
 
-$(RESULTS)/1_2_yosys.sdc: constraints/vmg_flow.sdc constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
+$(RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow_sdc.md5
 	mkdir -p $(RESULTS)
 	cp $< $@
 
 # Floorplan: outline, pins, scan swap, macros, taps and power grid
 floorplan: $(DEFS)/2_floorplan.def
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc flow/config.mk flow/pins.tcl \
-		flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl constraints/pin_order.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(STAMPS)/floorplan.md5
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_*
 	$(FLOW) floorplan
 
 # Placement: first placement, scan stitching, timing-driven placement, repair and legalization
 place: $(FLOW_DIR)/place_checks.log $(DEFS)/2_floorplan.def $(DEFS)/3_place.def $(FLOW_DIR)/place.rpt $(FLOW_DIR)/vmg_placed.png
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.md5
 	rm -f $(RESULTS)/3_*
 	$(FLOW) place
 
@@ -91,40 +116,38 @@ early: $(DEFS)/3_place.def
 	cp $< $(FLOW_DIR)/vmg_placed.def
 
 # Clock tree, skew schedule and timing repair at both corners
-CLOCK_SCRIPTS = flow/cts_setup.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl
 CLOCK_REPORT = SDC=constraints/vmg_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT)
-TIMING_SESSION = flow/timing_session.tcl flow/extract_wires.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl
 
 cts: $(DEFS)/4_cts.def $(FLOW_DIR)/clock_tree_4_cts.rpt $(FLOW_DIR)/skew_schedule_4_cts.rpt
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CLOCK_SCRIPTS)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.md5
 	rm -f $(RESULTS)/4_*
 	$(FLOW) cts
 
-$(FLOW_DIR)/clock_tree_%.rpt: $(RESULTS)/%.odb scripts/report_clock_tree.tcl $(TIMING_SESSION)
+$(FLOW_DIR)/clock_tree_%.rpt: $(RESULTS)/%.odb $(STAMPS)/clock_reports.md5
 	ODB=$< $(CLOCK_REPORT) scripts/report_clock_tree.tcl > $@.tmp 2>&1 || (tail $@.tmp; false)
 	mv $@.tmp $@
 
 # After the tree the schedule rests on estimated wires, and a miss there is only reported. The ECO trims it on
 # extracted wires, and the report of the final layout is the check.
-$(FLOW_DIR)/skew_schedule_4_cts.rpt: $(RESULTS)/4_cts.odb scripts/report_skew_schedule.tcl $(TIMING_SESSION)
+$(FLOW_DIR)/skew_schedule_4_cts.rpt: $(RESULTS)/4_cts.odb $(STAMPS)/clock_reports.md5
 	ODB=$< $(CLOCK_REPORT) scripts/report_skew_schedule.tcl > $@ 2>&1 || grep FAIL $@
 
-$(FLOW_DIR)/skew_schedule_%.rpt: $(RESULTS)/%.odb scripts/report_skew_schedule.tcl $(TIMING_SESSION)
+$(FLOW_DIR)/skew_schedule_%.rpt: $(RESULTS)/%.odb $(STAMPS)/clock_reports.md5
 	ODB=$< $(CLOCK_REPORT) scripts/report_skew_schedule.tcl > $@.tmp 2>&1 || (tail -20 $@.tmp; false)
 	mv $@.tmp $@
 
 # Global route with repair, detailed route with antenna repair, fill cells
 route: $(DEFS)/5_route.def
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb flow/route_setup.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
 	rm -f $(RESULTS)/5_*
 	$(FLOW) route
 
 # Timing ECO on the routed database, in the first finishing step
 eco: $(DEFS)/6_1_fill.def
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/extract_wires.tcl
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.md5
 	rm -f $(RESULTS)/6_*
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc
 
@@ -134,7 +157,7 @@ LAYOUT_DIR = build/layout
 finish: $(LAYOUT_DIR)/vmg_final.def $(LAYOUT_DIR)/vmg_final.gds $(LAYOUT_DIR)/vmg_routed.png \
 	$(FLOW_DIR)/clock_tree_6_final.rpt $(FLOW_DIR)/skew_schedule_6_final.rpt
 
-$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb flow/final_setup.tcl
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb $(STAMPS)/final.md5
 	$(FLOW) do-6_final.sdc do-6_report do-gds
 
 $(LAYOUT_DIR)/vmg_final.%: $(RESULTS)/6_final.odb

@@ -6,6 +6,10 @@ FINAL_DEF = $(LAYOUT_DIR)/vmg_final.def
 SIGNOFF_OUT = build/signoff/vmg
 SIGNOFF_LOGS = build/signoff/vmg_scripts
 
+# The release bars: nothing may be pending, and the figures must agree with runs/signoff.csv. SIGNOFF_BARS= gives a
+# working run in which pending items only leave the verdict open.
+SIGNOFF_BARS ?= --release
+
 .PHONY: signoff check-floorplan-final
 
 # Netlist of the final layout for the scan shift run
@@ -23,7 +27,7 @@ check-floorplan-final: $(FINAL_DEF)
 # fails, and the logs stay in $(SIGNOFF_LOGS). Under make -n the checks only show their commands.
 signoff: $(FINAL_TARGETS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@{ $(SIGNOFF) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_LOGS)/command.status; } 2>&1 \
+	@{ $(SIGNOFF) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_LOGS)/command.status; } 2>&1 \
 		| tee $(SIGNOFF_LOGS)/command.log
 	@passed=0; failed=0; \
 	check() { \
