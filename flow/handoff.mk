@@ -100,3 +100,18 @@ $(HANDOFF_DIR)/skew_schedule.tcl: $(wildcard flow/skew_schedule.tcl)
 	@test -s flow/skew_schedule.tcl || { echo "handoff: the skew schedule flow/skew_schedule.tcl is missing"; false; }
 	@mkdir -p $(@D)
 	cp flow/skew_schedule.tcl $@
+
+# Scan chain description of the final netlist, for the test controller. The scan shift run of the final netlist
+# writes its testbench header from this file, so a description that the netlist does not shift fails that run.
+HANDOFF_CHAINS = $(HANDOFF_DIR)/vmg_scan_chains.txt
+HANDOFF_VIEWS += $(HANDOFF_CHAINS)
+
+handoff: $(HANDOFF_CHAINS)
+
+$(HANDOFF_CHAINS): $(HANDOFF_DIR)/vmg.v tests/scan/scan_chains.py tests/scan/liberty_models.py
+	@mkdir -p $(HANDOFF_WORK)
+	rm -f $@
+	$(PYTHON) tests/scan/scan_chains.py trace --netlist $< --liberty-dir $(PLATFORM_DIR)/lib/NLDM --output $@ \
+		> $(HANDOFF_WORK)/scan_chains.log 2>&1 || { cat $(HANDOFF_WORK)/scan_chains.log; rm -f $@; false; }
+	@tail -1 $(HANDOFF_WORK)/scan_chains.log
+	@$(call handoff_written,$@)

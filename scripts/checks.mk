@@ -13,6 +13,11 @@ SCAN_DATABASE ?= $(RESULTS)/3_place.odb
 SCAN_NETLIST ?= $(SCAN_DIR)/vmg_placed.v
 CHECK_LAYOUT ?= $(RESULTS)/3_place.odb
 
+# Chain description that the run holds the netlist to. The final netlist is held to the hand-off description, and
+# any other netlist to a description traced from it here.
+SCAN_TRACED = $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))_chains.txt
+SCAN_CHAINS ?= $(if $(filter $(SCAN_DIR)/vmg_final.v,$(SCAN_NETLIST)),build/handoff/vmg_scan_chains.txt,$(SCAN_TRACED))
+
 .PHONY: scan-shift hold-share slvt-share
 
 $(SCAN_DIR)/vmg_placed.v: $(SCAN_DATABASE) tests/scan/netlist.tcl
@@ -21,8 +26,16 @@ $(SCAN_DIR)/vmg_placed.v: $(SCAN_DATABASE) tests/scan/netlist.tcl
 		|| (tail $(SCAN_DIR)/netlist.log; rm -f $@; false)
 	test -s $@
 
-# Cell models and the traced chains are written again on every run, so that they always match the netlist given
-scan-shift: $(SCAN_NETLIST) tests/scan/vmg_scan_tb.sv tests/scan/liberty_models.py tests/scan/scan_chains.py
+$(SCAN_TRACED): $(SCAN_NETLIST) tests/scan/scan_chains.py tests/scan/liberty_models.py
+	@mkdir -p $(@D)
+	rm -f $@
+	$(PYTHON) tests/scan/scan_chains.py trace --netlist $< --liberty-dir $(PLATFORM_DIR)/lib/NLDM --output $@
+
+# Cell models and the testbench header are written again on every run, so that they always match the netlist and
+# the description given. The header is written from the description alone, and the simulation reads every flop and
+# latch that it lists.
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) tests/scan/vmg_scan_tb.sv tests/scan/liberty_models.py \
+		tests/scan/scan_chains.py
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/cells.v $(SCAN_DIR)/chains.svh $(SCAN_DIR)/scan_shift.log
 	@start=$$(date +%s); \
@@ -30,9 +43,9 @@ scan-shift: $(SCAN_NETLIST) tests/scan/vmg_scan_tb.sv tests/scan/liberty_models.
 	if ! $(PYTHON) tests/scan/liberty_models.py --netlist $(SCAN_NETLIST) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
 			--macros $(basename $(notdir $(shell cat macros/files.f))) --output $(SCAN_DIR)/cells.v; then \
 		result="FAIL (no cell models)"; \
-	elif ! $(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
-			--header $(SCAN_DIR)/chains.svh; then \
-		result="FAIL (chains do not trace)"; \
+	elif ! $(PYTHON) tests/scan/scan_chains.py header --chains $(SCAN_CHAINS) \
+			--liberty-dir $(PLATFORM_DIR)/lib/NLDM --output $(SCAN_DIR)/chains.svh; then \
+		result="FAIL (chain description $(SCAN_CHAINS) not valid)"; \
 	else \
 		timeout $(SCAN_TIMEOUT) $(call SCAN_SIMULATION,$(SCAN_DIR),$(shell cat macros/files.f) $(SCAN_DIR)/cells.v \
 			$(SCAN_NETLIST) tests/scan/vmg_scan_tb.sv,vmg_scan_tb) > $$log 2>&1; \
@@ -48,7 +61,7 @@ scan-shift: $(SCAN_NETLIST) tests/scan/vmg_scan_tb.sv tests/scan/liberty_models.
 			result=PASS; \
 		fi; \
 	fi; \
-	echo "scan-shift: $$result on $(SCAN_NETLIST), $$(( $$(date +%s) - start )) s"; \
+	echo "scan-shift: $$result on $(SCAN_NETLIST) with $(SCAN_CHAINS), $$(( $$(date +%s) - start )) s"; \
 	[ "$$result" = PASS ]
 
 # Each script prints one PASS or FAIL line. A missing line counts as a failure.

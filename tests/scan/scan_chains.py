@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of a netlist, traced from each scan_out back to its scan_in."""
+"""Scan chains of a netlist: the chain description traced from it, and the testbench header written from that."""
 
 import argparse
 import re
@@ -11,6 +11,7 @@ STATEMENT = re.compile(r'^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\
 CONNECTION = re.compile(r'\.(\w+)\(\s*([^(){}]*?)\s*\)')
 ASSIGN = re.compile(r'^\s*assign\s+(\\\S+|[\w$\[\]]+)\s*=\s*(\\\S+|[\w$\[\]]+)\s*;', re.M)
 SCAN_OUT = re.compile(r'^\s*output\s*\[(\d+):0\]\s*scan_out\s*;', re.M)
+MODULE = re.compile(r'^\s*module\s+(\w+)', re.M)
 
 
 def output_parity(function, values):
@@ -55,19 +56,34 @@ def classify(cell, pin):
     raise ValueError(f'{cell.name} does not pass {through} to {pin}')
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--netlist', required=True)
-    parser.add_argument('--liberty-dir', required=True)
-    parser.add_argument('--header', required=True, help='SystemVerilog include with lengths and parities')
-    arguments = parser.parse_args()
+def stored_state(cell):
+    """Name of the state that the cell model keeps, and whether it holds the complement of the shifted bit."""
+    inputs = [name for name, entry in cell.pins.items() if entry['direction'] == 'input']
+    results = []
+    if cell.ff is not None and 'SI' in inputs and 'SE' in inputs:
+        stored = cell.ff['names'][0]
+        for value in (0, 1):
+            values = dict.fromkeys(inputs, 0)
+            values.update(SE=1, SI=value)
+            results.append(evaluate(parse(cell.ff['next_state']), values))
+    elif cell.latch is not None and cell.latch['data_in'] in inputs:
+        stored = cell.latch['names'][0]
+        results = [0, 1]
+    else:
+        raise ValueError(f'{cell.name} is neither a scan flop nor a latch')
+    if results not in ([0, 1], [1, 0]):
+        raise ValueError(f'{cell.name} does not store the shifted bit')
+    return stored, results[0]
 
+
+def trace(arguments):
     with open(arguments.netlist) as netlist:
         text = netlist.read()
     ports = SCAN_OUT.search(text)
     if ports is None:
         sys.exit('scan_chains: the netlist has no scan_out bus')
     chain_count = int(ports.group(1)) + 1
+    module = MODULE.search(text).group(1)
 
     cells = read_cells(library_files(arguments.liberty_dir), netlist_masters(arguments.netlist))
 
@@ -88,14 +104,11 @@ def main():
 
     # Walk back from each scan_out
     classes = {}
-    chains = []
+    walks = []
     failures = []
     for chain in range(chain_count):
         net = f'scan_out[{chain}]'
-        flops = []
-        latches = 0
-        buffers = 0
-        inverts = 0
+        walk = []
         seen = set()
         while net != f'scan_in[{chain}]':
             if net in seen or net not in drivers:
@@ -113,22 +126,31 @@ def main():
                     failures.append(f'chain {chain} passes {name}: {error}')
                     break
             kind, through, inverting = classes[(master, pin)]
-            if kind == 'flop':
-                flops.append(name)
-            elif kind == 'latch':
-                latches += 1
-            else:
-                buffers += 1
-            inverts ^= inverting
+            walk.append((kind, name.lstrip('\\'), master, inverting))
             found = dict(CONNECTION.findall(body))
             net = found.get(through, '')
-        chains.append({'flops': flops[::-1], 'latches': latches, 'buffers': buffers, 'inverts': inverts})
+        walks.append(walk[::-1])
+
+    # Forward from scan_in: the parity at each flop and latch input, and at scan_out
+    chains = []
+    for walk in walks:
+        parity = 0
+        members = []
+        flops = 0
+        for kind, name, master, inverting in walk:
+            if kind == 'flop':
+                flops += 1
+            if kind != 'buffer':
+                members.append((kind, flops, parity, master, name))
+            parity ^= inverting
+        chains.append({'members': members, 'flops': flops, 'latches': len(members) - flops,
+                       'buffers': len(walk) - len(members), 'parity': parity})
 
     # Every scan flop on exactly one chain, chains balanced within one flop
-    on_chains = [flop for chain in chains for flop in chain['flops']]
+    on_chains = [member[4] for chain in chains for member in chain['members'] if member[0] == 'flop']
     repeated = len(on_chains) - len(set(on_chains))
-    missing = scan_flops - set(on_chains)
-    lengths = [len(chain['flops']) for chain in chains]
+    missing = {name.lstrip('\\') for name in scan_flops} - set(on_chains)
+    lengths = [chain['flops'] for chain in chains]
     if repeated:
         failures.append(f'{repeated} flops appear twice on the chains')
     if missing:
@@ -138,21 +160,154 @@ def main():
 
     print(f'{"chain":>5} {"flops":>6} {"latches":>7} {"buffers":>7}  parity')
     for index, chain in enumerate(chains):
-        parity = 'inverting' if chain['inverts'] else 'same'
-        print(f'{index:>5} {len(chain["flops"]):>6} {chain["latches"]:>7} {chain["buffers"]:>7}  {parity}')
+        parity = 'inverting' if chain['parity'] else 'same'
+        print(f'{index:>5} {chain["flops"]:>6} {chain["latches"]:>7} {chain["buffers"]:>7}  {parity}')
     print(f'{len(on_chains)} of {len(scan_flops)} scan flops on {chain_count} chains')
     for failure in failures:
         print(f'FAIL {failure}')
     if failures:
         sys.exit(1)
 
-    with open(arguments.header, 'w') as header:
-        header.write('// Chains traced from the netlist, do not edit\n')
-        header.write(f'localparam int CHAIN_COUNT = {chain_count};\n')
-        header.write(f'localparam int LONGEST_CHAIN = {max(lengths)};\n')
-        header.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};\n")
-        header.write(f"localparam bit CHAIN_INVERTS [CHAIN_COUNT] = "
-                     f"'{{{', '.join(str(chain['inverts']) for chain in chains)}}};\n")
+    lines = [
+        f'# Scan chains of {module}, generated by tests/scan/scan_chains.py from {arguments.netlist}, do not edit',
+        '# Parity 1 means the complement of the bit shifted in at scan_in: at scan_out for a chain, at the data',
+        '# input for a flop or latch. A latch stands between the flop of its position and the next flop.',
+        '#',
+        f'#{"":5} {"chain":<6} {"scan_in":<12} {"scan_out":<12} {"flops":<6} {"latches":<8} parity',
+    ]
+    for index, chain in enumerate(chains):
+        lines.append(f'{"chain":<6} {index:<6} {f"scan_in[{index}]":<12} {f"scan_out[{index}]":<12} '
+                     f'{chain["flops"]:<6} {chain["latches"]:<8} {chain["parity"]}')
+    lines.append('#')
+    lines.append(f'#{"":5} {"chain":<6} {"position":<9} {"parity":<7} {"cell":<20} instance')
+    for index, chain in enumerate(chains):
+        for kind, position, parity, master, name in chain['members']:
+            lines.append(f'{kind:<6} {index:<6} {position:<9} {parity:<7} {master:<20} {name}')
+    with open(arguments.output, 'w') as output:
+        output.write('\n'.join(lines) + '\n')
+
+
+def read_description(path):
+    """Chains and their flops and latches, in shift order, from a chain description."""
+    chains = {}
+    members = []
+    failures = []
+    with open(path) as description:
+        for number, line in enumerate(description, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith('#'):
+                continue
+            try:
+                if fields[0] == 'chain' and len(fields) == 7:
+                    index, flops, latches, parity = (int(fields[value]) for value in (1, 4, 5, 6))
+                    if fields[2] != f'scan_in[{index}]' or fields[3] != f'scan_out[{index}]' or parity not in (0, 1):
+                        raise ValueError
+                    if index in chains:
+                        raise ValueError
+                    chains[index] = {'flops': flops, 'latches': latches, 'parity': parity}
+                elif fields[0] in ('flop', 'latch') and len(fields) == 6:
+                    chain, position, parity = (int(value) for value in fields[1:4])
+                    if parity not in (0, 1):
+                        raise ValueError
+                    members.append((fields[0], chain, position, parity, fields[4], fields[5]))
+                else:
+                    raise ValueError
+            except ValueError:
+                failures.append(f'line {number} is not a chain, flop or latch row: {line.strip()}')
+
+    # Chains numbered from 0, flops numbered from 1 in each, every latch between two flops of its chain
+    if not chains:
+        failures.append('no chain rows')
+    elif sorted(chains) != list(range(len(chains))):
+        failures.append(f'chains are not numbered 0 to {len(chains) - 1}')
+    found = {index: {'flop': 0, 'latch': 0, 'last': 0} for index in chains}
+    for kind, chain, position, parity, master, name in members:
+        if chain not in chains:
+            failures.append(f'{kind} {name} is on chain {chain}, which has no chain row')
+            continue
+        count = found[chain]
+        if kind == 'flop':
+            if position != count['last'] + 1:
+                failures.append(f'flop {name} has position {position} after flop {count["last"]} of chain {chain}')
+            count['last'] = position
+        elif not 1 <= position == count['last'] < chains[chain]['flops']:
+            failures.append(f'latch {name} at position {position} of chain {chain} does not follow flop {position}')
+        count[kind] += 1
+    for index, chain in chains.items():
+        if (found[index]['flop'], found[index]['latch']) != (chain['flops'], chain['latches']):
+            failures.append(f'chain {index} lists {found[index]["flop"]} flops and {found[index]["latch"]} latches, '
+                            f'its row gives {chain["flops"]} and {chain["latches"]}')
+    names = [member[5] for member in members]
+    if len(names) != len(set(names)):
+        failures.append(f'{len(names) - len(set(names))} instances appear twice')
+    return [chains[index] for index in sorted(chains)], members, failures
+
+
+def header(arguments):
+    chains, members, failures = read_description(arguments.chains)
+    states = {}
+    if not failures:
+        masters = {member[4] for member in members}
+        cells = read_cells(library_files(arguments.liberty_dir), masters)
+        for master in sorted(masters):
+            try:
+                states[master] = stored_state(cells[master])
+            except KeyError:
+                failures.append(f'{master} is in no library')
+            except ValueError as error:
+                failures.append(str(error))
+    for failure in failures[:10]:
+        print(f'FAIL {failure}')
+    if len(failures) > 10:
+        print(f'FAIL and {len(failures) - 10} more faults in {arguments.chains}')
+    if failures:
+        sys.exit(1)
+
+    lengths = [chain['flops'] for chain in chains]
+
+    def array(kind, name, values):
+        return f"localparam {kind} {name} [{len(values)}] = '{{{', '.join(values)}}};"
+
+    # The probes read the state of each cell model, so they follow the names that liberty_models.py gives it
+    lines = [
+        f'// Written by tests/scan/scan_chains.py from {arguments.chains}, do not edit',
+        f'localparam int CHAIN_COUNT = {len(chains)};',
+        f'localparam int LONGEST_CHAIN = {max(lengths)};',
+        array('int', 'CHAIN_LENGTH', [str(length) for length in lengths]),
+        array('int', 'CHAIN_LATCHES', [str(chain['latches']) for chain in chains]),
+        array('bit', 'CHAIN_INVERTS', [str(chain['parity']) for chain in chains]),
+        f'localparam int MEMBER_COUNT = {len(members)};',
+        array('int', 'MEMBER_CHAIN', [str(member[1]) for member in members]),
+        array('int', 'MEMBER_POSITION', [str(member[2]) for member in members]),
+        array('bit', 'MEMBER_INVERTS', [str(member[3]) for member in members]),
+        array('string', 'MEMBER_NAME', [f'"{member[0]} {member[5]}"' for member in members]),
+        'wire member_value [MEMBER_COUNT];',
+    ]
+    for index, (kind, chain, position, parity, master, name) in enumerate(members):
+        stored, inverted = states[master]
+        lines.append(f'assign member_value[{index}] = {"~" if inverted else ""}dut.\\{name} .{stored};')
+    with open(arguments.output, 'w') as output:
+        output.write('\n'.join(lines) + '\n')
+    flops = sum(lengths)
+    print(f'scan_chains: {len(chains)} chains, {flops} flops and {len(members) - flops} latches from {arguments.chains}')
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    steps = parser.add_subparsers(dest='step', required=True)
+    tracing = steps.add_parser('trace', help='trace the chains of a netlist into a chain description')
+    tracing.add_argument('--netlist', required=True)
+    tracing.add_argument('--liberty-dir', required=True)
+    tracing.add_argument('--output', required=True, help='chain description')
+    including = steps.add_parser('header', help='SystemVerilog include of the testbench, from a chain description')
+    including.add_argument('--chains', required=True, help='chain description')
+    including.add_argument('--liberty-dir', required=True)
+    including.add_argument('--output', required=True)
+    arguments = parser.parse_args()
+    if arguments.step == 'trace':
+        trace(arguments)
+    else:
+        header(arguments)
 
 
 if __name__ == '__main__':

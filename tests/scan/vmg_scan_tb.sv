@@ -66,14 +66,42 @@ module vmg_scan_tb;
   int errors [CHAIN_COUNT];
   int first_error [CHAIN_COUNT];
 
+  // Each flop and latch of the description is read for 16 cycles once the PRBS fills every chain. In these cycles
+  // every position of a chain sees its own 16-bit run of the PRBS, and no run is the complement of another, so two
+  // flops swapped in the description or a wrong parity can't pass.
+  localparam int READ_START = LONGEST_CHAIN + MARKER_LENGTH;
+  localparam int READ_CYCLES = 16;
+  int member_errors [CHAIN_COUNT];
+  string first_member_error [CHAIN_COUNT];
+
   initial begin
     int total_errors;
     int index;
     logic expected;
 
+    if ($bits(dut.scan_out) != CHAIN_COUNT) begin
+      $fatal(1, "FAIL vmg_scan_tb: the netlist has %0d chains, the description %0d", $bits(dut.scan_out),
+             CHAIN_COUNT);
+    end
+
     #20;
     for (int cycle = 0; cycle < PATTERN_LENGTH + LONGEST_CHAIN; cycle++) begin
       #1;
+      if (cycle >= READ_START && cycle < READ_START + READ_CYCLES) begin
+        for (int member = 0; member < MEMBER_COUNT; member++) begin
+          int chain;
+          chain = MEMBER_CHAIN[member];
+          expected = pattern[chain][cycle - MEMBER_POSITION[member]] ^ MEMBER_INVERTS[member];
+          if (member_value[member] !== expected) begin
+            if (member_errors[chain] == 0) begin
+              first_member_error[chain] = $sformatf("%s at position %0d holds %b in cycle %0d, %b expected",
+                                                    MEMBER_NAME[member], MEMBER_POSITION[member],
+                                                    member_value[member], cycle, expected);
+            end
+            member_errors[chain]++;
+          end
+        end
+      end
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         index = cycle - CHAIN_LENGTH[chain];
         if (index >= 0 && index < PATTERN_LENGTH) begin
@@ -101,10 +129,17 @@ module vmg_scan_tb;
                  CHAIN_INVERTS[chain] ? "inverting" : "same polarity", errors[chain], PATTERN_LENGTH,
                  first_error[chain]);
       end
-      total_errors += errors[chain];
+      if (member_errors[chain] == 0) begin
+        $display("chain %0d: %0d flops and %0d latches hold their bits in the described order and parity", chain,
+                 CHAIN_LENGTH[chain], CHAIN_LATCHES[chain]);
+      end else begin
+        $display("chain %0d: %0d wrong reads of its flops and latches, first %s", chain, member_errors[chain],
+                 first_member_error[chain]);
+      end
+      total_errors += errors[chain] + member_errors[chain];
     end
     if (total_errors != 0) begin
-      $fatal(1, "FAIL vmg_scan_tb: %0d bits wrong", total_errors);
+      $fatal(1, "FAIL vmg_scan_tb: %0d bits or reads wrong", total_errors);
     end
     $display("PASS vmg_scan_tb");
     $finish;
