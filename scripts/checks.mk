@@ -1,4 +1,4 @@
-# Scan shift through every chain, hold-buffer share and SLVT share of a layout
+# Scan shift through every chain, hold-buffer share and SLVT share of a layout, and hold buffers by class
 
 checks_default_goal := $(.DEFAULT_GOAL)
 
@@ -18,7 +18,7 @@ CHECK_LAYOUT ?= $(RESULTS)/3_place.odb
 SCAN_TRACED = $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))_chains.txt
 SCAN_CHAINS ?= $(if $(filter $(SCAN_DIR)/vmg_final.v,$(SCAN_NETLIST)),build/handoff/vmg_scan_chains.txt,$(SCAN_TRACED))
 
-.PHONY: scan-shift hold-share slvt-share
+.PHONY: scan-shift hold-share slvt-share hold-classes
 
 $(SCAN_DIR)/vmg_placed.v: $(SCAN_DATABASE) tests/scan/netlist.tcl
 	@mkdir -p $(SCAN_DIR)
@@ -75,6 +75,27 @@ hold-share slvt-share: $(CHECK_LAYOUT) scripts/report_hold_buffers.tcl scripts/r
 	if [ -z "$$line" ]; then \
 		tail -5 $(SCAN_DIR)/$@.log; \
 		line="FAIL (no result, see $(SCAN_DIR)/$@.log)"; \
+	fi; \
+	echo "$@: $$line on $(CHECK_LAYOUT)"; \
+	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
+
+# Hold buffers by class of path. With HOLD_SPEF, the parasitics of the same layout, each class also gets its worst
+# hold slack at the fast corner in the mode of HOLD_SDC.
+HOLD_CLASSES_DIR = build/hold_classes
+HOLD_SPEF ?=
+HOLD_SDC ?= constraints/vmg_func.sdc
+
+hold-classes: $(CHECK_LAYOUT) scripts/report_hold_classes.tcl scripts/read_layout.tcl flow/skew_schedule.tcl
+	@mkdir -p $(HOLD_CLASSES_DIR)
+	@LAYOUT_DESIGN=$(CHECK_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT) scripts/report_hold_classes.tcl > $(HOLD_CLASSES_DIR)/$@.log 2>&1; \
+	status=$$?; \
+	sed -n '/^class /,/^total /p' $(HOLD_CLASSES_DIR)/$@.log; \
+	grep '^hold slack ' $(HOLD_CLASSES_DIR)/$@.log; \
+	line=$$(grep -E '^(PASS|FAIL) ' $(HOLD_CLASSES_DIR)/$@.log | tail -1); \
+	if [ -z "$$line" ]; then \
+		tail -5 $(HOLD_CLASSES_DIR)/$@.log; \
+		line="FAIL (no result, see $(HOLD_CLASSES_DIR)/$@.log)"; \
 	fi; \
 	echo "$@: $$line on $(CHECK_LAYOUT)"; \
 	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
