@@ -167,6 +167,20 @@ $(LAYOUT_DIR)/vmg_final.%: $(RESULTS)/6_final.odb
 $(LAYOUT_DIR)/vmg_routed.png: $(LAYOUT_DIR)/vmg_final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ WIRES=1 PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/picture.tcl
 
+# Floorplan picture of the final layout for the README: macros by role, placed cells and the north pins. The
+# labels need the viewer's GUI, run offscreen. The render has thousands of grey shades, so it is cut to 64 colours
+# to keep the file small.
+PICTURE_DIR = build/picture
+
+.PHONY: floorplan-picture
+floorplan-picture: $(PICTURE_DIR)/vmg_floorplan.png
+
+$(PICTURE_DIR)/vmg_floorplan.png: $(LAYOUT_DIR)/vmg_final.def flow/floorplan_picture.tcl
+	mkdir -p $(PICTURE_DIR)
+	DEF=$< IMAGE=$(PICTURE_DIR)/vmg_floorplan_full.png PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) -gui \
+		flow/floorplan_picture.tcl
+	magick $(PICTURE_DIR)/vmg_floorplan_full.png -alpha off +dither -colors 64 -strip $@
+
 # Clock checks of the final layout: the skew schedule, and insertion delay and skew outside the scheduled groups
 skew-schedule: $(FLOW_DIR)/skew_schedule_6_final.rpt
 	@tail -1 $<
