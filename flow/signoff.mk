@@ -55,6 +55,7 @@ signoff: $(FINAL_TARGETS)
 	check scan-shift scan-shift SCAN_DATABASE=$(FINAL_DB) SCAN_NETLIST=$(SCAN_DIR)/vmg_final.v; \
 	check hold-share hold-share CHECK_LAYOUT=$(FINAL_DB); \
 	check slvt-share slvt-share CHECK_LAYOUT=$(FINAL_DB); \
+	check hold-classes hold-classes CHECK_LAYOUT=$(FINAL_DB) HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef; \
 	check fourstate fourstate; \
 	check check-floorplan check-floorplan-final; \
 	check skew-schedule skew-schedule; \
