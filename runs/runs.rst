@@ -74,3 +74,14 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 52,196
      - 8,023
      - :doc:`r05_signoff_pass`
+   * - r06
+     - fd9c221
+     - release bars on the r05 layout, SIGNOFF PASS
+     - +78.2
+     - 0
+     - +10.7
+     - 1
+     - 0
+     - 52,196
+     - 8,023
+     - :doc:`r06_release_bars`
