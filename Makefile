@@ -74,7 +74,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST)
 
 $(RESULTS)/1_2_yosys.sdc: $(STAMPS)/flow_sdc.md5
 	mkdir -p $(RESULTS)
-	cp $< $@
+	cp constraints/vmg_flow.sdc $@
 
 # Floorplan: outline, pins, scan swap, macros, taps and power grid
 floorplan: $(DEFS)/2_floorplan.def
