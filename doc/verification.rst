@@ -117,9 +117,15 @@ after the command on the final layout. Each was seen to fail once on a deliberat
    * - ``scripts/report_slvt_share.tcl``
      - SLVT cells at most 25% of standard cells
      - a DEF with every RVT cell changed to SLVT (93%)
+   * - ``scripts/report_hold_classes.tcl``
+     - every hold buffer sorted into one class of path, with area and worst fast-corner hold slack per class
+     - a database with one hold buffer's output left open (8 buffers fit no class), a database from before hold
+       repair, and parasitics of another layout
    * - ``make scan-shift``
-     - every chain carries its pattern from scan_in to scan_out in exactly its length, with its inversion parity
-     - a flop's scan enable tied low, a clock gate's test enable tied low, a flop bypassed
+     - every chain carries its pattern from scan_in to scan_out in exactly its length, with its inversion parity,
+       and every flop and lockup latch holds its bit in the order and parity of the handed-off chain description
+     - a flop's scan enable tied low, a clock gate's test enable tied low, a flop bypassed; a description with two
+       flops swapped, a flop's or a chain's parity flipped, or a latch moved by one flop
    * - ``make fourstate``
      - no control output unknown after reset
      - RTL copies with an unreset ready flop and an unreset register
