@@ -5,48 +5,61 @@ HANDOFF_DB ?= $(FINAL_DB)
 HANDOFF_GDS ?= $(LAYOUT_DIR)/vmg_final.gds
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast typical
-HANDOFF_SDC = vmg_func.sdc vmg_shift.sdc vmg_ports.sdc vmg_crossings.sdc
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TIMER = sta -no_init -exit
+SIGNOFF_REPORT ?= build/signoff/vmg/report.json
+
+# For each mode and corner, the block's own constraints and the clock latencies for a top that uses the model
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	vmg_$(mode)_$(corner).sdc vmg_model_$(mode)_$(corner).sdc))
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/vmg.gds $(HANDOFF_DIR)/vmg.lef $(HANDOFF_DIR)/vmg.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).lib $(HANDOFF_DIR)/vmg_$(corner).spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).lib $(HANDOFF_DIR)/vmg_shift_$(corner).lib \
+		$(HANDOFF_DIR)/vmg_$(corner).spef) \
 	$(addprefix $(HANDOFF_DIR)/constraints/,$(HANDOFF_SDC)) $(HANDOFF_DIR)/pin_order.tcl \
 	$(HANDOFF_DIR)/skew_schedule.tcl
+
+# Checks: the constraints with the netlist, and the exit test of the model and the abstract
+HANDOFF_CHECKS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(HANDOFF_WORK)/constraints_$(mode)_$(corner).log))
+EXIT_DIR = $(HANDOFF_DIR)/exit
+EXIT_LEF ?= $(HANDOFF_DIR)/vmg.lef
+EXIT_TESTS = $(EXIT_DIR)/$(notdir $(EXIT_LEF)).log \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(EXIT_DIR)/exit_$(mode)_$(corner).log))
 
 # A view that is missing or empty stops the rule
 handoff_written = test -s $(1) || { echo "handoff: $(1) is missing or empty"; false; }
 
-.PHONY: handoff
+.PHONY: handoff exit-test
 
-handoff: $(HANDOFF_VIEWS)
-	@for sdc in $(addprefix $(HANDOFF_DIR)/constraints/,$(HANDOFF_SDC)); do \
-		for sourced in $$(sed -n 's|^source constraints/||p' $$sdc); do \
-			test -s $(HANDOFF_DIR)/constraints/$$sourced \
-				|| { echo "handoff: $$sdc sources $$sourced, which is not handed off"; exit 1; }; \
-		done; \
-	done
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(EXIT_TESTS)
+	@! grep -n -E '^source |/opt/signoff|at_mean_arrival' $(addprefix $(HANDOFF_DIR)/constraints/,$(HANDOFF_SDC)) \
+		|| { echo "handoff: the constraints above do not stand alone"; false; }
 	@echo "handoff: views of $(HANDOFF_DB) in $(HANDOFF_DIR)"
 	@for view in $(HANDOFF_VIEWS); do \
 		size=$$(wc -c < $$view) || exit 1; \
 		printf '%12d  %s\n' $$size $$view; \
 	done
 
-# Layout
+# Layout. The abstract must match the die, the pin order and the layers, or it is not kept.
+HANDOFF_DIE = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
+LEF_CHECK = TECH_LEF=$(TECH_LEF) DIE_AREA="$(HANDOFF_DIE)" PIN_ORDER=constraints/pin_order.tcl $(VIEWER) \
+	flow/check_lef.tcl
+
 $(HANDOFF_DIR)/vmg.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 	@$(call handoff_written,$@)
 
-$(HANDOFF_DIR)/vmg.lef: $(HANDOFF_DB) flow/handoff_lef.tcl flow/check_lef.tcl
+$(HANDOFF_DIR)/vmg.lef: $(HANDOFF_DB) flow/handoff_lef.tcl flow/check_lef.tcl constraints/pin_order.tcl flow/config.mk
 	@mkdir -p $(HANDOFF_WORK)
 	rm -f $@
 	ODB=$(HANDOFF_DB) LEF=$@ $(LAYOUT) flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
 		|| { tail $(HANDOFF_WORK)/lef.log; false; }
 	@$(call handoff_written,$@)
-	TECH_LEF=$(TECH_LEF) LEF=$@ $(VIEWER) flow/check_lef.tcl > $(HANDOFF_WORK)/lef_check.log 2>&1 \
-		|| { tail $(HANDOFF_WORK)/lef_check.log; rm -f $@; false; }
+	LEF=$@ $(LEF_CHECK) > $(HANDOFF_WORK)/lef_check.log 2>&1 || { tail $(HANDOFF_WORK)/lef_check.log; rm -f $@; false; }
 	@grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/lef_check.log
 
 # Netlist
@@ -57,38 +70,137 @@ $(HANDOFF_DIR)/vmg.v: $(HANDOFF_DB) flow/handoff_netlist.tcl
 		|| { tail $(HANDOFF_WORK)/netlist.log; false; }
 	@$(call handoff_written,$@)
 
-# Timing views take the functional constraints without the port drivers, because the model would count a clock port's
+# Timing views take each mode's constraints without the port drivers, because the model would count a clock port's
 # driving cell into every arc of that clock.
-$(HANDOFF_WORK)/vmg_views.sdc: constraints/vmg_func.sdc constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
+$(HANDOFF_WORK)/vmg_views_ports.sdc: constraints/vmg_ports.sdc
 	@mkdir -p $(@D)
-	sed '/^set_driving_cell /d' constraints/vmg_ports.sdc > $(@D)/vmg_views_ports.sdc
-	sed 's|^source constraints/vmg_ports.sdc$$|source $(@D)/vmg_views_ports.sdc|' constraints/vmg_func.sdc > $@
-	@grep -q '^source $(@D)/vmg_views_ports.sdc$$' $@ \
-		|| { echo "handoff: constraints/vmg_func.sdc no longer sources constraints/vmg_ports.sdc"; rm -f $@; false; }
-	@! grep -n set_driving_cell $@ $(@D)/vmg_views_ports.sdc constraints/vmg_crossings.sdc \
+	sed '/^set_driving_cell /d' $< > $@
+	@! grep -n set_driving_cell $@ || { echo "handoff: a driving cell is left in $@"; rm -f $@; false; }
+
+$(HANDOFF_WORK)/vmg_views_%.sdc: constraints/vmg_%.sdc $(HANDOFF_WORK)/vmg_views_ports.sdc constraints/vmg_crossings.sdc
+	sed 's|^source constraints/vmg_ports.sdc$$|source $(HANDOFF_WORK)/vmg_views_ports.sdc|' $< > $@
+	@grep -q '^source $(HANDOFF_WORK)/vmg_views_ports.sdc$$' $@ \
+		|| { echo "handoff: $< no longer sources constraints/vmg_ports.sdc"; rm -f $@; false; }
+	@! grep -n set_driving_cell $@ constraints/vmg_crossings.sdc \
 		|| { echo "handoff: a driving cell is left in the constraints of the timing views"; rm -f $@; false; }
 
 # Liberty and SPEF at each corner, each in a session of its own, because with several corners loaded every view
-# gets the slow clock-to-output. The kit's extraction rules hold one RC set, so the three SPEF files agree.
-$(HANDOFF_DIR)/vmg_%.lib $(HANDOFF_DIR)/vmg_%.spef: $(HANDOFF_DB) $(HANDOFF_WORK)/vmg_views.sdc \
-		flow/handoff_timing.tcl flow/check_liberty.tcl
-	@mkdir -p $(HANDOFF_WORK)
-	rm -f $(HANDOFF_DIR)/vmg_$*.lib $(HANDOFF_DIR)/vmg_$*.spef
-	CORNER=$* ODB=$(HANDOFF_DB) SDC=$(HANDOFF_WORK)/vmg_views.sdc LIBERTY=$(HANDOFF_DIR)/vmg_$*.lib \
-		SPEF=$(HANDOFF_DIR)/vmg_$*.spef PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) flow/handoff_timing.tcl \
-		> $(HANDOFF_WORK)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$*.log; false; }
-	@grep -E '^(worst slack|WARNING)' $(HANDOFF_WORK)/timing_$*.log | sed 's/^/$*: /'
-	@$(call handoff_written,$(HANDOFF_DIR)/vmg_$*.lib)
-	LIBERTY=$(HANDOFF_DIR)/vmg_$*.lib $(TIMER) flow/check_liberty.tcl > $(HANDOFF_WORK)/liberty_check_$*.log 2>&1 \
-		|| { tail $(HANDOFF_WORK)/liberty_check_$*.log; rm -f $(HANDOFF_DIR)/vmg_$*.lib; false; }
-	@grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/liberty_check_$*.log
-	@$(call handoff_written,$(HANDOFF_DIR)/vmg_$*.spef) || { rm -f $(HANDOFF_DIR)/vmg_$*.lib; false; }
+# gets the slow clock-to-output. The kit's extraction rules hold one RC set, so the three SPEF files agree. The
+# functional session extracts, and the shift session reads its SPEF. Each session also writes the latencies that
+# put the model's clock pins where the block's mean register arrival meets the neighbours' clock edge.
+# $(1) mode, $(2) corner, $(3) Liberty
+handoff_timing = CORNER=$(2) MODE=$(1) ODB=$(HANDOFF_DB) SDC=$(HANDOFF_WORK)/vmg_views_$(1).sdc LIBERTY=$(3) \
+		SPEF=$(HANDOFF_DIR)/vmg_$(2).spef LATENCY=$(HANDOFF_DIR)/constraints/vmg_model_$(1)_$(2).sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; false; }; \
+	grep -E '^(worst slack|mean insertion|WARNING)' $(HANDOFF_WORK)/timing_$(1)_$(2).log | sed 's/^/$(1) $(2): /'; \
+	$(call handoff_written,$(3)); \
+	LIBERTY=$(3) $(TIMER) flow/check_liberty.tcl > $(HANDOFF_WORK)/liberty_check_$(1)_$(2).log 2>&1 \
+		|| { tail $(HANDOFF_WORK)/liberty_check_$(1)_$(2).log; rm -f $(3); false; }; \
+	grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/liberty_check_$(1)_$(2).log; \
+	$(call handoff_written,$(HANDOFF_DIR)/constraints/vmg_model_$(1)_$(2).sdc) || { rm -f $(3); false; }
 
-# Constraints by mode, with the files that they source
-$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+HANDOFF_FUNCTIONAL = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).lib)
+HANDOFF_SHIFT = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_shift_$(corner).lib)
+
+$(HANDOFF_FUNCTIONAL): $(HANDOFF_DIR)/vmg_%.lib: $(HANDOFF_DB) $(HANDOFF_WORK)/vmg_views_func.sdc \
+		flow/handoff_timing.tcl flow/check_liberty.tcl
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/constraints
+	rm -f $@ $(HANDOFF_DIR)/vmg_$*.spef
+	@EXTRACT=1 $(call handoff_timing,func,$*,$@)
+	@$(call handoff_written,$(HANDOFF_DIR)/vmg_$*.spef) || { rm -f $@; false; }
+
+$(HANDOFF_SHIFT): $(HANDOFF_DIR)/vmg_shift_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/vmg_%.lib \
+		$(HANDOFF_WORK)/vmg_views_shift.sdc flow/handoff_timing.tcl flow/check_liberty.tcl
+	rm -f $@
+	@$(call handoff_timing,shift,$*,$@)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).spef): $(HANDOFF_DIR)/vmg_%.spef: \
+	$(HANDOFF_DIR)/vmg_%.lib ;
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/constraints/vmg_model_func_$(corner).sdc): \
+	$(HANDOFF_DIR)/constraints/vmg_model_func_%.sdc: $(HANDOFF_DIR)/vmg_%.lib ;
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/constraints/vmg_model_shift_$(corner).sdc): \
+	$(HANDOFF_DIR)/constraints/vmg_model_shift_%.sdc: $(HANDOFF_DIR)/vmg_shift_%.lib ;
+
+# OpenSTA times no register behind a clock gate whose test enable is held at 1 (scan shift) while the gate's
+# falling clock arc carries its condition. The constraints are measured and checked with a run-time copy of the
+# kit's sequential views without that condition, one line in each ICG cell.
+HANDOFF_SEQUENTIAL = $(HANDOFF_WORK)/liberty
+HANDOFF_SEQUENTIAL_VIEWS = $(foreach vt,R L SL,$(foreach kind,SS FF TT, \
+	$(HANDOFF_SEQUENTIAL)/asap7sc7p5t_SEQ_$(vt)VT_$(kind)_nldm_220123.lib))
+
+$(HANDOFF_SEQUENTIAL)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
-	@$(call handoff_written,$@)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
+	@test $$(grep -c 'cell (ICG' $<) -eq $$(($$(wc -l < $<) - $$(wc -l < $@))) \
+		|| { echo "handoff: the clock gates of $< no longer have the expected condition"; rm -f $@; false; }
+
+# Constraints that stand alone, one file for each mode and corner, with the mean clock arrivals measured on the
+# final layout and its hand-off SPEF, in the timer that sign-off uses
+$(HANDOFF_WORK)/vmg.def: $(HANDOFF_DB) flow/write_def.tcl
+	@mkdir -p $(@D)
+	ODB=$< DEF=$@ $(LAYOUT) flow/write_def.tcl > $(HANDOFF_WORK)/def.log 2>&1 || { tail $(HANDOFF_WORK)/def.log; false; }
+
+# $(1) mode, $(2) corner
+handoff_constraints = MODE=$(1) CORNER=$(2) DATABASE=$(HANDOFF_DB) DEF=$(HANDOFF_WORK)/vmg.def \
+		SPEF=$(HANDOFF_DIR)/vmg_$(2).spef OUTPUT=$@ \
+		SEQUENTIAL_DIR=$(HANDOFF_SEQUENTIAL) PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/handoff_constraints.tcl \
+		> $(HANDOFF_WORK)/constraints_$(1)_$(2).gen.log 2>&1 \
+		|| { tail $(HANDOFF_WORK)/constraints_$(1)_$(2).gen.log; rm -f $@; false; }; \
+	grep '^mean arrival' $(HANDOFF_WORK)/constraints_$(1)_$(2).gen.log | sed 's/^/$(1) $(2): /'; \
+	$(call handoff_written,$@)
+
+$(HANDOFF_DIR)/constraints/vmg_func_%.sdc: $(HANDOFF_WORK)/vmg.def $(HANDOFF_DIR)/vmg_%.spef \
+		$(HANDOFF_SEQUENTIAL_VIEWS) flow/handoff_constraints.tcl constraints/vmg_func.sdc constraints/vmg_ports.sdc \
+		constraints/vmg_crossings.sdc
+	@mkdir -p $(@D)
+	@$(call handoff_constraints,func,$*)
+
+$(HANDOFF_DIR)/constraints/vmg_shift_%.sdc: $(HANDOFF_WORK)/vmg.def $(HANDOFF_DIR)/vmg_%.spef \
+		$(HANDOFF_SEQUENTIAL_VIEWS) flow/handoff_constraints.tcl constraints/vmg_shift.sdc constraints/vmg_ports.sdc
+	@mkdir -p $(@D)
+	@$(call handoff_constraints,shift,$*)
+
+# Each set of constraints with the hand-off netlist and SPEF: nothing unconstrained, slack against sign-off
+$(HANDOFF_WORK)/constraints_%.log: $(HANDOFF_DIR)/constraints/vmg_%.sdc $(HANDOFF_DIR)/vmg.v \
+		$(HANDOFF_SEQUENTIAL_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).spef) \
+		flow/check_handoff_constraints.tcl $(wildcard $(SIGNOFF_REPORT))
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) NETLIST=$(HANDOFF_DIR)/vmg.v \
+		SPEF=$(HANDOFF_DIR)/vmg_$(word 2,$(subst _, ,$*)).spef SDC=$< SEQUENTIAL_DIR=$(HANDOFF_SEQUENTIAL) \
+		SIGNOFF_REPORT=$(SIGNOFF_REPORT) UNTIMED=$(HANDOFF_WORK)/untimed_$*.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(TIMER) flow/check_handoff_constraints.tcl > $@.tmp 2>&1 || { grep -E '^(FAIL|Error)' $@.tmp; false; }
+	mv $@.tmp $@
+	@grep -E '^(PASS|worst)' $@
+
+# Exit test: the abstract read back against the die, the pin order and the model's pins, and the model in a small
+# top at each corner, with every neighbour at its budget
+exit-test: $(EXIT_TESTS)
+	@cat $(EXIT_TESTS) | grep -E '^PASS'
+
+$(EXIT_DIR)/$(notdir $(EXIT_LEF)).log: $(EXIT_LEF) $(HANDOFF_DIR)/vmg_slow.lib flow/check_lef.tcl \
+		constraints/pin_order.tcl flow/config.mk
+	@mkdir -p $(@D)
+	LEF=$(EXIT_LEF) LIBERTY=$(HANDOFF_DIR)/vmg_slow.lib $(LEF_CHECK) > $@.tmp 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $@.tmp; false; }
+	mv $@.tmp $@
+	@grep -E '^PASS' $@
+
+# $(1) mode, $(2) corner, $(3) Liberty
+exit_test = MODE=$(1) CORNER=$(2) LIBERTY=$(3) LATENCY=$(HANDOFF_DIR)/constraints/vmg_model_$(1)_$(2).sdc \
+		UNTIMED=$(HANDOFF_WORK)/untimed_$(1)_$(2).txt WORK=$(EXIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(TIMER) flow/exit_test.tcl > $@.tmp 2>&1 || { grep -E '^(FAIL|Error)' $@.tmp; false; }; \
+	mv $@.tmp $@; \
+	grep -E '^PASS' $@
+
+$(EXIT_DIR)/exit_func_%.log: $(HANDOFF_DIR)/vmg_%.lib $(HANDOFF_DIR)/constraints/vmg_model_func_%.sdc \
+		$(HANDOFF_WORK)/constraints_func_%.log flow/exit_test.tcl
+	@mkdir -p $(@D)
+	@$(call exit_test,func,$*,$(HANDOFF_DIR)/vmg_$*.lib)
+
+$(EXIT_DIR)/exit_shift_%.log: $(HANDOFF_DIR)/vmg_shift_%.lib $(HANDOFF_DIR)/constraints/vmg_model_shift_%.sdc \
+		$(HANDOFF_WORK)/constraints_shift_%.log flow/exit_test.tcl
+	@mkdir -p $(@D)
+	@$(call exit_test,shift,$*,$(HANDOFF_DIR)/vmg_shift_$*.lib)
 
 $(HANDOFF_DIR)/pin_order.tcl: constraints/pin_order.tcl
 	@mkdir -p $(@D)

@@ -1,0 +1,129 @@
+# Hand-off constraints of one mode and corner, read by the timer with the hand-off netlist and parasitics alone
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set kind [dict get {slow SS fast FF typical TT} $corner]
+
+# Cell views of this corner. The sequential views come from the run-time copy that handoff.mk makes.
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {R L SL} {
+  read_liberty $::env(SEQUENTIAL_DIR)/asap7sc7p5t_SEQ_${vt}VT_${kind}_nldm_220123.lib
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${kind}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kind}_nldm_220122.lib.gz
+}
+foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_verilog $::env(NETLIST)
+link_design vmg_top
+read_spef $::env(SPEF)
+read_sdc $::env(SDC)
+
+# Nothing unconstrained. A register whose clock pin case analysis holds still is stopped on purpose (in shift, the
+# SRAMs, whose clock comes from core_clk alone), and an asynchronous input has a bound instead of an input delay.
+set stopped {}
+foreach pin [all_registers -clock_pins] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    dict set stopped [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+proc bounded {name} {
+  set port [get_ports -quiet $name]
+  expr {[llength $port] && [llength [find_timing_paths -from $port -path_delay max -group_path_count 1]]}
+}
+set failed 0
+foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+  set names [lrange $finding 1 end]
+  set open [lmap name $names {
+    expr {[dict exists $stopped [file dirname $name]] || [bounded $name] ? [continue] : $name}
+  }]
+  if {[llength $open] || ![llength $names]} {
+    puts "FAIL [regsub {^Warning: } [lindex $finding 0] {}] [join [lrange $open 0 9] {, }]"
+    set failed 1
+  } else {
+    puts "[lindex $finding 0] All are stopped by case analysis or bounded: [join [lrange $names 0 3] {, }]"
+  }
+}
+
+# Worst slack of each interface, from its input ports and to its output ports
+set interfaces {
+  samples {smp_valid smp_sof smp_eof smp_track[*] smp_data[*] smp_ready}
+  records {rec_ready rec_valid rec_data[*]}
+  fabric {hresetn hsel htrans[*] hwrite hsize[*] hready haddr[*] hwdata[*] hrdata[*] hreadyout hresp}
+  test {scan_mode scan_en scan_in[*] scan_out[*]}
+  resets {core_rst_n smp_rst_n}
+}
+set timed {}
+proc port_slack {ports side direction} {
+  global timed
+  set worst ""
+  foreach port [get_ports $ports] {
+    if {[get_property $port direction] ne $direction} continue
+    set from_to [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach path [find_timing_paths $from_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      dict set timed [get_full_name $port] 1
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+puts [format "%-8s %10s %10s %10s %10s   (ps)" interface "in setup" "in hold" "out setup" "out hold"]
+dict for {interface ports} $interfaces {
+  set row {}
+  foreach direction {input output} {
+    foreach side {max min} {
+      set slack [port_slack $ports $side $direction]
+      lappend row [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
+      if {$slack ne "" && $slack < 0} {
+        set failed 1
+      }
+    }
+  }
+  puts [format "%-8s %10s %10s %10s %10s" $interface {*}$row]
+}
+
+# Ports without a timed path, clocks aside, for the exit test to hold the model to
+set untimed [lsort [lmap port [get_ports *] {
+  set name [get_full_name $port]
+  expr {[dict exists $timed $name] || $name in {core_clk smp_clk hclk scan_clk} ? [continue] : $name}
+}]]
+set channel [open $::env(UNTIMED) w]
+puts $channel [join $untimed \n]
+close $channel
+puts "not timed: [join $untimed {, }]"
+
+# Worst slack against the last sign-off run of the same mode and corner
+package require json
+set figures {}
+if {[file exists $::env(SIGNOFF_REPORT)]} {
+  set channel [open $::env(SIGNOFF_REPORT)]
+  set figures [dict get [json::json2dict [read $channel]] figures]
+  close $channel
+}
+foreach {side check} {max setup min hold} {
+  set key ${check}_slack_${mode}_${kind}_ns
+  if {![dict exists $figures $key]} {
+    puts "FAIL $::env(SIGNOFF_REPORT) gives no $key"
+    set failed 1
+    continue
+  }
+  set ours [worst_slack -$side]
+  set theirs [expr {[dict get $figures $key] * 1000}]
+  set gap [expr {$ours - $theirs}]
+  puts [format "worst %s slack: %.1f ps here, %.1f ps in sign-off (%+.1f)" $check $ours $theirs $gap]
+  if {$ours < 0} {
+    set failed 1
+  }
+}
+
+if {$failed} {
+  puts "FAIL $::env(SDC) with the hand-off netlist at $corner"
+  exit 1
+}
+puts "PASS $::env(SDC) with the hand-off netlist at $corner: nothing unconstrained, every slack positive"
