@@ -40,9 +40,9 @@ foreach clock [all_clocks] {
   puts "mean arrival of $name: [dict get $arrivals $name] ps"
 }
 
-# Each command of a constraint file, with the sourced files of the project inlined and the sign-off command's own procedures left out.
-# A budget that counts from the mean arrival is moved to the clock's edge. The arrival is added to an input delay
-# and taken off an output delay, because the neighbour launches and captures at the mean arrival.
+# Each command of a constraint file, with the sourced files of the project inlined and the sign-off command's own
+# procedures left out. A budget that counts from the mean arrival is moved to the clock's edge. The arrival is added
+# to an input delay and taken off an output delay, because the neighbour launches and captures at the mean arrival.
 proc stand_alone {file} {
   global arrivals
   set channel [open $file]
