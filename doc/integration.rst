@@ -3,13 +3,69 @@ Integration notes
 
 VMG is delivered as one hard block, ``vmg``, with top module ``vmg_top``. All 266 signal pins sit on the north
 edge, so the three neighbours abut along that edge only. This note gives what chip integration needs beyond the
-interface specification.
+interface specification: the views, the pin order, the budgets and how a top clocks the block so that they hold,
+the skew schedule inside it, its supply, its hold margin and its scan chains.
+
+Figures here come from the final layout of run r06 unless another run is named. Every timing and power figure that
+involves an SRAM rests on the macros' typical-only views (timing derated by 10%), so such figures are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into ``build/handoff/`` and then runs the exit test below. The
+slow, typical and fast corners are SS (0.63 V, 100 C), TT and FF of the kit's libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - use
+   * - ``vmg.gds``
+     - the final layout
+     - the top's GDS merge
+   * - ``vmg.lef``
+     - abstract: 221.184 x 139.860 um, signal pins on M5 at the north edge, supply pins on M9, obstructions
+     - placement and routing of the top
+   * - ``vmg_slow.lib``, ``vmg_typical.lib``, ``vmg_fast.lib``
+     - timing model of functional mode, one per corner (library ``vmg_top_func_<corner>``)
+     - the top's timing with the block as one cell
+   * - ``vmg_shift_<corner>.lib``
+     - timing model of scan shift, one per corner
+     - the top's timing of the test ports
+   * - ``constraints/vmg_model_<mode>_<corner>.sdc``
+     - the clock latency of each of the model's clock pins
+     - read with the model, see below
+   * - ``vmg.v``, ``vmg_<corner>.spef``
+     - netlist of the final layout and its extracted parasitics (one RC set, so the three files agree)
+     - flat timing, gate-level simulation and equivalence at the top
+   * - ``constraints/vmg_<mode>_<corner>.sdc``
+     - the block's own constraints of one mode at one corner: clocks and uncertainties, case analysis, drivers and
+       loads, derates, port budgets and crossings
+     - flat timing of ``vmg.v`` at that corner
+   * - ``pin_order.tcl``
+     - the pin order of the north edge
+     - the neighbours' pin placement
+   * - ``skew_schedule.tcl``
+     - the scheduled clock groups, offsets and reasons
+     - reference only, the offsets are inside the block
+   * - ``vmg_scan_chains.txt``
+     - the scan chains, in shift order with parity and lockup latches
+     - the test controller's patterns
+
+The project's own constraints in ``constraints/`` source a procedure file of the sign-off command and measure the
+mean register arrival in the session, so a top should not read them. The hand-off constraints state that arrival
+as a number instead, measured on the final layout at their corner, so each is read only at its own corner.
+
+The SRAM macros have typical views only, for timing and power, and serve every corner with a 10% timing derate.
+Every figure of these views that involves an SRAM is an estimate.
 
 Pin order
 ---------
 
-The pins run from west to east in four groups, in the order written in ``constraints/pin_order.tcl``. That file is
-the single source of the order, and the floorplan places the pins from it.
+The pins run from west to east in five groups, in the order written in ``constraints/pin_order.tcl``. That file is
+the single source of the order, and the floorplan places the pins from it. Pins are on M5. Signals use M2 to M7
+inside the block, and M8 and M9 carry only the supply mesh.
 
 .. list-table::
    :header-rows: 1
@@ -33,15 +89,12 @@ the single source of the order, and the floorplan places the pins from it.
      - test controller
      - scan_clk, scan_mode, scan_en, scan_in[7:0], scan_out[7:0] (east end)
 
-Pins are on M5. Signals use M2 to M7 inside the block, and M8 and M9 carry only the supply mesh. The block's
-supply pins are its M9 straps.
-
 Timing budgets
 --------------
 
-Port delays count from the mean clock arrival at the block's registers, so a neighbour's budget does not depend on
-the block's insertion delay. Inputs are driven by BUFx2_ASAP7_75t_R (clocks by BUFx4_ASAP7_75t_R) and outputs
-drive 5 fF.
+Each neighbour owns the part of the period outside the block. Port delays count from the mean clock arrival at the
+block's registers of that clock, so a neighbour's budget does not depend on the block's insertion delay. Inputs are
+driven by BUFx2_ASAP7_75t_R (clocks by BUFx4_ASAP7_75t_R) and outputs drive 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -66,14 +119,191 @@ core_rst_n and smp_rst_n are asynchronous inputs. They are released inside the b
 and their paths are bounded to one core period. hresetn must be asserted and released synchronously to hclk, as
 AHB-Lite requires, because the slave takes an address phase in the first hclk cycle after its release.
 
-Clocks and modes
-----------------
+Clocking the block
+------------------
+
+Each clock pin drives a tree inside the block. The table gives the insertion delay from the pin to the mean arrival
+at the block's registers of that clock (macros and clock gates left out), measured on the final layout with one
+corner loaded at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - core_clk
+     - 296.1 ps
+     - 214.9 ps
+     - 169.6 ps
+   * - smp_clk
+     - 142.8 ps
+     - 105.5 ps
+     - 84.3 ps
+   * - hclk
+     - 147.8 ps
+     - 109.0 ps
+     - 87.2 ps
+   * - scan_clk (shift)
+     - 302.9 ps
+     - 223.5 ps
+     - 178.3 ps
+
+A top's clock tree must reach each of the block's clock pins earlier than its own registers by that delay, so that
+the block's registers and the neighbours' registers see the same edge on average and the budgets above hold as
+written. The latency files give this for every clock pin. In functional mode at the slow
+corner, for example:
+
+.. code-block:: tcl
+
+   set vmg_instance u_vmg
+   set_clock_latency -296.1 [get_pins $vmg_instance/core_clk]
+   set_clock_latency -142.8 [get_pins $vmg_instance/smp_clk]
+   set_clock_latency -147.8 [get_pins $vmg_instance/hclk]
+
+These lines serve a top's timing before its tree is built and give the tree builder its target for the pins. Once
+the top's clocks are propagated through a built tree, they are taken out. Note that the model's clock-tree arcs for
+core_clk run from the earliest to the latest register (184 to 360 ps at SS), so a tree builder that takes its
+target from the model's arcs must be given the mean above instead.
+
+A top that times the block by its model reads the latency file of the same mode and corner and derates the model by
+5% early and late (``set_timing_derate -early 0.95`` and ``-late 1.05``). The model's clock-to-output arcs are
+nominal, while its setup and hold arcs already carry the derate. A top that times the block flat, from ``vmg.v``
+and ``vmg_<corner>.spef``, reads ``constraints/vmg_<mode>_<corner>.sdc`` of that corner instead.
+
+In scan shift the clock gates' test enables are held high. With the kit's sequential views OpenSTA then leaves every
+register behind a clock gate unclocked, because of a condition on the gate's falling clock arc. ``make handoff``
+measures and checks the shift constraints with a run-time copy of those views without that condition, and a top
+that times shift in OpenSTA must do the same.
+
+Exit test
+~~~~~~~~~
+
+``make handoff`` ends with the exit test, ``make exit-test``. It reads the LEF back (size equal to the die, every
+signal pin on the north edge on M5 in the written order, the same pins as the model, VDD and VSS on M9), then puts
+the model into a small top at each corner in both modes, with every neighbour modelled by exactly its budget and the
+clock pins at the latencies above, and times setup and hold on every port. It fails when any port misses, and was
+seen to fail with the records budget raised from 445 to 800 ps and with a LEF in which smp_data[3] and smp_data[4]
+were swapped. Its port slacks agree with flat timing of the hand-off netlist within 4 ps in most cases, and are
+compared with sign-off's in the record of run r07.
+
+The skew schedule
+-----------------
+
+Inside the block, core_clk is skewed on purpose at six groups of clock pins. The offsets count from the mean arrival
+at the other core_clk registers, are set by the clock scripts from the table in ``flow/skew_schedule.tcl`` (handed
+off as ``skew_schedule.tcl``), and are checked on the routed design by ``scripts/report_skew_schedule.tcl``. They are
+the block's own business. A top must not retime, rebuffer or move the block's clock pins relative to each other,
+because there is only one pin per clock and the offsets lie entirely inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - members
+     - plan (SS)
+     - routed mean, SS
+     - routed mean, FF
+     - reason
+   * - posterior read
+     - rclk of the 8 posterior macros
+     - -100 ps
+     - -97.2 ps
+     - -50.3 ps
+     - the macro's 240 ps clock-to-output starts the read path into the lane registers
+   * - posterior write
+     - wclk of the 8 posterior macros
+     - +40 ps
+     - +42.7 ps
+     - +31.1 ps
+     - the add-write path ends at the macro's 55 ps setup
+   * - decoder macros
+     - clk of the 2 difference and 2 sign macros
+     - -80 ps
+     - -84.1 ps
+     - -46.6 ps
+     - difference and sign read data feed the subtract and add stages
+   * - sample buffers
+     - clk of the 4 sample buffers
+     - -60 ps
+     - -66.3 ps
+     - -34.0 ps
+     - sample read data feeds the branch metrics
+   * - ACS
+     - path-metric, decision and metric-difference registers of both detectors (272)
+     - 0 ps
+     - -1.8 ps
+     - -2.5 ps
+     - the loop can't borrow time, and the paths into and out of it keep slack
+   * - lanes
+     - decoder registers that capture posterior read data (256)
+     - +40 ps
+     - +38.8 ps
+     - +21.4 ps
+     - lends time to the posterior read path
+
+Every group lies within 20 ps of plan at the slow corner (worst 10.5 ps, the lanes). At the fast corner buffer delay
+roughly halves, so the offsets shrink with it. Those offsets are reported and not held to a plan.
+
+Supply
+------
+
+The block has one supply, VDD at 0.7 V, with ground VSS. Its supply pins are its M9 straps: 20 VDD and 20 VSS
+straps, each 1.6 um wide, running north to south over the core from y = 2.151 um to 137.709 um. Each net repeats
+every 10.8 um, VSS from x = 3.36 um and VDD from x = 8.76 um (left edges), so the two alternate every 5.4 um. An M8
+mesh of the same width and pitch lies under them, and M7, M6 and M5 straps and the M1 and M2 rails complete the
+grid. A top joins the block by landing its own supply on these M9 straps. Its signal routing must not cross the
+block on M8 or M9.
+
+On the workload run of the testbench the block takes 124.9 mW at TT, of which the macros take 106.6 mW (run r06,
+an estimate, since the macros' power is what their views state). Fed at every one of its M9 straps, the block's own
+static drop is 1.98% on VDD (13.9 mV) and 1.90% on VSS (13.3 mV), worst at a posterior macro. The limit of 3% per
+rail is shared between the levels, because their drops add, so the block leaves the top 1.02% (7.1 mV) on VDD and
+1.10% on VSS from the bumps to the block's M9 straps.
+
+Hold margin
+-----------
+
+At the fast corner the block's worst hold slack is +10.7 ps, on the write data of the sample FIFO's SRAM, whose
+hold time comes from a typical-only view. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
+block alone, which leaves +4.7 to +6.7 ps, with the block's 8 ps hold uncertainty still in every check. Scan links
+and the other register paths keep at least +13.4 ps inside the block. The 5,463 hold buffers (5.51% of the
+standard-cell area) are broken down by class of path in the record of run r06.
+
+Modes and scan
+--------------
 
 core_clk, smp_clk and hclk are asynchronous to each other, and every crossing between them is inside the block. In
-functional mode scan_mode and scan_en must be held low. For scan shift both are high, scan_clk then clocks every
-scanned register through a multiplexer at each clock root, and every clock gate is held open. The eight scan chains
-run from scan_in[i] to scan_out[i]. ASAP7's scan flop has only an inverted output, so a chain may invert the data it
-carries: the test controller must take the chain's inversion parity from the scan definition.
+functional mode scan_mode and scan_en must be held low and scan_clk low. For scan shift scan_mode and scan_en are
+high, the functional clocks are held low and both asynchronous resets released. scan_clk then clocks every scanned
+register through a multiplexer at each clock root, and every clock gate is held open.
+
+There are eight chains, from scan_in[i] to scan_out[i], of 1,280 or 1,281 flops each, 10,246 in all, with 14 lockup
+latches where a chain passes from one clock tree to another. ASAP7's scan flop has only an inverted output, so a chain
+may invert what it carries.
+
+``make handoff`` writes the scan definition for the test controller as ``vmg_scan_chains.txt``, traced from the
+hand-off netlist. Lines that begin with ``#`` are comments, and every other line is a row of fields separated by
+spaces, whose first field gives its kind. A ``chain`` row gives the chain, its scan_in and scan_out ports, its
+length in flops, its number of lockup latches and its parity. ``flop`` and ``latch`` rows list every flop and latch
+in shift order from scan_in, with chain, position, parity, cell and instance. A parity of 1 means the complement of
+the bit shifted in at scan_in, taken at scan_out for a chain and at the data input for a flop or latch. A latch row
+carries the position of the flop it follows. The scan shift simulation of the final netlist builds its testbench
+from this file and reads every flop and latch it lists, so the file and the netlist can't disagree.
+
+Chain 0, for example, has 1,281 flops, 4 lockup latches and parity 1, so scan_out[0] gives the complement of what
+went in at scan_in[0] 1,281 shift cycles earlier. It begins:
+
+.. code-block:: text
+
+   chain  0      scan_in[0]   scan_out[0]  1281   4        1
+   flop   0      1         0       SDFHx1_ASAP7_75t_R   g_half[1].u_detector.u_reliability.reliability[1015]$_SDFF_PP1_
+   latch  0      1         1       DLLx1_ASAP7_75t_R    scan_lockup_0_1
+   flop   0      2         1       SDFHx2_ASAP7_75t_R   u_config.u_ahb_regs.error_second$_SDFF_PP0_
+   flop   0      3         0       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.data_read$_SDFF_PP0_
+
+Chains 0 to 5 have 1,281 flops and invert, chains 6 and 7 have 1,280 and do not.
 
 Resets
 ------

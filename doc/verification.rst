@@ -126,6 +126,15 @@ after the command on the final layout. Each was seen to fail once on a deliberat
        and every flop and lockup latch holds its bit in the order and parity of the handed-off chain description
      - a flop's scan enable tied low, a clock gate's test enable tied low, a flop bypassed; a description with two
        flops swapped, a flop's or a chain's parity flipped, or a latch moved by one flop
+   * - ``flow/check_handoff_constraints.tcl``
+     - each hand-off constraint file, read with the hand-off netlist and SPEF in a plain timer, leaves nothing
+       unconstrained and gives no negative slack; its worst slacks are printed beside sign-off's
+     - a file with the input delay of rec_ready removed
+   * - ``make exit-test``
+     - the hand-off LEF matches the die, the pin order, the layers and the model's pins, and the timing model in a
+       small top meets every neighbour's budget on every port, in both modes at three corners
+     - the records budget raised from 445 to 800 ps, a LEF with smp_data[3] and smp_data[4] swapped, and a list of
+       untimed ports with one entry missing
    * - ``make fourstate``
      - no control output unknown after reset
      - RTL copies with an unreset ready flop and an unreset register
