@@ -93,7 +93,8 @@ Own sign-off scripts
 --------------------
 
 The sign-off command does not measure every target, so these scripts stand beside it. ``make signoff`` runs them
-after the command on the final layout. Each was seen to fail once on a deliberately broken input.
+after the command on the final layout, except the hand-off constraint check and the exit test, which ``make
+handoff`` runs. Each was seen to fail once on a deliberately broken input.
 
 .. list-table::
    :header-rows: 1
