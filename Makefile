@@ -48,7 +48,7 @@ stamp_inputs_route = flow/route_setup.tcl
 stamp_inputs_eco = flow/eco.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl flow/extract_wires.tcl
 stamp_inputs_final = flow/final_setup.tcl
 stamp_inputs_clock_reports = scripts/report_clock_tree.tcl scripts/report_skew_schedule.tcl flow/timing_session.tcl \
-	flow/extract_wires.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl constraints/vmg_flow.sdc \
+	flow/kit_views.tcl flow/extract_wires.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl constraints/vmg_flow.sdc \
 	constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
 
 $(STAMPS)/%.md5: FORCE

@@ -1,21 +1,12 @@
 # Hand-off constraints of one mode and corner, read by the timer with the hand-off netlist and parasitics alone
+source flow/kit_views.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set kind [dict get {slow SS fast FF typical TT} $corner]
 
 # Cell views of this corner. The sequential views come from the run-time copy that handoff.mk makes.
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {R L SL} {
-  read_liberty $::env(SEQUENTIAL_DIR)/asap7sc7p5t_SEQ_${vt}VT_${kind}_nldm_220123.lib
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${kind}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kind}_nldm_220122.lib.gz
-}
-foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
-}
+read_kit_liberty $kind "" $::env(SEQUENTIAL_DIR)
 
 read_verilog $::env(NETLIST)
 link_design vmg_top

@@ -1,12 +1,7 @@
 # Floorplan picture of the final layout: macros by role, placed cells and the north pins
-set lef_dir $::env(PLATFORM_DIR)/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-  read_lef $lef_dir/$macro.lef
-}
+source flow/kit_views.tcl
+
+read_kit_lef
 read_def $::env(DEF)
 
 set block [ord::get_db_block]

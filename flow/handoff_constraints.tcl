@@ -1,4 +1,5 @@
 # Stand-alone constraints of one mode at one corner, with the mean clock arrivals of the final layout as numbers
+source flow/kit_views.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -6,27 +7,10 @@ set kind [dict get {slow SS fast FF typical TT} $corner]
 
 # Cell views of this corner alone. The sequential views come from the run-time copy that handoff.mk makes, or the
 # registers behind the clock gates would have no clock arrival in scan shift.
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {R L SL} {
-  read_liberty $::env(SEQUENTIAL_DIR)/asap7sc7p5t_SEQ_${vt}VT_${kind}_nldm_220123.lib
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${kind}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kind}_nldm_220122.lib.gz
-}
-foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
-}
+read_kit_liberty $kind "" $::env(SEQUENTIAL_DIR)
 
 # Final layout with the parasitics of the hand-off
-set lef_dir $::env(PLATFORM_DIR)/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-  read_lef $lef_dir/$macro.lef
-}
+read_kit_lef
 read_def $::env(DEF)
 read_spef $::env(SPEF)
 

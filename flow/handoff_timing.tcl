@@ -1,23 +1,12 @@
 # Timing model of the final layout in one mode at one corner, with the parasitics and the clock pins' latencies
+source flow/kit_views.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set kind [dict get {slow SS fast FF typical TT} $corner]
 
 # Cell views of this corner alone
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {R L SL} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kind}_nldm_220123.lib
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${kind}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kind}_nldm_220122.lib.gz
-}
-
-# The SRAM views are typical only and serve every corner. The SDC derates them.
-foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
-}
+read_kit_liberty $kind
 
 read_db $::env(ODB)
 

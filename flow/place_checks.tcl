@@ -1,16 +1,7 @@
 # Gate of the placed design
+source flow/kit_views.tcl
 
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {R L SL} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-  foreach group {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-}
-foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-  read_liberty $lib_dir/$macro.lib
-}
+read_kit_liberty SS
 read_db $::env(ODB)
 
 # Every constraint names something, every endpoint is constrained, every macro is legal and every supply pin is

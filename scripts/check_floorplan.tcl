@@ -1,4 +1,5 @@
 # Placed design and flow settings against the floorplan and scan targets
+source flow/kit_views.tcl
 
 set aspect_target 1.6
 set utilization_target 53.0
@@ -21,14 +22,7 @@ proc result {ok name detail} {
 }
 
 # Views and the placed design
-set lef_dir $::env(PLATFORM_DIR)/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-  read_lef $lef_dir/$macro.lef
-}
+read_kit_lef
 read_def $::env(DEF)
 set db [ord::get_db]
 set block [ord::get_db_block]

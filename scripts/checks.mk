@@ -85,7 +85,8 @@ HOLD_CLASSES_DIR = build/hold_classes
 HOLD_SPEF ?=
 HOLD_SDC ?= constraints/vmg_func.sdc
 
-hold-classes: $(CHECK_LAYOUT) scripts/report_hold_classes.tcl scripts/read_layout.tcl flow/skew_schedule.tcl
+hold-classes: $(CHECK_LAYOUT) scripts/report_hold_classes.tcl scripts/read_layout.tcl flow/kit_views.tcl \
+		flow/skew_schedule.tcl
 	@mkdir -p $(HOLD_CLASSES_DIR)
 	@LAYOUT_DESIGN=$(CHECK_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT) scripts/report_hold_classes.tcl > $(HOLD_CLASSES_DIR)/$@.log 2>&1; \

@@ -1,4 +1,5 @@
 # Hold buffers by the class of path they sit on, with their area and, given parasitics, the worst fast-corner hold
+source flow/kit_views.tcl
 
 set check "hold classes"
 
@@ -13,17 +14,7 @@ if {$spef ne ""} {
   if {![file readable $spef]} {
     fail "parasitics $spef can't be read"
   }
-  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-  foreach vt {R L SL} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
-    foreach group {AO OA SIMPLE} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_FF_nldm_211120.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_FF_nldm_220122.lib.gz
-  }
-  foreach macro {fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
-    read_liberty $lib_dir/$macro.lib
-  }
+  read_kit_liberty FF
 }
 source [file join [file dirname [info script]] read_layout.tcl]
 source flow/skew_schedule.tcl
