@@ -83,11 +83,11 @@ Unit testbenches and own checks
 -------------------------------
 
 ``make unit`` runs the unit testbenches of the detector (windows 12, 16 and 24), the decoder, the FIFO, the slot
-controller, the register slave and the grade unit, each against its own reference data. ``make fourstate`` checks
-in four-state simulation that no control output is unknown after reset. ``make equivalence`` proves the placed netlist
-equal to the RTL in CI, and ``make signoff`` runs it again on the routed, scan-stitched netlist (2,377 points
-proved in 15 s on the layout of run r05), and ``make scan-shift`` shifts patterns through every scan chain of a layout's netlist. Each of
-these was seen to fail on a deliberately broken input.
+controller, the register slave and the grade unit, each against its own reference data. ``make fourstate`` checks in
+four-state simulation that no control output is unknown after reset. ``make equivalence`` proves the placed netlist
+equal to the RTL in CI, and ``make signoff`` runs it again on the routed, scan-stitched netlist (2,377 points proved
+in 15 s on the layout of run r05), and ``make scan-shift`` shifts patterns through every scan chain of a layout's
+netlist. Each of these was seen to fail on a deliberately broken input.
 
 Own sign-off scripts
 --------------------
