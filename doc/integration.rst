@@ -6,8 +6,9 @@ edge, so the three neighbours abut along that edge only. This note gives what ch
 interface specification: the views, the pin order, the budgets and how a top clocks the block so that they hold,
 the skew schedule inside it, its supply, its hold margin and its scan chains.
 
-Figures here come from the final layout of run r06 unless another run is named. Every timing and power figure that
-involves an SRAM rests on the macros' typical-only views (timing derated by 10%), so such figures are estimates.
+Figures here come from the final layout of the release run r07, which is the layout first signed off in run r05,
+unless another run is named. Every timing and power figure that involves an SRAM rests on the macros' typical-only
+views (timing derated by 10%), so such figures are estimates.
 
 Hand-off views
 --------------
@@ -256,7 +257,7 @@ mesh of the same width and pitch lies under them, and M7, M6 and M5 straps and t
 grid. A top joins the block by landing its own supply on these M9 straps. Its signal routing must not cross the
 block on M8 or M9.
 
-On the workload run of the testbench the block takes 124.9 mW at TT, of which the macros take 106.6 mW (run r06,
+On the workload run of the testbench the block takes 124.9 mW at TT, of which the macros take 106.6 mW (run r07,
 an estimate, since the macros' power is what their views state). Fed at every one of its M9 straps, the block's own
 static drop is 1.98% on VDD (13.9 mV) and 1.90% on VSS (13.3 mV), worst at a posterior macro. The limit of 3% per
 rail is shared between the levels, because their drops add, so the block leaves the top 1.02% (7.1 mV) on VDD and

@@ -159,3 +159,17 @@ Known weaknesses
   above about 600 MHz. At 900 MHz it holds.
 * The ingest's guard against two beats of one half arriving less than four core cycles apart has no margin at
   exactly 225 MHz against 900 MHz. The synchronizer's timing keeps it safe in simulation.
+* The timing model's clock-to-output arcs are nominal while its setup and hold arcs carry the derate, so a top must
+  derate the model by 5% itself. Without that the exit test read the outputs 25 to 28 ps optimistic.
+* The model's reset arcs are 102 to 187 ps optimistic against the netlist, because the model folds the reset bound
+  into an arc that already holds the clock insertion. No neighbour's budget depends on them.
+* In scan shift, OpenSTA leaves the registers behind the clock gates unclocked with the kit's sequential views. The
+  hand-off checks use a run-time copy of those views without the condition on the gates' falling clock arc.
+* The hand-off constraints count port budgets from the mean register arrival, while sign-off counts them from a
+  reference register whose early and late arrivals bracket the mean, so port slacks differ by up to about 26 ps
+  between the two, in opposite directions for inputs and outputs.
+* The hold margin left to a top (+4.7 to +6.7 ps) takes flat timing at a top to read 4 to 6 ps worse than the block
+  alone. That was not measured on a top of this block.
+* The scan shift run reads every flop that the chain description lists, with a pattern window that no other
+  position of the same chain sees, so a swap within a chain is always caught. A swap between two chains is very
+  likely but not certain to be caught.

@@ -85,3 +85,14 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 52,196
      - 8,023
      - :doc:`r06_release_bars`
+   * - r07
+     - 21ff09b
+     - release 1.0 from a clean checkout, SIGNOFF PASS, hand-off exit test passed
+     - +78.2
+     - 0
+     - +10.7
+     - 1
+     - 0
+     - 52,196
+     - 8,023
+     - :doc:`r07_release_1_0`
