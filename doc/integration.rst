@@ -270,7 +270,38 @@ At the fast corner the block's worst hold slack is +10.7 ps, on the write data o
 hold time comes from a typical-only view. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
 block alone, which leaves +4.7 to +6.7 ps, with the block's 8 ps hold uncertainty still in every check. Scan links
 and the other register paths keep at least +13.4 ps inside the block. The 5,463 hold buffers (5.51% of the
-standard-cell area) are broken down by class of path in the record of run r06.
+standard-cell area) sit on these classes of path (``make hold-classes``, run r06):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - buffers
+     - of cell area
+     - worst hold at FF
+   * - crossings and ports
+     - 501
+     - 0.54%
+     - +26.3 ps
+   * - SRAM inputs, mostly the posterior write pins
+     - 2,529
+     - 2.58%
+     - +10.7 ps
+   * - scan links
+     - 2,278
+     - 2.23%
+     - +13.4 ps
+   * - scheduled groups
+     - 112
+     - 0.11%
+     - +58.8 ps
+   * - other core_clk paths
+     - 43
+     - 0.04%
+     - +14.5 ps
+
+The SRAM inputs need most of them because the posterior write clocks are scheduled late and the macros' views ask
+50 ps of hold. Scan links need them where a chain joins flops behind different clock gates.
 
 Modes and scan
 --------------
