@@ -122,6 +122,11 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
      - every hold buffer sorted into one class of path, with area and worst fast-corner hold slack per class
      - a database with one hold buffer's output left open (8 buffers fit no class), a database from before hold
        repair, and parasitics of another layout
+   * - ``scripts/check_clock_gating.py``
+     - every bank of 8 bits or more whose bits have a load enable sits behind a clock gate, unless
+       ``scripts/clock_gating_exceptions.txt`` lists it with a reason, and no entry there is stale
+     - the final and synthesized netlists of release 1.0 (37 banks, 1,071 registers), a copy with a gated bank
+       moved onto the root clock, a register of unreadable kind, a gate with its enable tied high, and a stale entry
    * - ``make scan-shift``
      - every chain carries its pattern from scan_in to scan_out in exactly its length, with its inversion parity,
        and every flop and lockup latch holds its bit in the order and parity of the handed-off chain description

@@ -60,6 +60,7 @@ signoff: $(FINAL_TARGETS)
 	check check-floorplan check-floorplan-final; \
 	check skew-schedule skew-schedule; \
 	check clock-tree clock-tree; \
+	check clock-gating clock-gating GATING_NETLIST=$(SIGNOFF_OUT)/layout/final.v; \
 	check equivalence equivalence EQUIVALENCE_DB=$(FINAL_DB) EQUIVALENCE_DIR=build/equivalence_final; \
 	status=$$(cat $(SIGNOFF_LOGS)/command.status 2>/dev/null || echo 1); \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/command.log | tail -1); \

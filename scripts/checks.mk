@@ -1,4 +1,5 @@
-# Scan shift through every chain, hold-buffer share and SLVT share of a layout, and hold buffers by class
+# Scan shift through every chain, hold-buffer share and SLVT share of a layout, hold buffers by class, and
+# registers behind clock gates
 
 checks_default_goal := $(.DEFAULT_GOAL)
 
@@ -18,7 +19,7 @@ CHECK_LAYOUT ?= $(RESULTS)/3_place.odb
 SCAN_TRACED = $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))_chains.txt
 SCAN_CHAINS ?= $(if $(filter $(SCAN_DIR)/vmg_final.v,$(SCAN_NETLIST)),build/handoff/vmg_scan_chains.txt,$(SCAN_TRACED))
 
-.PHONY: scan-shift hold-share slvt-share hold-classes
+.PHONY: scan-shift hold-share slvt-share hold-classes clock-gating
 
 $(SCAN_DIR)/vmg_placed.v: $(SCAN_DATABASE) tests/scan/netlist.tcl
 	@mkdir -p $(SCAN_DIR)
@@ -100,6 +101,26 @@ hold-classes: $(CHECK_LAYOUT) scripts/report_hold_classes.tcl scripts/read_layou
 	fi; \
 	echo "$@: $$line on $(CHECK_LAYOUT)"; \
 	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
+
+# Registers behind clock gates by unit, and banks of 8 bits or more with a load enable on an ungated clock. The
+# netlist is not a prerequisite, so that a missing one gives the script's FAIL line.
+CHECKS_DIR = build/checks
+GATING_NETLIST ?= build/signoff/vmg/layout/final.v
+GATING_EXCEPTIONS ?= scripts/clock_gating_exceptions.txt
+
+clock-gating: scripts/check_clock_gating.py $(GATING_EXCEPTIONS)
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/check_clock_gating.py --netlist $(GATING_NETLIST) --exceptions $(GATING_EXCEPTIONS) \
+		> $(CHECKS_DIR)/clock_gating.rpt 2>&1; \
+	status=$$?; \
+	sed -n '/^unit /,/^total /p' $(CHECKS_DIR)/clock_gating.rpt; \
+	line=$$(grep -E '^clock-gating: (PASS|FAIL) ' $(CHECKS_DIR)/clock_gating.rpt | tail -1); \
+	if [ -z "$$line" ]; then \
+		tail -5 $(CHECKS_DIR)/clock_gating.rpt; \
+		line="clock-gating: FAIL (no result, see $(CHECKS_DIR)/clock_gating.rpt)"; \
+	fi; \
+	echo "$$line on $(GATING_NETLIST)"; \
+	[ $$status -eq 0 ] && [ "$${line#clock-gating: PASS}" != "$$line" ]
 
 # Keep the default goal of the including Makefile
 .DEFAULT_GOAL := $(checks_default_goal)
