@@ -4,6 +4,7 @@
 module ahb_regs (
   input  logic               hclk,
   input  logic               hresetn,
+  input  logic               scan_en,
   input  logic               hsel,
   input  logic [11:0]        haddr,
   input  logic [1:0]         htrans,
@@ -90,41 +91,84 @@ module ahb_regs (
   logic [11:0]       marginal;
   logic [11:0]       rewrite;
 
-  always_ff @(posedge hclk) begin
+  // one clock gate per register address
+  logic taps_enable;
+  logic taps_clk;
+  logic bins_enable;
+  logic bins_clk;
+  logic thresholds_enable;
+  logic thresholds_clk;
+
+  assign taps_enable = !hresetn || (data_write && data_word == WORD_TAPS);
+  assign bins_enable = !hresetn || (data_write && data_word == WORD_BINS);
+  assign thresholds_enable = !hresetn || (data_write && data_word == WORD_THRESH);
+
+  vmg_clock_gate u_taps_clock_gate (
+    .clk         (hclk),
+    .enable      (taps_enable),
+    .test_enable (scan_en),
+    .gated_clk   (taps_clk)
+  );
+
+  vmg_clock_gate u_bins_clock_gate (
+    .clk         (hclk),
+    .enable      (bins_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bins_clk)
+  );
+
+  vmg_clock_gate u_thresholds_clock_gate (
+    .clk         (hclk),
+    .enable      (thresholds_enable),
+    .test_enable (scan_en),
+    .gated_clk   (thresholds_clk)
+  );
+
+  // TAPS
+  always_ff @(posedge taps_clk) begin
     if (!hresetn) begin
       tap0 <= SETTINGS_RESET.tap0;
       tap1 <= SETTINGS_RESET.tap1;
       tap2 <= SETTINGS_RESET.tap2;
       tap3 <= SETTINGS_RESET.tap3;
+    end else begin
+      tap0 <= hwdata[5:0];
+      tap1 <= hwdata[13:8];
+      tap2 <= hwdata[21:16];
+      tap3 <= hwdata[29:24];
+    end
+  end
+
+  // OFFSET, three bits on the free clock
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
       offset <= SETTINGS_RESET.offset;
+    end else if (data_write && data_word == WORD_OFFSET) begin
+      offset <= hwdata[2:0];
+    end
+  end
+
+  // BINS
+  always_ff @(posedge bins_clk) begin
+    if (!hresetn) begin
       edge1 <= SETTINGS_RESET.edge1;
       edge2 <= SETTINGS_RESET.edge2;
       edge3 <= SETTINGS_RESET.edge3;
+    end else begin
+      edge1 <= hwdata[6:0];
+      edge2 <= hwdata[14:8];
+      edge3 <= hwdata[22:16];
+    end
+  end
+
+  // THRESH
+  always_ff @(posedge thresholds_clk) begin
+    if (!hresetn) begin
       marginal <= SETTINGS_RESET.marginal;
       rewrite <= SETTINGS_RESET.rewrite;
-    end else if (data_write) begin
-      case (data_word)
-        WORD_TAPS: begin
-          tap0 <= hwdata[5:0];
-          tap1 <= hwdata[13:8];
-          tap2 <= hwdata[21:16];
-          tap3 <= hwdata[29:24];
-        end
-        WORD_OFFSET: begin
-          offset <= hwdata[2:0];
-        end
-        WORD_BINS: begin
-          edge1 <= hwdata[6:0];
-          edge2 <= hwdata[14:8];
-          edge3 <= hwdata[22:16];
-        end
-        WORD_THRESH: begin
-          marginal <= hwdata[11:0];
-          rewrite <= hwdata[27:16];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      marginal <= hwdata[11:0];
+      rewrite <= hwdata[27:16];
     end
   end
 

@@ -5,6 +5,7 @@
 module grade_unit (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  vmg_pkg::settings_t settings,
   input  logic [4:0]         track0,
   input  logic [4:0]         track1,
@@ -91,12 +92,18 @@ module grade_unit (
 
   // accumulate, cleared by the first word of each pass
   logic [11:0] bin_count [4];
+  logic        histogram_clk;
 
-  always_ff @(posedge clk) begin
-    if (count_valid) begin
-      for (int bin = 0; bin < 4; bin++) begin
-        bin_count[bin] <= (count_first ? 12'd0 : bin_count[bin]) + {7'd0, count_low[bin]} + {7'd0, count_high[bin]};
-      end
+  vmg_clock_gate u_histogram_clock_gate (
+    .clk         (clk),
+    .enable      (count_valid),
+    .test_enable (scan_en),
+    .gated_clk   (histogram_clk)
+  );
+
+  always_ff @(posedge histogram_clk) begin
+    for (int bin = 0; bin < 4; bin++) begin
+      bin_count[bin] <= (count_first ? 12'd0 : bin_count[bin]) + {7'd0, count_low[bin]} + {7'd0, count_high[bin]};
     end
   end
 
@@ -106,18 +113,39 @@ module grade_unit (
   logic       second_pass;
   logic [7:0] unsat_first;
   logic [7:0] unsat_final;
+  logic       pass_clk;
+  logic       first_pass_enable;
+  logic       first_pass_clk;
 
   always_ff @(posedge clk) begin
     if (hist_valid && hist_first) begin
       codeword_half <= hist_half;
     end
-    if (pass_done) begin
-      second_pass <= pass_second;
-      unsat_final <= pass_unsat;
-      if (!pass_second) begin
-        unsat_first <= pass_unsat;
-      end
-    end
+  end
+
+  vmg_clock_gate u_pass_clock_gate (
+    .clk         (clk),
+    .enable      (pass_done),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    second_pass <= pass_second;
+    unsat_final <= pass_unsat;
+  end
+
+  assign first_pass_enable = pass_done && !pass_second;
+
+  vmg_clock_gate u_first_pass_clock_gate (
+    .clk         (clk),
+    .enable      (first_pass_enable),
+    .test_enable (scan_en),
+    .gated_clk   (first_pass_clk)
+  );
+
+  always_ff @(posedge first_pass_clk) begin
+    unsat_first <= pass_unsat;
   end
 
   // The last pass_done is delayed by two cycles, so the record is built after the pass's last word is accumulated.
@@ -166,16 +194,34 @@ module grade_unit (
   // sequence numbers, one per half
   logic [15:0] sequence_number [2];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sequence_number[0] <= 16'd0;
-      sequence_number[1] <= 16'd0;
-    end else if (record_load) begin
-      sequence_number[codeword_half] <= sequence_number[codeword_half] + 16'd1;
+  for (genvar h = 0; h < 2; h++) begin : g_sequence
+    logic [15:0] count;
+    logic        sequence_enable;
+    logic        sequence_clk;
+
+    assign sequence_enable = !rst_n || (record_load && codeword_half == 1'(h));
+
+    vmg_clock_gate u_sequence_clock_gate (
+      .clk         (clk),
+      .enable      (sequence_enable),
+      .test_enable (scan_en),
+      .gated_clk   (sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk) begin
+      if (!rst_n) begin
+        count <= 16'd0;
+      end else begin
+        count <= count + 16'd1;
+      end
     end
+
+    assign sequence_number[h] = count;
   end
 
   // output register
+  logic record_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
@@ -186,29 +232,49 @@ module grade_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_load) begin
-      rec_data <= {
-        settings.generation,
-        sequence_number[codeword_half],
-        bin_count[3],
-        bin_count[2],
-        bin_count[1],
-        bin_count[0],
-        unsat_final,
-        unsat_first,
-        codeword_half ? track1 : track0,
-        codeword_half,
-        second_pass,
-        grade
-      };
-    end
+  vmg_clock_gate u_record_clock_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    rec_data <= {
+      settings.generation,
+      sequence_number[codeword_half],
+      bin_count[3],
+      bin_count[2],
+      bin_count[1],
+      bin_count[0],
+      unsat_final,
+      unsat_first,
+      codeword_half ? track1 : track0,
+      codeword_half,
+      second_pass,
+      grade
+    };
   end
 
-  always_ff @(posedge clk) begin
+  // taken records
+  logic record_count_enable;
+  logic record_count_clk;
+
+  // rec_ready reaches this gate from the port through a single AND gate, to stay inside the port's input budget
+  // ahead of the gate's setup.
+  assign record_count_enable = !rst_n || (rec_valid && rec_ready);
+
+  vmg_clock_gate u_record_count_clock_gate (
+    .clk         (clk),
+    .enable      (record_count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (record_count_clk)
+  );
+
+  always_ff @(posedge record_count_clk) begin
     if (!rst_n) begin
       record_count <= 16'd0;
-    end else if (rec_valid && rec_ready) begin
+    end else begin
       record_count <= record_count + 16'd1;
     end
   end

@@ -6,6 +6,7 @@
 module llr_packer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic         in_first,
   input  logic [7:0]   in_llr,
@@ -18,41 +19,69 @@ module llr_packer (
   // bit index in the codeword
   logic [10:0] index;
   logic [10:0] next_index;
+  logic        index_enable;
+  logic        index_clk;
 
   assign index = in_first ? 11'd0 : next_index;
+  assign index_enable = !rst_n || in_valid;
 
-  always_ff @(posedge clk) begin
+  vmg_clock_gate u_index_clock_gate (
+    .clk         (clk),
+    .enable      (index_enable),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     if (!rst_n) begin
       next_index <= 11'd0;
-    end else if (in_valid) begin
+    end else begin
       next_index <= index + 11'd1;
     end
+  end
+
+  // lane clocks, one per lane of the word
+  logic [31:0] lane_enable;
+  logic [31:0] lane_clk;
+
+  for (genvar j = 0; j < 32; j++) begin : g_lane
+    assign lane_enable[j] = in_valid && index[4:0] == 5'(j);
+
+    vmg_clock_gate u_lane_clock_gate (
+      .clk         (clk),
+      .enable      (lane_enable[j]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk[j])
+    );
   end
 
   // lanes
   logic [7:0] first_lane;
 
-  always_ff @(posedge clk) begin
-    if (in_valid && index[4:0] == 5'd0) begin
-      first_lane <= in_llr;
-    end
-    if (in_valid && index[4:0] == 5'd1) begin
-      word_data[7:0] <= first_lane;
-    end
+  always_ff @(posedge lane_clk[0]) begin
+    first_lane <= in_llr;
   end
 
-  for (genvar j = 1; j < 32; j++) begin : g_lane
-    always_ff @(posedge clk) begin
-      if (in_valid && index[4:0] == 5'(j)) begin
-        word_data[8*j +: 8] <= in_llr;
+  for (genvar j = 0; j < 32; j++) begin : g_lane_data
+    logic [7:0] data;
+
+    if (j == 0) begin : g_staged
+      always_ff @(posedge lane_clk[1]) begin
+        data <= first_lane;
+      end
+    end else begin : g_direct
+      always_ff @(posedge lane_clk[j]) begin
+        data <= in_llr;
       end
     end
+
+    assign word_data[8*j +: 8] = data;
   end
 
   // word done
   logic word_done;
 
-  assign word_done = in_valid && index[4:0] == 5'd31;
+  assign word_done = lane_enable[31];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

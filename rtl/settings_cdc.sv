@@ -15,7 +15,10 @@ module settings_cdc (
   input  logic               core_clk,
   input  logic               core_rst_n,
   output vmg_pkg::settings_t core_settings,
-  output logic               core_settings_valid
+  output logic               core_settings_valid,
+
+  // test
+  input  logic               scan_en
 );
 
   import vmg_pkg::*;
@@ -47,10 +50,22 @@ module settings_cdc (
     commit_value.generation = committed.generation + 7'd1;
   end
 
-  always_ff @(posedge hclk) begin
+  logic commit_enable;
+  logic commit_clk;
+
+  assign commit_enable = !hresetn || commit;
+
+  vmg_clock_gate u_commit_clock_gate (
+    .clk         (hclk),
+    .enable      (commit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
     if (!hresetn) begin
       committed <= SETTINGS_RESET;
-    end else if (commit) begin
+    end else begin
       committed <= commit_value;
     end
   end
@@ -73,10 +88,17 @@ module settings_cdc (
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (transfer_start) begin
-      settings_held <= committed;
-    end
+  logic transfer_clk;
+
+  vmg_clock_gate u_transfer_clock_gate (
+    .clk         (hclk),
+    .enable      (transfer_start),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    settings_held <= committed;
   end
 
   // status
@@ -113,10 +135,20 @@ module settings_cdc (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && (request_sync != settings_acknowledge)) begin
-      core_settings <= settings_held;
-    end
+  logic take_enable;
+  logic take_clk;
+
+  assign take_enable = core_rst_n && (request_sync != settings_acknowledge);
+
+  vmg_clock_gate u_take_clock_gate (
+    .clk         (core_clk),
+    .enable      (take_enable),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    core_settings <= settings_held;
   end
 
 endmodule

@@ -8,6 +8,7 @@
 module slot_control (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // settings
   input  vmg_pkg::settings_t settings,
@@ -74,19 +75,30 @@ module slot_control (
   logic             next_set;
 
   // empty time of each half, for lone slots
-  logic [1:0][12:0] empty_cycles;
-  logic [1:0]       empty_long;
+  logic [1:0] empty_long;
 
   for (genvar h = 0; h < 2; h++) begin : g_empty
-    always_ff @(posedge clk) begin
+    logic [12:0] empty_cycles;
+    logic        empty_enable;
+    logic        empty_clk;
+
+    assign empty_long[h] = (empty_cycles == LONE_TIMEOUT);
+    assign empty_enable = !rst_n || !half_empty[h] || !empty_long[h];
+
+    vmg_clock_gate u_empty_clock_gate (
+      .clk         (clk),
+      .enable      (empty_enable),
+      .test_enable (scan_en),
+      .gated_clk   (empty_clk)
+    );
+
+    always_ff @(posedge empty_clk) begin
       if (!rst_n || !half_empty[h]) begin
-        empty_cycles[h] <= 13'd0;
-      end else if (empty_cycles[h] != LONE_TIMEOUT) begin
-        empty_cycles[h] <= empty_cycles[h] + 13'd1;
+        empty_cycles <= 13'd0;
+      end else begin
+        empty_cycles <= empty_cycles + 13'd1;
       end
     end
-
-    assign empty_long[h] = (empty_cycles[h] == LONE_TIMEOUT);
   end
 
   // slot choice
@@ -125,14 +137,32 @@ module slot_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_active <= 1'b0;
-      step <= 11'd0;
       next_set <= 1'b0;
     end else if (slot_start) begin
       slot_active <= 1'b1;
-      step <= 11'd0;
       next_set <= !next_set;
     end else if (slot_active) begin
       slot_active <= (step != 11'd2047);
+    end
+  end
+
+  // step counter, stopped between slots
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = !rst_n || slot_start || slot_active;
+
+  vmg_clock_gate u_step_clock_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    if (!rst_n || slot_start) begin
+      step <= 11'd0;
+    end else begin
       step <= step + 11'd1;
     end
   end
@@ -149,10 +179,35 @@ module slot_control (
     if (slot_start) begin
       slot_buffer <= oldest_buffer;
       slot_set <= next_set;
-      set_halves[next_set] <= slot_halves;
-      set_settings[next_set] <= settings;
-      set_tracks[next_set] <= oldest_track;
     end
+  end
+
+  // copy of the slot's settings, tracks and halves in its posterior set
+  for (genvar s = 0; s < 2; s++) begin : g_copy
+    logic [1:0]      copy_halves;
+    settings_t       copy_settings;
+    logic [1:0][4:0] copy_tracks;
+    logic            copy_enable;
+    logic            copy_clk;
+
+    assign copy_enable = slot_start && next_set == 1'(s);
+
+    vmg_clock_gate u_copy_clock_gate (
+      .clk         (clk),
+      .enable      (copy_enable),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      copy_halves <= slot_halves;
+      copy_settings <= settings;
+      copy_tracks <= oldest_track;
+    end
+
+    assign set_halves[s] = copy_halves;
+    assign set_settings[s] = copy_settings;
+    assign set_tracks[s] = copy_tracks;
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_read
@@ -172,8 +227,6 @@ module slot_control (
   logic            fetch_first;
   logic            fetch_load;
   logic [1:0]      fetch_present;
-  logic [1:0][47:0] fetched;
-  logic [1:0][47:0] shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,36 +251,77 @@ module slot_control (
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_feed
-    always_ff @(posedge clk) begin
-      if (read_load && read_present[h]) begin
-        fetched[h] <= buffer_read_data[h];
+    logic [47:0] fetched;
+    logic [47:0] shift;
+    logic        fetch_enable;
+    logic        fetch_clk;
+    logic        shift_enable;
+    logic        shift_clk;
+
+    assign fetch_enable = read_load && read_present[h];
+
+    vmg_clock_gate u_fetch_clock_gate (
+      .clk         (clk),
+      .enable      (fetch_enable),
+      .test_enable (scan_en),
+      .gated_clk   (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk) begin
+      fetched <= buffer_read_data[h];
+    end
+
+    // The shift register is clocked until it has shifted itself to zero, so it stops between slots and in a slot
+    // that leaves its half out.
+    assign shift_enable = !rst_n || fetch_load || shift != 48'd0;
+
+    vmg_clock_gate u_shift_clock_gate (
+      .clk         (clk),
+      .enable      (shift_enable),
+      .test_enable (scan_en),
+      .gated_clk   (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+      if (!rst_n) begin
+        shift <= 48'd0;
+      end else if (fetch_load) begin
+        shift <= fetch_present[h] ? fetched : 48'd0;
+      end else begin
+        shift <= shift >> 6;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        shift[h] <= 48'd0;
         sample_valid[h] <= 1'b0;
         sample_first[h] <= 1'b0;
       end else begin
-        if (fetch_load) begin
-          shift[h] <= fetch_present[h] ? fetched[h] : 48'd0;
-        end else begin
-          shift[h] <= shift[h] >> 6;
-        end
         sample_valid[h] <= fetch_valid && fetch_present[h];
         sample_first[h] <= fetch_first && fetch_present[h];
       end
     end
 
-    assign sample[h] = shift[h][5:0];
+    assign sample[h] = shift[5:0];
   end
 
   // Taps change together with the first sample of a slot, while the previous slot's last samples still use theirs.
-  always_ff @(posedge clk) begin
+  logic taps_enable;
+  logic taps_clk;
+
+  assign taps_enable = !rst_n || fetch_first;
+
+  vmg_clock_gate u_taps_clock_gate (
+    .clk         (clk),
+    .enable      (taps_enable),
+    .test_enable (scan_en),
+    .gated_clk   (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
     if (!rst_n) begin
       taps <= {SETTINGS_RESET.tap3, SETTINGS_RESET.tap2, SETTINGS_RESET.tap1, SETTINGS_RESET.tap0};
-    end else if (fetch_first) begin
+    end else begin
       taps <= {set_settings[slot_set].tap3, set_settings[slot_set].tap2, set_settings[slot_set].tap1,
                set_settings[slot_set].tap0};
     end
@@ -344,12 +438,20 @@ module slot_control (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decode_ready) begin
-      start_set <= decode_next;
-      start_active <= set_halves[decode_next];
-      record_target <= record_count + 16'(set_halves[decode_next][0]) + 16'(set_halves[decode_next][1]);
-    end
+  // decoder start values and the record count that ends the set
+  logic start_clk;
+
+  vmg_clock_gate u_start_clock_gate (
+    .clk         (clk),
+    .enable      (decode_ready),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_set <= decode_next;
+    start_active <= set_halves[decode_next];
+    record_target <= record_count + 16'(set_halves[decode_next][0]) + 16'(set_halves[decode_next][1]);
   end
 
   // the decoding slot's copy, held until its records are taken

@@ -22,7 +22,10 @@ module smp_fifo (
   output logic [1:0]  ring_occupied,
   input  logic        read,
   input  logic        read_half,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+
+  // test
+  input  logic        scan_en
 );
 
   // write side states, Gray coded because they cross
@@ -143,13 +146,23 @@ module smp_fifo (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (smp_valid && smp_ready) begin
-      beat_data <= smp_data;
-      beat_track <= smp_track;
-      beat_sof <= smp_sof;
-      beat_eof <= smp_eof;
-    end
+  logic beat_enable;
+  logic beat_clk;
+
+  assign beat_enable = smp_valid && smp_ready;
+
+  vmg_clock_gate u_beat_clock_gate (
+    .clk         (write_clk),
+    .enable      (beat_enable),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= smp_data;
+    beat_track <= smp_track;
+    beat_sof <= smp_sof;
+    beat_eof <= smp_eof;
   end
 
   // ring write
@@ -164,19 +177,32 @@ module smp_fifo (
   // The Gray pointer moves at the same edge as the write, so the core sees a word no earlier than two of its own
   // edges after it was written.
   for (genvar h = 0; h < 2; h++) begin : g_write_pointer
+    logic [6:0] pointer;
     logic [6:0] next_pointer;
+    logic       pointer_enable;
+    logic       pointer_clk;
 
-    assign next_pointer = write_pointer[h] + 7'd1;
+    assign next_pointer = pointer + 7'd1;
+    assign pointer_enable = !write_rst_n || !write_running || (ring_write && beat_track[4] == 1'(h));
 
-    always_ff @(posedge write_clk) begin
+    vmg_clock_gate u_pointer_clock_gate (
+      .clk         (write_clk),
+      .enable      (pointer_enable),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
       if (!write_rst_n || !write_running) begin
-        write_pointer[h] <= 7'd0;
+        pointer <= 7'd0;
         write_gray[h] <= 7'd0;
-      end else if (ring_write && beat_track[4] == 1'(h)) begin
-        write_pointer[h] <= next_pointer;
+      end else begin
+        pointer <= next_pointer;
         write_gray[h] <= next_pointer ^ (next_pointer >> 1);
       end
     end
+
+    assign write_pointer[h] = pointer;
   end
 
   // read side
@@ -216,19 +242,32 @@ module smp_fifo (
   assign running = (read_state == READ_RUN);
 
   for (genvar h = 0; h < 2; h++) begin : g_read_pointer
+    logic [6:0] pointer;
     logic [6:0] next_pointer;
+    logic       pointer_enable;
+    logic       pointer_clk;
 
-    assign next_pointer = read_pointer[h] + 7'd1;
+    assign next_pointer = pointer + 7'd1;
+    assign pointer_enable = !rst_n || !running || (read && read_half == 1'(h));
 
-    always_ff @(posedge clk) begin
+    vmg_clock_gate u_pointer_clock_gate (
+      .clk         (clk),
+      .enable      (pointer_enable),
+      .test_enable (scan_en),
+      .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
       if (!rst_n || !running) begin
-        read_pointer[h] <= 7'd0;
+        pointer <= 7'd0;
         read_gray[h] <= 7'd0;
-      end else if (read && read_half == 1'(h)) begin
-        read_pointer[h] <= next_pointer;
+      end else begin
+        pointer <= next_pointer;
         read_gray[h] <= next_pointer ^ (next_pointer >> 1);
       end
     end
+
+    assign read_pointer[h] = pointer;
 
     assign ring_occupied[h] = (write_gray_at_read[h] != read_gray[h]);
   end

@@ -7,6 +7,7 @@
 module smp_ingest (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // FIFO read side
   input  logic            fifo_running,
@@ -67,6 +68,7 @@ module smp_ingest (
   logic        word_valid;
   logic        word_half;
   logic [63:0] word;
+  logic        word_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,9 +83,17 @@ module smp_ingest (
   always_ff @(posedge clk) begin
     data_half <= fifo_read_half;
     word_half <= data_half;
-    if (data_valid) begin
-      word <= fifo_read_data;
-    end
+  end
+
+  vmg_clock_gate u_word_clock_gate (
+    .clk         (clk),
+    .enable      (data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= fifo_read_data;
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_in_flight
@@ -150,11 +160,21 @@ module smp_ingest (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (beat_here) begin
-        beat_count[h] <= beat_index + 8'd1;
-      end
+    logic [7:0] count;
+    logic       beat_clk;
+
+    vmg_clock_gate u_beat_clock_gate (
+      .clk         (clk),
+      .enable      (beat_here),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      count <= beat_index + 8'd1;
     end
+
+    assign beat_count[h] = count;
 
     // buffer state
     always_ff @(posedge clk) begin
@@ -206,10 +226,23 @@ module smp_ingest (
   end
 
   // framing error count, saturating
-  always_ff @(posedge clk) begin
+  logic error_enable;
+  logic error_clk;
+
+  assign error_enable = !rst_n || ((beat_error || stray_error != 2'b00 || restart_error != 2'b00)
+                                   && framing_errors != 8'hFF);
+
+  vmg_clock_gate u_error_clock_gate (
+    .clk         (clk),
+    .enable      (error_enable),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     if (!rst_n) begin
       framing_errors <= 8'd0;
-    end else if ((beat_error || stray_error != 2'b00 || restart_error != 2'b00) && framing_errors != 8'hFF) begin
+    end else begin
       framing_errors <= framing_errors + 8'd1;
     end
   end

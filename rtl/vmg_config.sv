@@ -18,7 +18,10 @@ module vmg_config (
   output vmg_pkg::settings_t core_settings,
   output logic               core_settings_valid,
   input  logic [15:0]        core_record_count,
-  input  logic [7:0]         core_framing_errors
+  input  logic [7:0]         core_framing_errors,
+
+  // test
+  input  logic               scan_en
 );
 
   vmg_pkg::settings_t staged;
@@ -32,6 +35,7 @@ module vmg_config (
   ahb_regs u_ahb_regs (
     .hclk                  (hclk),
     .hresetn               (hresetn),
+    .scan_en               (scan_en),
     .hsel                  (hsel),
     .haddr                 (haddr),
     .htrans                (htrans),
@@ -62,7 +66,8 @@ module vmg_config (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .core_settings       (core_settings),
-    .core_settings_valid (core_settings_valid)
+    .core_settings_valid (core_settings_valid),
+    .scan_en             (scan_en)
   );
 
   status_cdc u_status_cdc (
@@ -73,7 +78,8 @@ module vmg_config (
     .hclk                  (hclk),
     .hresetn               (hresetn),
     .graded_records        (graded_records),
-    .graded_framing_errors (graded_framing_errors)
+    .graded_framing_errors (graded_framing_errors),
+    .scan_en               (scan_en)
   );
 
 endmodule

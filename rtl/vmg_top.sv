@@ -120,7 +120,8 @@ module vmg_top (
     .core_settings       (settings),
     .core_settings_valid (settings_valid),
     .core_record_count   (record_count),
-    .core_framing_errors (framing_errors)
+    .core_framing_errors (framing_errors),
+    .scan_en             (scan_en)
   );
 
   // sample FIFO
@@ -145,7 +146,8 @@ module vmg_top (
     .ring_occupied (ring_occupied),
     .read          (fifo_read),
     .read_half     (fifo_read_half),
-    .read_data     (fifo_read_data)
+    .read_data     (fifo_read_data),
+    .scan_en       (scan_en)
   );
 
   // framing and sample buffers
@@ -167,6 +169,7 @@ module vmg_top (
   smp_ingest u_ingest (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .fifo_running         (fifo_running),
     .ring_occupied        (ring_occupied),
     .fifo_read            (fifo_read),
@@ -226,6 +229,7 @@ module vmg_top (
   slot_control u_slot_control (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .settings            (settings),
     .settings_valid      (settings_valid),
     .codeword_count      (codeword_count),
@@ -291,6 +295,7 @@ module vmg_top (
     llr_packer u_packer (
       .clk         (detector_clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .in_valid    (llr_valid),
       .in_first    (llr_first),
       .in_llr      (llr),
@@ -340,6 +345,7 @@ module vmg_top (
   grade_unit u_grade (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .settings       (grade_settings),
     .track0         (grade_track0),
     .track1         (grade_track1),

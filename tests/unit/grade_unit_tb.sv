@@ -39,6 +39,7 @@ module grade_unit_tb;
   grade_unit dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .settings       (settings),
     .track0         (track0),
     .track1         (track1),

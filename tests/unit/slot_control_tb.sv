@@ -91,12 +91,14 @@ module slot_control_tb;
     .ring_occupied (ring_occupied),
     .read          (fifo_read),
     .read_half     (fifo_read_half),
-    .read_data     (fifo_read_data)
+    .read_data     (fifo_read_data),
+    .scan_en       (1'b0)
   );
 
   smp_ingest u_ingest (
     .clk                  (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (1'b0),
     .fifo_running         (fifo_running),
     .ring_occupied        (ring_occupied),
     .fifo_read            (fifo_read),
@@ -158,6 +160,7 @@ module slot_control_tb;
   slot_control dut (
     .clk                 (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .settings            (settings),
     .settings_valid      (settings_valid),
     .codeword_count      (codeword_count),
@@ -223,6 +226,7 @@ module slot_control_tb;
     llr_packer u_packer (
       .clk         (gated_clk),
       .rst_n       (rst_n),
+      .scan_en     (1'b0),
       .in_valid    (valid_line[DETECTOR_LATENCY-1]),
       .in_first    (first_line[DETECTOR_LATENCY-1]),
       .in_llr      ({{2{sample_line[DETECTOR_LATENCY-1][5]}}, sample_line[DETECTOR_LATENCY-1]}),

@@ -70,7 +70,8 @@ module smp_fifo_tb;
     .ring_occupied (ring_occupied),
     .read          (read),
     .read_half     (read_half),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .scan_en       (1'b0)
   );
 
   // Words taken by the FIFO, per ring. A reset of either side empties the FIFO, so the queues are cleared when a raw

@@ -36,6 +36,7 @@ module sova_detector_tb;
   llr_packer u_packer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_valid    (out_valid),
     .in_first    (out_first),
     .in_llr      (out_llr),

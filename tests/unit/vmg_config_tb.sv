@@ -42,6 +42,8 @@ module vmg_config_tb;
 
   // design
   logic        hresetn = 1'b0;
+  // core_rst_n changes 10 ps after a core edge, as it does behind the reset synchronizer. A change right at the
+  // edge would reach the free registers at that edge and the clock gates' latches only at the next.
   logic        core_rst_n = 1'b0;
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
@@ -78,7 +80,8 @@ module vmg_config_tb;
     .core_settings       (core_settings),
     .core_settings_valid (core_settings_valid),
     .core_record_count   (core_record_count),
-    .core_framing_errors (core_framing_errors)
+    .core_framing_errors (core_framing_errors),
+    .scan_en             (1'b0)
   );
 
   int errors = 0;
@@ -494,6 +497,7 @@ module vmg_config_tb;
     int cycles;
     logic [31:0] value;
     @(posedge core_clk);
+    #10;
     core_rst_n = 1'b0;
     repeat (2) @(posedge core_clk);
     #10;
@@ -503,6 +507,7 @@ module vmg_config_tb;
     read_word(ADDRESS_STATUS, value);
     check(value[9] == 1'b0, "STATUS.core_ready high during core reset");
     @(posedge core_clk);
+    #10;
     core_rst_n = 1'b1;
     wait_settled(40, cycles);
     $display("core reset alone: generation %0d taken again %0d hclk cycles after release", generation_model, cycles);
@@ -583,8 +588,10 @@ module vmg_config_tb;
       write_word(ADDRESS_THRESH, 32'h0100_0040 + delay);
       write_word(ADDRESS_COMMIT, 32'd0);
       repeat (delay) @(posedge core_clk);
+      #10;
       core_rst_n = 1'b0;
       repeat (3 + delay) @(posedge core_clk);
+      #10;
       core_rst_n = 1'b1;
       wait_settled(80, settle);
     end
@@ -634,6 +641,7 @@ module vmg_config_tb;
     #100;
     hresetn = 1'b1;
     repeat (3) @(posedge core_clk);
+    #10;
     core_rst_n = 1'b1;
     wait_settled(80, settle);
     monitor_enable = 1'b1;
