@@ -53,7 +53,16 @@ module grade_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic             compare_clk;
+
+  vmg_clock_gate u_compare_clock_gate (
+    .clk         (clk),
+    .enable      (hist_valid),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     compare_first <= hist_first;
     for (int lane = 0; lane < LANES; lane++) begin
       above_edge1[lane] <= hist_magnitude[7*lane +: 7] >= settings.edge1;
@@ -82,7 +91,16 @@ module grade_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic             popcount_clk;
+
+  vmg_clock_gate u_popcount_clock_gate (
+    .clk         (clk),
+    .enable      (compare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (popcount_clk)
+  );
+
+  always_ff @(posedge popcount_clk) begin
     count_first <= compare_first;
     for (int bin = 0; bin < 4; bin++) begin
       count_low[bin] <= count_ones(member[bin][15:0]);

@@ -218,7 +218,16 @@ module smp_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic store_clk;
+
+  vmg_clock_gate u_store_clock_gate (
+    .clk         (clk),
+    .enable      (beat_store),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     buffer_write_half <= word_half;
     buffer_write_index <= fill_index[word_half];
     buffer_write_address <= beat_index;
