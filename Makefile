@@ -220,6 +220,8 @@ include tools/equivalence.mk
 
 # Own checks of a layout: scan shift through every chain, hold-buffer and SLVT shares
 include scripts/checks.mk
+include tools/gating.mk
+include tests/gating/gating.mk
 
 # Hand-off views and the whole sign-off sequence
 include flow/handoff.mk

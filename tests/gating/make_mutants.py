@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+"""Copy the RTL with every clock gate's enable routed through a switch that a plusarg can hold at 0 or 1."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+GATE = re.compile(r"^(\s*)vmg_clock_gate\s+(\w+)\s*\(")
+ENABLE = re.compile(r"^(\s*)\.enable\s*\((.*)\)(\s*,?\s*)$")
+MODULE = re.compile(r"^\s*module\s+(\w+)")
+
+PACKAGE = """package vmg_gate_mutant;
+
+  function automatic int read_plusarg(string name);
+    int value;
+    if (!$value$plusargs({name, "=%d"}, value)) begin
+      value = -1;
+    end
+    return value;
+  endfunction
+
+  int selected = read_plusarg("gate_mutant");
+  int stuck = read_plusarg("gate_stuck");
+
+  function automatic logic enable(int gate, logic value);
+    if (gate != selected) begin
+      return value;
+    end
+    return stuck == 1;
+  endfunction
+
+endpackage
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--files", required=True, help="RTL file list")
+    parser.add_argument("--out", required=True, help="folder for the copy")
+    args = parser.parse_args()
+
+    out = pathlib.Path(args.out)
+    (out / "rtl").mkdir(parents=True, exist_ok=True)
+    sources = [line.strip() for line in pathlib.Path(args.files).read_text().splitlines()
+               if line.strip() and not line.strip().startswith(("#", "//"))]
+
+    gates = []
+    listed = [str(out / "rtl" / "vmg_gate_mutant.sv")]
+    for source in sources:
+        lines = pathlib.Path(source).read_text().splitlines(keepends=True)
+        module = None
+        pending = None
+        for number, line in enumerate(lines):
+            found = MODULE.match(line)
+            if found:
+                module = found.group(1)
+            found = GATE.match(line)
+            if found:
+                if pending is not None:
+                    sys.exit(f"{source}:{number + 1}: gate {pending} has no .enable line")
+                pending = found.group(2)
+                continue
+            if pending is None:
+                continue
+            found = ENABLE.match(line.rstrip("\n"))
+            if found:
+                indent, expression, tail = found.groups()
+                gate = len(gates)
+                gates.append((gate, module, pending, source, number + 1))
+                lines[number] = f"{indent}.enable (vmg_gate_mutant::enable({gate}, {expression})){tail}\n"
+                pending = None
+            elif line.strip().startswith(");"):
+                sys.exit(f"{source}:{number + 1}: gate {pending} has no .enable line")
+        if pending is not None:
+            sys.exit(f"{source}: gate {pending} has no .enable line")
+        copy = out / "rtl" / pathlib.Path(source).name
+        copy.write_text("".join(lines))
+        listed.append(str(copy))
+
+    if not gates:
+        sys.exit("no clock gate found in the RTL")
+    (out / "rtl" / "vmg_gate_mutant.sv").write_text(PACKAGE)
+    (out / "files.f").write_text("\n".join(listed) + "\n")
+    with open(out / "gates.tsv", "w") as table:
+        table.write("gate\tmodule\tinstance\tsource\n")
+        for gate, module, instance, source, number in gates:
+            table.write(f"{gate}\t{module}\t{instance}\t{source}:{number}\n")
+    print(f"{len(gates)} clock gates in {len(sources)} files")
+
+
+if __name__ == "__main__":
+    main()
