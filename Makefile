@@ -221,6 +221,86 @@ include tools/equivalence.mk
 # Own checks of a layout: scan shift through every chain, hold-buffer and SLVT shares
 include scripts/checks.mk
 
+# Standard-cell power of a layout by class, at the activity of the testbench's workload run. The netlist is simulated
+# with cell models written from Liberty, and switching activity is recorded over the steady-traffic window.
+include tools/power.mk
+
+POWER_DIR = build/power
+POWER_NETLIST ?= build/signoff/vmg/layout/final.v
+POWER_SPEF ?= build/signoff/vmg/parasitics/TT.spef
+POWER_SDC ?= constraints/vmg_func.sdc
+POWER_WORKLOAD = $(POWER_DIR)/vmg_workload.saif
+POWER_ACTIVITY ?= $(POWER_WORKLOAD)
+POWER_SCOPE ?= TOP/vmg_tb/dut
+POWER_MIN_ANNOTATED ?= 0.99
+POWER_REPORT = $(POWER_DIR)/power_classes.rpt
+POWER_TIMEOUT ?= 3600
+POWER_MACROS = $(basename $(notdir $(shell cat macros/files.f)))
+POWER_SOURCES = $(shell cat macros/files.f) tb/cells/ICGx1_ASAP7_75t_R.sv $(POWER_DIR)/cells.v $(POWER_NETLIST) \
+	$(filter tb/vmg_tb%,$(shell cat tb/files.f)) tests/power/vmg_power_window.sv $(CURDIR)/tests/power/vmg_power_harness.cpp
+stamp_inputs_power_activity = $(POWER_NETLIST) $(filter-out $(POWER_DIR)/cells.v $(POWER_NETLIST),$(POWER_SOURCES)) \
+	tests/scan/liberty_models.py tools/power.mk tests/cases/workload_samples.hex tests/cases/workload_meta.hex \
+	tests/cases/workload_expect.hex tests/cases/settings.hex
+
+.PHONY: power-classes
+
+# The clock gate keeps its own model from the testbench's folder, so the one written from Liberty is left out.
+$(POWER_DIR)/cells.v: $(STAMPS)/power_activity.md5
+	@mkdir -p $(@D)
+	$(PYTHON) tests/scan/liberty_models.py --netlist $(POWER_NETLIST) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+		--macros $(POWER_MACROS) ICGx1_ASAP7_75t_R --output $@
+
+# The activity file is kept only when the run printed its pass line
+$(POWER_WORKLOAD): $(STAMPS)/power_activity.md5 $(POWER_DIR)/cells.v
+	@rm -rf $(POWER_DIR)/sim $@
+	@mkdir -p $(POWER_DIR)/sim
+	@start=$$(date +%s); \
+	$(call POWER_SIMULATION_BUILD,$(POWER_DIR)/sim,$(POWER_SOURCES)) > $(POWER_DIR)/build.log 2>&1 \
+		|| { tail -20 $(POWER_DIR)/build.log; echo "power activity: FAIL (build, see $(POWER_DIR)/build.log)"; exit 1; }; \
+	echo "power activity: built $(POWER_NETLIST) in $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	log=$(POWER_DIR)/workload.log; \
+	timeout $(POWER_TIMEOUT) $(call POWER_SIMULATION_RUN,$(POWER_DIR)/sim,$@.tmp) +test=workload +period_ns=1.111 \
+		> $$log 2>&1; \
+	status=$$?; \
+	grep -E '^(power harness|FIGURE|ERROR|BENCH)' $$log | head -20; \
+	if [ $$status -eq 124 ]; then \
+		result="FAIL (time-out after $(POWER_TIMEOUT) s, see $$log)"; \
+	elif [ $$status -ne 0 ]; then \
+		result="FAIL (exit status $$status, see $$log)"; \
+	elif ! grep -qxF 'BENCH PASS' $$log; then \
+		result="FAIL (no BENCH PASS line, see $$log)"; \
+	elif [ ! -s $@.tmp ]; then \
+		result="FAIL (no activity written)"; \
+	else \
+		result=PASS; \
+	fi; \
+	echo "power activity: $$result, $$(( $$(date +%s) - start )) s"; \
+	[ "$$result" = PASS ] || { rm -f $@.tmp; exit 1; }; \
+	mv $@.tmp $@
+
+# Power by class at the typical corner. An activity file given in POWER_ACTIVITY is taken as it is.
+power-classes: $(filter $(POWER_WORKLOAD),$(POWER_ACTIVITY)) scripts/report_power_classes.tcl flow/kit_views.tcl
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_REPORT) $(POWER_REPORT).tmp
+	@start=$$(date +%s); \
+	log=$(POWER_DIR)/power_classes.log; \
+	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+		POWER_SCOPE=$(POWER_SCOPE) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) POWER_REPORT=$(POWER_REPORT).tmp \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) scripts/report_power_classes.tcl > $$log 2>&1; \
+	status=$$?; \
+	line=$$(grep -E '^(PASS|FAIL) ' $$log | tail -1); \
+	grep -E '^(annotated |\[ERROR)' $$log; \
+	if [ -z "$$line" ]; then \
+		tail -5 $$log; \
+		line="FAIL (no result, see $$log)"; \
+	elif [ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]; then \
+		mv $(POWER_REPORT).tmp $(POWER_REPORT); \
+		cat $(POWER_REPORT); \
+	fi; \
+	echo "power-classes: $$line on $(POWER_NETLIST), $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
+
 # Hand-off views and the whole sign-off sequence
 include flow/handoff.mk
 include flow/signoff.mk
