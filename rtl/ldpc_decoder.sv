@@ -43,6 +43,7 @@ module ldpc_decoder (
   logic       s1_second;
   logic [1:0] s1_layer;
   logic [5:0] s1_column;
+  logic       s2_valid;
   logic       s2_second;
   logic       s2_odd_layer;
   logic       s3_valid;
@@ -52,13 +53,16 @@ module ldpc_decoder (
   logic       add_valid;
   logic       add_odd_layer;
   logic [5:0] add_column;
+  logic       a1_valid;
   logic [1:0] a1_layer;
   logic [5:0] a1_column;
+  logic       sign_load;
   logic       a2_valid;
   logic       a2_half;
   logic       a2_second;
   logic [1:0] a2_layer;
   logic [5:0] a2_column;
+  logic       hist_load;
   logic       a3_valid;
   logic       a3_half;
   logic [5:0] a3_column;
@@ -66,10 +70,24 @@ module ldpc_decoder (
   logic       total_valid;
   logic       total_first_layer;
   logic       pass_clean;
+  logic       s0_clk;
+  logic       s1_clk;
+  logic       s2_clk;
+  logic       a0_clk;
+  logic       a1_clk;
+  logic       a2_clk;
+  logic       count_clk;
 
   ldpc_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .s0_clk            (s0_clk),
+    .s1_clk            (s1_clk),
+    .s2_clk            (s2_clk),
+    .a0_clk            (a0_clk),
+    .a1_clk            (a1_clk),
+    .a2_clk            (a2_clk),
+    .count_clk         (count_clk),
     .start             (start),
     .start_set         (start_set),
     .start_active      (start_active),
@@ -85,6 +103,7 @@ module ldpc_decoder (
     .s1_second         (s1_second),
     .s1_layer          (s1_layer),
     .s1_column         (s1_column),
+    .s2_valid          (s2_valid),
     .s2_second         (s2_second),
     .s2_odd_layer      (s2_odd_layer),
     .s3_valid          (s3_valid),
@@ -94,13 +113,16 @@ module ldpc_decoder (
     .add_valid         (add_valid),
     .add_odd_layer     (add_odd_layer),
     .add_column        (add_column),
+    .a1_valid          (a1_valid),
     .a1_layer          (a1_layer),
     .a1_column         (a1_column),
+    .sign_load         (sign_load),
     .a2_valid          (a2_valid),
     .a2_half           (a2_half),
     .a2_second         (a2_second),
     .a2_layer          (a2_layer),
     .a2_column         (a2_column),
+    .hist_load         (hist_load),
     .a3_valid          (a3_valid),
     .a3_half           (a3_half),
     .a3_column         (a3_column),
@@ -117,14 +139,56 @@ module ldpc_decoder (
     .pass_last         (pass_last)
   );
 
-  // lane clock, running only while a decode is in flight
-  logic lane_clk;
-
-  vmg_clock_gate u_lane_clock_gate (
+  // Stage clocks. Each gate opens on the cycles in which its stage holds a valid column, and the registers that the
+  // stage loads, with the sequencer's column fields, take that clock. The gates sit on the root clock, and each
+  // enable comes from a register directly or through one gate, because a gate is clocked ahead of its registers.
+  vmg_clock_gate u_s0_clock_gate (
     .clk         (clk),
-    .enable      (busy),
+    .enable      (read_valid),
     .test_enable (scan_en),
-    .gated_clk   (lane_clk)
+    .gated_clk   (s0_clk)
+  );
+
+  vmg_clock_gate u_s1_clock_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  vmg_clock_gate u_s2_clock_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  vmg_clock_gate u_a0_clock_gate (
+    .clk         (clk),
+    .enable      (add_valid),
+    .test_enable (scan_en),
+    .gated_clk   (a0_clk)
+  );
+
+  vmg_clock_gate u_a1_clock_gate (
+    .clk         (clk),
+    .enable      (a1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (a1_clk)
+  );
+
+  vmg_clock_gate u_a2_clock_gate (
+    .clk         (clk),
+    .enable      (a2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (a2_clk)
+  );
+
+  vmg_clock_gate u_count_clock_gate (
+    .clk         (clk),
+    .enable      (count_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
   );
 
   // posterior macros
@@ -207,7 +271,7 @@ module ldpc_decoder (
   logic [31:0][5:0] rold_magnitude_q;
   logic [31:0]      rold_sign_q;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge s1_clk) begin
     read_lane_q <= posterior_read_data;
     read_shift_q <= vmg_code_pkg::SHIFT[s1_layer][s1_column];
     for (int row = 0; row < 32; row++) begin
@@ -230,7 +294,7 @@ module ldpc_decoder (
   // The sign macros are not read in the first pass, so their stale output is masked off.
   assign check_signs = (s2_odd_layer ? sign_read_data[1] : sign_read_data[0]) & {32{s2_second}};
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge s2_clk) begin
     difference_q <= difference;
   end
 
@@ -239,7 +303,7 @@ module ldpc_decoder (
   logic [31:0][5:0] rnew_magnitude_q;
   logic [31:0]      row_sign_q;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge a0_clk) begin
     for (int row = 0; row < 32; row++) begin
       rnew_magnitude_q[row] <= add_magnitude[row];
       row_sign_q[row] <= add_entries[row][18];
@@ -254,9 +318,22 @@ module ldpc_decoder (
 
   assign stored_difference = a1_layer[0] ? difference_read_data[1] : difference_read_data[0];
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge a1_clk) begin
     posterior_new_q <= posterior_next;
     write_shift_q <= 5'd0 - vmg_code_pkg::SHIFT[a1_layer][a1_column];
+  end
+
+  // signs of Q, written to the sign macros in the first pass only
+  logic sign_write_clk;
+
+  vmg_clock_gate u_sign_write_clock_gate (
+    .clk         (clk),
+    .enable      (sign_load),
+    .test_enable (scan_en),
+    .gated_clk   (sign_write_clk)
+  );
+
+  always_ff @(posedge sign_write_clk) begin
     for (int row = 0; row < 32; row++) begin
       sign_write_q[row] <= stored_difference[row][7];
     end
@@ -298,8 +375,21 @@ module ldpc_decoder (
     .data_out (write_rotated)
   );
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge a2_clk) begin
     write_lane_q <= write_rotated;
+  end
+
+  // final magnitudes, needed only from the last layer of a pass
+  logic hist_clk;
+
+  vmg_clock_gate u_hist_clock_gate (
+    .clk         (clk),
+    .enable      (hist_load),
+    .test_enable (scan_en),
+    .gated_clk   (hist_clk)
+  );
+
+  always_ff @(posedge hist_clk) begin
     for (int row = 0; row < 32; row++) begin
       hist_magnitude[7 * row +: 7] <= posterior_new_q[row][7] ? 7'd0 - posterior_new_q[row][6:0]
                                                               : posterior_new_q[row][6:0];
@@ -310,16 +400,25 @@ module ldpc_decoder (
     assign written_signs[row] = posterior_new_q[row][7];
   end
 
+  // pass total, loaded once a layer
+  logic total_clk;
+
+  vmg_clock_gate u_total_clock_gate (
+    .clk         (clk),
+    .enable      (total_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
   ldpc_syndrome u_syndrome (
-    .clk          (lane_clk),
-    .accumulate   (a2_valid),
-    .first_column (a2_column == 6'd0),
-    .signs        (written_signs),
-    .count        (count_valid),
-    .total        (total_valid),
-    .first_layer  (total_first_layer),
-    .pass_unsat   (pass_unsat),
-    .pass_clean   (pass_clean)
+    .accumulate_clk (a2_clk),
+    .first_column   (a2_column == 6'd0),
+    .signs          (written_signs),
+    .count_clk      (count_clk),
+    .total_clk      (total_clk),
+    .first_layer    (total_first_layer),
+    .pass_unsat     (pass_unsat),
+    .pass_clean     (pass_clean)
   );
 
 endmodule

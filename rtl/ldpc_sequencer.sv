@@ -6,6 +6,15 @@ module ldpc_sequencer (
   input  logic       clk,
   input  logic       rst_n,
 
+  // stage clocks from the decoder's gates, each running on the valid cycles of its stage
+  input  logic       s0_clk,
+  input  logic       s1_clk,
+  input  logic       s2_clk,
+  input  logic       a0_clk,
+  input  logic       a1_clk,
+  input  logic       a2_clk,
+  input  logic       count_clk,
+
   // control
   input  logic       start,
   input  logic       start_set,
@@ -24,6 +33,7 @@ module ldpc_sequencer (
   output logic       s1_second,
   output logic [1:0] s1_layer,
   output logic [5:0] s1_column,
+  output logic       s2_valid,
   output logic       s2_second,
   output logic       s2_odd_layer,
   output logic       s3_valid,
@@ -35,13 +45,16 @@ module ldpc_sequencer (
   output logic       add_valid,
   output logic       add_odd_layer,
   output logic [5:0] add_column,
+  output logic       a1_valid,
   output logic [1:0] a1_layer,
   output logic [5:0] a1_column,
+  output logic       sign_load,
   output logic       a2_valid,
   output logic       a2_half,
   output logic       a2_second,
   output logic [1:0] a2_layer,
   output logic [5:0] a2_column,
+  output logic       hist_load,
   output logic       a3_valid,
   output logic       a3_half,
   output logic [5:0] a3_column,
@@ -136,7 +149,6 @@ module ldpc_sequencer (
   assign read_column = step[5:0];
 
   // read stream stages
-  logic       s2_valid;
   logic [1:0] s2_layer;
   logic [1:0] s3_layer;
   logic       s2_half;
@@ -161,15 +173,23 @@ module ldpc_sequencer (
   assign s2_odd_layer = s2_layer[0];
   assign s3_odd_layer = s3_layer[0];
 
-  always_ff @(posedge clk) begin
+  // The column fields move only with a valid column and hold through the gaps, where every user of them is masked
+  // by a valid.
+  always_ff @(posedge s0_clk) begin
     s1_half <= half;
     s1_second <= second;
     s1_layer <= layer;
     s1_column <= step[5:0];
+  end
+
+  always_ff @(posedge s1_clk) begin
     s2_half <= s1_half;
     s2_second <= s1_second;
     s2_layer <= s1_layer;
     s2_column <= s1_column;
+  end
+
+  always_ff @(posedge s2_clk) begin
     s3_half <= s2_half;
     s3_second <= s2_second;
     s3_layer <= s2_layer;
@@ -205,7 +225,6 @@ module ldpc_sequencer (
   end
 
   // add-write stream stages
-  logic       a1_valid;
   logic       a1_half;
   logic       a1_second;
   logic [1:0] a3_layer;
@@ -230,25 +249,39 @@ module ldpc_sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge a0_clk) begin
     a1_half <= add_half;
     a1_second <= add_second;
     a1_layer <= add_layer;
     a1_column <= add_column;
+  end
+
+  always_ff @(posedge a1_clk) begin
     a2_half <= a1_half;
     a2_second <= a1_second;
     a2_layer <= a1_layer;
     a2_column <= a1_column;
+  end
+
+  always_ff @(posedge a2_clk) begin
     a3_half <= a2_half;
     a3_second <= a2_second;
     a3_layer <= a2_layer;
     a3_column <= a2_column;
+  end
+
+  // A layer's totals take the fields of its last column, which is in A3 while count_valid is high.
+  always_ff @(posedge count_clk) begin
     count_half <= a3_half;
     count_second <= a3_second;
     count_layer <= a3_layer;
   end
 
   assign total_first_layer = count_layer == 2'd0;
+
+  // sign loads in the first pass, magnitude loads in the last layer
+  assign sign_load = a1_valid && !a1_second;
+  assign hist_load = a2_valid && a2_layer == 2'd3;
 
   // results
   always_ff @(posedge clk) begin
@@ -261,7 +294,7 @@ module ldpc_sequencer (
       pass_second <= 1'b0;
       pass_last <= 1'b0;
     end else begin
-      hist_valid <= a2_valid && a2_layer == 2'd3;
+      hist_valid <= hist_load;
       hist_first <= a2_column == 6'd0;
       hist_half <= a2_half;
       pass_done <= total_valid && count_layer == 2'd3;

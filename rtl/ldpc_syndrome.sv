@@ -1,15 +1,13 @@
 // Unsatisfied checks: per-row parity of the written signs, counted per layer and summed per pass
 module ldpc_syndrome (
-  input  logic        clk,
-
-  // add-write stage after the add
-  input  logic        accumulate,
+  // add-write stage after the add, clocked on its valid columns
+  input  logic        accumulate_clk,
   input  logic        first_column,
   input  logic [31:0] signs,
 
-  // layer and pass totals
-  input  logic        count,
-  input  logic        total,
+  // layer and pass totals, clocked at the end of each layer
+  input  logic        count_clk,
+  input  logic        total_clk,
   input  logic        first_layer,
   output logic [7:0]  pass_unsat,
   output logic        pass_clean
@@ -20,10 +18,8 @@ module ldpc_syndrome (
   logic [5:0]  ones;
   logic [7:0]  next_total;
 
-  always_ff @(posedge clk) begin
-    if (accumulate) begin
-      parity <= (first_column ? 32'd0 : parity) ^ signs;
-    end
+  always_ff @(posedge accumulate_clk) begin
+    parity <= (first_column ? 32'd0 : parity) ^ signs;
   end
 
   // population count
@@ -34,19 +30,15 @@ module ldpc_syndrome (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (count) begin
-      layer_count <= ones;
-    end
+  always_ff @(posedge count_clk) begin
+    layer_count <= ones;
   end
 
   assign next_total = (first_layer ? 8'd0 : pass_unsat) + {2'd0, layer_count};
   assign pass_clean = next_total == 8'd0;
 
-  always_ff @(posedge clk) begin
-    if (total) begin
-      pass_unsat <= next_total;
-    end
+  always_ff @(posedge total_clk) begin
+    pass_unsat <= next_total;
   end
 
 endmodule

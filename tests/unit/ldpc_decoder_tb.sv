@@ -164,6 +164,8 @@ module ldpc_decoder_tb;
   int     current_case = -1;
   int     hist_seen;
   int     pass_seen;
+  int     first_passes;
+  int     flushes;
   longint pass_cycles [$];
 
   always @(posedge clk) begin
@@ -197,6 +199,12 @@ module ldpc_decoder_tb;
         end
         pass_seen++;
         pass_cycles.push_back(cycle);
+        if (!pass_second) begin
+          first_passes++;
+        end
+        if (pass_last && !pass_second) begin
+          flushes++;
+        end
       end
     end
   end
@@ -261,6 +269,60 @@ module ldpc_decoder_tb;
     end
   end
 
+  // Stage clocks: no pulse while the decoder is idle, and in each decode one pulse for every column that the stage
+  // passes on. A clean first pass drops the speculative pass with its last column in S1, and that column never
+  // reaches S2.
+  localparam int STAGES = 10;
+  localparam string STAGE_NAMES [STAGES] = '{"s0", "s1", "s2", "a0", "a1", "sign_write", "a2", "hist", "count",
+                                              "total"};
+
+  logic [STAGES-1:0] stage_clocks;
+  int                pulses [STAGES];
+  longint            pulses_total [STAGES];
+
+  assign stage_clocks = {u_dut.total_clk, u_dut.count_clk, u_dut.hist_clk, u_dut.a2_clk, u_dut.sign_write_clk,
+                         u_dut.a1_clk, u_dut.a0_clk, u_dut.s2_clk, u_dut.s1_clk, u_dut.s0_clk};
+
+  for (genvar g = 0; g < STAGES; g++) begin : g_stage_clock
+    always @(posedge stage_clocks[g]) begin
+      if (rst_n && !busy) begin
+        $error("%s clock pulsed at cycle %0d while the decoder was idle", STAGE_NAMES[g], cycle);
+        errors++;
+      end
+      pulses[g]++;
+      pulses_total[g]++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start && !busy) begin
+      for (int g = 0; g < STAGES; g++) begin
+        pulses[g] = 0;
+      end
+    end
+  end
+
+  task automatic check_stage_clocks(input int number);
+    int reads;
+    int writes;
+    int expected [STAGES];
+
+    reads = 0;
+    writes = 0;
+    for (int a = 0; a < WORDS; a++) begin
+      reads += read_count[a];
+      writes += write_count[a];
+    end
+    expected = '{reads, reads, reads - flushes, writes, writes, 256 * first_passes, writes, hist_seen, writes / 64,
+                 writes / 64};
+    for (int g = 0; g < STAGES; g++) begin
+      if (pulses[g] != expected[g]) begin
+        $error("case %0d: %s clock pulsed %0d times, expected %0d", number, STAGE_NAMES[g], pulses[g], expected[g]);
+        errors++;
+      end
+    end
+  endtask
+
   // single-port macros see one request a cycle, and fill never meets a decoder write
   always @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -315,6 +377,8 @@ module ldpc_decoder_tb;
     current_case = number;
     hist_seen = 0;
     pass_seen = 0;
+    first_passes = 0;
+    flushes = 0;
     start = 1'b1;
     start_set = case_set[number][0];
     start_active = case_active[number][1:0];
@@ -344,6 +408,7 @@ module ldpc_decoder_tb;
       errors++;
     end
     check_posterior(number);
+    check_stage_clocks(number);
   endtask
 
   // cycles of one decode, counted from the cycle after start
@@ -371,6 +436,7 @@ module ldpc_decoder_tb;
 
   initial begin
     string  path;
+    string  line;
     longint cycles;
     int     errors_before;
 
@@ -427,6 +493,11 @@ module ldpc_decoder_tb;
     report(0, cycles, errors == errors_before);
 
     $display("closest read after a write of the same word: %0d cycles", closest_read);
+    line = "stage clock pulses over the run:";
+    for (int g = 0; g < STAGES; g++) begin
+      line = {line, $sformatf(" %s %0d", STAGE_NAMES[g], pulses_total[g])};
+    end
+    $display("%s, in %0d cycles", line, cycle);
     if (closest_read < 1) begin
       $error("a word was read in the cycle it was written");
       errors++;
