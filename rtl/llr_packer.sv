@@ -3,10 +3,13 @@
 // Lane j of the word takes the LLR of bit 32c + j as it arrives, and word_valid follows the lane 31 write.
 // Lane 0 is written from a staging register together with lane 1, so word_data and word_column still hold
 // the finished word in the cycle after word_valid, when the second packer's word goes to the decoder.
+// The packer runs on the root clock and moves only in the cycles in which run clocks its detector, so that
+// its gates hang off the root instead of behind the detector's gate.
 module llr_packer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         run,
   input  logic         in_valid,
   input  logic         in_first,
   input  logic [7:0]   in_llr,
@@ -23,7 +26,7 @@ module llr_packer (
   logic        index_clk;
 
   assign index = in_first ? 11'd0 : next_index;
-  assign index_enable = !rst_n || in_valid;
+  assign index_enable = !rst_n || (run && in_valid);
 
   vmg_clock_gate u_index_clock_gate (
     .clk         (clk),
@@ -45,7 +48,7 @@ module llr_packer (
   logic [31:0] lane_clk;
 
   for (genvar j = 0; j < 32; j++) begin : g_lane
-    assign lane_enable[j] = in_valid && index[4:0] == 5'(j);
+    assign lane_enable[j] = run && in_valid && index[4:0] == 5'(j);
 
     vmg_clock_gate u_lane_clock_gate (
       .clk         (clk),
@@ -88,7 +91,7 @@ module llr_packer (
       word_valid <= 1'b0;
       word_column <= 6'd0;
       word_last <= 1'b0;
-    end else begin
+    end else if (run) begin
       word_valid <= word_done;
       if (word_done) begin
         word_column <= index[10:5];

@@ -266,7 +266,7 @@ module vmg_top (
     .record_count        (record_count)
   );
 
-  // detectors and packers, one per half, on clocks that stop between bursts
+  // detectors on clocks that stop between bursts, and their packers, one per half
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic             detector_clk;
     logic             llr_valid;
@@ -293,9 +293,10 @@ module vmg_top (
     );
 
     llr_packer u_packer (
-      .clk         (detector_clk),
+      .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
+      .run         (detector_enable),
       .in_valid    (llr_valid),
       .in_first    (llr_first),
       .in_llr      (llr),

@@ -224,9 +224,10 @@ module slot_control_tb;
     end
 
     llr_packer u_packer (
-      .clk         (gated_clk),
+      .clk         (core_clk),
       .rst_n       (rst_n),
       .scan_en     (1'b0),
+      .run         (detector_enable),
       .in_valid    (valid_line[DETECTOR_LATENCY-1]),
       .in_first    (first_line[DETECTOR_LATENCY-1]),
       .in_llr      ({{2{sample_line[DETECTOR_LATENCY-1][5]}}, sample_line[DETECTOR_LATENCY-1]}),

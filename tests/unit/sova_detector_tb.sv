@@ -37,6 +37,7 @@ module sova_detector_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
+    .run         (1'b1),
     .in_valid    (out_valid),
     .in_first    (out_first),
     .in_llr      (out_llr),
