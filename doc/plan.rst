@@ -201,14 +201,13 @@ first choice and are to be confirmed by the drop analysis.
 Clock tree and skew schedule
 ----------------------------
 
-core_clk enters at the middle of the north edge and gets a buffer at the port. Five clock gates stand where whole
-units go idle (the two detectors, the decoder's lanes and two groups of minima registers), each driving 600 to
-2,400 registers. The tree builder alone builds the tree, with LVT buffers of drive 4 to 12 and clock wires priced on
-M5. It places the five gates right below the root buffer and balances their branches with the free registers. The
-plan first called for a hand-built trunk on M6 and M7 with the gates at its taps, but with so few gates the tree
-builder reached 24 ps of skew without one, so the trunk was not built. Insertion delay must stay within 350 ps,
-excluding scheduled offsets, and skew within 80 ps outside the scheduled groups. smp_clk and hclk are small local
-trees.
+core_clk enters at the middle of the north edge and gets a buffer at the port. The tree builder alone builds the
+tree, with LVT buffers of drive 4 to 12 and clock wires priced on M5. Release 1.0 had five clock gates and no trunk:
+with so few gates the builder reached 24 ps of skew, so the hand-built trunk on M6 and M7 of the first plan was not
+built. Release 1.1 has 118 gates (next section), and the builder still places and balances them. A trial placement
+with 184 gates gave 323 ps of insertion and 36 ps of skew at the slow corner after the tree, against 309 and 23 ps
+for release 1.0 at the same step. Insertion delay must stay within 350 ps, excluding scheduled offsets, and skew
+within 80 ps outside the scheduled groups. smp_clk and hclk are small local trees.
 
 Each macro clock pin of a scheduled group gets a buffer of its own, fed by a chain of BUFx12 from the root buffer
 (or, for the earliest groups, from the root multiplexer), whose length sets the offset. The lane registers get one
@@ -250,6 +249,109 @@ corner, where buffer delay roughly halves. The first table:
      - decoder registers that capture posterior read data
      - +40 ps
      - lends time to the macro read path
+
+Clock gating
+------------
+
+Every register bank of 8 bits or more whose bits load under one enable sits behind a clock gate, so that it is
+clocked only in the cycles in which it changes. A bank is one RTL register, or several registers that load under
+exactly the same condition, and a pipeline stage whose registers are only read while the stage holds valid data
+counts as a bank that loads on that valid. The smallest gated bank has 8 bits (the packers' lanes, the unsatisfied
+counts and the framing error count). Narrower fields join a gate of the same enable where one exists and otherwise
+keep their load multiplexer, because a gate and its own small branch of the tree cost more clock power than a few
+flops save.
+
+The gates are written in the RTL through ``vmg_clock_gate``, one for each distinct enable, and the bank behind a
+gate is written without its load condition, so that a gate held open or closed changes what the block does.
+Synthesis does not infer gates here. Behind the root clock multiplexers it takes no enable at all, which a 16-bit
+test register showed, also with the multiplexer in a kept module and with the clock declared at the
+multiplexer's output. A gate at the root with a constant enable, only so that synthesis could infer more behind
+it, would be a cell that serves no function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - enables
+     - banks behind them
+   * - detectors
+     - 2
+     - a codeword in flight in either half
+     - every register of the detector
+   * - packers
+     - 2 x 33
+     - a valid LLR for lane j while the detector runs; the same for any lane, or reset, for the index
+     - one 8-bit lane of the 256-bit word each, first_lane, next_index
+   * - slot control
+     - 11
+     - slot start for set s, fetch of half h, shift not empty, first fetch, decoder ready, slot active, half not
+       empty
+     - the two setting copies (79 bits each, with tracks and halves), fetched and shift words (48 bits a half),
+       taps, record target, step, empty counters
+   * - decoder
+     - 10
+     - the valid of stages S0, S1, S2, A0, A1 and A2, the first pass's sign write, the last layer's histogram, the
+       syndrome's count and total
+     - the sequencer's stage fields, read_lane_q, rold_magnitude_q and rold_sign_q, difference_q,
+       rnew_magnitude_q and row_sign_q, posterior_new_q, sign_write_q, write_lane_q with the parity,
+       hist_magnitude, pass_unsat
+   * - row minima
+     - 2
+     - a column's update; a layer's store
+     - the working minima, the four stored sets
+   * - grade unit
+     - 9
+     - hist_valid, compare_valid, count_valid, pass_done, a first pass done, a record of half h, record load, a
+       record taken
+     - compare and popcount stages, the bin counts, unsatisfied counts, sequence numbers, rec_data, record_count
+   * - ingest
+     - 5
+     - a valid word, a beat of half h, a stored beat, a framing error
+     - the word, the beat counts, the buffer write fields, framing_errors
+   * - sample FIFO
+     - 5
+     - an accepted beat (sample clock); a ring write or read of half h
+     - the beat register, the write and read pointers with their Gray copies
+   * - register file and crossings
+     - 8
+     - an AHB write to TAPS, BINS or THRESH; COMMIT; a transfer start; a snapshot taken
+     - the tap, bin-edge and threshold fields, the committed, held and core copies of the settings, the status
+       snapshot and the graded counts
+
+These registers stay on a free clock, because they must see every edge or would only gain a gate of their own for
+a few bits:
+
+* the synchronizer stages of every crossing, the reset synchronizers and the FIFO's reset handshake;
+* state, valid and busy bits, and every register with a synchronous reset that must act while its unit idles;
+* the fields that the decoder's sequencer loads at a start, while no stage is valid (step, layer, offset, set);
+* fields under 8 bits without a gate of the same enable (add_column, the packers' word_column, taken_generation,
+  buffer_track).
+
+The SRAMs' clock pins are not gated by the block: each macro has its own enable, and the scheduled groups hang
+them on chains of their own.
+
+Every gate hangs directly off its clock root, the multiplexer's output, and none stands behind another. The
+packers run on the root clock and take the detector's enable into each of their gates: a first layout with the
+packers on the detector's clock, behind two gates in series, put their lanes 351 ps after the port at the slow
+corner, past the insertion limit. The placer puts each gate with its bank, pulled there by the gated clock net,
+and the tree builder builds a branch behind each gate and balances the gated branches against the free registers.
+A gate adds its own delay (25 to 45 ps at the slow corner) to its branch, which the builder makes up on the free
+branches, so insertion delay rises by about one gate delay against release 1.0. The clock-tree report checks 350 ps
+and 80 ps on every run. A gate that drives ten registers or fewer may get no buffer behind it, and the clock slew
+limit then holds it.
+
+The gate latches its enable while the clock is low and is clocked ahead of its registers by its own delay and the
+branch behind it, 60 to 110 ps at the slow corner for the largest banks. Its setup is 55 to 60 ps. An enable
+launched by a register therefore has 1,111 - 33 (uncertainty) - 60 (setup) - 110 (advance) - 60 (clock to output)
+= 848 ps, or about 800 ps after 5% derate, for its logic at the slow corner, against some 1,000 ps on an ordinary
+register path. Every enable is decoded from registers through a few gates. The latest ones before layout (the
+framing error count, the slot step and the FIFO read pointers) keep 230 to 340 ps of that in hand, and the run
+records list the worst enable paths.
+
+Every gate's test enable is scan_en, so that in shift every gate is open and every register on a chain gets each
+scan_clk edge. In capture (scan_mode high, scan_en low) the gates follow their functional enables. The scan shift
+run holds scan_en high and shifts through every chain, and the scan-enable tree feeds the gates like the flops.
 
 Scan
 ----
