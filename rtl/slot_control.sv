@@ -83,7 +83,8 @@ module slot_control (
     logic        empty_clk;
 
     assign empty_long[h] = (empty_cycles == LONE_TIMEOUT);
-    assign empty_enable = !rst_n || !half_empty[h] || !empty_long[h];
+    assign empty_enable = !rst_n || (half_empty[h] && !empty_long[h])
+                          || (!half_empty[h] && empty_cycles != 13'd0);
 
     vmg_clock_gate u_empty_clock_gate (
       .clk         (clk),
