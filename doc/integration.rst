@@ -120,6 +120,53 @@ core_rst_n and smp_rst_n are asynchronous inputs. They are released inside the b
 and their paths are bounded to one core period. hresetn must be asserted and released synchronously to hclk, as
 AHB-Lite requires, because the slave takes an address phase in the first hclk cycle after its release.
 
+A top bounds the two asynchronous resets as the block does, with clock latency left out, and cuts their removal and
+their asynchronous edge on smp_ready. With the block's port names, as in the exit test:
+
+.. code-block:: tcl
+
+   set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
+   set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
+   set_false_path -from [get_ports {core_rst_n smp_rst_n}] -to [get_ports smp_ready]
+
+The model's recovery arcs at core_rst_n and smp_rst_n are written for this bound. Each holds the path delay to the
+synchronizers' asynchronous pins plus their recovery margin, without the clock latency to those registers, so it
+does not change with the slew at the clock pin. A top that times the resets against its clocks instead reads them
+pessimistic by the synchronizers' insertion delay (128 to 263 ps at SS). The model has no removal arc, because the
+block has no removal check. hresetn has ordinary setup and hold arcs against hclk, and against scan_clk in shift.
+
+The exit test holds every reset arc of the model to flat timing of ``vmg.v`` and its SPEF at the same corner. In run
+r08 the largest difference of each kind, in slack terms, was (a negative figure means that the model is
+pessimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset arc
+     - SS
+     - TT
+     - FF
+   * - recovery at core_rst_n and smp_rst_n, against core_clk and smp_clk
+     - -0.1 ps
+     - 0.0 ps
+     - -0.1 ps
+   * - core_rst_n and smp_rst_n to smp_ready, late and early delay
+     - -6.8 ps
+     - -5.0 ps
+     - -3.9 ps
+   * - smp_clk to smp_ready, from the sample-side synchronizer
+     - -4.5 ps
+     - -4.2 ps
+     - -5.2 ps
+   * - hresetn setup and hold, functional mode
+     - -1.1 ps
+     - -1.1 ps
+     - -1.1 ps
+   * - hresetn setup and hold, scan shift
+     - +0.4 ps
+     - -0.4 ps
+     - -0.6 ps
+
 Clocking the block
 ------------------
 
@@ -165,13 +212,16 @@ corner, for example:
 
 These lines serve a top's timing before its tree is built and give the tree builder its target for the pins. Once
 the top's clocks are propagated through a built tree, they are taken out. Note that the model's clock-tree arcs for
-core_clk run from the earliest to the latest register (184 to 360 ps at SS), so a tree builder that takes its
-target from the model's arcs must be given the mean above instead.
+core_clk run from the earliest to the latest register (175 to 378 ps at SS in run r08, derated), so a tree
+builder that takes its target from the model's arcs must be given the mean above instead.
 
-A top that times the block by its model reads the latency file of the same mode and corner and derates the model by
-5% early and late (``set_timing_derate -early 0.95`` and ``-late 1.05``). The model's clock-to-output arcs are
-nominal, while its setup and hold arcs already carry the derate. A top that times the block flat, from ``vmg.v``
-and ``vmg_<corner>.spef``, reads ``constraints/vmg_<mode>_<corner>.sdc`` of that corner instead.
+A top that times the block by its model reads the latency file of the same mode and corner. Every arc of the model
+carries the block's on-chip derate, as flat timing of the block applies it (5% early and late, 10% on the SRAMs):
+the setup, hold and recovery checks, the clock-to-output and input-to-output delays and the clock-tree arcs. A top
+therefore applies no derate to the model. A top whose own derate is global sets it back to 1.0 on the block's
+instance with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_cells $vmg_instance]``. A top
+that times the block flat, from ``vmg.v`` and ``vmg_<corner>.spef``, reads ``constraints/vmg_<mode>_<corner>.sdc``
+of that corner instead.
 
 In scan shift the clock gates' test enables are held high. With the kit's sequential views OpenSTA then leaves every
 register behind a clock gate unclocked, because of a condition on the gate's falling clock arc. ``make handoff``
@@ -183,11 +233,16 @@ Exit test
 
 ``make handoff`` ends with the exit test, ``make exit-test``. It reads the LEF back (size equal to the die, every
 signal pin on the north edge on M5 in the written order, the same pins as the model, VDD and VSS on M9), then puts
-the model into a small top at each corner in both modes, with every neighbour modelled by exactly its budget and the
-clock pins at the latencies above, and times setup and hold on every port. It fails when any port misses, and was
-seen to fail with the records budget raised from 445 to 800 ps and with a LEF in which smp_data[3] and smp_data[4]
-were swapped. Its port slacks agree with flat timing of the hand-off netlist within 4 ps in most cases, and are
-compared with sign-off's in the record of run r07.
+the model into a small top at each corner in both modes and times setup and hold on every port. The top applies
+exactly what this note asks of a top: every neighbour at its budget, driving with BUFx2_ASAP7_75t_R and loaded with
+5 fF, the latency file, the reset constraints above and no derate. The test then compares every reset arc of the
+model with flat timing of ``vmg.v`` and its SPEF at the same corner: the checks of core_rst_n, smp_rst_n and hresetn
+against every clock, their delays to the outputs that they reach, and the clock-to-output arcs of the outputs that
+the reset synchronizers drive. It fails when any port misses or a reset arc differs from flat timing by more than
+10 ps. It was seen to fail with the records budget raised from 445 to 800 ps, with a LEF in which smp_data[3] and
+smp_data[4] were swapped, with the model of release 1.0 (recovery arcs up to 263 ps optimistic) and with one
+recovery arc raised by 11 ps. Its port slacks agree with flat timing of the hand-off netlist within 4 ps in most
+cases, and are compared with sign-off's in the record of run r07.
 
 The skew schedule
 -----------------

@@ -129,13 +129,16 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
        flops swapped, a flop's or a chain's parity flipped, or a latch moved by one flop
    * - ``flow/check_handoff_constraints.tcl``
      - each hand-off constraint file, read with the hand-off netlist and SPEF in a plain timer, leaves nothing
-       unconstrained and gives no negative slack; its worst slacks are printed beside sign-off's
+       unconstrained and gives no negative slack; its worst slacks are printed beside sign-off's, and it times the
+       reset paths that the exit test compares
      - a file with the input delay of rec_ready removed
    * - ``make exit-test``
-     - the hand-off LEF matches the die, the pin order, the layers and the model's pins, and the timing model in a
-       small top meets every neighbour's budget on every port, in both modes at three corners
-     - the records budget raised from 445 to 800 ps, a LEF with smp_data[3] and smp_data[4] swapped, and a list of
-       untimed ports with one entry missing
+     - the hand-off LEF matches the die, the pin order, the layers and the model's pins; the timing model in a
+       small top meets every neighbour's budget on every port, and every reset arc of the model lies within 10 ps
+       of flat timing of the hand-off netlist, in both modes at three corners
+     - the records budget raised from 445 to 800 ps, a LEF with smp_data[3] and smp_data[4] swapped, a list of
+       untimed ports with one entry missing; the release 1.0 model (recovery arcs 263 ps optimistic at SS), one
+       recovery arc raised by 11 ps, a missing list of flat reset figures and one with an entry missing
    * - ``make fourstate``
      - no control output unknown after reset
      - RTL copies with an unreset ready flop and an unreset register
@@ -159,10 +162,12 @@ Known weaknesses
   above about 600 MHz. At 900 MHz it holds.
 * The ingest's guard against two beats of one half arriving less than four core cycles apart has no margin at
   exactly 225 MHz against 900 MHz. The synchronizer's timing keeps it safe in simulation.
-* The timing model's clock-to-output arcs are nominal while its setup and hold arcs carry the derate, so a top must
-  derate the model by 5% itself. Without that the exit test read the outputs 25 to 28 ps optimistic.
-* The model's reset arcs are 102 to 187 ps optimistic against the netlist, because the model folds the reset bound
-  into an arc that already holds the clock insertion. No neighbour's budget depends on them.
+* The model writer leaves the delay arcs nominal, and ``flow/handoff_timing.tcl`` derates them by the block's 5%
+  afterwards. A delay arc through an SRAM would miss the SRAMs' further 5%. None of the worst paths to the outputs
+  passes an SRAM (checked at SS in functional mode), so no arc of the model is affected now.
+* The model's recovery arcs hold the resets' bound without clock latency, measured at the synchronizers' own clock
+  slew. A top that times the resets against its clocks, rather than with the bound that the integration notes
+  give, reads them pessimistic by the synchronizers' insertion delay.
 * In scan shift, OpenSTA leaves the registers behind the clock gates unclocked with the kit's sequential views. The
   hand-off checks use a run-time copy of those views without the condition on the gates' falling clock arc.
 * The hand-off constraints count port budgets from the mean register arrival, while sign-off counts them from a

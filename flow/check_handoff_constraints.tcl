@@ -1,5 +1,6 @@
 # Hand-off constraints of one mode and corner, read by the timer with the hand-off netlist and parasitics alone
 source flow/kit_views.tcl
+source flow/reset_arcs.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -112,6 +113,18 @@ foreach {side check} {max setup min hold} {
     set failed 1
   }
 }
+
+# Reset paths, for the exit test to hold the model's reset arcs to. The bounds of the resets come off on the way,
+# so this is timed last.
+set synchronized [synchronized_outputs $asynchronous_resets]
+set reset_figures [dict merge [reset_checks $reset_ports] [output_slacks $synchronized] [reset_delays $reset_ports]]
+set channel [open $::env(RESETS) w]
+dict for {key value} $reset_figures {
+  puts $channel [concat $key [expr {$value eq "-" ? "-" : [format %.3f $value]}]]
+}
+close $channel
+set measured [lmap value [dict values $reset_figures] { expr {$value eq "-" ? [continue] : $value} }]
+puts "reset paths: [llength $measured] figures, outputs behind the reset synchronizers: [join $synchronized {, }]"
 
 if {$failed} {
   puts "FAIL $::env(SDC) with the hand-off netlist at $corner"

@@ -1,4 +1,5 @@
 # Exit test: the block's timing model in a small top, with each neighbour at exactly its budget
+source flow/reset_arcs.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -93,14 +94,10 @@ if {$mode eq "func"} {
   set_false_path -from $reset_inputs -to $sample_outputs
 }
 
-# The top's tree reaches the block's clock pins early by the block's insertion delay
+# The top's tree reaches the block's clock pins early by the block's insertion delay. Every arc of the model
+# carries the block's derate, so the top applies none to it.
 set vmg_instance u_vmg
 read_sdc $::env(LATENCY)
-
-# The model's delay arcs are nominal, and its setup and hold arcs already carry the block's derate. The top's own
-# derate of 5% brings the clock-to-output arcs to the block's late and early times.
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
 
 # Every port meets its budget. A port without a check is one that the model has no arc on (unread or constant) or
 # that case analysis holds, and it is listed.
@@ -145,8 +142,51 @@ dict for {key slacks} $worst {
   puts [format "%-10s %-5s worst slack %8.1f ps" $name $check [tcl::mathfunc::min {*}$slacks]]
 }
 
+# Reset arcs against flat timing of the hand-off netlist, in slack terms, where a positive difference means that
+# the model is optimistic. A later delay takes slack from a setup check, and an earlier one from a hold check.
+set tolerance 10
+set channel [open $::env(RESET_FLAT)]
+set flat {}
+foreach line [split [read -nonewline $channel] \n] {
+  dict set flat [lrange $line 0 end-1] [lindex $line end]
+}
+close $channel
+set outputs [lsort -unique [lmap key [dict keys $flat] {
+  expr {[lindex $key 0] eq "output" ? [lindex $key 1] : [continue]}
+}]]
+set model [dict merge [reset_checks $reset_ports] [output_slacks $outputs] [reset_delays $reset_ports]]
+puts [format "%-40s %9s %9s %13s" "reset arc" model flat "model - flat"]
+set gaps {}
+foreach key [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
+  set ours [expr {[dict exists $model $key] ? [dict get $model $key] : "-"}]
+  set theirs [expr {[dict exists $flat $key] ? [dict get $flat $key] : "-"}]
+  if {$ours eq "-" && $theirs eq "-"} continue
+  if {$ours eq "-" || $theirs eq "-"} {
+    puts "FAIL the reset arc '$key' is [expr {$ours eq "-" ? "missing from the model" : "in the model only"}]"
+    set failed 1
+    continue
+  }
+  set gap [expr {[lindex $key 0] eq "delay" && [lindex $key end] eq "max" ? $theirs - $ours : $ours - $theirs}]
+  puts [format "%-40s %9.1f %9.1f %13.1f" $key $ours $theirs $gap]
+  set port [lindex $key 1]
+  if {![dict exists $gaps $port] || abs($gap) > abs([dict get $gaps $port])} {
+    dict set gaps $port $gap
+  }
+  if {abs($gap) > $tolerance} {
+    puts [format "FAIL the reset arc '%s' differs from flat timing by %+.1f ps" $key $gap]
+    set failed 1
+  }
+}
+if {![dict size $gaps]} {
+  puts "FAIL no reset arc was compared"
+  set failed 1
+}
+set largest [lmap {port gap} $gaps { format "%s %+.1f ps" $port $gap }]
+puts "reset arcs, model - flat at its largest: [join $largest {, }]"
+
 if {$failed} {
   puts "FAIL exit test in $mode mode at $corner"
   exit 1
 }
-puts "PASS exit test in $mode mode at $corner: $timed ports meet their budgets"
+puts "PASS exit test in $mode mode at $corner: $timed ports meet their budgets,\
+  reset arcs within $tolerance ps of flat timing"

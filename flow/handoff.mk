@@ -87,13 +87,16 @@ $(HANDOFF_WORK)/vmg_views_%.sdc: constraints/vmg_%.sdc $(HANDOFF_WORK)/vmg_views
 # Liberty and SPEF at each corner, each in a session of its own, because with several corners loaded every view
 # gets the slow clock-to-output. The kit's extraction rules hold one RC set, so the three SPEF files agree. The
 # functional session extracts, and the shift session reads its SPEF. Each session also writes the latencies that
-# put the model's clock pins where the block's mean register arrival meets the neighbours' clock edge.
+# put the model's clock pins where the block's mean register arrival meets the neighbours' clock edge, times the
+# model's reset checks again and derates its delay arcs.
 # $(1) mode, $(2) corner, $(3) Liberty
 handoff_timing = CORNER=$(2) MODE=$(1) ODB=$(HANDOFF_DB) SDC=$(HANDOFF_WORK)/vmg_views_$(1).sdc LIBERTY=$(3) \
-		SPEF=$(HANDOFF_DIR)/vmg_$(2).spef LATENCY=$(HANDOFF_DIR)/constraints/vmg_model_$(1)_$(2).sdc \
+		PORTS_SDC=$(HANDOFF_WORK)/vmg_views_ports.sdc SPEF=$(HANDOFF_DIR)/vmg_$(2).spef \
+		LATENCY=$(HANDOFF_DIR)/constraints/vmg_model_$(1)_$(2).sdc \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; false; }; \
-	grep -E '^(worst slack|mean insertion|WARNING)' $(HANDOFF_WORK)/timing_$(1)_$(2).log | sed 's/^/$(1) $(2): /'; \
+	grep -E '^(worst slack|mean insertion|reset check|derated|WARNING)' $(HANDOFF_WORK)/timing_$(1)_$(2).log \
+		| sed 's/^/$(1) $(2): /'; \
 	$(call handoff_written,$(3)); \
 	LIBERTY=$(3) $(TIMER) flow/check_liberty.tcl > $(HANDOFF_WORK)/liberty_check_$(1)_$(2).log 2>&1 \
 		|| { tail $(HANDOFF_WORK)/liberty_check_$(1)_$(2).log; rm -f $(3); false; }; \
@@ -104,14 +107,14 @@ HANDOFF_FUNCTIONAL = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(co
 HANDOFF_SHIFT = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_shift_$(corner).lib)
 
 $(HANDOFF_FUNCTIONAL): $(HANDOFF_DIR)/vmg_%.lib: $(HANDOFF_DB) $(HANDOFF_WORK)/vmg_views_func.sdc \
-		flow/handoff_timing.tcl flow/check_liberty.tcl
+		flow/handoff_timing.tcl flow/model_liberty.tcl flow/check_liberty.tcl
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/constraints
 	rm -f $@ $(HANDOFF_DIR)/vmg_$*.spef
 	@EXTRACT=1 $(call handoff_timing,func,$*,$@)
 	@$(call handoff_written,$(HANDOFF_DIR)/vmg_$*.spef) || { rm -f $@; false; }
 
 $(HANDOFF_SHIFT): $(HANDOFF_DIR)/vmg_shift_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/vmg_%.lib \
-		$(HANDOFF_WORK)/vmg_views_shift.sdc flow/handoff_timing.tcl flow/check_liberty.tcl
+		$(HANDOFF_WORK)/vmg_views_shift.sdc flow/handoff_timing.tcl flow/model_liberty.tcl flow/check_liberty.tcl
 	rm -f $@
 	@$(call handoff_timing,shift,$*,$@)
 
@@ -161,19 +164,21 @@ $(HANDOFF_DIR)/constraints/vmg_shift_%.sdc: $(HANDOFF_WORK)/vmg.def $(HANDOFF_DI
 	@mkdir -p $(@D)
 	@$(call handoff_constraints,shift,$*)
 
-# Each set of constraints with the hand-off netlist and SPEF: nothing unconstrained, slack against sign-off
+# Each set of constraints with the hand-off netlist and SPEF: nothing unconstrained, slack against sign-off. The
+# check also times the reset paths that the exit test holds the model to.
 $(HANDOFF_WORK)/constraints_%.log: $(HANDOFF_DIR)/constraints/vmg_%.sdc $(HANDOFF_DIR)/vmg.v \
 		$(HANDOFF_SEQUENTIAL_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).spef) \
-		flow/check_handoff_constraints.tcl $(wildcard $(SIGNOFF_REPORT))
+		flow/check_handoff_constraints.tcl flow/reset_arcs.tcl $(wildcard $(SIGNOFF_REPORT))
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) NETLIST=$(HANDOFF_DIR)/vmg.v \
 		SPEF=$(HANDOFF_DIR)/vmg_$(word 2,$(subst _, ,$*)).spef SDC=$< SEQUENTIAL_DIR=$(HANDOFF_SEQUENTIAL) \
-		SIGNOFF_REPORT=$(SIGNOFF_REPORT) UNTIMED=$(HANDOFF_WORK)/untimed_$*.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+		SIGNOFF_REPORT=$(SIGNOFF_REPORT) UNTIMED=$(HANDOFF_WORK)/untimed_$*.txt \
+		RESETS=$(HANDOFF_WORK)/resets_$*.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(TIMER) flow/check_handoff_constraints.tcl > $@.tmp 2>&1 || { grep -E '^(FAIL|Error)' $@.tmp; false; }
 	mv $@.tmp $@
 	@grep -E '^(PASS|worst)' $@
 
 # Exit test: the abstract read back against the die, the pin order and the model's pins, and the model in a small
-# top at each corner, with every neighbour at its budget
+# top at each corner, with every neighbour at its budget and its reset arcs held to flat timing
 exit-test: $(EXIT_TESTS)
 	@cat $(EXIT_TESTS) | grep -E '^PASS'
 
@@ -187,18 +192,19 @@ $(EXIT_DIR)/$(notdir $(EXIT_LEF)).log: $(EXIT_LEF) $(HANDOFF_DIR)/vmg_slow.lib f
 
 # $(1) mode, $(2) corner, $(3) Liberty
 exit_test = MODE=$(1) CORNER=$(2) LIBERTY=$(3) LATENCY=$(HANDOFF_DIR)/constraints/vmg_model_$(1)_$(2).sdc \
-		UNTIMED=$(HANDOFF_WORK)/untimed_$(1)_$(2).txt WORK=$(EXIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		UNTIMED=$(HANDOFF_WORK)/untimed_$(1)_$(2).txt RESET_FLAT=$(HANDOFF_WORK)/resets_$(1)_$(2).txt \
+		WORK=$(EXIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(TIMER) flow/exit_test.tcl > $@.tmp 2>&1 || { grep -E '^(FAIL|Error)' $@.tmp; false; }; \
 	mv $@.tmp $@; \
 	grep -E '^PASS' $@
 
 $(EXIT_DIR)/exit_func_%.log: $(HANDOFF_DIR)/vmg_%.lib $(HANDOFF_DIR)/constraints/vmg_model_func_%.sdc \
-		$(HANDOFF_WORK)/constraints_func_%.log flow/exit_test.tcl
+		$(HANDOFF_WORK)/constraints_func_%.log flow/exit_test.tcl flow/reset_arcs.tcl
 	@mkdir -p $(@D)
 	@$(call exit_test,func,$*,$(HANDOFF_DIR)/vmg_$*.lib)
 
 $(EXIT_DIR)/exit_shift_%.log: $(HANDOFF_DIR)/vmg_shift_%.lib $(HANDOFF_DIR)/constraints/vmg_model_shift_%.sdc \
-		$(HANDOFF_WORK)/constraints_shift_%.log flow/exit_test.tcl
+		$(HANDOFF_WORK)/constraints_shift_%.log flow/exit_test.tcl flow/reset_arcs.tcl
 	@mkdir -p $(@D)
 	@$(call exit_test,shift,$*,$(HANDOFF_DIR)/vmg_shift_$*.lib)
 

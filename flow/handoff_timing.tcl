@@ -1,5 +1,6 @@
 # Timing model of the final layout in one mode at one corner, with the parasitics and the clock pins' latencies
 source flow/kit_views.tcl
+source flow/model_liberty.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -70,3 +71,103 @@ foreach clock [all_clocks] {
   puts $latency [format "set_clock_latency %.1f \[get_pins \$vmg_instance/%s\]" [expr {-$insertion}] $name]
 }
 close $latency
+
+# Reset checks. The block bounds core_rst_n and smp_rst_n with set_max_delay -ignore_clock_latency, and so does a
+# top that uses the model. The writer gives their recovery checks at the synchronizers as setup arcs net of the
+# clock latency to those registers, which such a top can't take off again, so the arcs came out optimistic by that
+# latency. Each value is timed again here as the block's bound sees it, path delay to the asynchronous pin plus
+# recovery margin, at every input slew of the table. It does not depend on the slew at the clock pin.
+set lines [read_lines $::env(LIBERTY)]
+set templates [table_templates $lines]
+set groups [timing_groups $lines]
+foreach group $groups {
+  if {[dict get $group pin] ni {core_rst_n smp_rst_n}} continue
+  set port [get_ports [dict get $group pin]]
+  set clock [dict get $group related]
+  if {![string match setup_* [dict get $group type]]} {
+    puts "ERROR [get_name $port] has a [dict get $group type] arc on $clock, which the block's bound does not give"
+    exit 1
+  }
+  foreach table [dict get $group tables] {
+    set axes [dict get $templates [lindex $table 1]]
+    set along [expr {[dict get $axes variable_1] eq "constrained_pin_transition" ? 1 : 2}]
+    set edge [dict get {rise_constraint rise fall_constraint fall} [lindex $table 0]]
+    set values {}
+    foreach slew [dict get $axes index_$along] {
+      set_input_transition $slew $port
+      with_output_to_variable report {
+        report_checks -${edge}_from $port -to [get_clocks $clock] -path_delay max -format json
+      }
+      if {![regexp {"data_arrival_time": (\S+),.*"margin": (\S+),} $report -> arrival margin]} {
+        puts "ERROR no recovery check of [get_name $port] on $clock at an input slew of $slew ps"
+        exit 1
+      }
+      lappend values [expr {($arrival + $margin) * 1e12}]
+    }
+    set rows [table_rows $lines {*}[lrange $table 2 3]]
+    if {$along == 2} {
+      set rows [lmap row $rows { set values }]
+    } else {
+      set rows [lmap value $values { lrepeat [llength [lindex $rows 0]] $value }]
+    }
+    set lines [replace_table $lines $table $rows]
+    puts [format "reset check of %s on %s: %.1f to %.1f ps" [get_name $port] $clock \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  set_input_transition 0 $port
+}
+
+# Derate. The writer puts the block's derate into the setup, hold and pulse checks but leaves the delay arcs
+# nominal. They are derated here by the same factors, so that every arc carries it and a top derates the model no
+# further. Each delay arc comes as two groups, and the one that is faster at 20 ps and 5 fF holds the early times.
+set derate {}
+foreach line [read_lines $::env(PORTS_SDC)] {
+  if {[regexp {^set_timing_derate -(early|late) ([\d.]+)$} $line -> side factor]} {
+    dict set derate $side $factor
+  }
+}
+if {[dict size $derate] != 2} {
+  puts "ERROR $::env(PORTS_SDC) gives no early and late derate of the block"
+  exit 1
+}
+set derated {}
+set pairs {}
+foreach group $groups {
+  set type [dict get $group type]
+  if {$type eq "min_clock_tree_path"} {
+    lappend derated $group early
+  } elseif {$type eq "max_clock_tree_path"} {
+    lappend derated $group late
+  } elseif {$type in {rising_edge falling_edge combinational combinational_rise combinational_fall}} {
+    dict lappend pairs [list [dict get $group pin] [dict get $group related] $type] $group
+  } elseif {![regexp {^(setup|hold|recovery|removal)_(rising|falling)$|^min_pulse_width$|^minimum_period$} $type]} {
+    puts "ERROR the model has a $type arc at [dict get $group pin], which is neither a check nor a delay"
+    exit 1
+  }
+}
+dict for {arc pair} $pairs {
+  if {[llength $pair] != 2} {
+    puts "ERROR the model gives the arc [join $arc { }] in [llength $pair] groups, not as an early and a late one"
+    exit 1
+  }
+  lassign [lmap group $pair {
+    lassign [lsearch -inline -index 0 [dict get $group tables] cell_*] kind template first last
+    table_value [dict get $templates $template] [table_rows $lines $first $last] \
+      {input_net_transition 20 total_output_net_capacitance 5}
+  }] one two
+  lappend derated [lindex $pair 0] [expr {$one <= $two ? "early" : "late"}]
+  lappend derated [lindex $pair 1] [expr {$one <= $two ? "late" : "early"}]
+}
+foreach {group side} $derated {
+  foreach table [dict get $group tables] {
+    if {![string match cell_* [lindex $table 0]]} continue
+    set rows [lmap row [table_rows $lines {*}[lrange $table 2 3]] {
+      lmap value $row { expr {$value * [dict get $derate $side]} }
+    }]
+    set lines [replace_table $lines $table $rows]
+  }
+}
+puts [format "derated %d delay groups by %s early and %s late" [expr {[llength $derated] / 2}] \
+  [dict get $derate early] [dict get $derate late]]
+
+write_lines $::env(LIBERTY) $lines

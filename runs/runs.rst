@@ -96,3 +96,14 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 52,196
      - 8,023
      - :doc:`r07_release_1_0`
+   * - r08
+     - c343f0d with the hand-off scripts of this run
+     - hand-off views of the r07 layout rebuilt, exit test with reset arcs passed
+     - +78.2
+     - 0
+     - +10.7
+     - 1
+     - 0
+     - 52,196
+     - 8,023
+     - :doc:`r08_handoff_reset_arcs`
