@@ -97,7 +97,7 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 8,023
      - :doc:`r07_release_1_0`
    * - r08
-     - c343f0d with the hand-off scripts of this run
+     - c658953 (the 1.0 layout of c343f0d)
      - hand-off views of the r07 layout rebuilt, exit test with reset arcs passed
      - +78.2
      - 0
