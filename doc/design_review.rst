@@ -151,3 +151,91 @@ Second round
        half waits for its own start of codeword.
      - ``review`` (smp_rst_n during a partial codeword of half 1, then one codeword of half 0, whose record must
        appear)
+
+Clock gating
+------------
+
+Release 1.1 gates the clock of every enabled register bank, which changes the clock architecture, so the changed
+plan got the same review from a reviewer who saw only the requirements and the plan. The RTL already took the
+resets into the gates' enables and counted the empty halves correctly, so findings 19 and 20 changed only the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 19
+     - The scan flops have no reset pin, so every reset needs a clock edge, and no enable in the plan's table
+       includes reset. After core_rst_n with no record pending, the sequence numbers and the record count keep
+       their old values. After hresetn, TAPS keeps a written 0. After smp_rst_n, the FIFO pointers stay put, and
+       ingest reads ten stale beats.
+     - serious
+     - The plan states the rule: a gate whose bank has a reset value takes its domain's reset into its enable, and
+       the detectors' enable is high in reset.
+     - ``resets`` and ``registers`` (every reset, and register reads after hresetn), ``make fourstate``, and every
+       gate held closed under ``make gate-mutants``
+   * - 20
+     - Gated by "half not empty", the lone-slot counter only gets edges while its half holds data, so it never
+       reaches 4,096 and a lone codeword is never graded.
+     - serious
+     - The plan now gives the counter's enable: the half empty below the timeout, or the half holding data with the
+       count not yet at zero.
+     - ``bursts`` (a lone codeword with the other half silent), and the counter's gate held open and closed
+   * - 21
+     - One added gate delay on release 1.0's 309 ps gives 334 to 354 ps, and the packers stand behind two gates in
+       series. The 184-gate trial does not show that nesting.
+     - moderate
+     - The packers run on the root clock and take the detector's enable into their gates, so no gate stands behind
+       another. The first layout with the nesting had put the packer lanes at 351 ps.
+     - The clock-tree report of each layout (337 ps and 40 ps on the first routed layout without nesting)
+   * - 22
+     - The ACS group now stands behind the detector gates with no trim, so a detector branch 25 ps off moves the
+       whole group out of its window.
+     - minor
+     - No change. The group has stood behind the detector gates since release 1.0, and the balanced tree gives its
+       planned offset of 0 ps.
+     - The skew-schedule report of each layout
+   * - 23
+     - The plan says a gate held open by its test enable passes no edge in the timer, yet sign-off holds scan_en by
+       case analysis, so the shift paths behind gates would go untimed, and scan_en itself is never timed.
+     - moderate
+     - The statement is about the flow's timer, which the plan now says. The flow times scan_en as a test input
+       into every flop's and gate's test enable, and the sign-off timer times the gated registers in shift.
+     - Sign-off's constrained and slack checks in mode shift, and the flow's timing of scan_en
+   * - 24
+     - With scan_mode free in the flow, core_clk and scan_clk both reach every core register, and 9 x 1.111 ns
+       against 10 ns gives a 1 ps setup relation that repair would chase.
+     - moderate
+     - The flow's constraints already make scan_clk logically exclusive with the functional clocks, which meet
+       only in the root multiplexers. The plan now says so.
+     - ``constraints/vmg_flow.sdc``, and the flow's repair reports
+   * - 25
+     - "A codeword in flight" could be read as the 2,048-cycle slot, which would leave the last packer word of a
+       burst unwritten.
+     - minor
+     - The plan gives the detectors' enable: either half's set filling, which covers the idle steps that flush the
+       last LLRs, and reset.
+     - ``bursts`` (a time bound on every record of a burst's end)
+   * - 26
+     - Wording: the detector row named the packers, the setting copies' 79 bits seemed to add tracks and halves, the
+       skew of release 1.0 appeared as 23 and 24 ps, and the FIFO's beat gate takes smp_valid from a port.
+     - minor
+     - Reworded.
+     - None needed
+   * - 27
+     - The enable slacks before layout come from ideal clocks, which don't show the gate's advance, so the margin
+       is 120 to 230 ps rather than 230 to 340 ps.
+     - minor
+     - The plan gives both figures.
+     - The worst enable paths of the routed layout in the run records
+   * - 28
+     - No power figure for the gating. A gate's clock pin equals four to five flops, so an 8-bit bank saves only
+       below about 40% load duty, and the detectors run all the time on the sustained workload.
+     - minor
+     - The plan gives release 1.0's measured standard-cell power by class, the share of the detectors and the
+       break-even duty, and says why banks loading in over 90% of cycles keep their gates.
+     - ``make power-classes`` on both releases' layouts, in the run records

@@ -151,12 +151,16 @@ Clocks and modes
 The three functional clocks are asynchronous to each other. The crossings are the FIFO's Gray pointers and its reset
 handshake, the settings transfer from hclk to core_clk, the status snapshot back, and the resets. Each crossing is
 bounded by one core period (set_max_delay with -ignore_clock_latency, hold cut), never by a clock group. The scan
-clock's uncertainty is not given by the requirements, so the worst functional figure is used.
+clock's uncertainty is not given by the requirements, so the worst functional figure is used. scan_clk meets the
+functional clocks only at the root multiplexers, which pass one of them at a time, so the flow's constraints make it
+logically exclusive with them. That is no crossing bound, since no register passes data between them.
 
 In mode ``func`` scan_mode and scan_en are 0. In mode ``shift`` both are 1: a clock multiplexer at each root selects
 scan_clk, the clock gates are held open and the SDC defines scan_clk alone. The flow times one SDC with scan_mode and
-scan_en free, because a gate whose test enable is held at 1 passes no edge in the timer and shift paths would get no
-hold repair. The sign-off modes hold them by case analysis.
+scan_en free, because a gate whose test enable is held at 1 passes no edge in the flow's timer and shift paths would
+get no hold repair. scan_en is then timed as a test input of core_clk, at its 445 ps budget, into every flop's and
+gate's test enable. The sign-off modes hold both by case analysis, and the sign-off timer still times the registers
+behind gates held open in shift.
 
 Floorplan
 ---------
@@ -206,12 +210,14 @@ tree, with LVT buffers of drive 4 to 12 and clock wires priced on M5. Release 1.
 with so few gates the builder reached 24 ps of skew, so the hand-built trunk on M6 and M7 of the first plan was not
 built. Release 1.1 has 118 gates (next section), and the builder still places and balances them. A trial placement
 with 184 gates gave 323 ps of insertion and 36 ps of skew at the slow corner after the tree, against 309 and 23 ps
-for release 1.0 at the same step. Insertion delay must stay within 350 ps, excluding scheduled offsets, and skew
+for release 1.0 at the same step, and the first routed layout of release 1.1 gave 337 and 40 ps. Insertion delay must stay within 350 ps, excluding scheduled offsets, and skew
 within 80 ps outside the scheduled groups. smp_clk and hclk are small local trees.
 
 Each macro clock pin of a scheduled group gets a buffer of its own, fed by a chain of BUFx12 from the root buffer
 (or, for the earliest groups, from the root multiplexer), whose length sets the offset. The lane registers get one
-delay buffer per leaf net, and the ACS group needs none. After routing, an ECO step measures the arrivals on
+delay buffer per leaf net, and the ACS group needs none: it stands behind the detectors' gates, as in release 1.0,
+and its offset of 0 ps is what the balanced tree gives. The schedule report holds it within 20 ps like every
+group. After routing, an ECO step measures the arrivals on
 extracted wires and trims each tap by resizing it, moving it along its chain or adding a delay buffer.
 
 Scheduled skew is applied by the clock scripts from one table and checked on the routed design by a script that
@@ -277,7 +283,7 @@ it, would be a cell that serves no function.
      - banks behind them
    * - detectors
      - 2
-     - a codeword in flight in either half
+     - either half's posterior set filling, which covers the idle steps that flush the last LLRs, and reset
      - every register of the detector
    * - packers
      - 2 x 33
@@ -285,10 +291,11 @@ it, would be a cell that serves no function.
      - one 8-bit lane of the 256-bit word each, first_lane, next_index
    * - slot control
      - 11
-     - slot start for set s, fetch of half h, shift not empty, first fetch, decoder ready, slot active, half not
-       empty
-     - the two setting copies (79 bits each, with tracks and halves), fetched and shift words (48 bits a half),
-       taps, record target, step, empty counters
+     - slot start for set s, fetch of half h, shift not empty, first fetch, decoder ready, slot active, and for
+       each half's empty counter: the half empty below the timeout, or the half holding data with the count not
+       yet at zero
+     - the two setting copies (79 bits each, generation included, with their tracks and halves), fetched and
+       shift words (48 bits a half), taps, record target, step, empty counters
    * - decoder
      - 10
      - the valid of stages S0, S1, S2, A0, A1 and A2, the first pass's sign write, the last layer's histogram, the
@@ -319,8 +326,10 @@ it, would be a cell that serves no function.
      - the tap, bin-edge and threshold fields, the committed, held and core copies of the settings, the status
        snapshot and the graded counts
 
-These registers stay on a free clock, because they must see every edge or would only gain a gate of their own for
-a few bits:
+Every reset in the block acts on a clock edge, because the scan flops have no reset pin. A gate whose bank has a
+reset value therefore takes its domain's reset into its enable (the tables above leave it out), and the detectors'
+enable is high in reset. These registers stay on a free clock, because they must see every edge or would only gain
+a gate of their own for a few bits:
 
 * the synchronizer stages of every crossing, the reset synchronizers and the FIFO's reset handshake;
 * state, valid and busy bits, and every register with a synchronous reset that must act while its unit idles;
@@ -341,13 +350,25 @@ branches, so insertion delay rises by about one gate delay against release 1.0. 
 and 80 ps on every run. A gate that drives ten registers or fewer may get no buffer behind it, and the clock slew
 limit then holds it.
 
+On the sustained workload the standard cells of release 1.0 take 19.7 mW at TT (registers 9.3, clock network 3.9
+and logic 6.5 mW, measured with ``make power-classes`` on the layout of run r07). The two detectors take 11.1 mW of
+that and run in 92% of the cycles, so the gates of release 1.1 have to find the 2.0 mW of its target in the other
+8.6 mW. A gate costs clock power too: its clock pin (2.1 fF) loads the tree in every cycle, like four to five flops. A bank
+of 8 bits therefore saves clock power only if it loads in fewer than about 40% of its cycles, and a packer lane,
+which loads in 3% of them, saves about 40% of its clock load rather than 97%. Banks that load in over 90% of the
+workload's cycles (the slot step, the shift words, the FIFO's beat register, the packers' index) are gated all the
+same: their gates about break even on that workload and pay off whenever the read channel idles or runs below
+225 MHz.
+
 The gate latches its enable while the clock is low and is clocked ahead of its registers by its own delay and the
 branch behind it, 60 to 110 ps at the slow corner for the largest banks. Its setup is 55 to 60 ps. An enable
 launched by a register therefore has 1,111 - 33 (uncertainty) - 60 (setup) - 110 (advance) - 60 (clock to output)
 = 848 ps, or about 800 ps after 5% derate, for its logic at the slow corner, against some 1,000 ps on an ordinary
-register path. Every enable is decoded from registers through a few gates. The latest ones before layout (the
-framing error count, the slot step and the FIFO read pointers) keep 230 to 340 ps of that in hand, and the run
-records list the worst enable paths.
+register path. Every enable is decoded from registers through a few gates, except the FIFO's beat gate, which
+takes smp_valid from its port within the sample clock's 2,000 ps input budget. Before layout, with ideal clocks
+that don't yet show the advance, the latest enables (the framing error count, the slot step and the FIFO read
+pointers) had 230 to 340 ps of slack, so 120 to 280 ps after it. The run records list the worst enable paths of
+the routed layout.
 
 Every gate's test enable is scan_en, so that in shift every gate is open and every register on a chain gets each
 scan_clk edge. In capture (scan_mode high, scan_en low) the gates follow their functional enables. The scan shift
