@@ -18,7 +18,7 @@ gate-mutants:
 		tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES)) > $(GATING_DIR)/build.log 2>&1 \
 		|| { tail -20 $(GATING_DIR)/build.log; echo "gate-mutants: FAIL the testbench did not build"; false; }
 	@$(PYTHON) tests/gating/run_mutants.py --sim $(GATING_DIR)/obj/sim --gates $(GATING_DIR)/copy/gates.tsv \
-		--equivalent tests/gating/equivalent.txt --jobs $(GATING_JOBS) > $(GATING_DIR)/mutants.rpt 2>&1; \
+		--equivalent tests/gating/equivalent.txt --bounds tests/gating/activity.txt --jobs $(GATING_JOBS) > $(GATING_DIR)/mutants.rpt 2>&1; \
 	status=$$?; \
 	cat $(GATING_DIR)/mutants.rpt; \
 	[ $$status -eq 0 ]

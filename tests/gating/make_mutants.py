@@ -34,6 +34,27 @@ endpackage
 """
 
 
+# Each gate counts the functional clock edges it passes, for the check of its share on the workload
+COUNTER = """
+  longint cycles;
+  longint opens;
+
+  always @(posedge clk) begin
+    if (!test_enable) begin
+      cycles <= cycles + 1;
+      if (enable) begin
+        opens <= opens + 1;
+      end
+    end
+  end
+
+  final begin
+    $display("GATE %m %0d %0d", opens, cycles);
+  end
+
+"""
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--files", required=True, help="RTL file list")
@@ -74,6 +95,9 @@ def main():
                 sys.exit(f"{source}:{number + 1}: gate {pending} has no .enable line")
         if pending is not None:
             sys.exit(f"{source}: gate {pending} has no .enable line")
+        if pathlib.Path(source).name == "vmg_clock_gate.sv":
+            end = max(index for index, line in enumerate(lines) if line.strip() == "endmodule")
+            lines[end:end] = [COUNTER]
         copy = out / "rtl" / pathlib.Path(source).name
         copy.write_text("".join(lines))
         listed.append(str(copy))

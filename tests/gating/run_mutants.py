@@ -3,28 +3,83 @@
 
 import argparse
 import concurrent.futures
+import fnmatch
 import json
 import pathlib
 import subprocess
 import sys
 
 
-def run(binary, plusargs, mutant, timeout, period):
+ACTIVITY_RUN = "+test=workload"
+
+
+def matches(name, pattern):
+    """Glob match in which only * and ? are wild, so that indexes in brackets read as written"""
+    return fnmatch.fnmatchcase(name, pattern.replace("[", "[[]"))
+
+
+def read_bounds(path):
+    bounds = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 2 or not fields[1].endswith("%"):
+            sys.exit(f"gate-mutants: FAIL {path}:{number}: expected 'instance pattern, largest share in %'")
+        bounds.append((fields[0], float(fields[1][:-1])))
+    return bounds
+
+
+def shares(output):
+    table = {}
+    for line in output.splitlines():
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == "GATE":
+            name = fields[1].split(".dut.", 1)[-1]
+            opens, cycles = int(fields[2]), int(fields[3])
+            table[name] = 100.0 * opens / cycles if cycles else 0.0
+    return table
+
+
+def over_bounds(table, bounds):
+    """Gates whose share of the workload's clock edges exceeds their bound, or that no bound covers"""
+    faults = []
+    for name, share in sorted(table.items()):
+        limit = next((limit for pattern, limit in bounds if matches(name, pattern)), None)
+        if limit is None:
+            faults.append(f"{name} has no bound")
+        elif share > limit:
+            faults.append(f"{name} open {share:.1f}% > {limit:g}%")
+    return faults
+
+
+def run(binary, plusargs, mutant, timeout, period, bounds):
     command = [binary, *plusargs.split(), *mutant, f"+period_ns={period}"]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
-        return "hang"
+        return "hang", {}
     output = result.stdout + result.stderr
-    lines = [line for line in output.splitlines() if line.strip() and not line.startswith("- ")]
+    lines = [line for line in output.splitlines()
+             if line.strip() and not line.startswith("- ") and not line.startswith("GATE ")]
     passed = result.returncode == 0 and "BENCH FAIL" not in output and lines and lines[-1].strip() == "BENCH PASS"
-    return "pass" if passed else "fail"
+    if not passed:
+        return "fail", {}
+    table = shares(output)
+    if plusargs == ACTIVITY_RUN:
+        if not table:
+            return "no gate counts", {}
+        faults = over_bounds(table, bounds)
+        if faults:
+            return "activity: " + "; ".join(faults[:3]), table
+    return "pass", table
 
 
-def catch(binary, runs, gate, stuck, timeout, period):
+def catch(binary, runs, gate, stuck, timeout, period, bounds):
     mutant = [f"+gate_mutant={gate}", f"+gate_stuck={stuck}"]
     for plusargs in runs:
-        verdict = run(binary, plusargs, mutant, timeout, period)
+        verdict, table = run(binary, plusargs, mutant, timeout, period, bounds)
         if verdict != "pass":
             return f"caught by {plusargs} ({verdict})"
     return None
@@ -36,6 +91,7 @@ def main():
     parser.add_argument("--gates", required=True, help="gates.tsv of the copy")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--equivalent", required=True, help="survivors that change no output, with reasons")
+    parser.add_argument("--bounds", required=True, help="largest share of clock edges each gate passes on the workload")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=120)
     args = parser.parse_args()
@@ -57,18 +113,31 @@ def main():
             sys.exit(f"gate-mutants: FAIL {args.equivalent}:{number}: expected 'module.instance open|closed reason'")
         equivalent[(fields[0], fields[1])] = fields[2]
 
-    # Every run must pass with no mutant switched on
+    bounds = read_bounds(args.bounds)
+    if ACTIVITY_RUN not in runs:
+        sys.exit(f"gate-mutants: FAIL the testbench has no run {ACTIVITY_RUN}")
+
+    # Every run must pass with no mutant switched on, and every gate must keep within its bound on the workload
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        verdicts = list(pool.map(lambda plusargs: run(args.sim, plusargs, [], args.timeout, period), runs))
-    failing = [plusargs for plusargs, verdict in zip(runs, verdicts) if verdict != "pass"]
+        results = list(pool.map(lambda plusargs: run(args.sim, plusargs, [], args.timeout, period, bounds), runs))
+    table = results[runs.index(ACTIVITY_RUN)][1]
+    print(f"{'gate on the workload':56s} {'open':>7s}")
+    for name, share in sorted(table.items()):
+        print(f"{name:56s} {share:6.1f}%")
+    failing = [f"{plusargs} ({verdict})" for plusargs, (verdict, _) in zip(runs, results) if verdict != "pass"]
     if failing:
-        sys.exit(f"gate-mutants: FAIL without a mutant these runs fail: {', '.join(failing)}")
+        print(f"gate-mutants: FAIL without a mutant: {', '.join(failing)}")
+        sys.exit(1)
+    stale = [pattern for pattern, limit in bounds if not any(matches(name, pattern) for name in table)]
+    if stale:
+        print(f"gate-mutants: FAIL bounds that match no gate: {', '.join(stale)}")
+        sys.exit(1)
 
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         for gate, module, instance, source in gates:
             for stuck, kind in ((1, "open"), (0, "closed")):
-                future = pool.submit(catch, args.sim, runs, gate, stuck, args.timeout, period)
+                future = pool.submit(catch, args.sim, runs, gate, stuck, args.timeout, period, bounds)
                 jobs[(f"{module}.{instance}", kind, source)] = future
 
     survivors = []
