@@ -122,5 +122,26 @@ clock-gating: scripts/check_clock_gating.py $(GATING_EXCEPTIONS)
 	echo "$$line on $(GATING_NETLIST)"; \
 	[ $$status -eq 0 ] && [ "$${line#clock-gating: PASS}" != "$$line" ]
 
+# Clock gates of a layout: each within GATE_MARGIN_UM of the registers it drives, and its enable's slack at the slow
+# and fast corners on extracted wires
+GATE_MARGIN_UM ?= 10
+
+.PHONY: clock-gates
+
+clock-gates: $(CHECK_LAYOUT) scripts/report_clock_gates.tcl flow/timing_session.tcl flow/kit_views.tcl \
+		flow/extract_wires.tcl constraints/vmg_flow.sdc
+	@mkdir -p $(CHECKS_DIR)
+	@ODB=$(CHECK_LAYOUT) SDC=constraints/vmg_flow.sdc GATE_MARGIN_UM=$(GATE_MARGIN_UM) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT) scripts/report_clock_gates.tcl > $(CHECKS_DIR)/clock_gates.rpt 2>&1; \
+	status=$$?; \
+	grep -E '^[0-9]+ gates: ' $(CHECKS_DIR)/clock_gates.rpt; \
+	line=$$(grep -E '^(PASS|FAIL) clock gates' $(CHECKS_DIR)/clock_gates.rpt | tail -1); \
+	if [ -z "$$line" ]; then \
+		tail -5 $(CHECKS_DIR)/clock_gates.rpt; \
+		line="FAIL clock gates (no result, see $(CHECKS_DIR)/clock_gates.rpt)"; \
+	fi; \
+	echo "$$line on $(CHECK_LAYOUT)"; \
+	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
+
 # Keep the default goal of the including Makefile
 .DEFAULT_GOAL := $(checks_default_goal)
