@@ -9,6 +9,7 @@ endif
 
 EQUIVALENCE_DIR ?= build/equivalence
 EQUIVALENCE_DB ?= $(RESULTS)/3_place.odb
+EQUIVALENCE_NETLIST ?=
 PHYSICAL_CELLS = TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) \
 	$(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 EQUIVALENCE_INPUTS = $(EQUIVALENCE_DIR)/in
@@ -61,9 +62,12 @@ $(EQUIVALENCE_INPUTS):
 	mkdir -p $@
 
 # Layout netlist, written by the router from the last database of the placement, or of the routing with
-# EQUIVALENCE_DB set to the final database
-$(EQUIVALENCE_INPUTS)/vmg_placed.v: $(EQUIVALENCE_DB) flow/netlist_for_equivalence.tcl | $(EQUIVALENCE_INPUTS)
-	ODB=$< NETLIST=$@ PHYSICAL_CELLS="$(PHYSICAL_CELLS)" $(LAYOUT) flow/netlist_for_equivalence.tcl \
+# EQUIVALENCE_DB set to the final database, or the synthesis netlist with EQUIVALENCE_NETLIST set to it
+$(EQUIVALENCE_INPUTS)/vmg_placed.v: $(or $(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DB)) flow/netlist_for_equivalence.tcl \
+		| $(EQUIVALENCE_INPUTS)
+	$(if $(EQUIVALENCE_NETLIST),VERILOG,ODB)=$< NETLIST=$@ PHYSICAL_CELLS="$(PHYSICAL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT) \
+		flow/netlist_for_equivalence.tcl \
 		> $(EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail $(EQUIVALENCE_DIR)/netlist.log; rm -f $@; false)
 	test -s $@
 
