@@ -62,6 +62,7 @@ signoff: $(FINAL_TARGETS)
 	check clock-tree clock-tree; \
 	check clock-gating clock-gating GATING_NETLIST=$(SIGNOFF_OUT)/layout/final.v; \
 	check clock-gates clock-gates CHECK_LAYOUT=$(FINAL_DB); \
+	check equivalence-synth equivalence EQUIVALENCE_NETLIST=$(NETLIST) EQUIVALENCE_DIR=build/equivalence_synth; \
 	check equivalence equivalence EQUIVALENCE_DB=$(FINAL_DB) EQUIVALENCE_DIR=build/equivalence_final; \
 	status=$$(cat $(SIGNOFF_LOGS)/command.status 2>/dev/null || echo 1); \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/command.log | tail -1); \
