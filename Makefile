@@ -209,11 +209,15 @@ ci:
 	$(PYTHON) -m pytest model -q
 	$(MAKE) fourstate
 	$(MAKE) bench
-	$(MAKE) synth place check-floorplan
+	$(MAKE) gate-mutants
+	$(MAKE) synth
+	$(MAKE) clock-gating GATING_NETLIST=$(NETLIST)
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(NETLIST) EQUIVALENCE_DIR=build/equivalence_synth
+	$(MAKE) place check-floorplan
 	$(MAKE) equivalence
 	$(MAKE) scan-shift slvt-share
 	$(MAKE) early-signoff
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
