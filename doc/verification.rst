@@ -89,6 +89,31 @@ equal to the RTL in CI, and ``make signoff`` runs it again on the routed, scan-s
 in 15 s on the layout of run r05), and ``make scan-shift`` shifts patterns through every scan chain of a layout's
 netlist. Each of these was seen to fail on a deliberately broken input.
 
+Clock gates
+-----------
+
+Release 1.1 puts 118 clock gates in front of the enabled register banks. The top-level testbench stays as locked,
+so the checks of the gates stand beside it:
+
+* The decoder's unit testbench counts the pulses of each stage clock in every decode against the counts that the
+  ports and the read and write streams give, and fails if a stage clock pulses while the decoder idles. Copies with
+  a stage gate held open, one with its enable widened, one held closed and one on the wrong valid each failed it.
+  The other units' testbenches compare their outputs with reference data, gates in place.
+* ``make gate-mutants`` holds each of the RTL's 45 gate instantiations (118 gates once the generate loops are
+  unrolled) open and then closed, one at a time, and runs every test of the top-level testbench on the copy. A
+  mutant is caught when a run fails, or when a gate passes more of the workload's clock edges than its bound in
+  ``tests/gating/activity.txt``, about two points above the share measured on the RTL. The bound is needed because
+  a gate held open changes no output where its bank's extra loads are never read: before it, 25 of the 45
+  held-open mutants survived the testbench. With it, all 90 are caught (run r09). The bounds follow the workload,
+  so a change of the RTL that moves a gate's share by more than two points needs them measured again.
+* ``make fourstate`` runs on the gated RTL, so no control output and no gate's enable stays unknown after reset.
+* ``make scan-shift`` shifts through every chain of the final netlist with scan_en high, which holds every gate
+  open.
+* ``make equivalence`` proves the gated synthesis netlist (``EQUIVALENCE_NETLIST``) and the routed netlist equal to
+  the RTL, and ``make signoff`` runs both.
+* ``make clock-gating`` finds every register behind a gate in the final netlist, and ``make clock-gates`` checks
+  each gate's place and enable slack on the final layout (next section).
+
 Own sign-off scripts
 --------------------
 
@@ -122,6 +147,10 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
      - every hold buffer sorted into one class of path, with area and worst fast-corner hold slack per class
      - a database with one hold buffer's output left open (8 buffers fit no class), a database from before hold
        repair, and parasitics of another layout
+   * - ``scripts/report_clock_gates.tcl``
+     - every clock gate within 10 um of the bounding box of the registers it drives, and its enable met at the slow
+       corner (setup) and the fast corner (hold) on extracted wires
+     - a placed database with one gate moved 48 um from its registers
    * - ``scripts/check_clock_gating.py``
      - every bank of 8 bits or more whose bits have a load enable sits behind a clock gate, unless
        ``scripts/clock_gating_exceptions.txt`` lists it with a reason, and no entry there is stale
