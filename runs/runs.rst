@@ -107,3 +107,14 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 52,196
      - 8,023
      - :doc:`r08_handoff_reset_arcs`
+   * - r09
+     - f558b0d
+     - release 1.1's layout with 118 clock gates, sign-off with working bars: all passed but the record check
+     - +145.7
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 51,479
+     - 7,972
+     - :doc:`r09_clock_gating`
