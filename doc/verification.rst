@@ -209,6 +209,13 @@ Known weaknesses
   between the two, in opposite directions for inputs and outputs.
 * The hold margin left to a top (+4.7 to +6.7 ps) takes flat timing at a top to read 4 to 6 ps worse than the block
   alone. That was not measured on a top of this block.
+* Power by class comes from a simulation without cell delays, so glitch power is left out, and it covers one seed
+  of the workload's steady-traffic window. The macros' share rests on their typical-only views. The standard-cell
+  comparison of the two releases uses the same method on both layouts, so these limits apply to both alike.
+* ``make gate-mutants`` holds a gate open or closed at its RTL instantiation, so the gates of a generate loop (the
+  packers' lanes, both halves) are held together. A fault in one of them alone is not drawn.
+* The gates' activity bounds follow the workload run. A change of the RTL or of the testbench that moves a gate's
+  share of clock edges by more than two points needs the bounds measured again.
 * The scan shift run reads every flop that the chain description lists, with a pattern window that no other
   position of the same chain sees, so a swap within a chain is always caught. A swap between two chains is very
   likely but not certain to be caught.
