@@ -6,8 +6,8 @@ edge, so the three neighbours abut along that edge only. This note gives what ch
 interface specification: the views, the pin order, the budgets and how a top clocks the block so that they hold,
 the skew schedule inside it, its supply, its hold margin and its scan chains.
 
-Figures here come from the final layout of the release run r07, which is the layout first signed off in run r05,
-unless another run is named. Every timing and power figure that involves an SRAM rests on the macros' typical-only
+Figures here come from the final layout of release 1.1 (run r09) and from the hand-off views built from it, unless
+another run is named. Every timing and power figure that involves an SRAM rests on the macros' typical-only
 views (timing derated by 10%), so such figures are estimates.
 
 Hand-off views
@@ -132,12 +132,13 @@ their asynchronous edge on smp_ready. With the block's port names, as in the exi
 The model's recovery arcs at core_rst_n and smp_rst_n are written for this bound. Each holds the path delay to the
 synchronizers' asynchronous pins plus their recovery margin, without the clock latency to those registers, so it
 does not change with the slew at the clock pin. A top that times the resets against its clocks instead reads them
-pessimistic by the synchronizers' insertion delay (128 to 263 ps at SS). The model has no removal arc, because the
-block has no removal check. hresetn has ordinary setup and hold arcs against hclk, and against scan_clk in shift.
+pessimistic by the synchronizers' insertion delay (128 to 263 ps at SS on release 1.0's layout, run r08). The model
+has no removal arc, because the block has no removal check. hresetn has ordinary setup and hold arcs against hclk,
+and against scan_clk in shift.
 
-The exit test holds every reset arc of the model to flat timing of ``vmg.v`` and its SPEF at the same corner. In run
-r08 the largest difference of each kind, in slack terms, was (a negative figure means that the model is
-pessimistic):
+The exit test holds every reset arc of the model to flat timing of ``vmg.v`` and its SPEF at the same corner. With
+the hand-off views of r09's layout the largest difference of each kind, in slack terms, was (a negative figure means
+that the model is pessimistic):
 
 .. list-table::
    :header-rows: 1
@@ -147,25 +148,25 @@ pessimistic):
      - TT
      - FF
    * - recovery at core_rst_n and smp_rst_n, against core_clk and smp_clk
-     - -0.1 ps
+     - 0.0 ps
      - 0.0 ps
      - -0.1 ps
    * - core_rst_n and smp_rst_n to smp_ready, late and early delay
-     - -6.8 ps
-     - -5.0 ps
+     - -7.0 ps
+     - -5.1 ps
      - -3.9 ps
    * - smp_clk to smp_ready, from the sample-side synchronizer
-     - -4.5 ps
-     - -4.2 ps
-     - -5.2 ps
+     - -2.7 ps
+     - -2.4 ps
+     - -4.1 ps
    * - hresetn setup and hold, functional mode
-     - -1.1 ps
-     - -1.1 ps
+     - -1.6 ps
+     - -1.4 ps
      - -1.1 ps
    * - hresetn setup and hold, scan shift
-     - +0.4 ps
-     - -0.4 ps
+     - -0.2 ps
      - -0.6 ps
+     - -0.5 ps
 
 Clocking the block
 ------------------
@@ -182,21 +183,21 @@ corner loaded at a time.
      - TT
      - FF
    * - core_clk
-     - 296.1 ps
-     - 214.9 ps
-     - 169.6 ps
+     - 314.1 ps
+     - 228.0 ps
+     - 179.6 ps
    * - smp_clk
-     - 142.8 ps
-     - 105.5 ps
-     - 84.3 ps
+     - 229.7 ps
+     - 172.0 ps
+     - 138.9 ps
    * - hclk
-     - 147.8 ps
-     - 109.0 ps
-     - 87.2 ps
+     - 175.1 ps
+     - 128.3 ps
+     - 102.0 ps
    * - scan_clk (shift)
-     - 302.9 ps
-     - 223.5 ps
-     - 178.3 ps
+     - 321.6 ps
+     - 236.7 ps
+     - 188.2 ps
 
 A top's clock tree must reach each of the block's clock pins earlier than its own registers by that delay, so that
 the block's registers and the neighbours' registers see the same edge on average and the budgets above hold as
@@ -206,14 +207,14 @@ corner, for example:
 .. code-block:: tcl
 
    set vmg_instance u_vmg
-   set_clock_latency -296.1 [get_pins $vmg_instance/core_clk]
-   set_clock_latency -142.8 [get_pins $vmg_instance/smp_clk]
-   set_clock_latency -147.8 [get_pins $vmg_instance/hclk]
+   set_clock_latency -314.1 [get_pins $vmg_instance/core_clk]
+   set_clock_latency -229.7 [get_pins $vmg_instance/smp_clk]
+   set_clock_latency -175.1 [get_pins $vmg_instance/hclk]
 
 These lines serve a top's timing before its tree is built and give the tree builder its target for the pins. Once
 the top's clocks are propagated through a built tree, they are taken out. Note that the model's clock-tree arcs for
-core_clk run from the earliest to the latest register (175 to 378 ps at SS in run r08, derated), so a tree
-builder that takes its target from the model's arcs must be given the mean above instead.
+core_clk run from the earliest to the latest register (193 to 400 ps at SS, derated), so a tree builder that takes
+its target from the model's arcs must be given the mean above instead.
 
 A top that times the block by its model reads the latency file of the same mode and corner. Every arc of the model
 carries the block's on-chip derate, as flat timing of the block applies it (5% early and late, 10% on the SRAMs):
@@ -222,6 +223,12 @@ therefore applies no derate to the model. A top whose own derate is global sets 
 instance with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on ``[get_cells $vmg_instance]``. A top
 that times the block flat, from ``vmg.v`` and ``vmg_<corner>.spef``, reads ``constraints/vmg_<mode>_<corner>.sdc``
 of that corner instead.
+
+The block's clock pins feed 118 clock gates inside the block, which stand in front of 10,065 of its 10,324
+registers. Every gate takes scan_en on its test enable, so shift needs scan_en high to open every gate, and a top
+must bring scan_en to the block within the test ports' budget above. Both modes of the hand-off views hold scan_en
+constant, so the model has no arc for it and the exit test does not time it. The insertion delays above include the
+gates.
 
 In scan shift the clock gates' test enables are held high. With the kit's sequential views OpenSTA then leaves every
 register behind a clock gate unclocked, because of a condition on the gate's falling clock arc. ``make handoff``
@@ -241,8 +248,53 @@ against every clock, their delays to the outputs that they reach, and the clock-
 the reset synchronizers drive. It fails when any port misses or a reset arc differs from flat timing by more than
 10 ps. It was seen to fail with the records budget raised from 445 to 800 ps, with a LEF in which smp_data[3] and
 smp_data[4] were swapped, with the model of release 1.0 (recovery arcs up to 263 ps optimistic) and with one
-recovery arc raised by 11 ps. Its port slacks agree with flat timing of the hand-off netlist within 4 ps in most
-cases, and are compared with sign-off's in the record of run r07.
+recovery arc raised by 11 ps.
+
+``make handoff`` also times ``vmg.v`` and its SPEF flat with each ``constraints/vmg_<mode>_<corner>.sdc`` and fails
+when anything is left unconstrained or a slack is negative. The worst slack of each interface in the exit test agrees
+with this flat timing within 4.1 ps. The worst slacks of the flat timing, against those of sign-off, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup, hand-off
+     - setup, sign-off
+     - hold, hand-off
+     - hold, sign-off
+   * - func, SS
+     - +139.3 ps
+     - +145.7 ps
+     - +33.3 ps
+     - +33.3 ps
+   * - func, TT
+     - +395.4 ps
+     - +396.7 ps
+     - +20.5 ps
+     - +20.4 ps
+   * - func, FF
+     - +448.9 ps
+     - +449.4 ps
+     - +12.0 ps
+     - +11.8 ps
+   * - shift, SS
+     - +4,286.4 ps
+     - +4,264.4 ps
+     - +33.3 ps
+     - +33.3 ps
+   * - shift, TT
+     - +4,471.3 ps
+     - +4,466.2 ps
+     - +20.5 ps
+     - +20.4 ps
+   * - shift, FF
+     - +4,576.6 ps
+     - +4,577.3 ps
+     - +12.0 ps
+     - +11.8 ps
+
+In shift the worst setup paths are fabric ports, whose budgets sign-off counts from a reference register rather
+than from the mean register arrival.
 
 The skew schedule
 -----------------
@@ -265,41 +317,41 @@ because there is only one pin per clock and the offsets lie entirely inside the 
    * - posterior read
      - rclk of the 8 posterior macros
      - -100 ps
-     - -97.2 ps
-     - -50.3 ps
+     - -94.8 ps
+     - -48.7 ps
      - the macro's 240 ps clock-to-output starts the read path into the lane registers
    * - posterior write
      - wclk of the 8 posterior macros
      - +40 ps
-     - +42.7 ps
-     - +31.1 ps
+     - +42.4 ps
+     - +32.7 ps
      - the add-write path ends at the macro's 55 ps setup
    * - decoder macros
      - clk of the 2 difference and 2 sign macros
      - -80 ps
-     - -84.1 ps
-     - -46.6 ps
+     - -79.3 ps
+     - -41.6 ps
      - difference and sign read data feed the subtract and add stages
    * - sample buffers
      - clk of the 4 sample buffers
      - -60 ps
-     - -66.3 ps
-     - -34.0 ps
+     - -62.9 ps
+     - -30.9 ps
      - sample read data feeds the branch metrics
    * - ACS
      - path-metric, decision and metric-difference registers of both detectors (272)
      - 0 ps
-     - -1.8 ps
-     - -2.5 ps
+     - -1.4 ps
+     - -0.8 ps
      - the loop can't borrow time, and the paths into and out of it keep slack
    * - lanes
      - decoder registers that capture posterior read data (256)
      - +40 ps
-     - +38.8 ps
-     - +21.4 ps
+     - +38.7 ps
+     - +21.5 ps
      - lends time to the posterior read path
 
-Every group lies within 20 ps of plan at the slow corner (worst 10.5 ps, the lanes). At the fast corner buffer delay
+Every group lies within 20 ps of plan at the slow corner (worst 14.4 ps, the lanes). At the fast corner buffer delay
 roughly halves, so the offsets shrink with it. Those offsets are reported and not held to a plan.
 
 Supply
@@ -312,7 +364,7 @@ mesh of the same width and pitch lies under them, and M7, M6 and M5 straps and t
 grid. A top joins the block by landing its own supply on these M9 straps. Its signal routing must not cross the
 block on M8 or M9.
 
-On the workload run of the testbench the block takes 124.9 mW at TT, of which the macros take 106.6 mW (run r07,
+On the workload run of the testbench the block takes 122.4 mW at TT, of which the macros take 106.6 mW (run r09,
 an estimate, since the macros' power is what their views state). Fed at every one of its M9 straps, the block's own
 static drop is 1.98% on VDD (13.9 mV) and 1.90% on VSS (13.3 mV), worst at a posterior macro. The limit of 3% per
 rail is shared between the levels, because their drops add, so the block leaves the top 1.02% (7.1 mV) on VDD and
@@ -321,11 +373,12 @@ rail is shared between the levels, because their drops add, so the block leaves 
 Hold margin
 -----------
 
-At the fast corner the block's worst hold slack is +10.7 ps, on the write data of the sample FIFO's SRAM, whose
-hold time comes from a typical-only view. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
-block alone, which leaves +4.7 to +6.7 ps, with the block's 8 ps hold uncertainty still in every check. Scan links
-and the other register paths keep at least +13.4 ps inside the block. The 5,463 hold buffers (5.51% of the
-standard-cell area) sit on these classes of path (``make hold-classes``, run r06):
+At the fast corner the block's worst hold slack is +11.8 ps in both modes, on a scan link in the hclk domain that
+carries no hold buffer (from the committed settings into the scan input of the status request flop). Flat timing at
+a top has read hold inside a block 4 to 6 ps worse than the block alone, which leaves +5.8 to +7.8 ps, with the
+block's 8 ps hold uncertainty still in every check. The 6,440 hold buffers (6.39% of the standard-cell area) sit on
+these classes of path, and every path through them that is timed for hold keeps at least +16.1 ps
+(``make hold-classes``, run r09):
 
 .. list-table::
    :header-rows: 1
@@ -333,30 +386,30 @@ standard-cell area) sit on these classes of path (``make hold-classes``, run r06
    * - class
      - buffers
      - of cell area
-     - worst hold at FF
+     - worst hold at FF through its buffers
    * - crossings and ports
-     - 501
-     - 0.54%
-     - +26.3 ps
-   * - SRAM inputs, mostly the posterior write pins
-     - 2,529
-     - 2.58%
-     - +10.7 ps
+     - 589
+     - 0.62%
+     - +20.8 ps
+   * - SRAM inputs
+     - 3,026
+     - 3.07%
+     - +17.8 ps
    * - scan links
-     - 2,278
-     - 2.23%
-     - +13.4 ps
+     - 2,593
+     - 2.47%
+     - +16.1 ps
    * - scheduled groups
-     - 112
-     - 0.11%
-     - +58.8 ps
+     - 118
+     - 0.13%
+     - +26.3 ps
    * - other core_clk paths
-     - 43
-     - 0.04%
-     - +14.5 ps
+     - 114
+     - 0.10%
+     - +19.3 ps
 
-The SRAM inputs need most of them because the posterior write clocks are scheduled late and the macros' views ask
-50 ps of hold. Scan links need them where a chain joins flops behind different clock gates.
+The SRAM inputs need the most because the posterior write clocks are scheduled late and the macros' views ask 50 ps
+of hold. Scan links need them where a chain joins flops behind different clock gates.
 
 Modes and scan
 --------------
@@ -366,7 +419,7 @@ functional mode scan_mode and scan_en must be held low and scan_clk low. For sca
 high, the functional clocks are held low and both asynchronous resets released. scan_clk then clocks every scanned
 register through a multiplexer at each clock root, and every clock gate is held open.
 
-There are eight chains, from scan_in[i] to scan_out[i], of 1,280 or 1,281 flops each, 10,246 in all, with 14 lockup
+There are eight chains, from scan_in[i] to scan_out[i], of 1,280 or 1,281 flops each, 10,246 in all, with 10 lockup
 latches where a chain passes from one clock tree to another. ASAP7's scan flop has only an inverted output, so a chain
 may invert what it carries.
 
@@ -385,10 +438,10 @@ went in at scan_in[0] 1,281 shift cycles earlier. It begins:
 .. code-block:: text
 
    chain  0      scan_in[0]   scan_out[0]  1281   4        1
-   flop   0      1         0       SDFHx1_ASAP7_75t_R   g_half[1].u_detector.u_reliability.reliability[1015]$_SDFF_PP1_
+   flop   0      1         0       SDFHx1_ASAP7_75t_R   u_config.u_settings_cdc.core_settings[78]$_DFF_P_
    latch  0      1         1       DLLx1_ASAP7_75t_R    scan_lockup_0_1
-   flop   0      2         1       SDFHx2_ASAP7_75t_R   u_config.u_ahb_regs.error_second$_SDFF_PP0_
-   flop   0      3         0       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.data_read$_SDFF_PP0_
+   flop   0      2         1       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.error_second$_SDFF_PP0_
+   flop   0      3         0       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.tap3[5]$_SDFF_PP1_
 
 Chains 0 to 5 have 1,281 flops and invert, chains 6 and 7 have 1,280 and do not.
 

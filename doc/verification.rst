@@ -51,8 +51,9 @@ reset. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog bound
    * - slow_channel
      - sample clock slightly below 225 MHz, so each slot starts while the previous lane is still flushing
 
-All ten runs take about 4 s in Verilator. The sign-off command runs them, with coverage (99.7% of lines and 98.6%
-of branches) and mutants.
+All ten runs take about 4 s in Verilator. The sign-off command runs them, with coverage and mutants. On the gated
+RTL of release 1.1, from its first landing in run r09, coverage is 99.7% of lines and 98.4% of branches (release
+1.0: 99.7% and 98.6%).
 
 Mutants
 -------
