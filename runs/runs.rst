@@ -118,3 +118,15 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 51,479
      - 7,972
      - :doc:`r09_clock_gating`
+   * - r10
+     - 053c721
+     - release 1.1 from a clean checkout: SIGNOFF PASS under the release bars, 12 own scripts and the hand-off
+       checks passed
+     - +145.7
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 51,479
+     - 7,972
+     - :doc:`r10_release_1_1`
