@@ -57,37 +57,68 @@ of branches) and mutants.
 Mutants
 -------
 
-The last mutant run caught 27 of 30 mutants over all modules and 17 of 20 in control logic. Every survivor was
-studied, and two of the earlier survivors got the tests above. The others stand for these reasons:
+The mutant run of release 1.1 caught 26 of 30 mutants over all modules and 15 of 20 in control logic. The sign-off
+command runs them on the top-level testbench alone, so a survivor that an own test now catches still counts as a
+survivor in its figures. Every survivor was studied. Each one that a test now answers was applied by hand to a copy
+of the RTL, and that test fails on the copy and passes on the RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no port shows it
+     - effect
+     - answered by
+   * - ``slot_control``: ``!half_empty[h]`` stuck at 0 in the enable of half 1's empty counter
+     - the counter keeps its count while half 1 holds data, so half 0 starts a lone slot early, even while half 1
+       has a codeword open
+     - slot controller unit test: every lone slot must follow 4,096 empty cycles of the other half
+       (``+test=lone`` fails after 0 and 1,024 cycles, ``+test=burst`` after 4,064)
+   * - ``status_cdc``: the acknowledge compare stuck at 1 in ``snapshot_taken``
+     - hclk takes the snapshot one cycle after requesting it, without waiting for the acknowledge, so the core can
+       be writing it at that edge and GRADED can be torn
+     - register slave unit test: the snapshot must hold still for two hclk periods before GRADED takes it (the
+       mutant gives 1.8 ns)
+   * - ``status_cdc``: ``request_sync != status_acknowledge`` inverted in the snapshot enable
+     - the snapshot loads in every core cycle but the acknowledging one, so it changes while hclk takes it, and its
+       gate is open almost all the time
+     - the same check (0.8 ns), and ``make gate-mutants`` (the gate passes 94.3% of the workload's edges, bound 8%)
+   * - ``vmg_clock_mux``: ``scan_mode`` stuck at 0 at the bus clock root
+     - in scan mode the bus domain stays on hclk
+     - ``make unit``, scan-mode run: with only scan_clk running, ID reads 0
+   * - clock gate test enable stuck at 1 on the detector of half 1
+     - power only: the detector also steps while it idles. An idle step has zero branch metrics, so once the flush
+       that ends every slot has run, all path metrics are equal and the window holds only idle steps. Further idle
+       steps leave that state as it is
+     - ``make gate-mutants``, hand-written mutant: the gate passes 100% of the workload's edges, bound 94%
+   * - ``llr_packer``: ``run && in_valid`` stuck at 1 for lane 0 of half 0
+     - power only: the staging register of lane 0 loads in every idle cycle, and the first LLR of the next word
+       overwrites it before lane 0 of the word is written
+     - ``make gate-mutants``, hand-written mutant: the lane's gate passes 11.4%, bound 5%
+   * - ``smp_ingest``: ``!last_half`` stuck at 0 in the ring choice
+     - on a tie half 1 is read first, which shifts one beat by one cycle. The specification leaves that order open,
+       and nothing is lost or reordered
+     - none needed
    * - ``sova_branch_metric``: bit 2 of the magnitude stuck at 1 in the saturation compare
      - equivalent: the compare against 63 depends only on bits 8 to 6
+     - none possible
    * - ``grade_unit``: ``!codeword_open`` stuck at 1 in ``idle``
      - equivalent: the term is always 1 whenever the rest of the condition holds
-   * - ``ldpc_decoder``: sign RAM read enable stuck at 1
-     - equivalent: the extra reads reach only signals that are masked in the first pass
-   * - clock gate test enable stuck at 1 on a detector
-     - power only: the gated detector's state never reaches an LLR, because of the three truncated steps
-   * - ``smp_ingest``: ring arbitration on a tie
-     - shifts one beat by one cycle, which the specification leaves open; nothing is lost or reordered
-   * - ``settings_cdc``: held set loaded every cycle
-     - with the core running, the set it takes is unchanged; STATUS may show a newer generation a few hclk
-       cycles early, and the specification gives no time for it
+     - none possible
 
 Unit testbenches and own checks
 -------------------------------
 
 ``make unit`` runs the unit testbenches of the detector (windows 12, 16 and 24), the decoder, the FIFO, the slot
-controller, the register slave and the grade unit, each against its own reference data. ``make fourstate`` checks in
-four-state simulation that no control output is unknown after reset. ``make equivalence`` proves the placed netlist
-equal to the RTL in CI, and ``make signoff`` runs it again on the routed, scan-stitched netlist (2,377 points proved
-in 15 s on the layout of run r05), and ``make scan-shift`` shifts patterns through every scan chain of a layout's
-netlist. Each of these was seen to fail on a deliberately broken input.
+controller, the register slave and the grade unit, each against its own reference data. The slot controller's bench
+also checks that every lone slot follows 4,096 empty cycles of the other half, and its lone run idles each half near
+the time-out before a partial or discarded codeword. The register slave's bench checks that the status snapshot
+holds still for at least two hclk periods before GRADED takes it, since a zero-delay simulation never shows a torn
+word. A last run holds the whole top in scan mode with only scan_clk toggling. It reads ID and TAPS and then waits
+for STATUS.core_ready and smp_ready, so each of the three clock roots must take scan_clk. ``make fourstate`` checks
+in four-state simulation that no control output is unknown after reset. ``make equivalence`` proves the placed
+netlist equal to the RTL in CI, and ``make signoff`` runs it again on the routed, scan-stitched netlist (2,377
+points proved in 15 s on the layout of run r05), and ``make scan-shift`` shifts patterns through every scan chain of
+a layout's netlist. Each of these was seen to fail on a deliberately broken input.
 
 Clock gates
 -----------
@@ -105,7 +136,10 @@ so the checks of the gates stand beside it:
   ``tests/gating/activity.txt``, about two points above the share measured on the RTL. The bound is needed because
   a gate held open changes no output where its bank's extra loads are never read: before it, 25 of the 45
   held-open mutants survived the testbench. With it, all 90 are caught (run r09). The bounds follow the workload,
-  so a change of the RTL that moves a gate's share by more than two points needs them measured again.
+  so a change of the RTL that moves a gate's share by more than two points needs them measured again. Each gate
+  counts the pulses of its gated clock, so a test enable held high shows as well, and
+  ``tests/gating/extra_mutants.txt`` adds hand-written mutants that no output shows, each switched on by a plusarg
+  in the same build. All three of them exceed a bound.
 * ``make fourstate`` runs on the gated RTL, so no control output and no gate's enable stays unknown after reset.
 * ``make scan-shift`` shifts through every chain of the final netlist with scan_en high, which holds every gate
   open.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Run the top-level testbench with each clock gate held open and held closed, and report what no run catches."""
+"""Run the top-level testbench with each clock gate held open and held closed, and with each hand-written mutant, and
+report what no run catches."""
 
 import argparse
 import concurrent.futures
@@ -76,8 +77,7 @@ def run(binary, plusargs, mutant, timeout, period, bounds):
     return "pass", table
 
 
-def catch(binary, runs, gate, stuck, timeout, period, bounds):
-    mutant = [f"+gate_mutant={gate}", f"+gate_stuck={stuck}"]
+def catch(binary, runs, mutant, timeout, period, bounds):
     for plusargs in runs:
         verdict, table = run(binary, plusargs, mutant, timeout, period, bounds)
         if verdict != "pass":
@@ -92,6 +92,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--equivalent", required=True, help="survivors that change no output, with reasons")
     parser.add_argument("--bounds", required=True, help="largest share of clock edges each gate passes on the workload")
+    parser.add_argument("--extra", required=True, help="extra.tsv of the copy, the hand-written mutants")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=120)
     args = parser.parse_args()
@@ -100,6 +101,7 @@ def main():
     runs = design["bench"]["plusargs"]
     period = design["clocks"][0]["period_ns"]
     gates = [line.split("\t") for line in pathlib.Path(args.gates).read_text().splitlines()[1:] if line]
+    extra = [line.split("\t") for line in pathlib.Path(args.extra).read_text().splitlines()[1:] if line]
     if not gates or not runs:
         sys.exit("gate-mutants: FAIL no gates or no testbench runs")
 
@@ -137,8 +139,12 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         for gate, module, instance, source in gates:
             for stuck, kind in ((1, "open"), (0, "closed")):
-                future = pool.submit(catch, args.sim, runs, gate, stuck, args.timeout, period, bounds)
+                mutant = [f"+gate_mutant={gate}", f"+gate_stuck={stuck}"]
+                future = pool.submit(catch, args.sim, runs, mutant, args.timeout, period, bounds)
                 jobs[(f"{module}.{instance}", kind, source)] = future
+        for number, name, source in extra:
+            future = pool.submit(catch, args.sim, runs, [f"+extra_mutant={number}"], args.timeout, period, bounds)
+            jobs[(name, "mutant", source)] = future
 
     survivors = []
     expected = []
@@ -165,7 +171,8 @@ def main():
     if survivors or stale:
         print(f"gate-mutants: FAIL {caught} of {total} caught, {len(survivors)} unexpected, {len(stale)} stale entries")
         sys.exit(1)
-    print(f"gate-mutants: PASS {caught} of {total} caught, {len(expected)} listed survivors")
+    print(f"gate-mutants: PASS {caught} of {total} caught ({len(extra)} hand-written), "
+          f"{len(expected)} listed survivors")
 
 
 if __name__ == "__main__":

@@ -1,7 +1,8 @@
 // Unit testbench of the sample side and slot controller, with behavioural detectors, decoder and grader
 //
 // The detectors are delay lines that return each sample as its LLR, so every posterior set can be compared with the
-// codewords that were sent. Run with +test=workload (with +offset=K), +test=burst, +test=hold or +test=framing.
+// codewords that were sent. Run with +test=workload (with +offset=K), +test=burst, +test=hold, +test=framing or
+// +test=lone.
 `timescale 1ps / 1ps
 
 module slot_control_tb;
@@ -315,6 +316,21 @@ module slot_control_tb;
     end
   endtask
 
+  // Beats first to last of one codeword. Beat 255 completes it, and cut puts smp_eof on the last beat sent.
+  task automatic push_beats(int codeword, int half, int first, int last, bit cut);
+    for (int b = first; b <= last; b++) begin
+      beat_t beat;
+      beat.codeword = codeword;
+      beat.beat = b;
+      beat.sof = (b == 0);
+      beat.eof = (b == 255) || (cut && b == last);
+      stream.push_back(beat);
+    end
+    if (last == 255 && !cut) begin
+      expected[half].push_back(sent[codeword]);
+    end
+  endtask
+
   int ready_low = 0;
   bit sending = 1'b0;
 
@@ -416,11 +432,46 @@ module slot_control_tb;
 
   assign grade_idle = !busy && records_waiting == 0 && decode_left == 0;
 
+  // lone slots
+  int         empty_run [2] = '{0, 0};
+  int         empty_before [2] = '{0, 0};
+  logic [1:0] count_before [2] = '{2'd0, 2'd0};
+  int         lone_slots = 0;
+
+  // A lone slot that does not hold a second codeword of its half must follow 4,096 consecutive cycles in which the
+  // other half held nothing. Its first buffer read comes one cycle after the start, so the counts are taken from
+  // the cycle before.
+  always @(posedge core_clk) begin
+    if (rst_n && buffer_read_address == 8'd0 && (buffer_read == 2'b01 || buffer_read == 2'b10)) begin
+      int half;
+      half = buffer_read[1] ? 1 : 0;
+      if (count_before[half] < 2'd2) begin
+        lone_slots++;
+        if (empty_before[1 - half] < 4096) begin
+          $display("ERROR %0t: lone slot of half %0d after only %0d empty cycles of half %0d", $time, half,
+                   empty_before[1 - half], 1 - half);
+          errors++;
+        end
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      empty_before[h] = empty_run[h];
+      count_before[h] = codeword_count[h];
+      empty_run[h] = (rst_n && half_empty[h]) ? empty_run[h] + 1 : 0;
+    end
+  end
+
   // ------------------------------------------------------------ tests
 
   string test_name;
   int    lead;
   int    pairs;
+
+  task automatic wait_sent();
+    while (stream.size() != 0 || smp_valid) begin
+      @(posedge smp_clk);
+    end
+  endtask
 
   task automatic wait_done(int limit);
     int guard;
@@ -477,6 +528,43 @@ module slot_control_tb;
         wait_done(2048 * 12);
         if (framing_errors != 8'd1) begin
           $display("ERROR: framing_errors %0d, expected 1", framing_errors);
+          errors++;
+        end
+      end
+      "lone": begin
+        int first;
+
+        // Half 1 starts a codeword after both halves idled past the time-out, and half 0 completes one while half
+        // 1's is still open. Half 0 must wait for the pair.
+        repeat (5000) @(posedge core_clk);
+        first = sent.size();
+        sent.push_back(make_codeword(1, 0));
+        sent.push_back(make_codeword(0, 0));
+        push_beats(first, 1, 0, 99, 1'b0);
+        push_beats(first + 1, 0, 0, 255, 1'b0);
+        wait_sent();
+        repeat (6000) @(posedge core_clk);
+        push_beats(first, 1, 100, 255, 1'b0);
+        wait_done(20000);
+
+        // Each half idles for 3,000 cycles, below the time-out, then loses a codeword cut short while the other
+        // half's codeword arrives. The lone slot must wait 4,096 cycles from the cut.
+        for (int half = 1; half >= 0; half--) begin
+          repeat (3000) @(posedge core_clk);
+          first = sent.size();
+          sent.push_back(make_codeword(half, 1));
+          sent.push_back(make_codeword(1 - half, 1));
+          push_beats(first, half, 0, 49, 1'b1);
+          push_beats(first + 1, 1 - half, 0, 255, 1'b0);
+          wait_done(20000);
+        end
+
+        if (framing_errors != 8'd2) begin
+          $display("ERROR: framing_errors %0d, expected 2", framing_errors);
+          errors++;
+        end
+        if (lone_slots != 2) begin
+          $display("ERROR: %0d lone slots, expected 2", lone_slots);
           errors++;
         end
       end

@@ -18,6 +18,7 @@ UNIT_TOP_fifo = smp_fifo_tb
 UNIT_TOP_slot = slot_control_tb
 UNIT_TOP_config = vmg_config_tb
 UNIT_TOP_grade = grade_unit_tb
+UNIT_TOP_scanmode = vmg_scan_mode_tb
 
 UNIT_FLAGS_sova12 = -GWINDOW=12
 UNIT_FLAGS_sova16 = -GWINDOW=16
@@ -51,8 +52,10 @@ UNIT_BUILD_slot-workload = slot
 UNIT_BUILD_slot-burst = slot
 UNIT_BUILD_slot-hold = slot
 UNIT_BUILD_slot-framing = slot
+UNIT_BUILD_slot-lone = slot
 UNIT_BUILD_config = config
 UNIT_BUILD_grade = grade
+UNIT_BUILD_scan-mode = scanmode
 
 UNIT_ARGS_sova12 = +vectors=$(UNIT_DIR)/sova12/vectors
 UNIT_ARGS_sova16 = +vectors=$(UNIT_DIR)/sova16/vectors
@@ -62,6 +65,7 @@ UNIT_ARGS_slot-workload = +test=workload
 UNIT_ARGS_slot-burst = +test=burst
 UNIT_ARGS_slot-hold = +test=hold
 UNIT_ARGS_slot-framing = +test=framing
+UNIT_ARGS_slot-lone = +test=lone
 
 UNIT_PASS_sova12 = PASS
 UNIT_PASS_sova16 = PASS
@@ -72,12 +76,14 @@ UNIT_PASS_slot-workload = PASS slot_control_tb workload
 UNIT_PASS_slot-burst = PASS slot_control_tb burst
 UNIT_PASS_slot-hold = PASS slot_control_tb hold
 UNIT_PASS_slot-framing = PASS slot_control_tb framing
+UNIT_PASS_slot-lone = PASS slot_control_tb lone
 UNIT_PASS_config = vmg_config_tb PASS
 UNIT_PASS_grade = grade_unit_tb PASS
+UNIT_PASS_scan-mode = PASS vmg_scan_mode_tb
 
 UNIT_RUNS_sova = sova16 sova12 sova24
-UNIT_RUNS_slot = slot-workload slot-burst slot-hold slot-framing
-UNIT_RUNS = $(UNIT_RUNS_sova) ldpc fifo $(UNIT_RUNS_slot) config grade
+UNIT_RUNS_slot = slot-workload slot-burst slot-hold slot-framing slot-lone
+UNIT_RUNS = $(UNIT_RUNS_sova) ldpc fifo $(UNIT_RUNS_slot) config grade scan-mode
 
 unit-run-sova12: $(UNIT_DIR)/sova12/obj/sim $(UNIT_DIR)/sova12/vectors/settings.txt
 unit-run-sova16: $(UNIT_DIR)/sova16/obj/sim $(UNIT_DIR)/sova16/vectors/settings.txt
@@ -87,6 +93,7 @@ unit-run-fifo: $(UNIT_DIR)/fifo/obj/sim
 $(addprefix unit-run-,$(UNIT_RUNS_slot)): $(UNIT_DIR)/slot/obj/sim
 unit-run-config: $(UNIT_DIR)/config/obj/sim
 unit-run-grade: $(UNIT_DIR)/grade/obj/sim
+unit-run-scan-mode: $(UNIT_DIR)/scanmode/obj/sim
 
 # A run passes only when the simulation ends by itself with exit status 0 and prints its pass line
 $(addprefix unit-run-,$(UNIT_RUNS)): unit-run-%:
@@ -127,7 +134,8 @@ define unit_summary
 	[ $$failed -eq 0 ]
 endef
 
-.PHONY: unit unit-sova unit-ldpc unit-fifo unit-slot unit-config unit-grade $(addprefix unit-run-,$(UNIT_RUNS))
+.PHONY: unit unit-sova unit-ldpc unit-fifo unit-slot unit-config unit-grade unit-scan-mode \
+	$(addprefix unit-run-,$(UNIT_RUNS))
 
 unit: $(addprefix unit-run-,$(UNIT_RUNS))
 	$(call unit_summary,unit,$(UNIT_RUNS))
@@ -138,7 +146,7 @@ unit-sova: $(addprefix unit-run-,$(UNIT_RUNS_sova))
 unit-slot: $(addprefix unit-run-,$(UNIT_RUNS_slot))
 	$(call unit_summary,unit-slot,$(UNIT_RUNS_slot))
 
-unit-ldpc unit-fifo unit-config unit-grade: unit-%: unit-run-%
+unit-ldpc unit-fifo unit-config unit-grade unit-scan-mode: unit-%: unit-run-%
 	$(call unit_summary,$@,$*)
 
 # Keep the default goal of the including Makefile

@@ -310,6 +310,39 @@ module vmg_config_tb;
     end
   end
 
+  // The status snapshot crosses to hclk without synchronizers, so it must hold still for two hclk periods, the time
+  // its acknowledge takes to cross, before GRADED takes it. A zero-delay simulation never tears a word, so the
+  // timing is checked instead.
+  logic [23:0] held_previous = '0;
+  longint      held_changed = 0;
+  int          snapshots_taken = 0;
+  longint      shortest_hold = 0;
+
+  always @(posedge core_clk) begin
+    #10;
+    if (dut.u_status_cdc.status_held !== held_previous) begin
+      held_previous = dut.u_status_cdc.status_held;
+      held_changed = $time - 10;
+    end
+  end
+
+  always @(posedge hclk) begin
+    logic [23:0] graded_previous;
+    bit          running;
+    graded_previous = {dut.u_status_cdc.graded_framing_errors, dut.u_status_cdc.graded_records};
+    running = hresetn;
+    #10;
+    if (running && {dut.u_status_cdc.graded_framing_errors, dut.u_status_cdc.graded_records} !== graded_previous) begin
+      longint hold;
+      hold = $time - 10 - held_changed;
+      if (snapshots_taken == 0 || hold < shortest_hold) begin
+        shortest_hold = hold;
+      end
+      snapshots_taken++;
+      check(hold >= 4 * hclk_half, $sformatf("GRADED took a snapshot %0d ps after it changed", hold));
+    end
+  end
+
   // tests
   task automatic test_reset_values();
     logic [31:0] value;
@@ -666,6 +699,8 @@ module vmg_config_tb;
     set_core_period(1_111);
     run_suite("core 900 MHz again", 16);
 
+    $display("GRADED took %0d changed snapshots, the shortest held for %0d ps", snapshots_taken, shortest_hold);
+    check(snapshots_taken >= 40, "too few snapshots to check their timing");
     if (errors != 0) begin
       $fatal(1, "vmg_config_tb FAIL with %0d errors", errors);
     end
