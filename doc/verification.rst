@@ -132,15 +132,15 @@ so the checks of the gates stand beside it:
   a stage gate held open, one with its enable widened, one held closed and one on the wrong valid each failed it.
   The other units' testbenches compare their outputs with reference data, gates in place.
 * ``make gate-mutants`` holds each of the RTL's 45 gate instantiations (118 gates once the generate loops are
-  unrolled) open and then closed, one at a time, and runs every test of the top-level testbench on the copy. A
-  mutant is caught when a run fails, or when a gate passes more of the workload's clock edges than its bound in
-  ``tests/gating/activity.txt``, about two points above the share measured on the RTL. The bound is needed because
-  a gate held open changes no output where its bank's extra loads are never read: before it, 25 of the 45
-  held-open mutants survived the testbench. With it, all 90 are caught (run r09). The bounds follow the workload,
-  so a change of the RTL that moves a gate's share by more than two points needs them measured again. Each gate
-  counts the pulses of its gated clock, so a test enable held high shows as well, and
-  ``tests/gating/extra_mutants.txt`` adds hand-written mutants that no output shows, each switched on by a plusarg
-  in the same build. All three of them exceed a bound.
+  unrolled) open and then closed, one at a time, and runs every test of the top-level testbench on the copy. A mutant
+  is caught when a run fails, or when a gate passes more of the workload's clock edges than its bound in
+  ``tests/gating/activity.txt``, about two points above the share measured on the RTL. The bound is needed because a
+  gate held open changes no output where its bank's extra loads are never read: before it, 25 of the 45 held-open
+  mutants survived the testbench. With it, all 90 are caught, and 93 with the three hand-written mutants. The bounds
+  follow the workload, so a change of the RTL that moves a gate's share by more than two points needs them measured
+  again. Each gate counts the pulses of its gated clock, so a test enable held high shows as well, and
+  ``tests/gating/extra_mutants.txt`` adds hand-written mutants that no output shows, each switched on by a plusarg in
+  the same build. All three of them exceed a bound.
 * ``make fourstate`` runs on the gated RTL, so no control output and no gate's enable stays unknown after reset.
 * ``make scan-shift`` shifts through every chain of the final netlist with scan_en high, which holds every gate
   open.
