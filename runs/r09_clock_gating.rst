@@ -100,6 +100,11 @@ The gates' enables are far from limiting. ``make clock-gates`` on the router's e
 enable +303.0 ps at the slow corner (the slot controller's setting copies, whose gates drive 91 registers spread
 over 125 um) and +52.4 ps of hold at the fast corner.
 
+smp_clk's insertion rose from 144 to 265 ps at SS (sign-off's figure). The FIFO's write side now hangs behind three
+gates with two buffer levels behind each, and the builder delays the free registers of that small tree to match.
+No limit applies to it; the read channel's ports still meet their budgets in the hand-off exit test, and the
+integration notes give the new latency.
+
 Hold buffers rose by 977, mostly on SRAM inputs (2,529 to 3,026) and scan links (2,278 to 2,593): the decoder's
 stage registers that feed the posterior and difference macros now hang on gated branches, and more scan links join
 flops behind different gates (``runs/excerpts/r09_hold_classes.txt``). At 6.39% of cell area they stay well under
