@@ -407,7 +407,9 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9ac3d90, the last change that a sign-off run called for (the FIFO's request
-synchronizer, run r04). From then on an RTL change needs a reason from a report, a review or a failing test. The
+The RTL was frozen at commit 9ac3d90, the last change that a sign-off run called for (the FIFO's request
+synchronizer, run r04). From then on an RTL change needs a reason from a report, a review or a failing test.
+Release 1.1 changed it only for the clock gating that the specification asks for, and each of those commits says
+so. The
 outline frozen with it is a die of 221.184 x 139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized
 for 53% starting utilization.
