@@ -117,8 +117,8 @@ holds still for at least two hclk periods before GRADED takes it, since a zero-d
 word. A last run holds the whole top in scan mode with only scan_clk toggling. It reads ID and TAPS and then waits
 for STATUS.core_ready and smp_ready, so each of the three clock roots must take scan_clk. ``make fourstate`` checks
 in four-state simulation that no control output is unknown after reset. ``make equivalence`` proves the placed
-netlist equal to the RTL in CI, and ``make signoff`` runs it again on the routed, scan-stitched netlist (2,377
-points proved in 15 s on the layout of run r05), and ``make scan-shift`` shifts patterns through every scan chain of
+netlist equal to the RTL in CI, and ``make signoff`` runs it again on the synthesis netlist and on the routed,
+scan-stitched netlist (2,716 points each, in 14 and 15 s, in run r10), and ``make scan-shift`` shifts patterns through every scan chain of
 a layout's netlist. Each of these was seen to fail on a deliberately broken input.
 
 Clock gates
@@ -212,7 +212,8 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
      - no control output unknown after reset
      - RTL copies with an unreset ready flop and an unreset register
    * - ``make equivalence``
-     - the placed netlist equal to the RTL in functional mode
+     - the placed or routed netlist, or with ``EQUIVALENCE_NETLIST`` the synthesis netlist, equal to the RTL in
+       functional mode
      - a netlist with an output inverted, and one with an XOR changed to XNOR
 
 Known weaknesses
