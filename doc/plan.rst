@@ -327,7 +327,7 @@ it, would be a cell that serves no function.
        snapshot and the graded counts
 
 Every reset in the block acts on a clock edge, because the scan flops have no reset pin. A gate whose bank has a
-reset value therefore takes its domain's reset into its enable (the tables above leave it out), and the detectors'
+reset value therefore takes its domain's reset into its enable (the table above leaves it out), and the detectors'
 enable is high in reset. These registers stay on a free clock, because they must see every edge or would only gain
 a gate of their own for a few bits:
 
