@@ -46,5 +46,12 @@ setup in func at SS, 139.3 against 145.7 ps, from the extraction). The exit test
 both modes at three corners with no derate applied to the model: 255 ports in func and 253 in shift met their
 budgets, and every reset arc lay within 10 ps of flat timing of the hand-off netlist (within 7.0 ps at SS).
 
+Release 1.0
+-----------
+
+To show that release 1.0 stays buildable, we also checked out commit c343f0d into an empty folder and ran ``make
+signoff`` there: ``SIGNOFF PASS`` (29 checks) under the release bars and its nine own scripts passed in 18.9 minutes
+(1,132 s), with a final DEF equal to run r07's below its header.
+
 Not run here: CI, which ran on its own clean clone (see the README), and a top-level timing of the block, which
 this project does not have.
