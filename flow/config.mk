@@ -34,9 +34,12 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Cells kept out of repair. DFFHQx4 has no scan twin, and no new clock gate or latch may appear. The platform
-# sets this list after the design does, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* ICG* DHL* DLL*
+# Cells kept out of repair. DFFHQx4 has no scan twin, and no new clock gate or latch may appear. Of the
+# fractional-drive cells only the delay cells HB1xp67 to HB4xp67 are left free, for hold repair: they give about
+# twice the delay of a buffer for the same area. The platform sets this list after the design does, hence the
+# override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+	X*xp*_ASAP7* HAxp5_ASAP7* DFFHQx4_* DFFLQ* ICG* DHL* DLL*
 
 # Timing at the slow and fast corners from the floorplan on, SRAM views in both
 export CORNERS = slow fast
