@@ -44,6 +44,32 @@ proc clock_root {iterm} {
   return [lindex $roots 0]
 }
 
+# Clock gate behind which a flop sits, or its clock root where none. Flops of a scheduled register group count
+# apart, since their clock is moved against the rest.
+source flow/skew_schedule.tcl
+set ::register_groups {}
+foreach entry $skew_schedule {
+  lassign $entry group query
+  foreach pattern $query {
+    if {[string match */CLK $pattern]} {
+      lappend ::register_groups [string range $pattern 0 end-4] $group
+    }
+  }
+}
+
+proc clock_gate {inst root} {
+  foreach {pattern group} $::register_groups {
+    if {[string match $pattern [$inst getName]]} {
+      return schedule:$group
+    }
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return root:$root
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -54,15 +80,48 @@ set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [centre $inst] x y
-  lappend flops [list $inst $x $y [clock_root [$inst findITerm CLK]]]
+  set root [clock_root [$inst findITerm CLK]]
+  lappend flops [list $inst $x $y $root [clock_gate $inst $root]]
 }
 set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
   utl::error FLW 921 "only $flop_count scan flops"
 }
 
-# Eight chains balanced within one flop, each in a band of its own from north to south. A chain walks west
-# along the upper half of its band and back east along the lower half, so both its ends lie near the test pins.
+# Next flop of a chain: the nearest one left, where a flop behind another clock gate counts as farther. A link
+# between two gates crosses their branches of the tree and needed hold buffers in four cases of five, against
+# one in four hundred between flops on one leaf, so a detour of up to 20 um is taken to stay behind one gate.
+set ::gate_change_um 20.0
+
+proc nearest_order {flops} {
+  set penalty [expr {round($::gate_change_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set order [list [lindex $flops 0]]
+  set left [lrange $flops 1 end]
+  lassign [lindex $flops 0] - x y - gate
+  while {[llength $left]} {
+    set best 0
+    set best_cost Inf
+    set index 0
+    foreach flop $left {
+      lassign $flop - fx fy - fgate
+      set cost [expr {abs($fx - $x) + abs($fy - $y) + ($fgate eq $gate ? 0 : $penalty)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $index
+      }
+      incr index
+    }
+    set next [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order $next
+    lassign $next - x y - gate
+  }
+  return $order
+}
+
+# Eight chains balanced within one flop, each in a band of its own from north to south. A chain starts at the
+# east end of the upper half of its band and the west end of the lower half, and takes the nearest flop from
+# there.
 set flops [lsort -integer -decreasing -index 2 $flops]
 set base [expr {$flop_count / $chain_count}]
 set extra [expr {$flop_count % $chain_count}]
@@ -73,11 +132,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set band [lrange $flops $start [expr {$start + $size - 1}]]
   incr start $size
 
-  # Upper half westward, lower half eastward
   set half [expr {($size + 1) / 2}]
   set upper [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set lower [lsort -integer -increasing -index 1 [lrange $band $half end]]
-  set order [concat $upper $lower]
+  set order [concat [nearest_order $upper] [nearest_order $lower]]
 
   # Other clock trees join the chain as one segment each, after the core flop that precedes their first flop.
   # Core flops stand at both ends and between segments, so the ports keep the core clock's budget and every
