@@ -54,9 +54,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_schedule.tcl
 
-# Timing repair margins in ps
+# Timing repair margins in ps. Hold is repaired to 15 ps, so that the worst hold at the fast corner stays above
+# the 11.8 ps of release 1.1 after sign-off's own extraction.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
 
 # Routing: blockages that keep vias off the macro pins. Finishing: the fakeregfile views have no layout, like
 # the fakerams.
@@ -68,3 +69,4 @@ export SKIP_REPORT_METRICS = 1
 # Timing ECO on the routed database, in the first finishing step. That step drops the fill cell list.
 export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/eco.tcl
 export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

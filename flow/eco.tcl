@@ -186,15 +186,15 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$trimmed} break
 }
 
-# Hold at a small margin, then setup, each at both corners
+# Hold to the flow's margin, then setup, each at both corners
 report_corners "after the skew trim"
 set setup_miss [expr {[worst_slack -max] < 0}]
-set hold_miss [expr {[worst_slack -min] < 0}]
+set hold_miss [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}]
 if {$setup_miss || $hold_miss} {
   eco_round "timing repair" {
     set_dont_use $::env(DONT_USE_CELLS)
     if {$hold_miss} {
-      repair_timing -hold -hold_margin 2 -verbose
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     }
     if {$setup_miss} {
       repair_timing -setup -verbose
