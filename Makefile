@@ -12,6 +12,9 @@ include tests/unit/unit.mk
 
 .DEFAULT_GOAL := all
 
+# Instance prefix of the spare cells, as the flow names them
+SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/spare_plan.tcl)
+
 SYNTH_DIR = build/synth
 FLOW_DIR = build/flow
 RESULTS = $(FLOW_DIR)/results/asap7/vmg/base
@@ -42,7 +45,7 @@ stamp_inputs_synth = $(FILE_LIST) $(shell cat $(FILE_LIST) 2>/dev/null) tools/sy
 stamp_inputs_flow_sdc = constraints/vmg_flow.sdc constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
 stamp_inputs_floorplan = flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl \
 	constraints/pin_order.tcl
-stamp_inputs_place = flow/scan_stitch.tcl flow/skew_schedule.tcl
+stamp_inputs_place = flow/spare_plan.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/skew_schedule.tcl
 stamp_inputs_cts = flow/cts_setup.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl
 stamp_inputs_route = flow/route_setup.tcl
 stamp_inputs_eco = flow/eco.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl flow/extract_wires.tcl

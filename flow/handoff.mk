@@ -230,6 +230,7 @@ $(HANDOFF_CHAINS): $(HANDOFF_DIR)/vmg.v tests/scan/scan_chains.py tests/scan/lib
 	@mkdir -p $(HANDOFF_WORK)
 	rm -f $@
 	$(PYTHON) tests/scan/scan_chains.py trace --netlist $< --liberty-dir $(PLATFORM_DIR)/lib/NLDM --output $@ \
+		--spare-prefix $(SPARE_PREFIX) \
 		> $(HANDOFF_WORK)/scan_chains.log 2>&1 || { cat $(HANDOFF_WORK)/scan_chains.log; rm -f $@; false; }
 	@tail -1 $(HANDOFF_WORK)/scan_chains.log
 	@$(call handoff_written,$@)

@@ -75,10 +75,11 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Scan flops with their place and clock root
+# Scan flops with their place and clock root. Spare flops stay off the chains.
+source flow/spare_plan.tcl
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} continue
   lassign [centre $inst] x y
   set root [clock_root [$inst findITerm CLK]]
   lappend flops [list $inst $x $y $root [clock_gate $inst $root]]

@@ -285,11 +285,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr chained [llength $flops]
 }
 
-# Every register outside the synchronizers is a scan flop on a chain
+# Every register outside the synchronizers and the spares is a scan flop on a chain
+source flow/spare_plan.tcl
 set scan_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match $spare_prefix* [$inst getName]]} continue
   if {[string match SDFH* $master]} {
     incr scan_flops
   } elseif {[regexp {^DFF} $master] && ![regexp {(^|\.)u_[^.]*sync} [$inst getName]]} {

@@ -30,7 +30,8 @@ $(SCAN_DIR)/vmg_placed.v: $(SCAN_DATABASE) tests/scan/netlist.tcl
 $(SCAN_TRACED): $(SCAN_NETLIST) tests/scan/scan_chains.py tests/scan/liberty_models.py
 	@mkdir -p $(@D)
 	rm -f $@
-	$(PYTHON) tests/scan/scan_chains.py trace --netlist $< --liberty-dir $(PLATFORM_DIR)/lib/NLDM --output $@
+	$(PYTHON) tests/scan/scan_chains.py trace --netlist $< --liberty-dir $(PLATFORM_DIR)/lib/NLDM --output $@ \
+		--spare-prefix $(SPARE_PREFIX)
 
 # Cell models and the testbench header are written again on every run, so that they always match the netlist and
 # the description given. The header is written from the description alone, and the simulation reads every flop and

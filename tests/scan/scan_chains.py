@@ -150,6 +150,8 @@ def trace(arguments):
     on_chains = [member[4] for chain in chains for member in chain['members'] if member[0] == 'flop']
     repeated = len(on_chains) - len(set(on_chains))
     missing = {name.lstrip('\\') for name in scan_flops} - set(on_chains)
+    spares = sorted(name for name in missing if arguments.spare_prefix and name.startswith(arguments.spare_prefix))
+    missing -= set(spares)
     lengths = [chain['flops'] for chain in chains]
     if repeated:
         failures.append(f'{repeated} flops appear twice on the chains')
@@ -162,7 +164,7 @@ def trace(arguments):
     for index, chain in enumerate(chains):
         parity = 'inverting' if chain['parity'] else 'same'
         print(f'{index:>5} {chain["flops"]:>6} {chain["latches"]:>7} {chain["buffers"]:>7}  {parity}')
-    print(f'{len(on_chains)} of {len(scan_flops)} scan flops on {chain_count} chains')
+    print(f'{len(on_chains)} of {len(scan_flops)} scan flops on {chain_count} chains, {len(spares)} spare flops on none')
     for failure in failures:
         print(f'FAIL {failure}')
     if failures:
@@ -183,6 +185,14 @@ def trace(arguments):
     for index, chain in enumerate(chains):
         for kind, position, parity, master, name in chain['members']:
             lines.append(f'{kind:<6} {index:<6} {position:<9} {parity:<7} {master:<20} {name}')
+    if spares:
+        lines.append('#')
+        lines.append('# Spare flops are on no chain. Their scan input, scan enable and data input are tied low, and a')
+        lines.append('# change that puts one to use also stitches it into a chain.')
+        lines.append(f'#{"":5} {"cell":<20} instance')
+        masters = {name.lstrip('\\'): master for master, name, body in STATEMENT.findall(text)}
+        for name in spares:
+            lines.append(f'{"spare":<6} {masters[name]:<20} {name}')
     with open(arguments.output, 'w') as output:
         output.write('\n'.join(lines) + '\n')
 
@@ -191,6 +201,7 @@ def read_description(path):
     """Chains and their flops and latches, in shift order, from a chain description."""
     chains = {}
     members = []
+    spares = []
     failures = []
     with open(path) as description:
         for number, line in enumerate(description, 1):
@@ -205,6 +216,8 @@ def read_description(path):
                     if index in chains:
                         raise ValueError
                     chains[index] = {'flops': flops, 'latches': latches, 'parity': parity}
+                elif fields[0] == 'spare' and len(fields) == 3:
+                    spares.append(fields[2])
                 elif fields[0] in ('flop', 'latch') and len(fields) == 6:
                     chain, position, parity = (int(value) for value in fields[1:4])
                     if parity not in (0, 1):
@@ -213,7 +226,7 @@ def read_description(path):
                 else:
                     raise ValueError
             except ValueError:
-                failures.append(f'line {number} is not a chain, flop or latch row: {line.strip()}')
+                failures.append(f'line {number} is not a chain, flop, latch or spare row: {line.strip()}')
 
     # Chains numbered from 0, flops numbered from 1 in each, every latch between two flops of its chain
     if not chains:
@@ -237,7 +250,7 @@ def read_description(path):
         if (found[index]['flop'], found[index]['latch']) != (chain['flops'], chain['latches']):
             failures.append(f'chain {index} lists {found[index]["flop"]} flops and {found[index]["latch"]} latches, '
                             f'its row gives {chain["flops"]} and {chain["latches"]}')
-    names = [member[5] for member in members]
+    names = [member[5] for member in members] + spares
     if len(names) != len(set(names)):
         failures.append(f'{len(names) - len(set(names))} instances appear twice')
     return [chains[index] for index in sorted(chains)], members, failures
@@ -299,6 +312,7 @@ def main():
     tracing.add_argument('--netlist', required=True)
     tracing.add_argument('--liberty-dir', required=True)
     tracing.add_argument('--output', required=True, help='chain description')
+    tracing.add_argument('--spare-prefix', default='', help='scan flops with this prefix may be on no chain')
     including = steps.add_parser('header', help='SystemVerilog include of the testbench, from a chain description')
     including.add_argument('--chains', required=True, help='chain description')
     including.add_argument('--liberty-dir', required=True)
