@@ -227,6 +227,7 @@ include tools/equivalence.mk
 
 # Own checks of a layout: scan shift through every chain, hold-buffer and SLVT shares
 include scripts/checks.mk
+include scripts/spares.mk
 include tools/gating.mk
 include tests/gating/gating.mk
 

@@ -221,6 +221,9 @@ $(HANDOFF_DIR)/skew_schedule.tcl: $(wildcard flow/skew_schedule.tcl)
 
 # Scan chain description of the final netlist, for the test controller. The scan shift run of the final netlist
 # writes its testbench header from this file, so a description that the netlist does not shift fails that run.
+# Spare cells for metal-only changes: instance, kind, place and the net of each input (scripts/spares.mk)
+handoff: spare-list
+
 HANDOFF_CHAINS = $(HANDOFF_DIR)/vmg_scan_chains.txt
 HANDOFF_VIEWS += $(HANDOFF_CHAINS)
 

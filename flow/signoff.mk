@@ -62,6 +62,8 @@ signoff: $(FINAL_TARGETS)
 	check clock-tree clock-tree; \
 	check clock-gating clock-gating GATING_NETLIST=$(SIGNOFF_OUT)/layout/final.v; \
 	check clock-gates clock-gates CHECK_LAYOUT=$(FINAL_DB); \
+	check spares spares; \
+	check spare-faults spare-faults; \
 	check equivalence-synth equivalence EQUIVALENCE_NETLIST=$(NETLIST) EQUIVALENCE_DIR=build/equivalence_synth; \
 	check equivalence equivalence EQUIVALENCE_DB=$(FINAL_DB) EQUIVALENCE_DIR=build/equivalence_final; \
 	status=$$(cat $(SIGNOFF_LOGS)/command.status 2>/dev/null || echo 1); \
