@@ -184,6 +184,15 @@ $(PICTURE_DIR)/vmg_floorplan.png: $(LAYOUT_DIR)/vmg_final.def flow/floorplan_pic
 		flow/floorplan_picture.tcl
 	magick $(PICTURE_DIR)/vmg_floorplan_full.png -alpha off +dither -colors 64 -strip $@
 
+# Picture of the final layout with the spare cells marked, cut to 64 colours like the floorplan picture
+.PHONY: spare-picture
+spare-picture: $(PICTURE_DIR)/vmg_spares.png
+
+$(PICTURE_DIR)/vmg_spares.png: $(LAYOUT_DIR)/vmg_final.def flow/spare_picture.tcl flow/spare_plan.tcl
+	mkdir -p $(PICTURE_DIR)
+	DEF=$< IMAGE=$(PICTURE_DIR)/vmg_spares_full.png PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) -gui flow/spare_picture.tcl
+	magick $(PICTURE_DIR)/vmg_spares_full.png -alpha off +dither -colors 64 -strip $@
+
 # Clock checks of the final layout: the skew schedule, and insertion delay and skew outside the scheduled groups
 skew-schedule: $(FLOW_DIR)/skew_schedule_6_final.rpt
 	@tail -1 $<

@@ -148,6 +148,9 @@ proc class_of {inst} {
 # Unit of an instance, the first level of its name, or "" where synthesis or the layout named it outside any unit
 proc unit_of {name} {
   set name [string map {\\ {}} $name]
+  if {[string match $::spare_prefix* $name]} {
+    return spares
+  }
   set dot [string first . $name]
   expr {$dot < 0 ? "" : [string range $name 0 $dot-1]}
 }
@@ -230,6 +233,11 @@ foreach class $classes {
   dict set power $class {0.0 0.0 0.0 0.0}
   dict set cells $class 0
 }
+
+# Hold buffers, which repair names hold<N>, and spare cells, within the classes above
+source flow/spare_plan.tcl
+set subsets [dict create hold {0.0 0.0 0.0 0.0} spare {0.0 0.0 0.0 0.0}]
+set subset_cells [dict create hold 0 spare 0]
 foreach inst [$block getInsts] {
   set cell [get_cells -quiet [$inst getName]]
   if {![llength $cell] || [get_property $cell liberty_cell] eq ""} {
@@ -240,6 +248,12 @@ foreach inst [$block getInsts] {
   set values [sta::instance_power $cell $scene]
   dict set power $class [lmap sum [dict get $power $class] value $values {expr {$sum + $value}}]
   dict incr cells $class
+  foreach {part pattern} [list hold {^hold[0-9]+$} spare "^$spare_prefix"] {
+    if {[regexp $pattern [$inst getName]]} {
+      dict set subsets $part [lmap sum [dict get $subsets $part] value $values {expr {$sum + $value}}]
+      dict incr subset_cells $part
+    }
+  }
   if {$class eq "clock"} {
     dict incr masters [[$inst getMaster] getName]
   }
@@ -303,6 +317,12 @@ set standard_cells [expr {[dict get $cells registers] + [dict get $cells clock] 
 lassign $standard internal switching leakage total
 lappend lines [format "%-16s %7d %10.3f %10.3f %10.3f %10.3f" "standard cells" $standard_cells [expr {1e3 * $internal}] \
   [expr {1e3 * $switching}] [expr {1e3 * $leakage}] [expr {1e3 * $total}]]
+foreach {part title} {hold "  hold buffers" spare "  spare cells"} {
+  lassign [dict get $subsets $part] internal switching leakage total
+  lappend lines [format "%-16s %7d %10.3f %10.3f %10.3f %10.3f %6.1f%%" $title [dict get $subset_cells $part] \
+    [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}] [expr {1e3 * $total}] \
+    [expr {100.0 * $total / [lindex $standard 3]}]]
+}
 lassign [dict get $power macros] internal switching leakage total
 lappend lines [format "%-16s %7d %10.3f %10.3f %10.3f %10.3f" macros [dict get $cells macros] [expr {1e3 * $internal}] \
   [expr {1e3 * $switching}] [expr {1e3 * $leakage}] [expr {1e3 * $total}]]
@@ -311,7 +331,8 @@ lappend lines [format "%-16s %7d %10.3f %10.3f %10.3f %10.3f" total [expr {$stan
   [expr {1e3 * $internal}] [expr {1e3 * $switching}] [expr {1e3 * $leakage}] [expr {1e3 * $total}]]
 lappend lines ""
 lappend lines "By unit, the first level of the instance name. Cells named outside any unit are shared among the units"
-lappend lines "whose registers, macros and clock-gate enables they feed. Top holds what ends at output ports."
+lappend lines "whose registers, macros and clock-gate enables they feed. Top holds what ends at output ports, and"
+lappend lines "spares the spare cells."
 lappend lines [format "%-20s %10s %10s %10s %10s %10s" unit registers clock logic "std cells" macros]
 foreach unit [lsort [dict keys $units]] {
   set row {}

@@ -1,0 +1,66 @@
+# Picture of the final layout with the spare cells marked: placed cells in grey, macros outlined, every spare
+# cell in red and a label with its cluster's number
+source flow/kit_views.tcl
+source flow/spare_plan.tcl
+
+read_kit_lef
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Spares by cluster, from the instance names that the flow gives them
+set clusters {}
+foreach inst [$block getInsts] {
+  if {![regexp "^${spare_prefix}(c\\d+)_" [$inst getName]  -> cluster]} continue
+  gui::highlight_inst [$inst getName] 4
+  set box [$inst getBBox]
+  dict lappend clusters $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+if {![dict size $clusters]} {
+  utl::error FLW 992 "no instance is named ${spare_prefix}c<N>_..."
+}
+
+# Cluster numbers above each cluster, with a white outline
+dict for {cluster points} $clusters {
+  set xs {}
+  set ys {}
+  foreach {x y} $points {
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathfunc::max {*}$ys] + 3.0}]
+  set text [string trimleft [string range $cluster 1 end] 0]
+  if {$text eq ""} {
+    set text 0
+  }
+  foreach {dx dy} {-0.3 -0.3 -0.3 0.3 0.3 -0.3 0.3 0.3} {
+    add_label -position [list [expr {$x + $dx}] [expr {$y + $dy}]] -anchor center -color white -size 10 $text
+  }
+  add_label -position [list $x $y] -anchor center -color black -size 10 $text
+}
+
+gui::set_display_controls "Misc/Background" color white
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible false
+gui::set_display_controls "Misc/Scale bar" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+
+set die [$block getDieArea]
+set pixel 0.27
+set area [list [expr {[$die xMin] / double($dbu) - 4}] [expr {[$die yMin] / double($dbu) - 4}] \
+  [expr {[$die xMax] / double($dbu) + 4}] [expr {[$die yMax] / double($dbu) + 4}]]
+save_image -area $area -resolution $pixel $::env(IMAGE)
