@@ -437,7 +437,11 @@ def check(arguments, report):
     registers = []
     latches = 0
     gates = [name for name, cell in netlist.cells.items() if GATE.match(cell)]
+    spares = 0
     for name, cell in netlist.cells.items():
+        if arguments.spare_prefix and name.lstrip('\\').startswith(arguments.spare_prefix):
+            spares += FLOP.match(cell) is not None
+            continue
         if FLOP.match(cell):
             match = REGISTER_NAME.match(name)
             if not match or match['kind'] not in KINDS or len(match['polarity']) not in KINDS[match['kind']]:
@@ -531,6 +535,8 @@ def check(arguments, report):
               f'{total["behind a gate"]} of {plural(len(registers), "register")} behind {plural(len(gates), "gate")}')
     if tracer.open_gates:
         counts += f' ({len(tracer.open_gates)} held open)'
+    if spares:
+        counts += f', {plural(spares, "spare flop")} left out'
     if errors or failing:
         problems = f'{plural(len(errors), "error")} (first: {errors[0]}), ' if errors else ''
         return f'FAIL {problems}{counts}'
@@ -541,6 +547,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--netlist', required=True, help='flat structural Verilog netlist')
     parser.add_argument('--exceptions', required=True, help='bank patterns that may stay ungated, each with its reason')
+    parser.add_argument('--spare-prefix', default='', help='cells with this prefix are spares, part of no bank')
     arguments = parser.parse_args()
     try:
         result = check(arguments, sys.stdout)

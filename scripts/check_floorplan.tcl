@@ -324,13 +324,17 @@ while {[llength $pending]} {
   }
 }
 set enables 0
+set spare_enables 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+  if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} continue
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_enables
+  } else {
     incr enables
   }
 }
 result [expr {$reached == $enables && $widest <= $scan_en_fanout_limit}] "scan enable tree" \
-  "$reached of $enables enables reached, at most $widest loads a net"
+  "$reached of $enables enables reached, at most $widest loads a net, $spare_enables spare flops tied off"
 
 if {$failures} {
   puts "floorplan check: $failures failed"

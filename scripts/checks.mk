@@ -112,7 +112,7 @@ GATING_EXCEPTIONS ?= scripts/clock_gating_exceptions.txt
 clock-gating: scripts/check_clock_gating.py $(GATING_EXCEPTIONS)
 	@mkdir -p $(CHECKS_DIR)
 	@$(PYTHON) scripts/check_clock_gating.py --netlist $(GATING_NETLIST) --exceptions $(GATING_EXCEPTIONS) \
-		> $(CHECKS_DIR)/clock_gating.rpt 2>&1; \
+		--spare-prefix $(SPARE_PREFIX) > $(CHECKS_DIR)/clock_gating.rpt 2>&1; \
 	status=$$?; \
 	sed -n '/^unit /,/^total /p' $(CHECKS_DIR)/clock_gating.rpt; \
 	line=$$(grep -E '^clock-gating: (PASS|FAIL) ' $(CHECKS_DIR)/clock_gating.rpt | tail -1); \
