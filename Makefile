@@ -46,7 +46,8 @@ stamp_inputs_flow_sdc = constraints/vmg_flow.sdc constraints/vmg_ports.sdc const
 stamp_inputs_floorplan = flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl \
 	constraints/pin_order.tcl
 stamp_inputs_place = flow/spare_plan.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/skew_schedule.tcl
-stamp_inputs_cts = flow/cts_setup.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl
+stamp_inputs_cts = flow/cts_setup.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl \
+	flow/spare_plan.tcl
 stamp_inputs_route = flow/route_setup.tcl
 stamp_inputs_eco = flow/eco.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl flow/extract_wires.tcl
 stamp_inputs_final = flow/final_setup.tcl

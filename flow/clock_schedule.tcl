@@ -297,6 +297,14 @@ foreach inst $::schedule_cells {
   set_dont_touch [get_cells [sta::db_to_sta_inst $inst]]
 }
 
+# Spare flops, now on the tree's leaves, join the other spares under dont_touch before any repair
+source flow/spare_plan.tcl
+foreach inst [$::block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set_dont_touch [sta::db_to_sta_inst $inst]
+  }
+}
+
 # Port budgets count from the built tree, so the constraints are read again before repair.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)

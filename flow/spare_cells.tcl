@@ -243,11 +243,14 @@ foreach sample $samples {
   }
 }
 
-# Repair, buffering and legalization leave the spares alone
+# Repair, buffering and legalization leave the spares alone. The flops get theirs after the clock tree
+# (flow/clock_schedule.tcl), since the tree builder moves them from the root net to its leaves.
 foreach cluster $::clusters {
   set name [lindex $cluster 0]
   foreach inst [lindex $cluster end] {
-    set_dont_touch [sta::db_to_sta_inst $inst]
+    if {![[$inst getMaster] isSequential]} {
+      set_dont_touch [sta::db_to_sta_inst $inst]
+    }
   }
   set_dont_touch [get_nets ${name}_tie_lo]
 }
