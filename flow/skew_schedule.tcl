@@ -8,7 +8,7 @@ set skew_schedule {
     "the macro's 240 ps clock-to-output starts the read path into the lane registers"}
   {posterior_write
     {u_decoder.u_posterior.g_set*.g_macro*.u_ram.u_macro/wclk}
-    -40
+    -80
     "the write data leaves flops one gate from the pins, against the macro's 50 ps hold"}
   {decoder_macros
     {u_decoder.g_layer_parity*.u_difference.u_macro/clk u_decoder.g_layer_parity*.u_sign.u_macro/clk}
