@@ -179,7 +179,7 @@ PICTURE_DIR = build/picture
 .PHONY: floorplan-picture
 floorplan-picture: $(PICTURE_DIR)/vmg_floorplan.png
 
-$(PICTURE_DIR)/vmg_floorplan.png: $(LAYOUT_DIR)/vmg_final.def flow/floorplan_picture.tcl
+$(PICTURE_DIR)/vmg_floorplan.png: $(LAYOUT_DIR)/vmg_final.def flow/floorplan_picture.tcl flow/picture_setup.tcl
 	mkdir -p $(PICTURE_DIR)
 	DEF=$< IMAGE=$(PICTURE_DIR)/vmg_floorplan_full.png PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) -gui \
 		flow/floorplan_picture.tcl
@@ -189,7 +189,8 @@ $(PICTURE_DIR)/vmg_floorplan.png: $(LAYOUT_DIR)/vmg_final.def flow/floorplan_pic
 .PHONY: spare-picture
 spare-picture: $(PICTURE_DIR)/vmg_spares.png
 
-$(PICTURE_DIR)/vmg_spares.png: $(LAYOUT_DIR)/vmg_final.def flow/spare_picture.tcl flow/spare_plan.tcl
+$(PICTURE_DIR)/vmg_spares.png: $(LAYOUT_DIR)/vmg_final.def flow/spare_picture.tcl flow/spare_plan.tcl \
+		flow/picture_setup.tcl
 	mkdir -p $(PICTURE_DIR)
 	DEF=$< IMAGE=$(PICTURE_DIR)/vmg_spares_full.png PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) -gui flow/spare_picture.tcl
 	magick $(PICTURE_DIR)/vmg_spares_full.png -alpha off +dither -colors 64 -strip $@

@@ -1,20 +1,9 @@
 # Floorplan picture of the final layout: macros by role, placed cells and the north pins
-source flow/kit_views.tcl
+source flow/picture_setup.tcl
 
-read_kit_lef
-read_def $::env(DEF)
-
+read_layout_without_wires $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Pins are drawn only while their nets are shown, so the wires are dropped from this session's copy of the
-# design instead of hiding the nets.
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 
 # Label with a white outline, readable over cells, macros and background alike
 proc put_label {x y text size} {
@@ -87,16 +76,7 @@ put_label [expr {$band_x - 14.0}] [expr {$core_top - 11.0}] "pin band" 16
 put_label [expr {$band_x - 14.0}] [expr {$core_top - 19.0}] [format "%.1f um" [expr {$core_top - $macro_top}]] 16
 
 # Cells and macros on white, the north pins on M5, no power grid
-gui::set_display_controls "Misc/Background" color white
-gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible false
-gui::set_display_controls "Misc/Scale bar" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+plain_display M5
 gui::set_display_controls "Rulers" color black
 
 # One pixel per row (0.27 um), so that the rows of cells draw as even grey lines. The area is the die with a

@@ -1,20 +1,11 @@
 # Picture of the final layout with the spare cells marked: placed cells in grey, macros outlined, every spare
 # cell in red and a label with its cluster's number
-source flow/kit_views.tcl
+source flow/picture_setup.tcl
 source flow/spare_plan.tcl
 
-read_kit_lef
-read_def $::env(DEF)
-
+read_layout_without_wires $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 
 # Spares by cluster, from the instance names that the flow gives them
 set clusters {}
@@ -49,15 +40,7 @@ dict for {cluster points} $clusters {
   add_label -position [list $x $y] -anchor center -color black -size 10 $text
 }
 
-gui::set_display_controls "Misc/Background" color white
-gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-gui::set_display_controls "Misc/Instances/Blockages" visible false
-gui::set_display_controls "Misc/Scale bar" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+plain_display {}
 
 set die [$block getDieArea]
 set pixel 0.27
