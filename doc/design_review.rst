@@ -239,3 +239,77 @@ resets into the gates' enables and counted the empty halves correctly, so findin
      - The plan gives release 1.0's measured standard-cell power by class, the share of the detectors and the
        break-even duty, and says why banks loading in over 90% of cycles keep their gates.
      - ``make power-classes`` on both releases' layouts, in the run records
+
+Spare cells and hold
+--------------------
+
+Release 1.2 adds spare cells to the layout and removes hold buffers at their causes, which changes the layout's
+architecture, so the changed plan got the same review from a reviewer who saw only the requirements and the plan.
+Findings 29 and 30 change the flow and the ECO procedure. The other findings changed only the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 29
+     - The spare flops are dont_touch from placement on, but the tree builder has to move each sink of the root
+       net to a leaf. Some versions of the tools stop there with ODB-0370, and a flop left off the tree is an
+       unclocked register.
+     - serious
+     - The flops get their dont_touch in the hook after the tree, before any timing repair. Until then only the
+       early slew repair runs, and the spare check shows a resized or moved flop.
+     - ``make spares`` (every flop's clock on a leaf of the core tree, no spare resized or moved), run records
+   * - 30
+     - A change that stitches a used spare flop into a chain adds two links from the ungated tree to another
+       branch. From the kit such a link keeps about +6 ps or misses by up to 14 ps of hold at the fast corner, and
+       a metal-only change can add no buffer. The chain also ends one flop longer.
+     - serious
+     - The integration notes' ECO procedure puts the cluster's BUFx4 or a pair of its inverters into a link that
+       misses (about 17 ps at the fast corner), or leaves the flop off the chain and records it as untested. The
+       longer chain is stated. Stitching the spares in at build time was not taken, because their outputs must stay
+       open and their inputs tied for the change to cut.
+     - The ECO section of the integration notes; timed by the sign-off of each change
+   * - 31
+     - The posterior write class does not vanish: the 80 ps move is about 46 ps at the fast corner, and with the
+       margin raised to 15 ps each write pin still misses about 25 ps.
+     - moderate
+     - The plan says so. One delay cell per pin remains, against about five buffers before.
+     - ``make hold-classes`` on both releases, in the run records
+   * - 32
+     - The scan-link figures did not add up: 3,555 gate changes at 0.8 buffers each exceed the class's 2,593.
+     - moderate
+     - The 3,555 came from replaying the stitching rule on the final placement, not from the chains as built. The
+       plan now gives the chains of the r09 layout by link kind (2,991 across gates with 2,380 buffers, 1,794
+       across leaves with 275, 5,219 within a leaf with 9).
+     - The run records
+   * - 33
+     - The stitching rule costs only a change of clock gate: a free hclk flop 3 um away would be taken before a
+       core flop 10 um away, and entries into the late lane group are free.
+     - moderate
+     - Neither case arises: scheduled groups count as gates of their own, and the flops of the other two trees
+       already form one segment each behind a lockup latch. The plan now says so.
+     - ``make check-floorplan`` (lockup latch at every change of tree), the scan shift run
+   * - 34
+     - No power figure for release 1.2 against the 17.15 mW target. The 108 spare flops' clock pins cost about
+       0.08 mW, 0.13 mW with their leaf wires.
+     - moderate
+     - The plan gives the spare flops' cost. Measured, it was twice the estimate (0.28 mW with the tree's share),
+       and the first layout came out 0.065 mW over the target, so a cluster now holds one flop.
+     - ``make power-classes`` on both releases, in the run records (r12, r13)
+   * - 35
+     - The cluster count depends on a lattice origin that the plan does not give, and a lattice point moved up to
+       6 um onto a row reaches up to 29.75 um at its far side.
+     - minor
+     - The plan gives both origins and says that the pass over the rows, at 23 um, adds the clusters that this
+       needs.
+     - ``make spares`` (exact reach of every cell)
+   * - 36
+     - A cluster leaks about 17 nW at the typical corner with its inputs low, not 10 nW.
+     - minor
+     - Corrected.
+     - None needed

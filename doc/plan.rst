@@ -222,7 +222,8 @@ extracted wires and trims each tap by resizing it, moving it along its chain or 
 
 Scheduled skew is applied by the clock scripts from one table and checked on the routed design by a script that
 reports arrivals against it. Offsets are planned and checked at the slow corner and also reported at the fast
-corner, where buffer delay roughly halves. The first table:
+corner, where buffer delay roughly halves. Release 1.2 moved the posterior write clock from +40 to -80 ps (see
+Hold below). The table:
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +238,8 @@ corner, where buffer delay roughly halves. The first table:
      - the macro's 240 ps clock-to-output starts the read-rotate-subtract path
    * - posterior write
      - wclk of the 8 posterior macros
-     - +40 ps
-     - the add-write path ends at the macro's 55 ps setup
+     - -80 ps
+     - the write data leaves flops one gate before the pins, against the macro's 50 ps hold
    * - decoder macros
      - clk of the difference and sign macros
      - -80 ps
@@ -378,10 +379,214 @@ Scan
 ----
 
 Every register except the synchronizers' is replaced by a scan flop after the floorplan and stitched by location
-after the first global placement into 8 chains, balanced within one flop (1,280 or 1,281 flops at window 24). A
-lockup latch stands wherever a chain passes from one clock tree to another, and no chain ends on a synchronizer's
-first stage. Clock gates take scan_en on their test enable, and scan_en is buffered as a tree of at most 64 loads a
-net. ASAP7's scan flop has only an inverted output, so chains invert from flop to flop.
+after the first global placement into 8 chains, balanced within one flop (1,280 or 1,281 flops at window 24). Each
+chain takes a band of the core from north to south, and within it the next flop is the nearest one left, where a
+flop behind another clock gate counts 20 um farther away (see Hold). A lockup latch stands wherever a chain passes
+from one clock tree to another, and no chain ends on a synchronizer's first stage. Clock gates take scan_en on
+their test enable, and scan_en is buffered as a tree of at most 64 loads a net. ASAP7's scan flop has only an
+inverted output, so chains invert from flop to flop. The spare flops are on no chain (see Spare cells).
+
+Hold
+----
+
+Every hold fix is a buffer that timing repair puts in front of an input, and release 1.1 needed 6,440 of them
+(509 um2, 6.4% of standard-cell area, run r09). Most of them came from three causes, and release 1.2 removes each
+at its cause rather than buying the delay more cheaply. The figures below are from the layout of run r09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - buffers in 1.1
+     - cause
+     - fix in 1.2
+   * - SRAM inputs
+     - 3,026
+     - The posterior write clock was scheduled 40 ps late. The write data leaves the lane and packer flops through
+       one multiplexer gate, so each of the 576 write pins needed about 60 ps of extra delay at the fast corner
+       against the macro's 50 ps hold, about five buffers a pin (2,750 of the class).
+     - The write clock is scheduled 80 ps early instead. A first move to -40 ps left about 25 ps missing at most
+       pins at the fast corner, where the move is only about 46 ps, and with the higher margin below each pin
+       still took a delay cell. The write pins then kept 246 ps of setup at the slow corner, so the clock went
+       40 ps further. The FIFO's write pins (sample clock, not scheduled) keep their hold fixes.
+   * - scan links
+     - 2,593
+     - Chains were stitched by place alone. Of the 10,246 links, 2,991 joined flops behind different clock gates
+       and took 2,380 buffers (0.8 a link), because such a link sees the skew of two branches and the derate of
+       their unshared part. 1,794 links between two leaves of one gate took 275, and 5,219 links within one leaf
+       took 9.
+     - The stitching takes the nearest flop, with a flop behind another gate or in another scheduled group
+       counted 20 um farther away. Flops of the sample and bus clock trees still form one segment each behind a
+       lockup latch. A trial layout had 278 links across gates and 10% less chain wire.
+   * - crossings and ports
+     - 589
+     - Inputs timed at the specification's minimum input delay of 0 ps, and paths into synchronizers, which in
+       shift mode run on scan_clk at both ends and so are timed for hold like any other path.
+     - The delay must stay, so it is built from delay cells (below).
+   * - scheduled groups
+     - 118
+     - The lane registers are clocked 40 ps late and capture from registers on the balanced tree.
+     - The offset stays, since the posterior read path needs it; delay cells.
+   * - other
+     - 114
+     - Short paths between registers on different branches.
+     - Delay cells.
+
+Behind every class lay one more cause: the platform's don't-use pattern ``*xp*_ASAP7*`` also bars the kit's delay
+cells HB1xp67 to HB4xp67, so every fix was built from ordinary buffers. The flow's list now names the
+fractional-drive cells by their families and leaves the four delay cells free. At the fast corner HB4xp67 gives 34
+ps for 0.10 um2 where BUFx2 gives 13 ps for 0.07 um2, so a hold fix takes about half the area. Synthesis keeps its
+own list and uses none of them.
+
+With far fewer buffers the worst hold would sit at the repair margin, so the margin rises from 5 to 15 ps: release
+1.2 must keep the worst hold at the fast corner at or above release 1.1's +11.8 ps in both modes, and the router's
+reading of the fast corner came within 2 ps of sign-off's. The routed layout's ECO repairs hold to the same
+margin. The higher margin costs buffers on links and paths that met 5 ps, about one delay cell each, and a delay
+cell on a path that is also long costs up to 100 ps of its setup slack at the slow corner (HB4xp67). The hold
+buffers must take at least 30% less area than in release 1.1, measured by ``make hold-classes`` on both layouts.
+
+Spare cells
+-----------
+
+A released layout must be able to take a late functional fix, or a fix after first silicon, in metal alone. The
+block therefore carries spare cells: gates and flops that do nothing, spread in clusters over the core, which a
+change wires in by rerouting M2 to M7 and the vias V1 to V6, without adding, moving or removing a cell.
+
+The changes we expect late are small ones in the control and grading logic, where the specification is most likely
+to move. The datapaths (detectors, decoder, rotators) are fixed by the code and are not expected to change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - likely change
+     - example
+     - cells it takes
+   * - threshold compare or record field in the grade unit
+     - one more term in the marginal test, a record bit taken from another count
+     - XOR2 for a compare bit, AOI22 or OAI22 and NAND2 or NOR2 for the terms, a flop and AO22 for a registered
+       field
+   * - register field in the AHB slave
+     - a new control bit
+     - a flop, AO22 as its write multiplexer, AND2 and OR2 for the read-back and the address decode
+   * - control term in slot control or the decoder's sequencer
+     - one more condition on a start, stop or second pass
+     - AOI21 or OAI21, NAND2 or NOR2, an inverter
+   * - one more bit on a setting
+     - a threshold or bin edge one bit wider
+     - a flop and AO22 at each place the setting passes (the AHB register, the crossing's held copy, the core
+       copy), which lie in different clusters
+
+Every cluster holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - reason
+   * - SDFHx1 (RVT)
+     - 1
+     - the scan flop of every register in the block; a field of several bits takes the flops of neighbouring
+       clusters, and one flop a cluster keeps the clock power of the spares within the release's power target
+       (below)
+   * - NAND2x1, NOR2x1 (LVT)
+     - 2 each
+     - decode and control terms
+   * - AND2x2, OR2x2 (LVT)
+     - 1 each
+     - the same without an inverter behind them, for enables and read-back terms
+   * - NAND3x1, NOR3x1 (LVT)
+     - 1 each
+     - a decode of three bits, such as an address and a write strobe
+   * - AOI22x1, OAI22x1 (LVT)
+     - 1 each
+     - and-or terms and compare terms
+   * - AO22x1 (LVT)
+     - 2
+     - two-input multiplexers, such as a register's write multiplexer and its read-back term
+   * - AOI21x1, OAI21x1 (LVT)
+     - 1 each
+     - a term with one more input, such as a reset or a priority
+   * - XOR2x2, XNOR2x2 (LVT)
+     - 1 each
+     - a compare or parity bit
+   * - INVx2 (LVT)
+     - 2
+     - polarity
+   * - BUFx4 (LVT)
+     - 1
+     - drive for a new load far away, or for a long ECO wire
+   * - TIELOx1 (LVT)
+     - 1
+     - the cluster's tie
+
+That is 21 cells and 2.58 um2 a cluster. The gates are low-Vt because a late fix usually lands on a path that met
+timing without it, and the wire to a spare up to 25 um away adds delay of its own. At the slow corner an LVT gate
+takes about a fifth less delay than its RVT twin (NAND2x1 and AOI22x1 in the kit's tables). Unused, a cluster
+leaks about 20 nW at the typical corner with its inputs low. SLVT would take another sixth off the delay at ten
+times the leakage. The flop is RVT like every other register, so that its clock-to-output and hold are those of
+the registers it will sit among.
+
+Every standard cell must have a full cluster within 25 um, counted as the distance along x plus along y from the
+cell's centre to the centre of every cell of that cluster. The cluster centres lie on a lattice whose diamonds of
+21 um radius tile the core: rows of centres 21 um apart counted down from the core's north edge, centres 42 um apart
+along a row counted from its west edge, every other row shifted by 21 um, and the last centre of a row pulled onto
+the east edge. The remaining 4 um allow for the cluster's own spread, about 4 um by 1.5 um. A lattice point with no
+row within 6 um, in a macro or a channel, is dropped, and a cluster whose cells land up to 6 um from its point can
+reach past 25 um at its far side. A pass over the rows therefore adds a cluster at each sampled point that no
+cluster reaches within 23 um, such as the gaps between the posterior macros' tops. On the core of 216.9 x 135.5 um
+this gives 36 clusters (29 from the lattice), 756 cells and 93 um2, or about 1.2% of standard-cell area, with
+every cell within 23.7 um (run records). The 25 um reach, not an area figure, sets the count; the target of at least 1% of
+standard-cell area holds with that margin, and a larger figure would only add leakage and clock load.
+
+Each cluster's TIELOx1 drives one net, ``spare_cNN_tie_lo``, and every spare input of the cluster is on it, so that
+a change can cut any single input off the net by removing its via and route a new signal to it. With every input
+low, each spare output sits at a known level and nothing switches. Outputs have no net.
+
+The spare flops' D, SI and SE are on the tie net, so a flop holds 0 and is on no scan chain. Their clock pins are on
+the core clock tree instead, for two reasons. The sign-off timer reports a register whose clock pin is tied as an
+unclocked register, which its constrained check does not pass. And a flop on the tree is balanced with the
+registers it may join, so a change that uses it on core_clk adds no new sink to a leaf. A change on another clock
+(hclk, smp_clk or a gated branch) moves the clock pin to a leaf net of that tree, also in metal. The scan flop has
+no reset pin, and every reset in this block is synchronous, so a reset term is a spare gate in front of D. A change
+that puts a spare flop to use also stitches it into the nearest chain: it cuts one link, routes the chain's
+previous QN to the flop's SI and the flop's QN to the next SI, and moves SE from the tie net to scan_en. The chain
+description is then written again from the new netlist, and that chain is one flop longer than the others. Both
+new links join the ungated tree to whatever branch the neighbours are on, and such links had 6 ps of hold to spare
+or missed by up to 14 ps at the fast corner. Where a link misses, the cluster's BUFx4 or a pair of its inverters
+goes into it (about 17 ps at the fast corner), and where that is not enough the flop stays off the chain and the
+change records the flop as untested.
+
+The spare flops' clock pins load the core tree in every cycle. From the kit, an SDFHx1 clock pin with its inputs low
+takes about 0.83 fJ a cycle at the typical corner, about 0.75 uW at 900 MHz, but the tree also has to reach every
+cluster, and a first layout with three flops a cluster measured 0.28 mW for its 108 spare flops with their share of
+the tree (run r12), against 0.28 mW saved on hold buffers. Standard-cell power came out at 17.215 mW, over release
+1.1's 17.15 mW, so a cluster now holds one flop, and the run records measure the result with ``make
+power-classes``.
+
+The flow places the spares in a hook before global placement, once the floorplan, taps and power grid are in, at
+legal sites with the status LOCKED (FIXED in the DEF), and sets dont_touch on the gates, the tie cells and the tie
+nets. Global and detailed placement work around them. The tree builder moves every sink of the root net to a leaf,
+which some versions of the tools refuse for a dont_touch instance, so the flops get their dont_touch in the hook
+after the tree, before any timing repair. Until then only the early slew repair runs, which has nothing to mend on
+a flop whose inputs are constant and whose output is open, and the spare check would show a resized flop. Timing
+repair, hold repair, the routed ECO and the fill step leave dont_touch cells and nets alone. Every spare's
+name starts with ``spare_`` (``spare_c07_nand2_1``), and the hook writes the list of spares as it placed them.
+
+The project's spare check (``make spares``, run in ``make signoff``) reads the final DEF and netlist and that list.
+It reports the spares by kind and place, the largest distance from any standard cell to a full cluster (at most
+25 um), that every spare input is on its cluster's tie net and every output is unloaded (the flops' clock pins on
+a leaf of the core tree), that each cluster is complete, that the spares take at least 1% of standard-cell area,
+and that no spare was resized, buffered, moved or removed.
+
+The sign-off command sees the spares as ordinary cells of the final netlist and layout. Their inputs are constant
+through a tie cell, so no path starts or ends at them except the flops' clock pins, which are clocked, and the
+constrained check finds no unclocked register. Their outputs carry no net, so the structure check finds no
+undriven net or unread input, and the equivalence checks (final netlist against synthesis and against the RTL)
+find no compared output or register input in their fan-out. The project's configuration therefore lists nothing
+for them. Our own equivalence run of the routed netlist against the RTL proves it with the spares in place, as
+does the scan shift run, whose chain description lists the spare flops as on no chain. The first sign-off run of
+release 1.2 showed each of these.
 
 Budgets
 -------
@@ -410,6 +615,6 @@ RTL freeze
 The RTL was frozen at commit 9ac3d90, the last change that a sign-off run called for (the FIFO's request
 synchronizer, run r04). From then on an RTL change needs a reason from a report, a review or a failing test.
 Release 1.1 changed it only for the clock gating that the specification asks for, and each of those commits says
-so. The
+so. Release 1.2 left it unchanged: the spare cells and the hold fixes are the flow's. The
 outline frozen with it is a die of 221.184 x 139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized
 for 53% starting utilization.
