@@ -4,9 +4,9 @@ Integration notes
 VMG is delivered as one hard block, ``vmg``, with top module ``vmg_top``. All 266 signal pins sit on the north
 edge, so the three neighbours abut along that edge only. This note gives what chip integration needs beyond the
 interface specification: the views, the pin order, the budgets and how a top clocks the block so that they hold,
-the skew schedule inside it, its supply, its hold margin and its scan chains.
+the skew schedule inside it, its supply, its hold margin, its scan chains and how to change it in metal.
 
-Figures here come from the final layout of release 1.1 (run r09) and from the hand-off views built from it, unless
+Figures here come from the final layout of release 1.2 (run r13) and from the hand-off views built from it, unless
 another run is named. Every timing and power figure that involves an SRAM rests on the macros' typical-only
 views (timing derated by 10%), so such figures are estimates.
 
@@ -51,8 +51,11 @@ slow, typical and fast corners are SS (0.63 V, 100 C), TT and FF of the kit's li
      - the scheduled clock groups, offsets and reasons
      - reference only, the offsets are inside the block
    * - ``vmg_scan_chains.txt``
-     - the scan chains, in shift order with parity and lockup latches
+     - the scan chains, in shift order with parity and lockup latches, and the spare flops, which are on none
      - the test controller's patterns
+   * - ``vmg_spare_cells.txt``
+     - every spare cell with its kind, place and input nets
+     - metal-only changes, see below
 
 The project's own constraints in ``constraints/`` source a procedure file of the sign-off command and measure the
 mean register arrival in the session, so a top should not read them. The hand-off constraints state that arrival
@@ -317,41 +320,41 @@ because there is only one pin per clock and the offsets lie entirely inside the 
    * - posterior read
      - rclk of the 8 posterior macros
      - -100 ps
-     - -94.8 ps
-     - -48.7 ps
+     - -97.2 ps
+     - -48.3 ps
      - the macro's 240 ps clock-to-output starts the read path into the lane registers
    * - posterior write
      - wclk of the 8 posterior macros
-     - +40 ps
-     - +42.4 ps
-     - +32.7 ps
-     - the add-write path ends at the macro's 55 ps setup
+     - -80 ps
+     - -75.8 ps
+     - -35.3 ps
+     - the write data leaves flops one gate before the pins, against the macro's 50 ps hold
    * - decoder macros
      - clk of the 2 difference and 2 sign macros
      - -80 ps
-     - -79.3 ps
-     - -41.6 ps
+     - -79.5 ps
+     - -41.1 ps
      - difference and sign read data feed the subtract and add stages
    * - sample buffers
      - clk of the 4 sample buffers
      - -60 ps
-     - -62.9 ps
-     - -30.9 ps
+     - -60.3 ps
+     - -29.5 ps
      - sample read data feeds the branch metrics
    * - ACS
      - path-metric, decision and metric-difference registers of both detectors (272)
      - 0 ps
-     - -1.4 ps
-     - -0.8 ps
+     - -2.0 ps
+     - -0.6 ps
      - the loop can't borrow time, and the paths into and out of it keep slack
    * - lanes
      - decoder registers that capture posterior read data (256)
      - +40 ps
-     - +38.7 ps
-     - +21.5 ps
+     - +31.7 ps
+     - +17.5 ps
      - lends time to the posterior read path
 
-Every group lies within 20 ps of plan at the slow corner (worst 14.4 ps, the lanes). At the fast corner buffer delay
+Every group lies within 20 ps of plan at the slow corner (worst 11.2 ps, the lanes). At the fast corner buffer delay
 roughly halves, so the offsets shrink with it. Those offsets are reported and not held to a plan.
 
 Supply
@@ -364,7 +367,7 @@ mesh of the same width and pitch lies under them, and M7, M6 and M5 straps and t
 grid. A top joins the block by landing its own supply on these M9 straps. Its signal routing must not cross the
 block on M8 or M9.
 
-On the workload run of the testbench the block takes 122.4 mW at TT, of which the macros take 106.6 mW (run r09,
+On the workload run of the testbench the block takes 122.1 mW at TT, of which the macros take 106.6 mW (run r13,
 an estimate, since the macros' power is what their views state). Fed at every one of its M9 straps, the block's own
 static drop is 1.98% on VDD (13.9 mV) and 1.90% on VSS (13.3 mV), worst at a posterior macro. The limit of 3% per
 rail is shared between the levels, because their drops add, so the block leaves the top 1.02% (7.1 mV) on VDD and
@@ -373,12 +376,12 @@ rail is shared between the levels, because their drops add, so the block leaves 
 Hold margin
 -----------
 
-At the fast corner the block's worst hold slack is +11.8 ps in both modes, on a scan link in the hclk domain that
-carries no hold buffer (from the committed settings into the scan input of the status request flop). Flat timing at
-a top has read hold inside a block 4 to 6 ps worse than the block alone, which leaves +5.8 to +7.8 ps, with the
-block's 8 ps hold uncertainty still in every check. The 6,440 hold buffers (6.39% of the standard-cell area) sit on
-these classes of path, and every path through them that is timed for hold keeps at least +16.1 ps
-(``make hold-classes``, run r09):
+At the fast corner the block's worst hold slack is +17.8 ps in both modes, on a scan link between two leaves behind
+the ingest's store gate that carries no hold buffer. Flat timing at a top has read hold inside a block 4 to 6 ps
+worse than the block alone, which leaves +11.8 to +13.8 ps, with the block's 8 ps hold uncertainty still in every
+check. The flow repairs hold to 15 ps. The 2,445 hold buffers (1.96% of the standard-cell area, most of them the
+kit's delay cells) sit on these classes of path, and every path through them that is timed for hold keeps at least
++18.8 ps (``make hold-classes``, run r13):
 
 .. list-table::
    :header-rows: 1
@@ -388,28 +391,28 @@ these classes of path, and every path through them that is timed for hold keeps 
      - of cell area
      - worst hold at FF through its buffers
    * - crossings and ports
-     - 589
-     - 0.62%
-     - +20.8 ps
+     - 409
+     - 0.40%
+     - +28.6 ps
    * - SRAM inputs
-     - 3,026
-     - 3.07%
-     - +17.8 ps
+     - 116
+     - 0.09%
+     - +18.8 ps
    * - scan links
-     - 2,593
-     - 2.47%
-     - +16.1 ps
+     - 1,319
+     - 1.00%
+     - +20.3 ps
    * - scheduled groups
-     - 118
+     - 170
      - 0.13%
-     - +26.3 ps
-   * - other core_clk paths
-     - 114
-     - 0.10%
-     - +19.3 ps
+     - +39.8 ps
+   * - other paths
+     - 431
+     - 0.33%
+     - +21.3 ps
 
-The SRAM inputs need the most because the posterior write clocks are scheduled late and the macros' views ask 50 ps
-of hold. Scan links need them where a chain joins flops behind different clock gates.
+Release 1.1 had 6,440 hold buffers. The plan's Hold section gives the causes that release 1.2 removed: the late
+posterior write clock, now 80 ps early, and scan chains that crossed between clock gates.
 
 Modes and scan
 --------------
@@ -419,9 +422,9 @@ functional mode scan_mode and scan_en must be held low and scan_clk low. For sca
 high, the functional clocks are held low and both asynchronous resets released. scan_clk then clocks every scanned
 register through a multiplexer at each clock root, and every clock gate is held open.
 
-There are eight chains, from scan_in[i] to scan_out[i], of 1,280 or 1,281 flops each, 10,246 in all, with 10 lockup
+There are eight chains, from scan_in[i] to scan_out[i], of 1,280 or 1,281 flops each, 10,246 in all, with 8 lockup
 latches where a chain passes from one clock tree to another. ASAP7's scan flop has only an inverted output, so a chain
-may invert what it carries.
+may invert what it carries. The 36 spare flops are on no chain, with their scan inputs and enables tied low.
 
 ``make handoff`` writes the scan definition for the test controller as ``vmg_scan_chains.txt``, traced from the
 hand-off netlist. Lines that begin with ``#`` are comments, and every other line is a row of fields separated by
@@ -429,21 +432,61 @@ spaces, whose first field gives its kind. A ``chain`` row gives the chain, its s
 length in flops, its number of lockup latches and its parity. ``flop`` and ``latch`` rows list every flop and latch
 in shift order from scan_in, with chain, position, parity, cell and instance. A parity of 1 means the complement of
 the bit shifted in at scan_in, taken at scan_out for a chain and at the data input for a flop or latch. A latch row
-carries the position of the flop it follows. The scan shift simulation of the final netlist builds its testbench
-from this file and reads every flop and latch it lists, so the file and the netlist can't disagree.
+carries the position of the flop it follows. A ``spare`` row gives the cell and instance of a spare flop, which is
+on no chain. The scan shift simulation of the final netlist builds its testbench from this file and reads every
+flop and latch it lists, so the file and the netlist can't disagree.
 
-Chain 0, for example, has 1,281 flops, 4 lockup latches and parity 1, so scan_out[0] gives the complement of what
+Chain 0, for example, has 1,281 flops, 2 lockup latches and parity 1, so scan_out[0] gives the complement of what
 went in at scan_in[0] 1,281 shift cycles earlier. It begins:
 
 .. code-block:: text
 
-   chain  0      scan_in[0]   scan_out[0]  1281   4        1
-   flop   0      1         0       SDFHx1_ASAP7_75t_R   u_config.u_settings_cdc.core_settings[78]$_DFF_P_
+   chain  0      scan_in[0]   scan_out[0]  1281   2        1
+   flop   0      1         0       SDFHx1_ASAP7_75t_R   u_config.u_settings_cdc.core_settings[4]$_DFF_P_
    latch  0      1         1       DLLx1_ASAP7_75t_R    scan_lockup_0_1
    flop   0      2         1       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.error_second$_SDFF_PP0_
-   flop   0      3         0       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.tap3[5]$_SDFF_PP1_
+   flop   0      3         0       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.data_word[2]$_DFF_P_
 
 Chains 0 to 5 have 1,281 flops and invert, chains 6 and 7 have 1,280 and do not.
+
+Metal-only changes
+------------------
+
+Release 1.2 carries spare cells, so that a late functional fix, or a fix after first silicon, can be made in metal
+alone and a top keeps the block's base layers. The plan's Spare cells section gives the contents of a cluster and
+why. Every standard cell has a complete cluster within 25 um, counted as the distance along x plus along y between
+cell centres (23.71 um at most in run r13).
+
+``make handoff`` writes the spare list, ``vmg_spare_cells.txt``, from the final DEF once the spare check passes. A
+line gives the instance, its kind, cell, cluster, the lower left corner in um, the DEF orientation and the net on
+each input pin:
+
+.. code-block:: text
+
+   spare_c14_flop_0       flop   SDFHx1_ASAP7_75t_R   spare_c14     39.960    95.580 N  CLK=clknet_leaf_59__11913_ D=spare_c14_tie_lo SE=spare_c14_tie_lo SI=spare_c14_tie_lo
+   spare_c14_nand2_0      nand2  NAND2x1_ASAP7_75t_L  spare_c14     41.148    95.310 FS A=spare_c14_tie_lo B=spare_c14_tie_lo
+
+A change may add, cut and reroute signal wires on M2 to M7 and the vias V1 to V6 between them and onto the cells'
+M1 pins. It leaves alone every cell and everything below the pins (the base layers, V0 and M1), the supply grid
+(the M1 and M2 rails, the straps on M5 to M7 and the M8 and M9 mesh), the macros and the north pins on M5. Sign-off
+of such a change can hold this with a ``[frozen]`` table that keeps the base layers of the released layout.
+
+A change connects a spare in four steps:
+
+1. Pick the spares from the list, in the cluster nearest the logic that changes.
+2. Cut each input that the change uses off its cluster's tie net, at the via onto that pin, and route the new
+   signal to it. Inputs the change does not use stay tied.
+3. Route the spare's output to its new loads.
+4. A spare flop's clock pin is already on a leaf net of the core_clk tree. A flop on another clock (hclk, smp_clk
+   or a gated branch) has its clock pin moved to a leaf net of that tree. To keep full scan, the flop is stitched
+   into the nearest chain: one link is cut, the chain's previous output goes to the flop's SI and the flop's QN to
+   the next SI, and SE moves from the tie net to the scan_en net. That chain is then one flop longer, and the chain
+   description is written again from the new netlist. A new link that misses hold takes the cluster's BUFx4 or a
+   pair of its inverters (about 17 ps at the fast corner), and a flop whose links still miss stays off the chain,
+   recorded as untested.
+
+The flow's routed ECO step shows the mechanics on the database: an incremental global route around the edits,
+``odb::dbWire_destroy`` on every net whose pins changed, and a detailed route of those nets.
 
 Resets
 ------

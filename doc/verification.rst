@@ -191,6 +191,16 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
        ``scripts/clock_gating_exceptions.txt`` lists it with a reason, and no entry there is stale
      - the final and synthesized netlists of release 1.0 (37 banks, 1,071 registers), a copy with a gated bank
        moved onto the root clock, a register of unreadable kind, a gate with its enable tied high, and a stale entry
+   * - ``scripts/check_spares.tcl``
+     - every cluster complete, a full cluster within 25 um of every standard cell (exact distance along x plus
+       along y between cell centres), spares at least 1% of standard-cell area, every spare input on its
+       cluster's tie net and every output open, the flops' clocks on a leaf of the core tree, and every spare of
+       the flow's list at its cell, place and orientation in the final DEF and netlist
+     - ``make spare-faults`` on copies of the final layout: a cluster removed (missing), the clusters within 45 um
+       of one removed from the list too (reach 51.6 um), a spare output on a functional net, a spare moved by
+       2.16 um, a spare of another size, an input moved off its tie net; each fails for its own reason and the
+       layout itself passes. Seen also: a spare flop's clock moved behind a clock gate, a spare listed as PLACED,
+       an empty list, a truncated DEF
    * - ``make scan-shift``
      - every chain carries its pattern from scan_in to scan_out in exactly its length, with its inversion parity,
        and every flop and lockup latch holds its bit in the order and parity of the handed-off chain description
@@ -252,6 +262,11 @@ Known weaknesses
   packers' lanes, both halves) are held together. A fault in one of them alone is not drawn.
 * The gates' activity bounds follow the workload run. A change of the RTL or of the testbench that moves a gate's
   share of clock edges by more than two points needs the bounds measured again.
+* The spare flops are on no chain, so scan tests them not at all, and a change that uses one has to stitch it in
+  by hand, with hold on the two new links to mend from the cluster's own buffer and inverters.
+* The spare check takes a cell's distance to a cluster from cell centres, not from pins, and it recognises a clock
+  buffer by its cell name. A spare flop clocked from a scheduled chain of the core tree, rather than from its
+  balanced part, would pass it.
 * The scan shift run reads every flop that the chain description lists, with a pattern window that no other
   position of the same chain sees, so a swap within a chain is always caught. A swap between two chains is very
   likely but not certain to be caught.
