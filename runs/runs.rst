@@ -130,3 +130,37 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 51,479
      - 7,972
      - :doc:`r10_release_1_1`
+   * - r11
+     - 941b802
+     - release 1.2's first layout with spares and hold fixes, sign-off with working bars: record and two own
+       scripts failed
+     - +58.1
+     - 0
+     - +16.5
+     - 1
+     - 0
+     - 50,044
+     - 7,803
+     - :doc:`r11_spares_hold`
+   * - r12
+     - 9573f35
+     - write clock at -80 ps, sign-off with working bars: all passed but the record check; power over its target
+     - +146.1
+     - 0
+     - +16.6
+     - 3
+     - 0
+     - 49,735
+     - 7,801
+     - :doc:`r12_power`
+   * - r13
+     - 4c0af54
+     - release 1.2's layout, one spare flop a cluster, sign-off with working bars: all passed but the record check
+     - +125.7
+     - 0
+     - +17.8
+     - 1
+     - 0
+     - 47,929
+     - 7,671
+     - :doc:`r13_release_1_2_layout`
