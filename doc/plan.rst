@@ -535,9 +535,9 @@ the east edge. The remaining 4 um allow for the cluster's own spread, about 4 um
 row within 6 um, in a macro or a channel, is dropped, and a cluster whose cells land up to 6 um from its point can
 reach past 25 um at its far side. A pass over the rows therefore adds a cluster at each sampled point that no
 cluster reaches within 23 um, such as the gaps between the posterior macros' tops. On the core of 216.9 x 135.5 um
-this gives 36 clusters (29 from the lattice), 756 cells and 93 um2, or about 1.2% of standard-cell area, with
-every cell within 23.7 um (run records). The 25 um reach, not an area figure, sets the count; the target of at least 1% of
-standard-cell area holds with that margin, and a larger figure would only add leakage and clock load.
+this gives 36 clusters (29 from the lattice), 756 cells and 93 um2, or 1.21% of standard-cell area, with every cell
+within 23.7 um (run r13). The 25 um reach, not an area figure, sets the count, and the target of at least 1% of
+standard-cell area holds with that margin. A larger figure would only add leakage and clock load.
 
 Each cluster's TIELOx1 drives one net, ``spare_cNN_tie_lo``, and every spare input of the cluster is on it, so that
 a change can cut any single input off the net by removing its via and route a new signal to it. With every input
@@ -552,17 +552,17 @@ no reset pin, and every reset in this block is synchronous, so a reset term is a
 that puts a spare flop to use also stitches it into the nearest chain: it cuts one link, routes the chain's
 previous QN to the flop's SI and the flop's QN to the next SI, and moves SE from the tie net to scan_en. The chain
 description is then written again from the new netlist, and that chain is one flop longer than the others. Both
-new links join the ungated tree to whatever branch the neighbours are on, and such links had 6 ps of hold to spare
-or missed by up to 14 ps at the fast corner. Where a link misses, the cluster's BUFx4 or a pair of its inverters
-goes into it (about 17 ps at the fast corner), and where that is not enough the flop stays off the chain and the
-change records the flop as untested.
+new links join the ungated tree to whatever branch the neighbours are on, and by the kit's tables such a link keeps
+from about +6 ps down to -14 ps of hold at the fast corner. Where a link misses, the cluster's BUFx4 or a pair of
+its inverters goes into it (about 17 ps at the fast corner), and where that is not enough the flop stays off the
+chain and the change records the flop as untested.
 
 The spare flops' clock pins load the core tree in every cycle. From the kit, an SDFHx1 clock pin with its inputs low
 takes about 0.83 fJ a cycle at the typical corner, about 0.75 uW at 900 MHz, but the tree also has to reach every
 cluster, and a first layout with three flops a cluster measured 0.28 mW for its 108 spare flops with their share of
 the tree (run r12), against 0.28 mW saved on hold buffers. Standard-cell power came out at 17.215 mW, over release
-1.1's 17.15 mW, so a cluster now holds one flop, and the run records measure the result with ``make
-power-classes``.
+1.1's 17.15 mW, so a cluster now holds one flop. With 36 spare flops the block took 16.852 mW (run r13, ``make
+power-classes``).
 
 The flow places the spares in a hook before global placement, once the floorplan, taps and power grid are in, at
 legal sites with the status LOCKED (FIXED in the DEF), and sets dont_touch on the gates, the tie cells and the tie
