@@ -6,9 +6,9 @@ edge, so the three neighbours abut along that edge only. This note gives what ch
 interface specification: the views, the pin order, the budgets and how a top clocks the block so that they hold,
 the skew schedule inside it, its supply, its hold margin, its scan chains and how to change it in metal.
 
-Figures here come from the final layout of release 1.2 (run r13) and from the hand-off views built from it, unless
-another run is named. Every timing and power figure that involves an SRAM rests on the macros' typical-only
-views (timing derated by 10%), so such figures are estimates.
+Figures here come from the final layout of release 1.2 (run r13, rebuilt identically in the release run r14) and
+from the hand-off views of run r14, unless another run is named. Every timing and power figure that involves an
+SRAM rests on the macros' typical-only views (timing derated by 10%), so such figures are estimates.
 
 Hand-off views
 --------------
@@ -140,8 +140,8 @@ has no removal arc, because the block has no removal check. hresetn has ordinary
 and against scan_clk in shift.
 
 The exit test holds every reset arc of the model to flat timing of ``vmg.v`` and its SPEF at the same corner. With
-the hand-off views of r09's layout the largest difference of each kind, in slack terms, was (a negative figure means
-that the model is pessimistic):
+the hand-off views of release 1.2 (run r14) the largest difference of each kind, in slack terms, was (a negative
+figure means that the model is pessimistic):
 
 .. list-table::
    :header-rows: 1
@@ -151,25 +151,25 @@ that the model is pessimistic):
      - TT
      - FF
    * - recovery at core_rst_n and smp_rst_n, against core_clk and smp_clk
-     - 0.0 ps
-     - 0.0 ps
      - -0.1 ps
+     - -0.1 to +0.1 ps
+     - -0.1 to +0.1 ps
    * - core_rst_n and smp_rst_n to smp_ready, late and early delay
      - -7.0 ps
-     - -5.1 ps
+     - -5.2 ps
      - -3.9 ps
    * - smp_clk to smp_ready, from the sample-side synchronizer
-     - -2.7 ps
-     - -2.4 ps
      - -4.1 ps
+     - -3.1 ps
+     - -4.7 ps
    * - hresetn setup and hold, functional mode
-     - -1.6 ps
-     - -1.4 ps
-     - -1.1 ps
+     - -0.9 ps
+     - -0.7 ps
+     - -0.9 ps
    * - hresetn setup and hold, scan shift
-     - -0.2 ps
-     - -0.6 ps
-     - -0.5 ps
+     - +0.5 ps
+     - -0.1 to +0.1 ps
+     - -0.3 ps
 
 Clocking the block
 ------------------
@@ -186,21 +186,21 @@ corner loaded at a time.
      - TT
      - FF
    * - core_clk
-     - 314.1 ps
-     - 228.0 ps
-     - 179.6 ps
+     - 322.4 ps
+     - 233.6 ps
+     - 183.6 ps
    * - smp_clk
-     - 229.7 ps
-     - 172.0 ps
-     - 138.9 ps
+     - 174.9 ps
+     - 127.6 ps
+     - 100.7 ps
    * - hclk
-     - 175.1 ps
-     - 128.3 ps
-     - 102.0 ps
+     - 177.1 ps
+     - 129.9 ps
+     - 103.3 ps
    * - scan_clk (shift)
-     - 321.6 ps
-     - 236.7 ps
-     - 188.2 ps
+     - 357.8 ps
+     - 262.9 ps
+     - 208.4 ps
 
 A top's clock tree must reach each of the block's clock pins earlier than its own registers by that delay, so that
 the block's registers and the neighbours' registers see the same edge on average and the budgets above hold as
@@ -210,13 +210,13 @@ corner, for example:
 .. code-block:: tcl
 
    set vmg_instance u_vmg
-   set_clock_latency -314.1 [get_pins $vmg_instance/core_clk]
-   set_clock_latency -229.7 [get_pins $vmg_instance/smp_clk]
-   set_clock_latency -175.1 [get_pins $vmg_instance/hclk]
+   set_clock_latency -322.4 [get_pins $vmg_instance/core_clk]
+   set_clock_latency -174.9 [get_pins $vmg_instance/smp_clk]
+   set_clock_latency -177.1 [get_pins $vmg_instance/hclk]
 
 These lines serve a top's timing before its tree is built and give the tree builder its target for the pins. Once
 the top's clocks are propagated through a built tree, they are taken out. Note that the model's clock-tree arcs for
-core_clk run from the earliest to the latest register (193 to 400 ps at SS, derated), so a tree builder that takes
+core_clk run from the earliest to the latest register (199 to 396 ps at SS, derated), so a tree builder that takes
 its target from the model's arcs must be given the mean above instead.
 
 A top that times the block by its model reads the latency file of the same mode and corner. Every arc of the model
@@ -254,8 +254,9 @@ smp_data[4] were swapped, with the model of release 1.0 (recovery arcs up to 263
 recovery arc raised by 11 ps.
 
 ``make handoff`` also times ``vmg.v`` and its SPEF flat with each ``constraints/vmg_<mode>_<corner>.sdc`` and fails
-when anything is left unconstrained or a slack is negative. The worst slack of each interface in the exit test agrees
-with this flat timing within 4.1 ps. The worst slacks of the flat timing, against those of sign-off, were:
+when anything is left unconstrained or a slack is negative. In run r10 the worst slack of each interface in the exit
+test agreed with this flat timing within 4.1 ps; run r14 did not compare them. The worst slacks of the flat timing
+of release 1.2 (run r14), against those of sign-off, were:
 
 .. list-table::
    :header-rows: 1
@@ -266,35 +267,35 @@ with this flat timing within 4.1 ps. The worst slacks of the flat timing, agains
      - hold, hand-off
      - hold, sign-off
    * - func, SS
-     - +139.3 ps
-     - +145.7 ps
-     - +33.3 ps
-     - +33.3 ps
+     - +116.0 ps
+     - +125.7 ps
+     - +43.0 ps
+     - +42.8 ps
    * - func, TT
-     - +395.4 ps
-     - +396.7 ps
-     - +20.5 ps
-     - +20.4 ps
+     - +378.6 ps
+     - +395.9 ps
+     - +29.7 ps
+     - +29.2 ps
    * - func, FF
-     - +448.9 ps
-     - +449.4 ps
-     - +12.0 ps
-     - +11.8 ps
+     - +453.1 ps
+     - +463.9 ps
+     - +18.0 ps
+     - +17.8 ps
    * - shift, SS
-     - +4,286.4 ps
-     - +4,264.4 ps
-     - +33.3 ps
-     - +33.3 ps
+     - +4,249.6 ps
+     - +4,228.6 ps
+     - +47.9 ps
+     - +46.8 ps
    * - shift, TT
-     - +4,471.3 ps
-     - +4,466.2 ps
-     - +20.5 ps
-     - +20.4 ps
+     - +4,446.8 ps
+     - +4,441.6 ps
+     - +29.7 ps
+     - +29.2 ps
    * - shift, FF
-     - +4,576.6 ps
-     - +4,577.3 ps
-     - +12.0 ps
-     - +11.8 ps
+     - +4,558.7 ps
+     - +4,559.2 ps
+     - +18.0 ps
+     - +17.8 ps
 
 In shift the worst setup paths are fabric ports, whose budgets sign-off counts from a reference register rather
 than from the mean register arrival.
