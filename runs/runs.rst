@@ -164,3 +164,15 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 47,929
      - 7,671
      - :doc:`r13_release_1_2_layout`
+   * - r14
+     - e607d7e
+     - release 1.2 from a clean checkout: SIGNOFF PASS under the release bars, 14 own scripts and the hand-off
+       checks passed
+     - +125.7
+     - 0
+     - +17.8
+     - 1
+     - 0
+     - 47,929
+     - 7,671
+     - :doc:`r14_release_1_2`
