@@ -46,5 +46,12 @@ timed the model in a small top in both modes at three corners with no derate app
 func and 253 in shift met their budgets, and every reset arc lay within 10 ps of flat timing of the hand-off
 netlist (within 7.0 ps at SS). ``make handoff`` wrote the spare list, ``vmg_spare_cells.txt``, with all 756 spares.
 
-Not run here: CI, which ran on its own clean clone (see the README), a new build of release 1.1 (its last one is run
-r10), and a top-level timing of the block, which this project does not have.
+Release 1.1
+-----------
+
+To show that release 1.1 stays buildable, we then checked out commit 053c721 into an empty folder and ran ``make
+signoff`` there: ``SIGNOFF PASS`` (29 checks) under the release bars and its twelve own scripts passed in 18.7
+minutes (1,124 s), with a final DEF equal to run r10's below its header.
+
+Not run here: CI, which ran on its own clean clone (see the README), and a top-level timing of the block, which
+this project does not have.
