@@ -222,8 +222,14 @@ slot are sent in the order half 0, half 1. rec_data is stable while rec_valid is
      - the settings generation that graded the codeword
 
 The four bins add up to 2,048 when edge1 <= edge2 <= edge3, which software must keep. With edges out of order each
-bin still follows its own definition, so the bins no longer add up. The grade is rewrite when unsat_final is not zero or bin0 exceeds the rewrite
-threshold, else marginal when bin0 + bin1 exceeds the marginal threshold, else good.
+bin still follows its own definition, so the bins no longer add up.
+
+The grade is rewrite when unsat_final is not zero or bin0 exceeds the rewrite threshold. Otherwise it is marginal
+when bin0 + bin1 exceeds the marginal threshold, or when second_pass_marginal is 1 in the set that graded the
+codeword and the decoder ran a second pass (record bit 2). Otherwise it is good. For example, a codeword that needed a
+second pass, ended with every check satisfied and has bins below both thresholds is good with second_pass_marginal
+at 0 and marginal with it at 1, while one whose checks stay unsatisfied is rewrite either way. With second_pass_marginal at 0 every record is exactly
+as in release 1.2.
 
 Registers
 ---------
@@ -263,8 +269,8 @@ Every transfer completes with no wait state unless it errs. Reset values apply a
    * - 0x010
      - THRESH
      - RW
-     - marginal[11:0], rewrite[27:16]
-     - 64, 256
+     - marginal[11:0], rewrite[27:16], second_pass_marginal[31]
+     - 64, 256, 0
    * - 0x014
      - COMMIT
      - WO, reads 0
@@ -280,6 +286,9 @@ Every transfer completes with no wait state unless it errs. Reset values apply a
      - RO
      - records[15:0] sent since the core reset, framing_errors[23:16] (saturating at 255)
      -
+
+THRESH.second_pass_marginal and the grading rule that reads it are new in release 1.3. Bit 31 of hwdata is read
+only at THRESH, and bit 31 of hrdata reads the staged bit at THRESH and 0 at every other address.
 
 Unlisted bits read 0 and are ignored on write. STATUS.core_ready is 1 while the core is out of reset and holds a
 set. GRADED is a snapshot of the core's counts that trails them by a few hclk cycles.
