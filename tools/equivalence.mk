@@ -27,7 +27,10 @@ equivalence_comma := ,
 equivalence_space := $(subst x,,x x)
 EQUIVALENCE_LIB_LIST = $(subst $(equivalence_space),$(equivalence_comma) ,$(strip $(EQUIVALENCE_LIBS)))
 
-RTL_SOURCES = $(shell grep -v -e '^ *\#' -e '^ *//' -e '^ *$$' $(FILE_LIST) 2>/dev/null)
+# RTL and synthesis run of the netlist under test: the block's own unless given
+EQUIVALENCE_FILE_LIST ?= $(FILE_LIST)
+EQUIVALENCE_SYNTH_DIR ?= $(SYNTH_DIR)
+RTL_SOURCES = $(shell grep -v -e '^ *\#' -e '^ *//' -e '^ *$$' $(EQUIVALENCE_FILE_LIST) 2>/dev/null)
 
 # Job file, with paths relative to the run folder. The checker refuses inputs in its own folder and paths through
 # a symbolic link, so it runs in the resolved build folder with its inputs in in/.
@@ -72,17 +75,17 @@ $(EQUIVALENCE_INPUTS)/vmg_placed.v: $(or $(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DB
 	test -s $@
 
 # Reference from the RTL, with the macros as boxes
-$(EQUIVALENCE_INPUTS)/vmg_ref.v: $(FILE_LIST) $(RTL_SOURCES) tools/equivalence.mk | $(EQUIVALENCE_INPUTS)
+$(EQUIVALENCE_INPUTS)/vmg_ref.v: $(EQUIVALENCE_FILE_LIST) $(RTL_SOURCES) tools/equivalence.mk | $(EQUIVALENCE_INPUTS)
 	gatesyn ref --top vmg_top $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
 		--findings $(EQUIVALENCE_DIR)/ref_findings.txt -o $@ $(RTL_SOURCES) \
 		> $(EQUIVALENCE_DIR)/ref.log 2>&1 || (tail $(EQUIVALENCE_DIR)/ref.log; rm -f $@; false)
 	test -s $@ && test -f $@.boxes
 
 # Stages of the synthesis run that made the netlist, which guide the search
-$(EQUIVALENCE_INPUTS)/stages/hints.lec: $(NETLIST) | $(EQUIVALENCE_INPUTS)
-	test -s $(SYNTH_DIR)/stages/hints.lec
+$(EQUIVALENCE_INPUTS)/stages/hints.lec: $(EQUIVALENCE_SYNTH_DIR)/vmg_synth.v | $(EQUIVALENCE_INPUTS)
+	test -s $(EQUIVALENCE_SYNTH_DIR)/stages/hints.lec
 	rm -rf $(EQUIVALENCE_INPUTS)/stages
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages
+	cp -r $(EQUIVALENCE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages
 
 # Only exit status 0 passes. A difference, no answer, a refused input or the time-out all fail.
 equivalence: $(EQUIVALENCE_INPUTS)/vmg_ref.v $(EQUIVALENCE_INPUTS)/vmg_placed.v $(EQUIVALENCE_INPUTS)/stages/hints.lec
