@@ -215,14 +215,21 @@ bench:
 early-signoff: early
 	$(SIGNOFF) --early $(FLOW_DIR)/vmg_placed.def --out build/signoff/early
 
-# Continuous integration: the tools, unit benches, model tests, sign-off's source checks, the flow through
-# placement with its checks, equivalence of the placed netlist and the early sign-off run
+# The same source checks at the level of release 1.3's change, on the patched copies of the sources
+.PHONY: bench-eco1
+
+bench-eco1: eco1-sources
+	signoff run signoff/vmg_eco1.toml -j $(CORES) --only $(SIGNOFF_FUNCTION) --out build/signoff/eco1_function
+
+# Continuous integration: the tools, unit benches, model tests, sign-off's source checks at both levels, the flow
+# through placement with its checks, equivalence of the placed netlist and the early sign-off run
 ci:
 	$(MAKE) check-tools
 	$(MAKE) -j4 unit
 	$(PYTHON) -m pytest model -q
 	$(MAKE) fourstate
 	$(MAKE) bench
+	$(MAKE) bench-eco1
 	$(MAKE) gate-mutants
 	$(MAKE) synth
 	$(MAKE) clock-gating GATING_NETLIST=$(NETLIST)
@@ -231,7 +238,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) scan-shift slvt-share
 	$(MAKE) early-signoff
-	@echo "ci: 14 passed, 0 failed"
+	@echo "ci: 15 passed, 0 failed"
 
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
@@ -245,8 +252,9 @@ include tests/gating/gating.mk
 # Standard-cell power of a layout by class, at the activity of the testbench's workload run. The netlist is simulated
 # with cell models written from Liberty, and switching activity is recorded over the steady-traffic window.
 include tools/power.mk
+include tools/bench.mk
 
-POWER_DIR = build/power
+POWER_DIR ?= build/power
 POWER_NETLIST ?= build/signoff/vmg/layout/final.v
 POWER_SPEF ?= build/signoff/vmg/parasitics/TT.spef
 POWER_SDC ?= constraints/vmg_func.sdc
@@ -257,8 +265,9 @@ POWER_MIN_ANNOTATED ?= 0.99
 POWER_REPORT = $(POWER_DIR)/power_classes.rpt
 POWER_TIMEOUT ?= 3600
 POWER_MACROS = $(basename $(notdir $(shell cat macros/files.f)))
+POWER_BENCH ?= $(filter tb/vmg_tb%,$(shell cat tb/files.f))
 POWER_SOURCES = $(shell cat macros/files.f) tb/cells/ICGx1_ASAP7_75t_R.sv $(POWER_DIR)/cells.v $(POWER_NETLIST) \
-	$(filter tb/vmg_tb%,$(shell cat tb/files.f)) tests/power/vmg_power_window.sv $(CURDIR)/tests/power/vmg_power_harness.cpp
+	$(POWER_BENCH) tests/power/vmg_power_window.sv $(CURDIR)/tests/power/vmg_power_harness.cpp
 stamp_inputs_power_activity = $(POWER_NETLIST) $(filter-out $(POWER_DIR)/cells.v $(POWER_NETLIST),$(POWER_SOURCES)) \
 	tests/scan/liberty_models.py tools/power.mk tests/cases/workload_samples.hex tests/cases/workload_meta.hex \
 	tests/cases/workload_expect.hex tests/cases/settings.hex
@@ -323,5 +332,6 @@ power-classes: $(filter $(POWER_WORKLOAD),$(POWER_ACTIVITY)) scripts/report_powe
 	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
 
 # Hand-off views and the whole sign-off sequence
+include flow/eco1.mk
 include flow/handoff.mk
 include flow/signoff.mk

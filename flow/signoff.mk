@@ -23,22 +23,23 @@ $(SCAN_DIR)/vmg_final.v: $(FINAL_DB) tests/scan/netlist.tcl
 check-floorplan-final: $(FINAL_DEF)
 	DEF=$< NETLIST=$(NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) scripts/check_floorplan.tcl
 
-# The layout is rebuilt first. The sign-off command and each check of our own then run even when one before them
-# fails, and the logs stay in $(SIGNOFF_LOGS). Under make -n the checks only show their commands.
-signoff: $(FINAL_TARGETS)
-	@mkdir -p $(SIGNOFF_LOGS)
-	@{ $(SIGNOFF) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_LOGS)/command.status; } 2>&1 \
-		| tee $(SIGNOFF_LOGS)/command.log
+# Checks of a level, run by make in turn after the sign-off command. Each entry is name:target:VAR=value:..., and a
+# check passes when its target does. The command's log and each check's log stay in the level's log folder. Under
+# make -n the checks only show their commands.
+# $(1) sign-off command with its bars and folder, $(2) log folder, $(3) checks
+define signoff_level
+	@mkdir -p $(2)
+	@{ $(1); echo $$? > $(2)/command.status; } 2>&1 | tee $(2)/command.log
 	@passed=0; failed=0; \
-	check() { \
-		name=$$1; \
-		shift; \
-		log=$(SIGNOFF_LOGS)/$$name.log; \
-		mkdir -p $(SIGNOFF_LOGS); \
+	for entry in $(3); do \
+		name=$${entry%%:*}; \
+		rest=$${entry#*:}; \
+		set -- $$(echo "$$rest" | tr ':' ' '); \
+		log=$(2)/$$name.log; \
 		if [ -n "$(findstring n,$(firstword -$(MAKEFLAGS)))" ]; then \
 			echo "# $$name"; \
 			$(MAKE) --no-print-directory "$$@"; \
-			return; \
+			continue; \
 		fi; \
 		if $(MAKE) --no-print-directory "$$@" > $$log 2>&1; then \
 			passed=$$((passed + 1)); \
@@ -51,23 +52,40 @@ signoff: $(FINAL_TARGETS)
 			printf '%-22s FAIL  see %s\n' $$name $$log; \
 			grep -v '^make' $$log | tail -5 | sed 's/^/    /'; \
 		fi; \
-	}; \
-	check scan-shift scan-shift SCAN_DATABASE=$(FINAL_DB) SCAN_NETLIST=$(SCAN_DIR)/vmg_final.v; \
-	check hold-share hold-share CHECK_LAYOUT=$(FINAL_DB); \
-	check slvt-share slvt-share CHECK_LAYOUT=$(FINAL_DB); \
-	check hold-classes hold-classes CHECK_LAYOUT=$(FINAL_DB) HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef; \
-	check fourstate fourstate; \
-	check check-floorplan check-floorplan-final; \
-	check skew-schedule skew-schedule; \
-	check clock-tree clock-tree; \
-	check clock-gating clock-gating GATING_NETLIST=$(SIGNOFF_OUT)/layout/final.v; \
-	check clock-gates clock-gates CHECK_LAYOUT=$(FINAL_DB); \
-	check spares spares; \
-	check spare-faults spare-faults; \
-	check equivalence-synth equivalence EQUIVALENCE_NETLIST=$(NETLIST) EQUIVALENCE_DIR=build/equivalence_synth; \
-	check equivalence equivalence EQUIVALENCE_DB=$(FINAL_DB) EQUIVALENCE_DIR=build/equivalence_final; \
-	status=$$(cat $(SIGNOFF_LOGS)/command.status 2>/dev/null || echo 1); \
-	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/command.log | tail -1); \
+	done; \
+	status=$$(cat $(2)/command.status 2>/dev/null || echo 1); \
+	verdict=$$(grep -E '^SIGNOFF ' $(2)/command.log | tail -1); \
 	echo "$${verdict:-the sign-off command gave no verdict line, exit status $$status}"; \
 	echo "signoff scripts: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$status -eq 0 ]
+endef
+
+SIGNOFF_CHECKS = \
+	scan-shift:scan-shift:SCAN_DATABASE=$(FINAL_DB):SCAN_NETLIST=$(SCAN_DIR)/vmg_final.v \
+	hold-share:hold-share:CHECK_LAYOUT=$(FINAL_DB) \
+	slvt-share:slvt-share:CHECK_LAYOUT=$(FINAL_DB) \
+	hold-classes:hold-classes:CHECK_LAYOUT=$(FINAL_DB):HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	fourstate:fourstate \
+	check-floorplan:check-floorplan-final \
+	skew-schedule:skew-schedule \
+	clock-tree:clock-tree \
+	clock-gating:clock-gating:GATING_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	clock-gates:clock-gates:CHECK_LAYOUT=$(FINAL_DB) \
+	spares:spares \
+	spare-faults:spare-faults \
+	equivalence-synth:equivalence:EQUIVALENCE_NETLIST=$(NETLIST):EQUIVALENCE_DIR=build/equivalence_synth \
+	equivalence:equivalence:EQUIVALENCE_DB=$(FINAL_DB):EQUIVALENCE_DIR=build/equivalence_final
+
+.PHONY: signoff-vmg
+
+# Release 1.2's level: the layout is rebuilt first
+signoff-vmg: $(FINAL_TARGETS)
+	$(call signoff_level,$(SIGNOFF) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT),$(SIGNOFF_LOGS),$(SIGNOFF_CHECKS))
+
+# Both levels, one after the other, so that only one sign-off run is in memory. The change's level runs even when
+# the first one fails.
+signoff:
+	@$(MAKE) --no-print-directory signoff-vmg; first=$$?; \
+	$(MAKE) --no-print-directory signoff-eco1; second=$$?; \
+	echo "signoff: vmg $$([ $$first -eq 0 ] && echo passed || echo failed), vmg_eco1 $$([ $$second -eq 0 ] && echo passed || echo failed)"; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ]

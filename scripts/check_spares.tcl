@@ -25,10 +25,11 @@ set def_file $::env(SPARE_DEF)
 set netlist_file $::env(SPARE_NETLIST)
 set record_file $::env(SPARE_RECORD)
 set list_file [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : ""}]
+set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
 if {$list_file ne ""} {
   file delete $list_file
 }
-foreach file [list $def_file $netlist_file $record_file] {
+foreach file [concat [list $def_file $netlist_file $record_file] $used_file] {
   if {![file readable $file]} {
     fail "$file can't be read"
   }
@@ -110,6 +111,26 @@ if {![llength $block_cells]} {
   fail "no standard cell in $def_file"
 }
 
+# Spares that a metal-only change has used: one instance a line. Each must be a spare that is connected, and its
+# cluster no longer counts as full.
+set used {}
+if {$used_file ne ""} {
+  set channel [open $used_file]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} continue
+    if {![dict exists $spares $line]} {
+      fault used "$line of [file tail $used_file] is not a spare of the DEF"
+      continue
+    }
+    dict set used $line 1
+  }
+  close $channel
+  if {![dict size $used]} {
+    fail "no used spare in $used_file"
+  }
+}
+
 # Insertion record: instance, cell, cluster, x and y of the lower left corner in um, orientation
 set channel [open $record_file]
 set record_lines [split [read $channel] \n]
@@ -175,6 +196,11 @@ dict for {cluster names} $cluster_members {
     dict lappend kinds $kind $inst
   }
   set full 1
+  foreach name $names {
+    if {[dict exists $used $name]} {
+      set full 0
+    }
+  }
   dict for {kind plan} $plan_kinds {
     lassign $plan cell count
     set found [expr {[dict exists $kinds $kind] ? [llength [dict get $kinds $kind]] : 0}]
@@ -285,6 +311,23 @@ dict for {cluster names} $cluster_members {
 }
 dict for {name value} $spares {
   lassign $value inst cluster kind
+  if {[dict exists $used $name]} {
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      if {[signal_pin $iterm] && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [dict exists $tie_nets $cluster] && [$iterm getNet] eq [dict get $tie_nets $cluster]} {
+        lappend tied [[$iterm getMTerm] getName]
+      }
+    }
+    set driven [lmap iterm [$inst getITerms] {
+      expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1 ? $iterm : [continue]}
+    }]
+    if {[llength $tied] || ![llength $driven]} {
+      fault used "$name is listed as used but [expr {[llength $tied] ? "has [join $tied ,] tied" : "drives nothing"}]"
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![signal_pin $iterm]} continue
     set pin [[$iterm getMTerm] getName]
@@ -360,7 +403,7 @@ dict for {name value} $spares {
       if {$netlist_net ne $def_net} {
         fault netlist "$name/$pin is on '$netlist_net' in the netlist and on '$def_net' in the DEF"
       }
-    } elseif {$netlist_net ne ""} {
+    } elseif {$netlist_net ne "" && ![dict exists $used $name]} {
       # A dangling net that the DEF also leaves dangling is accepted, since writers keep such nets.
       set pattern "\\(\\s*\\\\?[regsub -all {\W} $netlist_net {\\&}]\\s*\\)"
       if {$net eq "NULL" || [plain [$net getName]] ne $netlist_net || [regexp -all $pattern $text] > 1} {
@@ -449,22 +492,41 @@ if {![llength $corners]} {
 } else {
   lassign [worst_reach $block_cells $corners] worst_reach worst_cell worst_cluster
   set reach_text [format "worst reach %.2f um at %s to %s" $worst_reach $worst_cell $worst_cluster]
-  if {$worst_reach > $spare_reach_um} {
+  if {$worst_reach > $spare_reach_um && ![dict size $used]} {
     fault reach [format "%s is %.2f um from the farthest cell of %s, the nearest full cluster, over the %.1f um limit" \
       $worst_cell $worst_reach $worst_cluster $spare_reach_um]
   }
 }
 
-# Spare area against the cells. The 1% floor is the project's target for metal-only changes.
+# Spare area against the cells, of the spares that are left. The 1% floor is the project's target for a layout
+# whose spares are all unused.
+set used_area 0.0
+set used_kinds {}
+foreach name [dict keys $used] {
+  lassign [dict get $spares $name] inst cluster kind
+  set used_area [expr {$used_area + [area_um2 [$inst getMaster]]}]
+  dict lappend used_kinds $kind $name
+}
+if {[dict size $used]} {
+  puts [format "used %d spares of %d clusters, %.2f um2" [dict size $used] \
+    [llength [lsort -unique [lmap name [dict keys $used] {lindex [dict get $spares $name] 1}]]] $used_area]
+  foreach kind [lsort [dict keys $used_kinds]] {
+    puts "used $kind [llength [dict get $used_kinds $kind]]: [lsort -dictionary [dict get $used_kinds $kind]]"
+  }
+  puts [format "left %d spares, %d full clusters of %d" [expr {[dict size $spares] - [dict size $used]}] \
+    [llength $full_clusters] [dict size $cluster_members]]
+}
+set spare_area [expr {$spare_area - $used_area}]
 set minimum_share_pct 1.0
 set share_pct [expr {100.0 * $spare_area / $cell_area}]
-if {$share_pct < $minimum_share_pct} {
+if {$share_pct < $minimum_share_pct && ![dict size $used]} {
   fault area [format "spares take %.2f%% of standard-cell area, under %.1f%%" $share_pct $minimum_share_pct]
 }
 
 puts [format "spare area %.2f um2 of %.2f um2 standard-cell area (%.2f%%), %d block cells" $spare_area $cell_area \
   $share_pct [llength $block_cells]]
-puts "$reach_text (limit $spare_reach_um um), the exact largest Manhattan distance between cell centres"
+puts "$reach_text ([expr {[dict size $used] ? "a figure once spares are used" : "limit $spare_reach_um um"}]),\
+  the exact largest Manhattan distance between cell centres"
 puts "checked in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 
 # Faults: every one listed, then the first of each rule in the result line
@@ -488,21 +550,27 @@ if {$list_file ne ""} {
   set channel [open $temporary w]
   puts $channel "# Spare cells of [$block getName], generated by scripts/check_spares.tcl from [file tail $def_file];\
     do not edit. Columns: instance, kind, cell, cluster, x and y of the lower left corner in um, DEF orientation,\
-    net of each input pin."
+    state (free, or used by a metal-only change), net of each input pin."
   foreach name [lsort -dictionary [dict keys $spares]] {
     lassign [dict get $spares $name] inst cluster kind
     lassign [$inst getLocation] x y
     set inputs [lmap iterm [$inst getITerms] {
       expr {[$iterm isInputSignal] ? "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]" : [continue]}
     }]
-    puts $channel [string trimright [format "%-22s %-6s %-20s %-10s %9.3f %9.3f %-2s %s" $name $kind \
+    puts $channel [string trimright [format "%-22s %-6s %-20s %-10s %9.3f %9.3f %-2s %-4s %s" $name $kind \
       [[$inst getMaster] getName] $cluster [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-      [dict get $orientations [$inst getOrient]] [join $inputs]]]
+      [dict get $orientations [$inst getOrient]] [expr {[dict exists $used $name] ? "used" : "free"}] \
+      [join $inputs]]]
   }
   close $channel
   file rename -force $temporary $list_file
   puts "spare list written to $list_file"
 }
 
-puts [format "PASS %s: %d clusters, %d cells, %.2f%% of standard-cell area, %s (limit %.1f um)" $check \
-  [dict size $cluster_members] [dict size $spares] $share_pct $reach_text $spare_reach_um]
+if {[dict size $used]} {
+  puts [format "PASS %s: %d of %d cells used, %d full clusters left, %.2f%% of standard-cell area left, %s" $check \
+    [dict size $used] [dict size $spares] [llength $full_clusters] $share_pct $reach_text]
+} else {
+  puts [format "PASS %s: %d clusters, %d cells, %.2f%% of standard-cell area, %s (limit %.1f um)" $check \
+    [dict size $cluster_members] [dict size $spares] $share_pct $reach_text $spare_reach_um]
+}

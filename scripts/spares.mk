@@ -6,6 +6,7 @@ SPARE_FAULTS_DIR = $(SPARES_DIR)/faults
 SPARE_DEF ?= build/layout/vmg_final.def
 SPARE_NETLIST ?= $(RESULTS)/6_final.v
 SPARE_RECORD ?= $(RESULTS)/spare_cells.txt
+SPARE_USED ?=
 SPARE_LIST_FILE = build/handoff/vmg_spare_cells.txt
 SPARE_SOURCES = scripts/check_spares.tcl flow/spare_plan.tcl flow/kit_views.tcl
 
@@ -14,7 +15,7 @@ SPARE_SOURCES = scripts/check_spares.tcl flow/spare_plan.tcl flow/kit_views.tcl
 # One run of the check: log, DEF, netlist, record and spare list, which may be empty. It leaves the exit status and
 # the result line in the shell variables status and line. The layout files are no prerequisites, so that a missing
 # one gives the check's FAIL line and never starts the flow.
-spare_check = SPARE_DEF=$(2) SPARE_NETLIST=$(3) SPARE_RECORD=$(4) SPARE_LIST=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
+spare_check = SPARE_DEF=$(2) SPARE_NETLIST=$(3) SPARE_RECORD=$(4) SPARE_LIST=$(5) SPARE_USED=$(6) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT) scripts/check_spares.tcl > $(1) 2>&1; \
 	status=$$?; \
 	line=$$(grep -E '^(PASS|FAIL) spare cells' $(1) | tail -1); \
@@ -28,9 +29,9 @@ spares spare-list: $(SPARE_SOURCES)
 	@mkdir -p $(SPARES_DIR) $(dir $(spare_list))
 	@start=$$(date +%s); \
 	log=$(SPARES_DIR)/$@.log; \
-	$(call spare_check,$$log,$(SPARE_DEF),$(SPARE_NETLIST),$(SPARE_RECORD),$(spare_list)); \
+	$(call spare_check,$$log,$(SPARE_DEF),$(SPARE_NETLIST),$(SPARE_RECORD),$(spare_list),$(SPARE_USED)); \
 	sed -n '/^kind /,/^total /p' $$log; \
-	grep -E '^(spare area|worst reach|spare list) ' $$log; \
+	grep -E '^(spare area|worst reach|spare list|used|left) ' $$log; \
 	grep '^fault ' $$log | head -20; \
 	echo "$@: $$line on $(SPARE_DEF), $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
