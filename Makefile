@@ -38,7 +38,8 @@ all: place
 
 # Content stamps. A checkout gives every file a new date, so each stage depends on a stamp of its committed
 # inputs, and the stamp's date moves only when their checksum does. A kept build folder is then reused as long as
-# the sources that made it are unchanged.
+# the sources that made it are unchanged. Each run writes its checksums to a file of its own, so that two runs of
+# make side by side cannot mistake a half-written file for a change.
 STAMPS = build/stamps
 stamp_inputs_synth = $(FILE_LIST) $(shell cat $(FILE_LIST) 2>/dev/null) tools/synth.tcl constraints/vmg_func.sdc \
 	constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
@@ -58,8 +59,7 @@ stamp_inputs_clock_reports = scripts/report_clock_tree.tcl scripts/report_skew_s
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(@D)
 	$(if $(stamp_inputs_$*),,$(error no inputs are listed for the stamp $*))
-	@md5sum $(stamp_inputs_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; md5sum $(stamp_inputs_$*) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: FORCE
 FORCE:
