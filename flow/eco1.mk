@@ -50,11 +50,18 @@ stamp_inputs_eco1_route = flow/eco1_route.tcl flow/eco1_splice.py flow/eco1_data
 
 eco1: $(ECO1_LAYOUT)/vmg_eco1_final.def $(ECO1_LAYOUT)/vmg_eco1_final.gds
 
-$(ECO1_WORK)/changed.def: $(ECO1_BASE_DB) $(STAMPS)/eco1_change.md5
+# Release 1.2's scan chains, traced from its final netlist, so that the change keeps them balanced
+$(ECO1_WORK)/base_chains.txt: $(RESULTS)/6_final.v tests/scan/scan_chains.py tests/scan/liberty_models.py
+	@mkdir -p $(ECO1_WORK)
+	$(PYTHON) tests/scan/scan_chains.py trace --netlist $< --liberty-dir $(PLATFORM_DIR)/lib/NLDM --output $@ \
+		--spare-prefix $(SPARE_PREFIX) > $(ECO1_WORK)/base_chains.log 2>&1 || { cat $(ECO1_WORK)/base_chains.log; false; }
+
+$(ECO1_WORK)/changed.def: $(ECO1_BASE_DB) $(ECO1_WORK)/base_chains.txt $(STAMPS)/eco1_change.md5
 	@mkdir -p $(ECO1_WORK)
 	rm -f $@ $(ECO1_WORK)/changed_nets.txt
-	BASE_ODB=$(ECO1_BASE_DB) EDITS=$(ECO1_WORK)/edits.tsv CHANGED_NETS=$(ECO1_WORK)/changed_nets.txt \
-		USED_SPARES=$(ECO1_WORK)/used_spares.txt \
+	BASE_ODB=$(ECO1_BASE_DB) BASE_CHAINS=$(ECO1_WORK)/base_chains.txt EDITS=$(ECO1_WORK)/edits.tsv \
+		CHANGED_NETS=$(ECO1_WORK)/changed_nets.txt \
+		USED_SPARES=$(ECO1_WORK)/used_spares.txt REGISTER_MAP=$(ECO1_WORK)/registers.txt \
 		CHANGED_ODB=$(ECO1_WORK)/changed.odb CHANGED_DEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT) flow/eco1_change.tcl > $(ECO1_WORK)/change.log 2>&1 || { tail $(ECO1_WORK)/change.log; false; }
 	@grep -E 'FLW-131[12]' $(ECO1_WORK)/change.log
@@ -128,16 +135,20 @@ clock-tree-eco1: $(FLOW_DIR)/clock_tree_eco1_final.rpt
 
 # Worst setup at the slow corner and hold at the fast corner of the paths that the change made, in both modes, on
 # the parasitics that sign-off extracted. Each mode and corner runs in a session of its own.
+# A new path's hold must reach the margin to which the flow repairs hold.
 CHANGE_SPEF_DIR ?= $(ECO1_SIGNOFF_OUT)/parasitics
+CHANGE_HOLD_FLOOR = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 
-change-paths: scripts/report_change_paths.tcl flow/kit_views.tcl $(ECO1_WORK)/edits.tsv
+change-paths: scripts/report_change_paths.tcl flow/kit_views.tcl $(ECO1_WORK)/edits.tsv $(ECO1_DB) \
+		$(CHANGE_SPEF_DIR)/SS.spef $(CHANGE_SPEF_DIR)/FF.spef
 	@mkdir -p $(ECO1_DIR)/change_paths
 	@failed=0; \
 	for run in func:SS func:FF shift:SS shift:FF; do \
 		mode=$${run%%:*}; corner=$${run#*:}; \
 		log=$(ECO1_DIR)/change_paths/$${mode}_$${corner}.log; \
 		LAYOUT_DESIGN=$(ECO1_DB) CHANGE_SPEF=$(CHANGE_SPEF_DIR)/$$corner.spef CHANGE_SDC=constraints/vmg_$$mode.sdc \
-			CHANGE_CORNER=$$corner CHANGE_EDITS=$(ECO1_WORK)/edits.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+			CHANGE_CORNER=$$corner CHANGE_EDITS=$(ECO1_WORK)/edits.tsv CHANGE_HOLD_FLOOR=$(CHANGE_HOLD_FLOOR) \
+			PLATFORM_DIR=$(PLATFORM_DIR) \
 			$(LAYOUT) scripts/report_change_paths.tcl > $$log 2>&1; \
 		status=$$?; \
 		line=$$(grep -E '^(PASS|FAIL) change paths' $$log | tail -1); \
@@ -148,7 +159,10 @@ change-paths: scripts/report_change_paths.tcl flow/kit_views.tcl $(ECO1_WORK)/ed
 	echo "change-paths: $$([ $$failed -eq 0 ] && echo PASS || echo FAIL) in four runs, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The spare flops of the final netlist take the names of the registers they stand for (from the change script), so
+# that the synthesis run's hints pair them. The proof still compares every register's next state.
 ECO1_EQUIVALENCE = EQUIVALENCE_FILE_LIST=$(ECO1_SOURCES)/rtl/files.f EQUIVALENCE_SYNTH_DIR=$(ECO1_SYNTH_DIR)
+ECO1_EQUIVALENCE_FINAL = $(ECO1_EQUIVALENCE) EQUIVALENCE_RENAME=$(ECO1_WORK)/registers.txt
 
 # Standard-cell power of the changed layout, at the activity of the patched testbench's workload
 ECO1_BENCH = $(addprefix $(ECO1_SOURCES)/,$(filter tb/vmg_tb%,$(shell cat tb/files.f)))
@@ -175,7 +189,7 @@ SIGNOFF_ECO1_CHECKS = \
 	change-paths:change-paths \
 	power-classes:power-classes-eco1 \
 	equivalence-synth:equivalence:EQUIVALENCE_NETLIST=$(ECO1_NETLIST):EQUIVALENCE_DIR=build/equivalence_eco1_synth:$(subst $(equivalence_space),:,$(ECO1_EQUIVALENCE)) \
-	equivalence:equivalence:EQUIVALENCE_DB=$(ECO1_DB):EQUIVALENCE_DIR=build/equivalence_eco1_final:$(subst $(equivalence_space),:,$(ECO1_EQUIVALENCE)) \
+	equivalence:equivalence:EQUIVALENCE_DB=$(ECO1_DB):EQUIVALENCE_DIR=build/equivalence_eco1_final:$(subst $(equivalence_space),:,$(ECO1_EQUIVALENCE_FINAL)) \
 	bench-release-1.2:eco1-bench-base
 
 .PHONY: signoff-eco1
@@ -188,7 +202,7 @@ signoff-eco1: eco1 eco1-synth eco1-sources
 # run passes on release 1.3's netlist. On release 1.2's, a run that does not touch the new bit passes, and at least
 # one of the runs that test the bit fails, so the bench is seen to tell the two releases apart.
 ECO1_BENCH_CONTROL ?= +test=offset
-ECO1_BENCH_TESTS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("eco/design.json"))["bench"]["plusargs"] if p.split()[0] not in json.load(open("design.json"))["bench"]["plusargs"]))')
+ECO1_BENCH_TESTS ?= +test=registers +test=second_pass_marginal +test=marginal_resets +test=workload
 ECO1_BENCH_TIMEOUT ?= 600
 ECO1_BENCH_DIR = $(ECO1_DIR)/bench_netlists
 
@@ -236,3 +250,22 @@ eco1-bench-base: eco1-sources $(RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.v tes
 spare-list-eco1: $(ECO1_FINAL_DEF) $(ECO1_WORK)/used_spares.txt
 	@$(MAKE) --no-print-directory spare-list SPARE_DEF=$(ECO1_FINAL_DEF) SPARE_NETLIST=$(ECO1_RESULTS)/6_final.v \
 		SPARE_USED=$(ECO1_WORK)/used_spares.txt SPARES_DIR=$(ECO1_DIR)/spares
+
+# Masks that the change altered, read from the sign-off command's frozen check run with every layer listed. That run
+# fails on each layer whose shapes changed, which is what it is for. The target fails only when a layer has no item.
+ECO1_MASK_LAYERS = V0 M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+ECO1_MASKS_OUT = build/signoff/eco1_masks
+
+.PHONY: eco1-masks
+
+eco1-masks: $(ECO1_FINAL_DEF) $(LAYOUT_DIR)/vmg_final.def signoff/vmg_eco1.toml flow/report_masks.py
+	@mkdir -p $(ECO1_DIR)
+	@sed -e 's|^include = "signoff/vmg_eco1.limits.toml"$$|include = "signoff/vmg.limits.toml"|' \
+		-e 's|^\[frozen\]$$|[frozen]\nlayers = [$(subst $(equivalence_space),$(equivalence_comma),$(foreach layer,$(ECO1_MASK_LAYERS),"$(layer)"))]|' \
+		signoff/vmg_eco1.toml > $(ECO1_DIR)/vmg_eco1_masks.toml
+	@grep -q '^layers = \["V0",' $(ECO1_DIR)/vmg_eco1_masks.toml || { echo "eco1-masks: FAIL, no layer list written"; false; }
+	@signoff run $(ECO1_DIR)/vmg_eco1_masks.toml --only frozen --out $(ECO1_MASKS_OUT) > $(ECO1_DIR)/masks.log 2>&1; \
+	$(PYTHON) flow/report_masks.py $(ECO1_MASKS_OUT)/report.json $(ECO1_MASK_LAYERS) > $(ECO1_DIR)/masks.txt; \
+	status=$$?; \
+	cat $(ECO1_DIR)/masks.txt; \
+	[ $$status -eq 0 ]

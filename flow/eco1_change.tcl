@@ -161,6 +161,15 @@ set core [spare c09 flop]
 set copy0 [spare c15 flop]
 set copy1 [spare c02 flop]
 
+# Register of the changed RTL's synthesis that each flop stands for, so that our equivalence run can pair them
+set registers [dict create \
+  $staged {u_config.u_ahb_regs.second_pass_marginal$_SDFF_PP0_} \
+  $committed {u_config.u_settings_cdc.committed[79]$_SDFF_PP0_} \
+  $held {u_config.u_settings_cdc.settings_held[79]$_DFF_P_} \
+  $core {u_config.u_settings_cdc.core_settings[79]$_DFF_P_} \
+  $copy0 {u_slot_control.g_copy[0].copy_settings[79]$_DFF_P_} \
+  $copy1 {u_slot_control.g_copy[1].copy_settings[79]$_DFF_P_}]
+
 hook $staged CLK [clock_leaf_near $regs.u_thresholds_clock_gate.u_icg GCLK $staged]
 hook $committed CLK [clock_leaf_near $cdc.u_commit_clock_gate.u_icg GCLK $committed]
 hook $held CLK [clock_leaf_near $cdc.u_transfer_clock_gate.u_icg GCLK $held]
@@ -179,8 +188,9 @@ hook $copy0 QN $copy0_n
 hook $copy1 QN $copy1_n
 
 # THRESH write: staged <= hresetn & hwdata[31], on the THRESH clock gate, which is open during hresetn. Both ports
-# arrive too early for the hold budget at the late gated clock: hwdata[31] gets a buffer and an inverter pair beside
-# the port and a buffer at the flop, and hresetn an inverter pair and a pair of NAND2 gates with joined inputs.
+# arrive too early for the hold budget at the late gated clock: hwdata[31] gets a buffer, an inverter pair and a
+# pair of NAND2 gates with joined inputs beside the port and a buffer at the flop, and hresetn an inverter pair and
+# a NAND2 pair.
 proc delay_chain {data name stages} {
   set step 0
   foreach {cluster kind index} $stages {
@@ -196,7 +206,7 @@ proc delay_chain {data name stages} {
   return $data
 }
 
-set write_data [delay_chain [[$block findBTerm hwdata\[31\]] getNet] eco1_hwdata31 {c04 buf 0 c04 inv 0 c04 inv 1 c03 buf 0}]
+set write_data [delay_chain [[$block findBTerm hwdata\[31\]] getNet] eco1_hwdata31 {c04 buf 0 c04 inv 0 c04 inv 1 c04 nand2 0 c04 nand2 1 c03 buf 0}]
 set write_reset [delay_chain $hresetn eco1_hresetn {c03 inv 0 c03 inv 1 c03 nand2 0 c03 nand2 1}]
 set gate [spare c03 and2]
 set staged_d [new_net eco1_staged_d]
@@ -315,11 +325,29 @@ proc clock_root {net} {
   }
 }
 
-proc stitch {flop {mend {}}} {
+# Release 1.2's chains, as traced from its netlist: the chain of every flop and each chain's length
+set chain_of {}
+set chain_length {}
+set channel [open $::env(BASE_CHAINS)]
+foreach line [split [read $channel] \n] {
+  if {[lindex $line 0] ne "flop"} continue
+  dict set chain_of [lindex $line 5] [lindex $line 1]
+  dict incr chain_length [lindex $line 1]
+}
+close $channel
+if {![dict size $chain_length]} {
+  utl::error FLW 1313 "no chain in $::env(BASE_CHAINS)"
+}
+
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+# Best link of each chain for a flop: before, after, the link's net and its cost
+proc chain_links {flop} {
   set leaf [pin_net $flop CLK]
   set root [clock_root $leaf]
-  set best ""
-  set best_cost 1e9
+  set best {}
   foreach after [$::block getInsts] {
     set name [$after getName]
     if {![string match "SDFH*" [[$after getMaster] getName]] || [string match "${::spare_prefix}*" $name]} continue
@@ -331,6 +359,8 @@ proc stitch {flop {mend {}}} {
     if {![string match "SDFH*" [[$before getMaster] getName]] || [string match "${::spare_prefix}*" [$before getName]]} {
       continue
     }
+    if {![dict exists $::chain_of [plain_name $after]]} continue
+    set chain [dict get $::chain_of [plain_name $after]]
     set cost [expr {[distance $before [cell $flop]] + [distance [cell $flop] $after] - [distance $before $after]}]
     foreach register [list $before $after] {
       set net [[$register findITerm CLK] getNet]
@@ -341,32 +371,76 @@ proc stitch {flop {mend {}}} {
         set cost [expr {$cost + 20}]
       }
     }
-    if {$cost < $best_cost} {
-      set best [list $before $after $link]
-      set best_cost $cost
+    if {$cost < 1e9 && (![dict exists $best $chain] || $cost < [lindex [dict get $best $chain] 3])} {
+      dict set best $chain [list $before $after $link $cost]
     }
   }
-  if {$best eq ""} {
+  return $best
+}
+
+# The flops are placed together, so that the chains stay as even as the clock domains allow: of every choice of
+# one chain a flop with distinct links, the one whose chain lengths spread least, and of those the one of least
+# cost. The hclk registers all lie on two chains, and the spares hold no lockup latch, so the three hclk flops can
+# only join those two.
+proc choose_chains {flops options lengths chosen cost} {
+  if {![llength $flops]} {
+    set sizes [lsort -integer [dict values $lengths]]
+    set spread [expr {[lindex $sizes end] - [lindex $sizes 0]}]
+    if {$spread > $::best_spread || ($spread == $::best_spread && $cost >= $::best_cost)} {
+      return
+    }
+    set ::best_spread $spread
+    set ::best_cost $cost
+    set ::best_choice $chosen
+    return
+  }
+  set flops [lassign $flops flop]
+  dict for {chain link} [dict get $options $flop] {
+    set after [lindex $link 1]
+    if {[lsearch -exact [lmap choice [dict values $chosen] {lindex $choice 1}] $after] >= 0} continue
+    set total [expr {$cost + [lindex $link 3]}]
+    dict incr lengths $chain
+    choose_chains $flops $options $lengths [dict merge $chosen [dict create $flop $link]] $total
+    dict incr lengths $chain -1
+  }
+}
+
+set stitched [list $staged $committed $held $core $copy0 $copy1]
+set options {}
+foreach flop $stitched {
+  dict set options $flop [chain_links $flop]
+  if {![dict size [dict get $options $flop]]} {
     utl::error FLW 1310 "no scan link in the clock domain of $flop"
   }
-  lassign $best before after link
+  utl::info FLW 1315 "scan: $flop can join chains [lsort -integer [dict keys [dict get $options $flop]]]"
+}
+set best_spread 1e9
+set best_cost 1e9
+set best_choice {}
+choose_chains $stitched $options $chain_length {} 0
+if {![dict size $best_choice]} {
+  utl::error FLW 1314 "no choice of distinct links for the spare flops"
+}
+set lengths [dict values $chain_length]
+utl::info FLW 1316 "scan: chain lengths spread by $best_spread flops, release 1.2's by\
+  [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]"
+
+# Each flop goes between its two registers: SI from the previous QN, QN to the next SI, SE from the next register.
+# The link from the second slot copy into the record register, on a later gated branch, misses the hold margin at
+# the fast corner by itself and takes the cluster's buffer.
+set mends [dict create $copy1 {c02 buf 0}]
+foreach flop $stitched {
+  lassign [dict get $best_choice $flop] before after link cost
   set out [pin_net $flop QN]
   hook $flop SI $link
-  if {[llength $mend]} {
-    set out [delay_chain $out ${flop}_scan $mend]
+  if {[dict exists $mends $flop]} {
+    set out [delay_chain $out ${flop}_scan [dict get $mends $flop]]
   }
   hook [$after getName] SI $out
   hook $flop SE [[$after findITerm SE] getNet]
-  utl::info FLW 1311 [format "scan: %s between %s and %s, cost %.1f um" $flop [$before getName] \
-    [$after getName] $best_cost]
+  utl::info FLW 1311 [format "scan: %s on chain %s between %s and %s, cost %.1f um" $flop \
+    [dict get $chain_of [plain_name $after]] [$before getName] [$after getName] $cost]
 }
-
-# The link from the second slot copy into the record register, on a later gated branch, misses the hold margin at
-# the fast corner by itself and takes the cluster's buffer.
-foreach flop [list $staged $committed $held $core $copy0] {
-  stitch $flop
-}
-stitch $copy1 {c02 buf 0}
 
 # Spare cells, tie cells and tie nets keep their dont_touch, used or not
 foreach object [lsort -unique $untouchable] {
@@ -389,6 +463,11 @@ close $out
 set used [lsort -unique -dictionary [lmap edit $edits {
   expr {[string match "${::spare_prefix}*" [lindex $edit 0]] ? [lindex $edit 0] : [continue]}
 }]]
+set out [open $::env(REGISTER_MAP) w]
+dict for {flop register} $registers {
+  puts $out "$flop $register"
+}
+close $out
 set out [open $::env(USED_SPARES) w]
 puts $out [join $used \n]
 close $out

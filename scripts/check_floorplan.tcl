@@ -238,9 +238,11 @@ proc chain_loads {net} {
   return $found
 }
 
+source flow/spare_plan.tcl
 set chain_sizes {}
 set chain_problems {}
 set chained 0
+set stitched_spares 0
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -281,17 +283,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$inst findITerm QN] getNet]
     if {[llength $flops] > 100000} break
   }
-  lappend chain_sizes [llength $flops]
+  # Balance counts the block's own flops: a spare flop stitched in by a metal-only change is reported apart.
+  set spare_flops [llength [lsearch -all -glob [lmap flop $flops {$flop getName}] ${spare_prefix}*]]
+  lappend chain_sizes [expr {[llength $flops] - $spare_flops}]
+  incr stitched_spares $spare_flops
   incr chained [llength $flops]
 }
 
-# Every register outside the synchronizers and the spares is a scan flop on a chain
-source flow/spare_plan.tcl
+# Every register outside the synchronizers and the unused spares is a scan flop on a chain. A spare flop that a
+# metal-only change put to use has its scan enable off the tie net.
+proc unused_spare {inst} {
+  if {![string match $::spare_prefix* [$inst getName]]} {
+    return 0
+  }
+  set enable [$inst findITerm SE]
+  expr {$enable eq "NULL" || [$enable getNet] eq "NULL" || [string match *_tie_lo [[$enable getNet] getName]]}
+}
 set scan_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match $spare_prefix* [$inst getName]]} continue
+  if {[unused_spare $inst]} continue
   if {[string match SDFH* $master]} {
     incr scan_flops
   } elseif {[regexp {^DFF} $master] && ![regexp {(^|\.)u_[^.]*sync} [$inst getName]]} {
@@ -301,7 +313,8 @@ foreach inst [$block getInsts] {
 set sizes [lsort -integer $chain_sizes]
 result [expr {![llength $chain_problems] && $chained == $scan_flops && [lindex $sizes end] - [lindex $sizes 0] <= 1}] \
   "scan chains" [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 3] ", "] :
-  "$chain_count chains of [lsort -unique $sizes] flops, $chained of $scan_flops scan flops, $lockups lockup latches"}]
+  "$chain_count chains of [lsort -unique $sizes] flops and $stitched_spares spare flops, $chained of $scan_flops scan\
+  flops, $lockups lockup latches"}]
 result [expr {![llength $plain]}] "full scan" \
   [expr {[llength $plain] ? "not scanned: [join [lrange $plain 0 4] ", "]" : "only synchronizer flops stay plain"}]
 
@@ -327,7 +340,7 @@ set enables 0
 set spare_enables 0
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} continue
-  if {[string match $spare_prefix* [$inst getName]]} {
+  if {[unused_spare $inst]} {
     incr spare_enables
   } else {
     incr enables

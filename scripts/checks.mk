@@ -86,15 +86,17 @@ hold-share slvt-share: $(CHECK_LAYOUT) scripts/report_hold_buffers.tcl scripts/r
 HOLD_CLASSES_DIR = build/hold_classes
 HOLD_SPEF ?=
 HOLD_SDC ?= constraints/vmg_func.sdc
+HOLD_UNTIMED ?=
 
 hold-classes: $(CHECK_LAYOUT) scripts/report_hold_classes.tcl scripts/read_layout.tcl flow/kit_views.tcl \
 		flow/skew_schedule.tcl
 	@mkdir -p $(HOLD_CLASSES_DIR)
-	@LAYOUT_DESIGN=$(CHECK_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	@LAYOUT_DESIGN=$(CHECK_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) HOLD_UNTIMED=$(HOLD_UNTIMED) \
+		PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT) scripts/report_hold_classes.tcl > $(HOLD_CLASSES_DIR)/$@.log 2>&1; \
 	status=$$?; \
 	sed -n '/^class /,/^total /p' $(HOLD_CLASSES_DIR)/$@.log; \
-	grep '^hold slack ' $(HOLD_CLASSES_DIR)/$@.log; \
+	grep -E '^(hold slack|untimed) ' $(HOLD_CLASSES_DIR)/$@.log; \
 	line=$$(grep -E '^(PASS|FAIL) ' $(HOLD_CLASSES_DIR)/$@.log | tail -1); \
 	if [ -z "$$line" ]; then \
 		tail -5 $(HOLD_CLASSES_DIR)/$@.log; \

@@ -25,11 +25,28 @@ if {$corner ni {SS TT FF}} {
 }
 set kind [expr {$corner eq "FF" ? "min" : "max"}]
 
+# Hold of a new path must reach the margin to which the flow repairs hold; setup must only be met
+set floor [expr {$kind eq "min" && [info exists ::env(CHANGE_HOLD_FLOOR)] ? $::env(CHANGE_HOLD_FLOOR) : 0.0}]
+if {![string is double -strict $floor]} {
+  fail "CHANGE_HOLD_FLOOR is not a number"
+}
+
 read_kit_liberty $corner
 source [file join [file dirname [info script]] read_layout.tcl]
 read_spef $::env(CHANGE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHANGE_SDC)
+
+# Parasitics of another layout leave drivers partly annotated, or the change's own drivers bare (unconnected spare
+# outputs are bare in any layout)
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "no annotation count for $::env(CHANGE_SPEF)"
+}
+if {$partial} {
+  fail "$::env(CHANGE_SPEF) does not fit $design ($partial drivers partly annotated)"
+}
+set bare_lines [split $annotation \n]
 
 # Pins of the change: each output of a used cell, and each pin that was moved to another net
 set pins {}
@@ -44,11 +61,18 @@ foreach line [split [read $channel] \n] {
   }
   set iterm [$inst findITerm $pin]
   if {[[$iterm getMTerm] getSigType] eq "CLOCK" || $pin eq "CLK"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   dict set pins "[$inst getName]/$pin" [expr {[$iterm isOutputSignal] ? "output" : "input"}]
 }
 close $channel
 if {![dict size $pins]} {
   fail "no pin in [file tail $::env(CHANGE_EDITS)]"
+}
+dict for {name direction} $pins {
+  if {$direction eq "output" && [lsearch -exact [lmap line $bare_lines {string trim $line}] $name] >= 0} {
+    fail "$::env(CHANGE_SPEF) leaves $name bare, so it is not the layout's"
+  }
 }
 
 set worst Inf
@@ -75,8 +99,8 @@ foreach name [lsort -dictionary [dict keys $pins]] {
 }
 
 set mode [file rootname [file tail $::env(CHANGE_SDC)]]
-if {$worst < 0} {
-  fail [format "%s slack %.1f ps at %s, %s, %s" $kind $worst $worst_pin $mode $corner]
+if {$worst < $floor} {
+  fail [format "%s slack %+.1f ps at %s, %s, %s, under %.1f ps" $kind $worst $worst_pin $mode $corner $floor]
 }
 puts [format "PASS %s: worst %s slack %+.1f ps at %s, %s at %s, %d pins, %d untimed" $check $kind $worst $worst_pin \
   $mode $corner [dict size $pins] [llength $untimed]]

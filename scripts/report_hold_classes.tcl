@@ -372,6 +372,25 @@ if {$timed} {
   set untimed [expr {[llength $records] - $timed_count}]
   puts "hold slack at the fast corner through each buffer, [file tail $sdc] and [file tail $spef];\
     $untimed buffers lie on no path timed for hold there"
+
+  # The untimed buffers by class, and their names with HOLD_UNTIMED, so that the runs of both modes can be compared
+  set untimed_class {}
+  set names {}
+  foreach record $records {
+    lassign $record inst class
+    if {[dict get $slack $inst] >= 1e6} {
+      dict incr untimed_class [expr {$class eq "" ? "none" : $class}]
+      lappend names "[$inst getName] $class"
+    }
+  }
+  dict for {class number} $untimed_class {
+    puts "untimed $class $number"
+  }
+  if {[info exists ::env(HOLD_UNTIMED)] && $::env(HOLD_UNTIMED) ne ""} {
+    set channel [open $::env(HOLD_UNTIMED) w]
+    puts $channel [join $names \n]
+    close $channel
+  }
 }
 
 if {[llength $unclassified]} {

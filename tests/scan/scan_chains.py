@@ -146,13 +146,17 @@ def trace(arguments):
         chains.append({'members': members, 'flops': flops, 'latches': len(members) - flops,
                        'buffers': len(walk) - len(members), 'parity': parity})
 
-    # Every scan flop on exactly one chain, chains balanced within one flop
+    # Every scan flop on exactly one chain, and the chains balanced within one flop in the block's own flops. A
+    # spare flop that a metal-only change stitched in lengthens its chain by one and is counted apart.
     on_chains = [member[4] for chain in chains for member in chain['members'] if member[0] == 'flop']
+    prefix = arguments.spare_prefix
+    stitched = [sum(1 for member in chain['members'] if member[0] == 'flop' and prefix and member[4].startswith(prefix))
+                for chain in chains]
     repeated = len(on_chains) - len(set(on_chains))
     missing = {name.lstrip('\\') for name in scan_flops} - set(on_chains)
     spares = sorted(name for name in missing if arguments.spare_prefix and name.startswith(arguments.spare_prefix))
     missing -= set(spares)
-    lengths = [chain['flops'] for chain in chains]
+    lengths = [chain['flops'] - spare_count for chain, spare_count in zip(chains, stitched)]
     if repeated:
         failures.append(f'{repeated} flops appear twice on the chains')
     if missing:
@@ -160,11 +164,12 @@ def trace(arguments):
     if max(lengths) - min(lengths) > 1:
         failures.append(f'chain lengths {min(lengths)} to {max(lengths)} are not balanced within one flop')
 
-    print(f'{"chain":>5} {"flops":>6} {"latches":>7} {"buffers":>7}  parity')
+    print(f'{"chain":>5} {"flops":>6} {"spares":>6} {"latches":>7} {"buffers":>7}  parity')
     for index, chain in enumerate(chains):
         parity = 'inverting' if chain['parity'] else 'same'
-        print(f'{index:>5} {chain["flops"]:>6} {chain["latches"]:>7} {chain["buffers"]:>7}  {parity}')
-    print(f'{len(on_chains)} of {len(scan_flops)} scan flops on {chain_count} chains, {len(spares)} spare flops on none')
+        print(f'{index:>5} {chain["flops"]:>6} {stitched[index]:>6} {chain["latches"]:>7} {chain["buffers"]:>7}  {parity}')
+    print(f'{len(on_chains)} of {len(scan_flops)} scan flops on {chain_count} chains, {sum(stitched)} spare flops'
+          f' stitched in, {len(spares)} spare flops on none')
     for failure in failures:
         print(f'FAIL {failure}')
     if failures:
