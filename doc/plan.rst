@@ -588,6 +588,168 @@ for them. Our own equivalence run of the routed netlist against the RTL proves i
 does the scan shift run, whose chain description lists the spare flops as on no chain. The first sign-off run of
 release 1.2 showed each of these.
 
+Release 1.3: the second-pass grading bit in metal
+---------------------------------------------------
+
+Release 1.3 adds THRESH.second_pass_marginal (the interface specification, section Registers). It is a metal-only
+change on release 1.2's routed layout: the base layers stay exactly as released, and only signal wires and vias
+change. The frozen RTL, testbench and scripts still rebuild release 1.2 with ``make``, and the change is a script
+on that database (``make eco1``, level ``vmg_eco1``). The RTL, testbench and model changes are patches in ``eco/``
+that make applies to a copy in ``build/eco1/src``.
+
+Where the bit lives
+~~~~~~~~~~~~~~~~~~~
+
+The bit follows marginal and rewrite through every copy of a setting, so it takes one flop at each place where the
+settings are stored. In the changed RTL it is a new field of ``settings_t``, so the copies below come from the
+existing always blocks without new code in the crossing or the slot control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - RTL register
+     - clock
+     - next state
+   * - staged
+     - ``u_ahb_regs.second_pass_marginal``
+     - hclk, THRESH clock gate
+     - hresetn ? hwdata[31] : 0
+   * - committed
+     - ``u_settings_cdc.committed``
+     - hclk, COMMIT clock gate
+     - hresetn ? staged : 0
+   * - held for the crossing
+     - ``u_settings_cdc.settings_held``
+     - hclk, transfer clock gate
+     - committed
+   * - core's set
+     - ``u_settings_cdc.core_settings``
+     - core_clk, take clock gate
+     - held
+   * - slot copies 0 and 1
+     - ``u_slot_control.g_copy[s].copy_settings``
+     - core_clk, copy clock gates
+     - core's set
+
+Three pieces of logic change. The write path is the staged flop's D. The read-back puts the staged bit on
+hrdata[31] during a THRESH read, where release 1.2 tied the port low. In the grade decision, grade[0] (marginal) gains
+one term: grade[0] | (bit of the grading slot's copy & second_pass & !rewrite). The rewrite term comes first in the
+rule, so a rewrite codeword stays rewrite, and with the bit at 0 the term is 0 and every record is as in release 1.2.
+
+Spare cells
+~~~~~~~~~~~
+
+Six spare flops and 24 spare gates carry the change, from eight clusters. Distances are from the flop to the centre
+of the registers it joins, along x plus along y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+     - cluster, distance
+   * - staged bit, write path
+     - flop; AND2 of hresetn and hwdata[31]; hwdata[31] through a BUFx4, two INVx2 and two NAND2 with joined inputs
+       beside the port and a BUFx4 at the flop; hresetn through two INVx2 and two NAND2 with joined inputs
+     - c03 (flop, AND2, BUFx4, inverters, NAND2), c04 (port buffer, inverters, NAND2), 10 um from the THRESH
+       registers
+   * - read-back
+     - NOR2 of the THRESH read select (low in a THRESH read) and the staged flop's QN; BUFx4 as hrdata[31]'s port
+       buffer
+     - c04 (NOR2), c05 (BUFx4)
+   * - committed bit
+     - flop; NOR2 of the inverted hresetn and the staged QN
+     - c10, 32 um from the committed set
+   * - held bit
+     - flop; INVx2 of the committed QN
+     - c16, 35 um from the held set
+   * - core's bit
+     - flop; AOI22 load multiplexer and INVx2 for its enable
+     - c09, 21 um from the core's set
+   * - slot copies
+     - two flops, each with an AOI22 load multiplexer and an INVx2
+     - c15 (copy 0, 53 um), c02 (copy 1, 41 um from its set and 5 um from the record register)
+   * - grade term
+     - INVx2 for grade_set, AO22 selecting the grading slot's copy (inverted), NOR3 of that, second_pass's QN and
+       rewrite, OR2 into rec_data[0]'s D
+     - c02
+   * - scan link mend
+     - BUFx4 in the link from copy 1 to the record register
+     - c02
+
+The read select and rewrite need no gates of their own: the select is the OR3 term that already gates
+rewrite[11] onto hrdata[27], and rewrite is the net on rec_data[1]'s D. The far copies cost only wire: the hclk
+copies have 5 ns, and the longest new core path, from the slot copies through the grade term to rec_data[0], keeps
++161 ps of setup at the slow corner.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+Every spare flop starts on a leaf of the core clock tree. The three core copies stay there: each gets its
+register's load enable as a multiplexer in front of D (AOI22 of the enable with the data's complement and of the
+inverted enable with the flop's own QN), the same function as the clock gate that its RTL register sits behind,
+which the equivalence checks prove. Keeping them on their leaves leaves the core tree's wires and arrivals as they
+were. The three hclk copies must move to hclk, and each goes to the leaf of its own register's clock gate that is
+nearest (the THRESH gate's root net, a COMMIT leaf and a transfer leaf), so that it is clocked exactly when its RTL
+register is and with that register's arrival. The old core leaf of each of these three loses a sink, and the new
+hclk leaf gains one. Both are routed again.
+
+The scan flop has no reset pin. The two registers with a reset (staged and committed, both to 0 under hresetn) get
+it as an AND term in front of D, as synthesis maps every synchronous reset of the block. Their clock gates are open
+while hresetn is low, as in the RTL. The core copies have no reset, like the registers they copy.
+
+Scan
+~~~~
+
+Each used flop goes into a chain link between two registers of its own clock domain. Its SI takes the previous
+register's QN, its QN drives the next register's SI, and its SE moves from the tie net to that register's scan
+enable net. A link costs the wire it adds, and 20 um more for each neighbour on another leaf, as in the block's own
+stitching. The six flops are placed together: of every choice of one link a flop, the change takes the one whose
+chain lengths spread least, and of those the one of least cost. The spares hold no lockup latch, so the three hclk
+flops can only join chains 0 and 1, which hold the hclk registers. Release 1.2's chains had 1,280 and 1,281 flops,
+and the change's have 1,281 to 1,283: chains 0 and 1 take two flops each and the two short chains one each. The
+shift of a pattern grows by two cycles. The chain description is then traced again from the changed netlist, and
+the scan shift run shifts every chain with the six flops in it.
+
+The link from slot copy 1 into the record register was the one new scan link that missed the hold margin at the
+fast corner in the first layout of the change (+7.4 ps), because its next register sits on the later record gate
+branch. It takes cluster c02's BUFx4.
+
+The new input paths need delay of their own. The staged flop is clocked late through the THRESH gate, and hwdata[31]
+and hresetn reach it from the ports. Without delay the hold budget of hwdata[31] missed by 12 ps at the fast corner,
+and hresetn kept only +3.7 ps in shift mode. Spare inverters and NAND2 gates with joined inputs give both the delay
+they need (the table above). ``make change-paths`` reports the worst setup and hold slack through every pin that the
+change connected, and fails on hold below the flow's repair margin of 15 ps.
+
+Routing
+~~~~~~~
+
+The router's own incremental mode would also rip up and move neighbouring wires and the clock trunks, which a
+metal-only change must not do. The change is routed in a scratch design instead. ``flow/eco1_change.tcl`` changes
+the connections on release 1.2's database and removes the wires of every net whose pins changed (67 nets). It writes
+a DEF. ``flow/eco1_route.tcl`` reads that DEF and turns every other routed net into a special net whose wires are
+the same shapes (segments and vias). The router can neither move nor rip up special wires, so it routes the 67 nets
+around them. ``flow/eco1_splice.py`` then copies the routed entries of those 67 nets into the changed DEF, whose
+every other line stays as it was, and the flow's final report and GDS steps run on the result. The touched nets are
+the new nets, the nets that gained or lost a pin (the enables, the scan links, hresetn's branches, the three
+clock leaves on each side, the tie nets of the eight clusters, hrdata[31] and hwdata[31]) and nothing else.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+The level's ``[frozen]`` table compares the final layout with release 1.2's final DEF as make rebuilds it. It keeps
+the ports, the base layers (the same cells in the same places, fill included), the clock tree (its cells, places and
+sinks), the pin shapes, the pin order and the outline, and the shapes on V7, M8, V8 and M9. Its goals hold
+cells_added, cells_removed, cells_resized and cells_moved at 0, and nets_rerouted is reported. The only exceptions
+are the clock sinks of the three hclk flops (``spare_c03_flop_0``, ``spare_c10_flop_0``, ``spare_c16_flop_0``),
+which move from the core tree to hclk clock gates. Release 1.2's tie cell on hrdata[31] stays in place on a net of
+its own, as one more spare, so no cell is removed.
+
+That release 1.2's layout is rebuilt unchanged is shown by ``make base-layout``, which compares the checksum of the
+rebuilt final DEF with the one kept from run r13 (``eco/release_1_2_layout.sha256``), and again by the frozen check,
+whose start is that DEF.
+
 Budgets
 -------
 
