@@ -19,7 +19,7 @@ def read_abstract(path):
             if not words:
                 continue
             if words[0] == "SIZE":
-                size = " ".join(words[1:])
+                size = " ".join(words[1:]).rstrip(" ;")
             elif words[0] == "PIN":
                 pin = words[1]
                 pins[pin] = {"direction": None, "use": None, "shapes": []}

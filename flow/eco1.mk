@@ -228,7 +228,7 @@ eco1-bench-base: eco1-sources $(RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.v tes
 			log=$$folder/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
 			timeout $(ECO1_BENCH_TIMEOUT) $(call NETLIST_BENCH_RUN,$$folder/sim) $$(echo $$run | tr ',' ' ') \
 				+period_ns=1.111 > $$log 2>&1; \
-			if [ $$? -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+			if [ $$? -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 				echo "release $$name: $$run passes"; \
 			else \
 				echo "release $$name: $$run fails: $$(grep -m1 -E 'ERROR|BENCH FAIL|Error' $$log | cut -c1-160)"; \
@@ -269,3 +269,15 @@ eco1-masks: $(ECO1_FINAL_DEF) $(LAYOUT_DIR)/vmg_final.def signoff/vmg_eco1.toml 
 	status=$$?; \
 	cat $(ECO1_DIR)/masks.txt; \
 	[ $$status -eq 0 ]
+
+# Picture of the change: used spares, free spares and the rerouted nets' wires, cut to 64 colours
+.PHONY: change-picture
+
+change-picture: $(PICTURE_DIR)/vmg_eco1_change.png
+
+$(PICTURE_DIR)/vmg_eco1_change.png: $(ECO1_FINAL_DEF) $(ECO1_WORK)/changed_nets.txt $(ECO1_WORK)/used_spares.txt \
+		flow/change_picture.tcl flow/picture_setup.tcl flow/spare_plan.tcl
+	mkdir -p $(PICTURE_DIR)
+	DEF=$< CHANGED_NETS=$(ECO1_WORK)/changed_nets.txt USED_SPARES=$(ECO1_WORK)/used_spares.txt \
+		IMAGE=$(PICTURE_DIR)/vmg_eco1_change_full.png PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) -gui flow/change_picture.tcl
+	magick $(PICTURE_DIR)/vmg_eco1_change_full.png -alpha off +dither -colors 64 -strip $@

@@ -108,32 +108,11 @@ proc clock_leaf_near {driver pin target} {
   return $best
 }
 
-# Of the drivers' output nets given, the one whose driver is nearest to a cell
-proc nearest_net {nets target} {
-  set best ""
-  set best_distance 1e9
-  foreach net $nets {
-    set d [distance [[$net getFirstOutput] getInst] [cell $target]]
-    if {$d < $best_distance} {
-      set best $net
-      set best_distance $d
-    }
-  }
-  return $best
-}
-
 # The block's nets that the change reads
 set hresetn [[[cell input15] findITerm Y] getNet]
 if {[[[cell input15] findITerm A] getNet] ne [[$block findBTerm hresetn] getNet]} {
   utl::error FLW 1307 "input15 is not the hresetn input buffer"
 }
-set hresetn_low {}
-foreach iterm [$hresetn getITerms] {
-  if {[string match "INV*" [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
-    lappend hresetn_low [[[$iterm getInst] findITerm Y] getNet]
-  }
-}
-
 set regs u_config.u_ahb_regs
 set cdc u_config.u_settings_cdc
 set slots u_slot_control
@@ -189,15 +168,16 @@ hook $copy1 QN $copy1_n
 
 # THRESH write: staged <= hresetn & hwdata[31], on the THRESH clock gate, which is open during hresetn. Both ports
 # arrive too early for the hold budget at the late gated clock: hwdata[31] gets a buffer, an inverter pair and a
-# pair of NAND2 gates with joined inputs beside the port and a buffer at the flop, and hresetn an inverter pair and
-# a NAND2 pair.
+# pair of NAND2 gates with joined inputs beside the port and a buffer at the flop, and hresetn an inverter pair, a
+# NAND2 pair and a NOR2 pair. With less, the hand-off model's hold check of hresetn, set by this flop, lay 10.7 ps
+# below flat timing at the slow corner.
 proc delay_chain {data name stages} {
   set step 0
   foreach {cluster kind index} $stages {
     set gate [spare $cluster $kind $index]
     set next [new_net ${name}_[incr step]]
     hook $gate A $data
-    if {$kind eq "nand2"} {
+    if {$kind in {nand2 nor2}} {
       hook $gate B $data
     }
     hook $gate Y $next
@@ -207,7 +187,7 @@ proc delay_chain {data name stages} {
 }
 
 set write_data [delay_chain [[$block findBTerm hwdata\[31\]] getNet] eco1_hwdata31 {c04 buf 0 c04 inv 0 c04 inv 1 c04 nand2 0 c04 nand2 1 c03 buf 0}]
-set write_reset [delay_chain $hresetn eco1_hresetn {c03 inv 0 c03 inv 1 c03 nand2 0 c03 nand2 1}]
+set write_reset [delay_chain $hresetn eco1_hresetn {c03 inv 0 c03 inv 1 c03 nand2 0 c03 nand2 1 c03 nor2 0 c03 nor2 1}]
 set gate [spare c03 and2]
 set staged_d [new_net eco1_staged_d]
 hook $gate A $write_reset
@@ -238,10 +218,11 @@ hook $gate Y $read_data
 hook $buffer A $read_data
 hook $buffer Y $hrdata31
 
-# COMMIT: committed <= hresetn & staged, on the COMMIT clock gate
+# COMMIT: committed <= hresetn & staged, on the COMMIT clock gate. The inverted reset comes from the first stage of
+# the staged flop's reset delay, which keeps this flop off hresetn's earliest paths as well.
 set gate [spare c10 nor2]
 set committed_d [new_net eco1_committed_d]
-hook $gate A [nearest_net $hresetn_low $gate]
+hook $gate A [$block findNet eco1_hresetn_1]
 hook $gate B $staged_n
 hook $gate Y $committed_d
 hook $committed D $committed_d
