@@ -18,18 +18,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Instances renamed for pairing: one 'instance new-name' a line
-if {[info exists ::env(RENAME)] && $::env(RENAME) ne ""} {
-  set channel [open $::env(RENAME)]
-  foreach line [split [string trim [read $channel]] \n] {
-    lassign $line name new_name
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "no instance $name to rename"
-    }
-    $inst rename $new_name
-  }
-  close $channel
-}
-
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(NETLIST)

@@ -30,10 +30,6 @@ EQUIVALENCE_LIB_LIST = $(subst $(equivalence_space),$(equivalence_comma) ,$(stri
 # RTL and synthesis run of the netlist under test: the block's own unless given
 EQUIVALENCE_FILE_LIST ?= $(FILE_LIST)
 EQUIVALENCE_SYNTH_DIR ?= $(SYNTH_DIR)
-EQUIVALENCE_RENAME ?=
-# A netlist changed in metal is the earlier release's synthesis with a few gates: that run's stages guide the
-# search too
-EQUIVALENCE_BASE_SYNTH_DIR ?=
 RTL_SOURCES = $(shell grep -v -e '^ *\#' -e '^ *//' -e '^ *$$' $(EQUIVALENCE_FILE_LIST) 2>/dev/null)
 
 # Job file, with paths relative to the run folder. The checker refuses inputs in its own folder and paths through
@@ -56,7 +52,7 @@ control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 reset: {core_rst_n: 0, smp_rst_n: 0, hresetn: 0}
 reset_cycles: 8
-hints: ['in/stages'$(if $(EQUIVALENCE_BASE_SYNTH_DIR),$(equivalence_comma) 'in/stages_base')]
+hints: ['in/stages']
 threads: $(CORES)
 budget_wall_s: $(EQUIVALENCE_BUDGET)
 report_json: 'report.json'
@@ -70,10 +66,9 @@ $(EQUIVALENCE_INPUTS):
 
 # Layout netlist, written by the router from the last database of the placement, or of the routing with
 # EQUIVALENCE_DB set to the final database, or the synthesis netlist with EQUIVALENCE_NETLIST set to it
-$(EQUIVALENCE_INPUTS)/vmg_placed.v: $(or $(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DB)) $(EQUIVALENCE_RENAME) flow/netlist_for_equivalence.tcl \
+$(EQUIVALENCE_INPUTS)/vmg_placed.v: $(or $(EQUIVALENCE_NETLIST),$(EQUIVALENCE_DB)) flow/netlist_for_equivalence.tcl \
 		| $(EQUIVALENCE_INPUTS)
 	$(if $(EQUIVALENCE_NETLIST),VERILOG,ODB)=$< NETLIST=$@ PHYSICAL_CELLS="$(PHYSICAL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-		RENAME=$(EQUIVALENCE_RENAME) \
 		$(LAYOUT) \
 		flow/netlist_for_equivalence.tcl \
 		> $(EQUIVALENCE_DIR)/netlist.log 2>&1 || (tail $(EQUIVALENCE_DIR)/netlist.log; rm -f $@; false)
@@ -93,13 +88,7 @@ $(EQUIVALENCE_INPUTS)/stages/hints.lec: $(EQUIVALENCE_SYNTH_DIR)/vmg_synth.v | $
 	cp -r $(EQUIVALENCE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages
 
 # Only exit status 0 passes. A difference, no answer, a refused input or the time-out all fail.
-$(EQUIVALENCE_INPUTS)/stages_base/hints.lec: $(EQUIVALENCE_BASE_SYNTH_DIR)/vmg_synth.v | $(EQUIVALENCE_INPUTS)
-	test -s $(EQUIVALENCE_BASE_SYNTH_DIR)/stages/hints.lec
-	rm -rf $(EQUIVALENCE_INPUTS)/stages_base
-	cp -r $(EQUIVALENCE_BASE_SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages_base
-
-equivalence: $(EQUIVALENCE_INPUTS)/vmg_ref.v $(EQUIVALENCE_INPUTS)/vmg_placed.v $(EQUIVALENCE_INPUTS)/stages/hints.lec \
-		$(if $(EQUIVALENCE_BASE_SYNTH_DIR),$(EQUIVALENCE_INPUTS)/stages_base/hints.lec)
+equivalence: $(EQUIVALENCE_INPUTS)/vmg_ref.v $(EQUIVALENCE_INPUTS)/vmg_placed.v $(EQUIVALENCE_INPUTS)/stages/hints.lec
 	$(file > $(EQUIVALENCE_DIR)/job.yaml,$(EQUIVALENCE_JOB))
 	@cd "$$(readlink -f $(EQUIVALENCE_DIR))" && rm -f report.json eqcheck.log && \
 	start=$$(date +%s); \
