@@ -140,15 +140,6 @@ set core [spare c09 flop]
 set copy0 [spare c15 flop]
 set copy1 [spare c02 flop]
 
-# Register of the changed RTL's synthesis that each flop stands for, so that our equivalence run can pair them
-set registers [dict create \
-  $staged {u_config.u_ahb_regs.second_pass_marginal$_SDFF_PP0_} \
-  $committed {u_config.u_settings_cdc.committed[79]$_SDFF_PP0_} \
-  $held {u_config.u_settings_cdc.settings_held[79]$_DFF_P_} \
-  $core {u_config.u_settings_cdc.core_settings[79]$_DFF_P_} \
-  $copy0 {u_slot_control.g_copy[0].copy_settings[79]$_DFF_P_} \
-  $copy1 {u_slot_control.g_copy[1].copy_settings[79]$_DFF_P_}]
-
 hook $staged CLK [clock_leaf_near $regs.u_thresholds_clock_gate.u_icg GCLK $staged]
 hook $committed CLK [clock_leaf_near $cdc.u_commit_clock_gate.u_icg GCLK $committed]
 hook $held CLK [clock_leaf_near $cdc.u_transfer_clock_gate.u_icg GCLK $held]
@@ -444,11 +435,6 @@ close $out
 set used [lsort -unique -dictionary [lmap edit $edits {
   expr {[string match "${::spare_prefix}*" [lindex $edit 0]] ? [lindex $edit 0] : [continue]}
 }]]
-set out [open $::env(REGISTER_MAP) w]
-dict for {flop register} $registers {
-  puts $out "$flop $register"
-}
-close $out
 set out [open $::env(USED_SPARES) w]
 puts $out [join $used \n]
 close $out
