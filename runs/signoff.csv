@@ -13,3 +13,17 @@ vmg,setup_slack_ns,0.12568
 vmg,synth_cells,40769
 vmg,timed_endpoints,43302
 vmg,wire_length_um,359973
+vmg_eco1,bench_cycles_per_pair,2048
+vmg_eco1,cell_area_um2,7671.09
+vmg_eco1,core_area_um2,22074.6
+vmg_eco1,die_area_um2,30934.8
+vmg_eco1,excepted_endpoints,323
+vmg_eco1,exceptions,18
+vmg_eco1,hold_slack_ns,0.017199
+vmg_eco1,max_delays_ns,1.111
+vmg_eco1,period_ns,1.111
+vmg_eco1,power_mw,122.108
+vmg_eco1,setup_slack_ns,0.125639
+vmg_eco1,synth_cells,40843
+vmg_eco1,timed_endpoints,43328
+vmg_eco1,wire_length_um,360992
