@@ -21,24 +21,7 @@ if {![dict size $clusters]} {
 }
 
 # Cluster numbers above each cluster, with a white outline
-dict for {cluster points} $clusters {
-  set xs {}
-  set ys {}
-  foreach {x y} $points {
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathfunc::max {*}$ys] + 3.0}]
-  set text [string trimleft [string range $cluster 1 end] 0]
-  if {$text eq ""} {
-    set text 0
-  }
-  foreach {dx dy} {-0.3 -0.3 -0.3 0.3 0.3 -0.3 0.3 0.3} {
-    add_label -position [list [expr {$x + $dx}] [expr {$y + $dy}]] -anchor center -color white -size 10 $text
-  }
-  add_label -position [list $x $y] -anchor center -color black -size 10 $text
-}
+label_clusters $clusters above
 
 plain_display {}
 
