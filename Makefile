@@ -243,7 +243,10 @@ ci:
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
 
-# Own checks of a layout: scan shift through every chain, hold-buffer and SLVT shares
+# Own checks of a layout: scan shift through every chain, hold-buffer and SLVT shares. The netlist of the layout that
+# the hand-off is written from (release 1.3's change) is held to the hand-off's chain description, and any other to a
+# description traced from it.
+HANDOFF_SCAN_NETLIST = vmg_eco1_final.v
 include scripts/checks.mk
 include scripts/spares.mk
 include tools/gating.mk

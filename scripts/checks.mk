@@ -14,10 +14,10 @@ SCAN_DATABASE ?= $(RESULTS)/3_place.odb
 SCAN_NETLIST ?= $(SCAN_DIR)/vmg_placed.v
 CHECK_LAYOUT ?= $(RESULTS)/3_place.odb
 
-# Chain description that the run holds the netlist to. The final netlist is held to the hand-off description, and
-# any other netlist to a description traced from it here.
+# Chain description that the run holds the netlist to. The netlist of the hand-off's layout (HANDOFF_SCAN_NETLIST)
+# is held to the hand-off description, and any other netlist to a description traced from it here.
 SCAN_TRACED = $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))_chains.txt
-SCAN_CHAINS ?= $(if $(filter $(SCAN_DIR)/vmg_final.v,$(SCAN_NETLIST)),build/handoff/vmg_scan_chains.txt,$(SCAN_TRACED))
+SCAN_CHAINS ?= $(if $(filter $(SCAN_DIR)/$(HANDOFF_SCAN_NETLIST),$(SCAN_NETLIST)),build/handoff/vmg_scan_chains.txt,$(SCAN_TRACED))
 
 .PHONY: scan-shift hold-share slvt-share hold-classes clock-gating
 
