@@ -35,7 +35,7 @@ handoff_written = test -s $(1) || { echo "handoff: $(1) is missing or empty"; fa
 
 .PHONY: handoff exit-test
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(EXIT_TESTS) $(HANDOFF_RELEASE_CHECKS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(EXIT_TESTS)
 	@! grep -n -E '^source |/opt/signoff|at_mean_arrival' $(addprefix $(HANDOFF_DIR)/constraints/,$(HANDOFF_SDC)) \
 		|| { echo "handoff: the constraints above do not stand alone"; false; }
 	@echo "handoff: views of $(HANDOFF_DB) in $(HANDOFF_DIR)"
@@ -69,13 +69,16 @@ HANDOFF_RELEASE_CHECKS = $(HANDOFF_WORK)/lef_release_1_2.log \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/liberty_pins_$(corner).log)
 HANDOFF_CHANGED_PINS = hwdata[31]:hclk:setup_rising,hold_rising hrdata[31]:hclk:rising_edge
 
+handoff: $(HANDOFF_RELEASE_CHECKS)
+
 $(HANDOFF_WORK)/vmg_release_1_2.lef: $(FINAL_DB) flow/handoff_lef.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	ODB=$(FINAL_DB) LEF=$@ $(LAYOUT) flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef_release_1_2.gen.log 2>&1 \
 		|| { tail $(HANDOFF_WORK)/lef_release_1_2.gen.log; rm -f $@; false; }
 
 $(HANDOFF_WORK)/lef_release_1_2.log: $(HANDOFF_WORK)/vmg_release_1_2.lef $(HANDOFF_DIR)/vmg.lef flow/compare_lef.py
-	$(PYTHON) flow/compare_lef.py $^ > $@.tmp 2>&1 || { tail $@.tmp; false; }
+	$(PYTHON) flow/compare_lef.py $(HANDOFF_WORK)/vmg_release_1_2.lef $(HANDOFF_DIR)/vmg.lef > $@.tmp 2>&1 \
+		|| { tail $@.tmp; false; }
 	mv $@.tmp $@
 	@tail -1 $@
 
