@@ -6,9 +6,29 @@ edge, so the three neighbours abut along that edge only. This note gives what ch
 interface specification: the views, the pin order, the budgets and how a top clocks the block so that they hold,
 the skew schedule inside it, its supply, its hold margin, its scan chains and how to change it in metal.
 
-Figures here come from the final layout of release 1.2 (run r13, rebuilt identically in the release run r14) and
-from the hand-off views of run r14, unless another run is named. Every timing and power figure that involves an
+Release 1.3 is release 1.2's layout with one functional change made in metal: THRESH.second_pass_marginal (next
+section). Figures here come from release 1.3's layout (run r15, rebuilt identically in the release run r16) and
+from its hand-off views (run r16), unless another run is named. Release 1.2's own figures are those of runs r13 and
+r14. Every timing and power figure that involves an
 SRAM rests on the macros' typical-only views (timing derated by 10%), so such figures are estimates.
+
+Release 1.3
+-----------
+
+THRESH (0x010) gains bit 31, second_pass_marginal, read and written over AHB-Lite like the other thresholds. With it
+at 1, a codeword that needed a second pass is graded marginal unless it is rewrite (the interface specification,
+sections Records and Registers). With it at 0, which is its reset value, every record is as in release 1.2. A top
+that only writes THRESH with bit 31 clear sees no difference.
+
+At the ports, hwdata[31] is now read and hrdata[31] is now driven (release 1.2 tied it low). Both views of the
+change show it: the timing model has a setup and hold check of hwdata[31] and a clock-to-output arc of hrdata[31]
+against hclk, like the other data bits, and ``make handoff`` fails if either is missing. The abstract is unchanged:
+``make handoff`` compares its outline and every pin's direction, use and shapes with release 1.2's abstract.
+
+The change altered these masks (``make eco1-masks``, which runs the sign-off command's frozen check with every layer
+listed): the via layers V1 to V6 and the metal layers M2 to M7, and M1, where only the landing pads of new V1 vias
+on cell pins were added or removed. V0, V7, M8, V8 and M9 and every base layer are unchanged, with no cell added,
+removed, resized or moved (the level's frozen check). 70 nets were routed anew.
 
 Hand-off views
 --------------
@@ -51,10 +71,10 @@ slow, typical and fast corners are SS (0.63 V, 100 C), TT and FF of the kit's li
      - the scheduled clock groups, offsets and reasons
      - reference only, the offsets are inside the block
    * - ``vmg_scan_chains.txt``
-     - the scan chains, in shift order with parity and lockup latches, and the spare flops, which are on none
+     - the scan chains, in shift order with parity and lockup latches, and the unused spare flops, which are on none
      - the test controller's patterns
    * - ``vmg_spare_cells.txt``
-     - every spare cell with its kind, place and input nets
+     - every spare cell with its kind, place, whether release 1.3 used it, and its input nets
      - metal-only changes, see below
 
 The project's own constraints in ``constraints/`` source a procedure file of the sign-off command and measure the
@@ -140,7 +160,7 @@ has no removal arc, because the block has no removal check. hresetn has ordinary
 and against scan_clk in shift.
 
 The exit test holds every reset arc of the model to flat timing of ``vmg.v`` and its SPEF at the same corner. With
-the hand-off views of release 1.2 (run r14) the largest difference of each kind, in slack terms, was (a negative
+the hand-off views of release 1.3 (run r16) the largest difference of each kind, in slack terms, was (a negative
 figure means that the model is pessimistic):
 
 .. list-table::
@@ -153,7 +173,7 @@ figure means that the model is pessimistic):
    * - recovery at core_rst_n and smp_rst_n, against core_clk and smp_clk
      - -0.1 ps
      - -0.1 to +0.1 ps
-     - -0.1 to +0.1 ps
+     - 0.0 to +0.1 ps
    * - core_rst_n and smp_rst_n to smp_ready, late and early delay
      - -7.0 ps
      - -5.2 ps
@@ -164,12 +184,16 @@ figure means that the model is pessimistic):
      - -4.7 ps
    * - hresetn setup and hold, functional mode
      - -0.9 ps
-     - -0.7 ps
-     - -0.9 ps
+     - -1.0 ps
+     - -0.8 ps
    * - hresetn setup and hold, scan shift
      - +0.5 ps
-     - -0.1 to +0.1 ps
      - -0.3 ps
+     - -0.3 ps
+
+Release 1.3's first layout put the staged bit's flop on hresetn's earliest path, and the model's hold check of
+hresetn then lay 10.7 ps below flat timing at SS, over the exit test's 10 ps. More delay in front of that flop
+(the plan's section on release 1.3) brought it back to -0.9 ps.
 
 Clocking the block
 ------------------
@@ -255,8 +279,8 @@ recovery arc raised by 11 ps.
 
 ``make handoff`` also times ``vmg.v`` and its SPEF flat with each ``constraints/vmg_<mode>_<corner>.sdc`` and fails
 when anything is left unconstrained or a slack is negative. In run r10 the worst slack of each interface in the exit
-test agreed with this flat timing within 4.1 ps; run r14 did not compare them. The worst slacks of the flat timing
-of release 1.2 (run r14), against those of sign-off, were:
+test agreed with this flat timing within 4.1 ps; runs r14 and r16 did not compare them. The worst slacks of the
+flat timing of release 1.3 (run r16), against those of sign-off, were:
 
 .. list-table::
    :header-rows: 1
@@ -267,35 +291,35 @@ of release 1.2 (run r14), against those of sign-off, were:
      - hold, hand-off
      - hold, sign-off
    * - func, SS
-     - +116.0 ps
-     - +125.7 ps
-     - +43.0 ps
-     - +42.8 ps
+     - +115.9 ps
+     - +125.6 ps
+     - +42.9 ps
+     - +42.7 ps
    * - func, TT
-     - +378.6 ps
-     - +395.9 ps
-     - +29.7 ps
-     - +29.2 ps
+     - +378.5 ps
+     - +395.6 ps
+     - +28.5 ps
+     - +28.1 ps
    * - func, FF
-     - +453.1 ps
+     - +452.4 ps
      - +463.9 ps
-     - +18.0 ps
-     - +17.8 ps
+     - +17.5 ps
+     - +17.2 ps
    * - shift, SS
-     - +4,249.6 ps
-     - +4,228.6 ps
-     - +47.9 ps
-     - +46.8 ps
+     - +4,249.9 ps
+     - +4,227.6 ps
+     - +46.5 ps
+     - +45.9 ps
    * - shift, TT
-     - +4,446.8 ps
-     - +4,441.6 ps
-     - +29.7 ps
-     - +29.2 ps
+     - +4,447.0 ps
+     - +4,440.7 ps
+     - +28.5 ps
+     - +28.1 ps
    * - shift, FF
-     - +4,558.7 ps
-     - +4,559.2 ps
-     - +18.0 ps
-     - +17.8 ps
+     - +4,558.9 ps
+     - +4,559.0 ps
+     - +17.5 ps
+     - +17.2 ps
 
 In shift the worst setup paths are fabric ports, whose budgets sign-off counts from a reference register rather
 than from the mean register arrival.
@@ -368,7 +392,7 @@ mesh of the same width and pitch lies under them, and M7, M6 and M5 straps and t
 grid. A top joins the block by landing its own supply on these M9 straps. Its signal routing must not cross the
 block on M8 or M9.
 
-On the workload run of the testbench the block takes 122.1 mW at TT, of which the macros take 106.6 mW (run r13,
+On the workload run of the testbench the block takes 122.1 mW at TT, of which the macros take 106.6 mW (run r16,
 an estimate, since the macros' power is what their views state). Fed at every one of its M9 straps, the block's own
 static drop is 1.98% on VDD (13.9 mV) and 1.90% on VSS (13.3 mV), worst at a posterior macro. The limit of 3% per
 rail is shared between the levels, because their drops add, so the block leaves the top 1.02% (7.1 mV) on VDD and
@@ -377,12 +401,14 @@ rail is shared between the levels, because their drops add, so the block leaves 
 Hold margin
 -----------
 
-At the fast corner the block's worst hold slack is +17.8 ps in both modes, on a scan link between two leaves behind
-the ingest's store gate that carries no hold buffer. Flat timing at a top has read hold inside a block 4 to 6 ps
-worse than the block alone, which leaves +11.8 to +13.8 ps, with the block's 8 ps hold uncertainty still in every
-check. The flow repairs hold to 15 ps. The 2,445 hold buffers (1.96% of the standard-cell area, most of them the
-kit's delay cells) sit on these classes of path, and every path through them that is timed for hold keeps at least
-+18.8 ps (``make hold-classes``, run r13):
+At the fast corner the block's worst hold slack is +17.2 ps in both modes, from committed[41] to held[41] of the
+settings crossing, two hclk registers whose transfer clock leaf release 1.3 routed again when it gained the held
+bit's flop. Release 1.2 had +17.8 ps. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
+block alone, which leaves +11.2 to +13.2 ps (release 1.2: +11.8 to +13.8 ps), with the block's 8 ps hold uncertainty
+still in every check. The flow repairs hold to 15 ps, and every path that release 1.3 made keeps at least that
+(``make change-paths``). The 2,445 hold buffers (1.96% of the standard-cell area, most of them the kit's delay
+cells) sit on these classes of path, and every path through them that is timed for hold keeps at least +18.8 ps
+(``make hold-classes``, run r16):
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +420,7 @@ kit's delay cells) sit on these classes of path, and every path through them tha
    * - crossings and ports
      - 409
      - 0.40%
-     - +28.6 ps
+     - +27.5 ps
    * - SRAM inputs
      - 116
      - 0.09%
@@ -413,7 +439,10 @@ kit's delay cells) sit on these classes of path, and every path through them tha
      - +21.3 ps
 
 Release 1.1 had 6,440 hold buffers. The plan's Hold section gives the causes that release 1.2 removed: the late
-posterior write clock, now 80 ps early, and scan chains that crossed between clock gates.
+posterior write clock, now 80 ps early, and scan chains that crossed between clock gates. Of the 2,445, 166 lie on
+no path that functional mode times for hold: 144 of them serve scan shift (worst +25.1 ps in shift mode), and 22
+sit on scan_en's tree to the scan enables of hclk and smp_clk registers, which neither mode times, since both hold
+scan_en constant (``doc/verification.rst``).
 
 Modes and scan
 --------------
@@ -423,9 +452,12 @@ functional mode scan_mode and scan_en must be held low and scan_clk low. For sca
 high, the functional clocks are held low and both asynchronous resets released. scan_clk then clocks every scanned
 register through a multiplexer at each clock root, and every clock gate is held open.
 
-There are eight chains, from scan_in[i] to scan_out[i], of 1,280 or 1,281 flops each, 10,246 in all, with 8 lockup
-latches where a chain passes from one clock tree to another. ASAP7's scan flop has only an inverted output, so a chain
-may invert what it carries. The 36 spare flops are on no chain, with their scan inputs and enables tied low.
+There are eight chains, from scan_in[i] to scan_out[i], of 1,281 to 1,283 flops each, 10,252 in all, with 8 lockup
+latches where a chain passes from one clock tree to another. ASAP7's scan flop has only an inverted output, so a
+chain may invert what it carries. Release 1.3 stitched its six used spare flops into the chains (two each into
+chains 0 and 1, which hold the hclk registers, and one each into chains 6 and 7), so every chain is one to three
+flops longer than in release 1.2 and now inverts. The other 30 spare flops are on no chain, with their scan inputs
+and enables tied low.
 
 ``make handoff`` writes the scan definition for the test controller as ``vmg_scan_chains.txt``, traced from the
 hand-off netlist. Lines that begin with ``#`` are comments, and every other line is a row of fields separated by
@@ -437,57 +469,62 @@ carries the position of the flop it follows. A ``spare`` row gives the cell and 
 on no chain. The scan shift simulation of the final netlist builds its testbench from this file and reads every
 flop and latch it lists, so the file and the netlist can't disagree.
 
-Chain 0, for example, has 1,281 flops, 2 lockup latches and parity 1, so scan_out[0] gives the complement of what
-went in at scan_in[0] 1,281 shift cycles earlier. It begins:
+Chain 0, for example, has 1,283 flops, 2 lockup latches and parity 1, so scan_out[0] gives the complement of what
+went in at scan_in[0] 1,283 shift cycles earlier. It begins:
 
 .. code-block:: text
 
-   chain  0      scan_in[0]   scan_out[0]  1281   2        1
+   chain  0      scan_in[0]   scan_out[0]  1283   2        1
    flop   0      1         0       SDFHx1_ASAP7_75t_R   u_config.u_settings_cdc.core_settings[4]$_DFF_P_
    latch  0      1         1       DLLx1_ASAP7_75t_R    scan_lockup_0_1
    flop   0      2         1       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.error_second$_SDFF_PP0_
    flop   0      3         0       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.data_word[2]$_DFF_P_
 
-Chains 0 to 5 have 1,281 flops and invert, chains 6 and 7 have 1,280 and do not.
+Chains 0 and 1 have 1,283 flops and chains 2 to 7 have 1,281, and all of them invert.
 
 Metal-only changes
 ------------------
 
-Release 1.2 carries spare cells, so that a late functional fix, or a fix after first silicon, can be made in metal
+The block carries spare cells, so that a late functional fix, or a fix after first silicon, can be made in metal
 alone and a top keeps the block's base layers. The plan's Spare cells section gives the contents of a cluster and
-why. Every standard cell has a complete cluster within 25 um, counted as the distance along x plus along y between
-cell centres (23.71 um at most in run r13).
+why. Release 1.2 had 36 full clusters, with a complete cluster within 25 um of every standard cell, counted as the
+distance along x plus along y between cell centres (23.71 um at most in run r13).
+
+Release 1.3 used 34 spares from eight clusters (c02, c03, c04, c05, c09, c10, c15 and c16): six flops and 28 gates.
+722 spares are left, in 28 full clusters and the unused cells of the eight. Those eight clusters sit in the north
+middle of the core, around the register slave and the grade unit, so the reach from a standard cell to the nearest
+full cluster is now 83.21 um at worst (``make spares`` with the change's list of used spares). A further change
+there takes its spares from the eight partly used clusters or from farther away.
 
 ``make handoff`` writes the spare list, ``vmg_spare_cells.txt``, from the final DEF once the spare check passes. A
-line gives the instance, its kind, cell, cluster, the lower left corner in um, the DEF orientation and the net on
-each input pin:
+line gives the instance, its kind, cell, cluster, the lower left corner in um, the DEF orientation, ``used`` or
+``free``, and the net on each input pin:
 
 .. code-block:: text
 
-   spare_c14_flop_0       flop   SDFHx1_ASAP7_75t_R   spare_c14     39.960    95.580 N  CLK=clknet_leaf_59__11913_ D=spare_c14_tie_lo SE=spare_c14_tie_lo SI=spare_c14_tie_lo
-   spare_c14_nand2_0      nand2  NAND2x1_ASAP7_75t_L  spare_c14     41.148    95.310 FS A=spare_c14_tie_lo B=spare_c14_tie_lo
+   spare_c14_flop_0       flop   SDFHx1_ASAP7_75t_R   spare_c14     39.960    95.580 N  free CLK=clknet_leaf_59__11913_ D=spare_c14_tie_lo SE=spare_c14_tie_lo SI=spare_c14_tie_lo
+   spare_c03_and2_0       and2   AND2x2_ASAP7_75t_L   spare_c03    128.574   137.430 FS used A=eco1_hresetn_6 B=eco1_hwdata31_6
 
 A change may add, cut and reroute signal wires on M2 to M7 and the vias V1 to V6 between them and onto the cells'
-M1 pins. It leaves alone every cell and everything below the pins (the base layers, V0 and M1), the supply grid
-(the M1 and M2 rails, the straps on M5 to M7 and the M8 and M9 mesh), the macros and the north pins on M5. Sign-off
-of such a change can hold this with a ``[frozen]`` table that keeps the base layers of the released layout.
+M1 pins, whose landing pads change the M1 mask too. It leaves alone every cell, V0, the supply grid (the M1 and M2
+rails, the straps on M5 to M7 and the M8 and M9 mesh), the macros and the north pins on M5. The change's sign-off
+level holds this with a ``[frozen]`` table that keeps the base layers, the clock tree and the pins of the released
+layout and the shapes on V7 to M9.
 
-A change connects a spare in four steps:
+Release 1.3 was made so, by ``make eco1`` on release 1.2's routed database:
 
-1. Pick the spares from the list, in the cluster nearest the logic that changes.
-2. Cut each input that the change uses off its cluster's tie net, at the via onto that pin, and route the new
-   signal to it. Inputs the change does not use stay tied.
-3. Route the spare's output to its new loads.
-4. A spare flop's clock pin is already on a leaf net of the core_clk tree. A flop on another clock (hclk, smp_clk
-   or a gated branch) has its clock pin moved to a leaf net of that tree. To keep full scan, the flop is stitched
-   into the nearest chain: one link is cut, the chain's previous output goes to the flop's SI and the flop's QN to
-   the next SI, and SE moves from the tie net to the scan_en net. That chain is then one flop longer, and the chain
-   description is written again from the new netlist. A new link that misses hold takes the cluster's BUFx4 or a
-   pair of its inverters (about 17 ps at the fast corner), and a flop whose links still miss stays off the chain,
-   recorded as untested.
-
-The flow's routed ECO step shows the mechanics on the database: an incremental global route around the edits,
-``odb::dbWire_destroy`` on every net whose pins changed, and a detailed route of those nets.
+1. ``flow/eco1_change.tcl`` picks the spares of each function in the cluster nearest the logic, cuts the inputs
+   it uses off the cluster's tie net and connects them, and connects the outputs. Inputs it does not use stay tied.
+2. A spare flop's clock pin is already on a leaf net of the core_clk tree. The three flops on hclk had their clock
+   pins moved to the nearest leaf of their registers' clock gates. The three on core_clk stay on their leaves, with
+   the load enable as a multiplexer in front of D.
+3. Each used flop is stitched into a chain between two registers of its clock domain: the previous register's QN
+   goes to its SI, its QN to the next register's SI, and SE moves from the tie net to that register's scan enable
+   net, keeping the chains as even as the clock domains allow. A new link that missed hold took the cluster's BUFx4.
+   The chain description is written again from the new netlist.
+4. The nets whose pins changed lose their wires. ``flow/eco1_route.tcl`` routes them in a design read from DEF in
+   which every other wire is a special wire, which the router can neither move nor rip up, and
+   ``flow/eco1_splice.py`` puts their new wires into the changed DEF, whose every other line stays as it was.
 
 Resets
 ------

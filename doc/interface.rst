@@ -226,10 +226,10 @@ bin still follows its own definition, so the bins no longer add up.
 
 The grade is rewrite when unsat_final is not zero or bin0 exceeds the rewrite threshold. Otherwise it is marginal
 when bin0 + bin1 exceeds the marginal threshold, or when second_pass_marginal is 1 in the set that graded the
-codeword and the decoder ran a second pass (record bit 2). Otherwise it is good. For example, a codeword that needed a
-second pass, ended with every check satisfied and has bins below both thresholds is good with second_pass_marginal
-at 0 and marginal with it at 1, while one whose checks stay unsatisfied is rewrite either way. With second_pass_marginal at 0 every record is exactly
-as in release 1.2.
+codeword and the decoder ran a second pass (record bit 2). Otherwise it is good. For example, a codeword that needed
+a second pass, ended with every check satisfied and has bins below both thresholds is good with second_pass_marginal
+at 0 and marginal with it at 1, while one whose checks stay unsatisfied is rewrite either way. With
+second_pass_marginal at 0 every record is exactly as in release 1.2.
 
 Registers
 ---------

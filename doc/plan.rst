@@ -162,6 +162,15 @@ get no hold repair. scan_en is then timed as a test input of core_clk, at its 44
 gate's test enable. The sign-off modes hold both by case analysis, and the sign-off timer still times the registers
 behind gates held open in shift.
 
+The root multiplexers are written behaviourally in ``vmg_clock_mux``, and synthesis mapped each to an OA222x2 in
+SLVT. Every worst path of release 1.2 passes the core root's copy, which is the first cell of every core register's
+clock, so its delay at each corner sets the tree's insertion and it can change with any resynthesis. At the next
+change of the RTL the wrapper instantiates the cell itself, kept from resizing: AO22x2 in LVT, with the select and
+its complement from an LVT inverter. LVT is the threshold of the tree's buffers, so the root tracks the tree from
+corner to corner, where SLVT's delay spreads most. AO22 has two series devices in each stack against OA222's three
+and no unused inputs to tie, and its rise and fall delays match more closely. Release 1.3 is metal only and keeps
+the OA222 cells.
+
 Floorplan
 ---------
 
@@ -640,7 +649,7 @@ rule, so a rewrite codeword stays rewrite, and with the bit at 0 the term is 0 a
 Spare cells
 ~~~~~~~~~~~
 
-Six spare flops and 24 spare gates carry the change, from eight clusters. Distances are from the flop to the centre
+Six spare flops and 28 spare gates carry the change, from eight clusters. Distances are from the flop to the centre
 of the registers it joins, along x plus along y.
 
 .. list-table::
@@ -651,15 +660,17 @@ of the registers it joins, along x plus along y.
      - cluster, distance
    * - staged bit, write path
      - flop; AND2 of hresetn and hwdata[31]; hwdata[31] through a BUFx4, two INVx2 and two NAND2 with joined inputs
-       beside the port and a BUFx4 at the flop; hresetn through two INVx2 and two NAND2 with joined inputs
-     - c03 (flop, AND2, BUFx4, inverters, NAND2), c04 (port buffer, inverters, NAND2), 10 um from the THRESH
-       registers
+       beside the port and a BUFx4 at the flop; hresetn through two INVx2, two NAND2 and two NOR2 with joined
+       inputs
+     - c03 (flop, AND2, BUFx4, inverters, NAND2, NOR2), c04 (port buffer, inverters, NAND2), 10 um from the
+       THRESH registers
    * - read-back
      - NOR2 of the THRESH read select (low in a THRESH read) and the staged flop's QN; BUFx4 as hrdata[31]'s port
        buffer
      - c04 (NOR2), c05 (BUFx4)
    * - committed bit
-     - flop; NOR2 of the inverted hresetn and the staged QN
+     - flop; NOR2 of the inverted hresetn, taken after the first inverter of the staged flop's reset delay, and
+       the staged QN
      - c10, 32 um from the committed set
    * - held bit
      - flop; INVx2 of the committed QN
@@ -675,13 +686,13 @@ of the registers it joins, along x plus along y.
        rewrite, OR2 into rec_data[0]'s D
      - c02
    * - scan link mend
-     - BUFx4 in the link from copy 1 to the record register
+     - BUFx4 in copy 1's outgoing scan link
      - c02
 
 The read select and rewrite need no gates of their own: the select is the OR3 term that already gates
 rewrite[11] onto hrdata[27], and rewrite is the net on rec_data[1]'s D. The far copies cost only wire: the hclk
 copies have 5 ns, and the longest new core path, from the slot copies through the grade term to rec_data[0], keeps
-+161 ps of setup at the slow corner.
++160.8 ps of setup at the slow corner.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -712,28 +723,32 @@ and the change's have 1,281 to 1,283: chains 0 and 1 take two flops each and the
 shift of a pattern grows by two cycles. The chain description is then traced again from the changed netlist, and
 the scan shift run shifts every chain with the six flops in it.
 
-The link from slot copy 1 into the record register was the one new scan link that missed the hold margin at the
-fast corner in the first layout of the change (+7.4 ps), because its next register sits on the later record gate
-branch. It takes cluster c02's BUFx4.
+In the first layout of the change, the link from slot copy 1 into the record register missed the hold margin at the
+fast corner (+7.4 ps), because that register sits on the later record gate branch, so copy 1's outgoing link takes
+cluster c02's BUFx4. With the chains kept even, that link now goes to a detector register on chain 1 and keeps
++21.4 ps with the buffer. Every new link keeps at least +19.5 ps of hold at the fast corner (``make change-paths``).
 
 The new input paths need delay of their own. The staged flop is clocked late through the THRESH gate, and hwdata[31]
 and hresetn reach it from the ports. Without delay the hold budget of hwdata[31] missed by 12 ps at the fast corner,
-and hresetn kept only +3.7 ps in shift mode. Spare inverters and NAND2 gates with joined inputs give both the delay
-they need (the table above). ``make change-paths`` reports the worst setup and hold slack through every pin that the
-change connected, and fails on hold below the flow's repair margin of 15 ps.
+and hresetn kept only +3.7 ps in shift mode. Spare inverters, and NAND2 and NOR2 gates with joined inputs, give both
+the delay they need (the table above). The staged flop then also stopped setting the hand-off model's hold check of
+hresetn, which had lain 10.7 ps below flat timing at the slow corner. ``make change-paths`` reports the worst setup
+and hold slack through every pin that the change connected, and fails on hold below the flow's repair margin of
+15 ps.
 
 Routing
 ~~~~~~~
 
 The router's own incremental mode would also rip up and move neighbouring wires and the clock trunks, which a
 metal-only change must not do. The change is routed in a scratch design instead. ``flow/eco1_change.tcl`` changes
-the connections on release 1.2's database and removes the wires of every net whose pins changed (67 nets). It writes
+the connections on release 1.2's database and removes the wires of every net whose pins changed (70 nets). It writes
 a DEF. ``flow/eco1_route.tcl`` reads that DEF and turns every other routed net into a special net whose wires are
-the same shapes (segments and vias). The router can neither move nor rip up special wires, so it routes the 67 nets
-around them. ``flow/eco1_splice.py`` then copies the routed entries of those 67 nets into the changed DEF, whose
+the same shapes (segments and vias). The router can neither move nor rip up special wires, so it routes the 70 nets
+around them. ``flow/eco1_splice.py`` then copies the routed entries of those 70 nets into the changed DEF, whose
 every other line stays as it was, and the flow's final report and GDS steps run on the result. The touched nets are
-the new nets, the nets that gained or lost a pin (the enables, the scan links, hresetn's branches, the three
-clock leaves on each side, the tie nets of the eight clusters, hrdata[31] and hwdata[31]) and nothing else.
+the new nets, the nets that gained or lost a pin (the enables, the scan links and scan enables, hresetn's buffered
+net, the THRESH read select, the grade and second-pass nets, the three clock leaves on each side, the tie nets of
+the eight clusters, hrdata[31] and hwdata[31]) and nothing else.
 
 What stays frozen
 ~~~~~~~~~~~~~~~~~
@@ -775,8 +790,8 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 9ac3d90, the last change that a sign-off run called for (the FIFO's request
-synchronizer, run r04). From then on an RTL change needs a reason from a report, a review or a failing test.
-Release 1.1 changed it only for the clock gating that the specification asks for, and each of those commits says
-so. Release 1.2 left it unchanged: the spare cells and the hold fixes are the flow's. The
-outline frozen with it is a die of 221.184 x 139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized
-for 53% starting utilization.
+synchronizer, run r04). From then on an RTL change needs a reason from a report, a review or a failing test. Release
+1.1 changed it only for the clock gating that the specification asks for, and each of those commits says so. Release
+1.2 left it unchanged: the spare cells and the hold fixes are the flow's. Release 1.3 leaves it unchanged too, and
+its change is a patch applied to a copy (section Release 1.3 above). The outline frozen with it is a die of 221.184 x
+139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized for 53% starting utilization.

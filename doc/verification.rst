@@ -51,7 +51,8 @@ reset. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog bound
    * - slow_channel
      - sample clock slightly below 225 MHz, so each slot starts while the previous lane is still flushing
 
-All ten runs take about 4 s in Verilator. The sign-off command runs them, with coverage and mutants. On the gated
+All ten runs take about 4 s in Verilator, and the twelve of release 1.3's patched bench (section Release 1.3)
+about 9 s. The sign-off command runs them, with coverage and mutants. On the gated
 RTL of release 1.1, from its first landing in run r09, coverage is 99.7% of lines and 98.4% of branches (release
 1.0: 99.7% and 98.6%).
 
@@ -225,6 +226,81 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
      - the placed or routed netlist, or with ``EQUIVALENCE_NETLIST`` the synthesis netlist, equal to the RTL in
        functional mode
      - a netlist with an output inverted, and one with an XOR changed to XNOR
+   * - ``make base-layout``
+     - release 1.2's final DEF, rebuilt by make, equal to run r13's by its checksum
+     - a copy with one component turned
+   * - ``scripts/check_spares.tcl`` with ``SPARE_USED``
+     - each listed spare connected (no input left on the tie net, an output in use), what is left by kind and
+       cluster, and the reach to full clusters as a figure
+     - a list that names an unused NAND2
+   * - ``scripts/report_change_paths.tcl`` (``make change-paths``)
+     - the worst setup at SS and hold at FF through every pin that the change connected, in both modes, on
+       sign-off's parasitics, with hold at least the flow's 15 ps repair margin
+     - parasitics of an earlier layout of the change (14 drivers partly annotated), and the margin raised to 25 ps
+   * - ``flow/compare_lef.py``
+     - release 1.3's abstract has release 1.2's outline, and every pin its direction, use and shapes
+     - an abstract with hwdata[31] moved by 40 nm
+   * - ``flow/check_liberty_pins.py``
+     - the timing model of each corner has hwdata[31]'s setup and hold checks and hrdata[31]'s arc against hclk
+     - release 1.2's model
+   * - ``make eco1-masks`` (``flow/report_masks.py``)
+     - the layers whose shapes the change altered, from the frozen check run with every layer listed, and an item
+       for every layer
+     - a report that has no item for two of the layers
+
+Release 1.3
+-----------
+
+The testbench, the RTL and the model stay as released, so release 1.2's level is verified exactly as before.
+Release 1.3's changes to them are patches in ``eco/`` that make applies to a copy in ``build/eco1/src``, and the
+level ``vmg_eco1`` runs the patched bench. The patched model grades with the new bit, and its self-tests gain one
+for the rule. No case file changes: every case is graded with the bit at 0, and the bench grades each case record
+again for the bit of its generation with the rule of the specification's Records section, after checking at start
+that its rule gives all 141 case records back with the bit at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - registers (extended)
+     - THRESH reads back bit 31 alone and with the other fields; bit 31 reads 0 at the other seven addresses while
+       THRESH holds 1; writes with hwdata[31] set to other registers, with an error, idle or deselected leave it
+       alone; a write and read back to back
+   * - workload (extended)
+     - the sustained workload with the bit committed at 1, every record exact, still 2,048 cycles a pair
+   * - second_pass_marginal
+     - a staged bit changes nothing until COMMIT; with it committed, 8 codewords turn from good to marginal after a
+       second pass, 5 rewrites with a second pass stay rewrite, 4 one-pass good codewords stay good; sets without
+       the bit grade as in release 1.2; the bit toggled by 8 COMMITs while pairs stream, each generation's records
+       matching its own bit and both records of a pair one generation; a COMMIT held while pending keeps the bit of
+       its own write, in both directions
+   * - marginal_resets
+     - hresetn alone in traffic with the bit committed: later records are generation 0 with the bit at 0, and a
+       THRESH read in the first hclk cycle after hresetn rises gives the reset value; a THRESH write and read of
+       bit 31 in that first cycle; core_rst_n alone in traffic: the core takes the committed set again, with the bit;
+       a COMMIT while core_rst_n is asserted
+
+Every COMMIT of the patched bench also writes hwdata[31] opposite to the staged bit, so a slave that took bit 31 at
+COMMIT would fail every run. On the patched RTL all twelve runs pass (sign-off's bench), with 99.75% of lines and
+98.41% of branches covered. The mutant draw caught 26 of 30 mutants over all modules and 16 of 20 in control logic,
+with the survivors of release 1.1's table above. No drawn mutant fell in the changed logic, so nine faults were
+written by hand into copies of the changed RTL, and the bench fails on each: the grade reading the live committed
+bit instead of the slot's copy, hrdata[31] driven at every address, hwdata[31] written at every address, hresetn
+clearing neither the staged nor the committed bit (two faults), the resend after core_rst_n dropping the bit, a held
+COMMIT taking the staged bit when it is sent, the bit overriding rewrite, and the bit applied without a second pass.
+The held-COMMIT fault passed the first version of the test, which now stages the bit again in the cycle after the
+second COMMIT.
+
+On release 1.2's RTL with only the bench patched, four runs fail: registers (THRESH reads 0x0fff0fff where
+0x8fff0fff is due), workload (a second-pass codeword graded good where marginal is due), second_pass_marginal and
+marginal_resets, while the other eight pass. ``make eco1-bench-base`` repeats this on the final netlists of both
+releases, built with the kit's cells from Liberty: every run it makes passes on release 1.3's netlist, and on
+release 1.2's the offset run passes while the runs that test the bit fail.
+
+Sign-off runs the patched bench on the changed RTL, on the netlist synthesized from it and on the change's final
+netlist (its gate-level check). Its equivalence check proves the change's final netlist equal to that synthesis, and
+its RTL check proves it equal to the changed RTL.
 
 Known weaknesses
 ----------------
@@ -270,3 +346,35 @@ Known weaknesses
 * The scan shift run reads every flop that the chain description lists, with a pattern window that no other
   position of the same chain sees, so a swap within a chain is always caught. A swap between two chains is very
   likely but not certain to be caught.
+* Release 1.3's bench cannot see when a slot starts, so "the bit takes effect only from the next slot" rests on the
+  2,048-cycle rule and on each generation's records matching that generation's own bit. A fault that gave a slot
+  the new set when the COMMIT lands in roughly the first 550 cycles of that slot would pass.
+* The bench cannot force a COMMIT to be held: it relies on the first transfer taking a few hclk cycles, since the
+  specification gives no least time for pending.
+* No case holds a codeword that needed a second pass, ended with every check satisfied and is rewrite by bin0
+  alone, so "stays rewrite" is shown only with unsat_final above zero. Covering it needs a new case file.
+* Our own equivalence run does not decide release 1.3's routed netlist. Against the changed RTL it found no
+  relation between the registers within 300 s, nor within 1,800 s with the spare flops renamed after the registers
+  they stand for and both synthesis runs' stages as hints; against the changed synthesis netlist, register by
+  register with clock gates taken as enables, it was still undecided after 600 s. The routed netlist keeps release
+  1.2's synthesis, so neither run's stages lead to it. ``make signoff`` therefore runs ours only on the changed
+  synthesis netlist, which passes, and the routed netlist rests on sign-off's equiv check (against that synthesis)
+  and rtl check (against the changed RTL), which both pass.
+* ``make clock-gating`` leaves the six used spare flops out, because they carry no register name of the RTL. Each
+  is a single bit, so none can form a bank of 8 bits.
+* ``make change-paths`` times the change's pins in the project's own session, with the block's constraints on
+  sign-off's parasitics. Its figures are not sign-off's and can differ from them by a few ps.
+* Release 1.3's chains are 1,281 to 1,283 flops long, where release 1.2's were within one flop: the three hclk flops
+  can only join the two chains that hold the hclk registers, because the spares hold no lockup latch. A pattern
+  takes two more shift cycles.
+* With release 1.3's 32 spares used, the eight clusters around the register slave and the grade unit are no longer
+  full, and a standard cell can lie 83.21 um from the nearest full cluster.
+* On every worst path of run r13 the core_clk root passes an OA222x2 SLVT gate (``_43831_``), which synthesis chose
+  for the clock multiplexer wrapper, and hclk's root another (``_45564_``). The plan's Clocks and modes section says
+  which cell the multiplexers must be at the next change of the RTL; release 1.3 is metal only and keeps them.
+* Of release 1.2's 2,445 hold buffers, 166 lie on no path that functional mode times for hold at the fast corner.
+  144 of them sit on paths that shift mode times (worst +25.1 ps there), so they serve scan shift. The other 22
+  lie on scan_en's tree to the scan enables of hclk and smp_clk registers: both sign-off modes hold scan_en
+  constant, so no sign-off path times them, while the flow's constraints leave scan_en free and repaired its hold
+  for the switch between shift and capture. They are kept for that switch, which sign-off does not judge
+  (``make hold-classes`` with ``HOLD_SDC`` of each mode and ``HOLD_UNTIMED``, run r15).
