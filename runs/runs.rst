@@ -176,3 +176,27 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 47,929
      - 7,671
      - :doc:`r14_release_1_2`
+   * - r15
+     - 426e7cc
+     - release 1.3's change in metal on release 1.2's layout: SIGNOFF PASS at level vmg_eco1, with the figures
+       recorded
+     - +125.6
+     - 0
+     - +17.2
+     - 0 (70 nets routed)
+     - 0
+     - 47,929
+     - 7,671
+     - :doc:`r15_release_1_3_change`
+   * - r16
+     - 28139c2
+     - release 1.3 from a clean checkout: SIGNOFF PASS under the release bars at both levels, every own script and
+       the hand-off checks passed
+     - +125.6
+     - 0
+     - +17.2
+     - 0 (70 nets routed)
+     - 0
+     - 47,929
+     - 7,671
+     - :doc:`r16_release_1_3`
