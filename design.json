@@ -98,7 +98,9 @@
       "+test=second_pass",
       "+test=registers",
       "+test=review",
-      "+test=slow_channel"
+      "+test=slow_channel",
+      "+test=second_pass_marginal",
+      "+test=marginal_resets"
     ],
     "timescale": "1ns/1ps"
   },

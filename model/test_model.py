@@ -256,6 +256,22 @@ def test_grade_thresholds_are_strict():
     assert (fields["grade"], fields["second_pass"], fields["unsat_first"], fields["unsat_final"]) == (2, 1, 5, 1)
 
 
+def test_second_pass_marginal():
+    plain = Settings()
+    marked = Settings(second_pass_marginal=1)
+    clean = np.full(BITS, 127)
+    assert grade(Decoded([3, 0], True, clean), plain)["grade"] == 0
+    assert grade(Decoded([3, 0], True, clean), marked)["grade"] == 1
+    assert grade(Decoded([0], False, clean), marked)["grade"] == 0
+    assert grade(Decoded([5, 1], True, clean), marked)["grade"] == 2
+    posterior = np.full(BITS, 127)
+    posterior[:257] = 7
+    assert grade(Decoded([3, 0], True, posterior), marked)["grade"] == 2
+    posterior[256] = 100
+    assert grade(Decoded([3, 0], True, posterior), plain)["grade"] == 1
+    assert grade(Decoded([3, 0], True, posterior), marked)["grade"] == 1
+
+
 def test_record_packing_round_trip():
     rng = np.random.default_rng(18)
     for _ in range(100):
@@ -274,6 +290,9 @@ def test_record_packing_round_trip():
 def test_settings_registers():
     assert Settings().registers() == [0x3E060E08, 0x1, 0x00301808, 0x01000040]
     settings = Settings((-32, 31, 0, -1), 7, (0, 127, 64), 4095, 0)
+    assert Settings.from_registers(settings.registers()) == settings
+    settings = Settings(marginal=96, rewrite=32, second_pass_marginal=1)
+    assert settings.registers()[3] == 0x80200060
     assert Settings.from_registers(settings.registers()) == settings
 
 

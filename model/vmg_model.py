@@ -29,6 +29,7 @@ class Settings:
     edges: tuple = (8, 24, 48)
     marginal: int = 64
     rewrite: int = 256
+    second_pass_marginal: int = 0
 
     def registers(self):
         """Register words in the order TAPS, OFFSET, BINS, THRESH."""
@@ -38,14 +39,14 @@ class Settings:
         bins = 0
         for i, edge in enumerate(self.edges):
             bins |= (edge & 127) << (8 * i)
-        thresh = (self.marginal & 0xFFF) | ((self.rewrite & 0xFFF) << 16)
+        thresh = (self.marginal & 0xFFF) | ((self.rewrite & 0xFFF) << 16) | ((self.second_pass_marginal & 1) << 31)
         return [taps, self.offset & 7, bins, thresh]
 
     @staticmethod
     def from_registers(words):
         taps = tuple(signed((words[0] >> (8 * i)) & 63, 6) for i in range(4))
         edges = tuple((words[2] >> (8 * i)) & 127 for i in range(3))
-        return Settings(taps, words[1] & 7, edges, words[3] & 0xFFF, (words[3] >> 16) & 0xFFF)
+        return Settings(taps, words[1] & 7, edges, words[3] & 0xFFF, (words[3] >> 16) & 0xFFF, (words[3] >> 31) & 1)
 
 
 def signed(value, width):
@@ -305,7 +306,7 @@ def grade(decoded, settings):
     unsat_final = decoded.unsat[-1]
     if unsat_final != 0 or bins[0] > settings.rewrite:
         value = REWRITE
-    elif bins[0] + bins[1] > settings.marginal:
+    elif bins[0] + bins[1] > settings.marginal or (settings.second_pass_marginal and decoded.second_pass):
         value = MARGINAL
     else:
         value = GOOD

@@ -90,6 +90,7 @@ module ahb_regs (
   logic [6:0]        edge3;
   logic [11:0]       marginal;
   logic [11:0]       rewrite;
+  logic              second_pass_marginal;
 
   // one clock gate per register address
   logic taps_enable;
@@ -166,9 +167,11 @@ module ahb_regs (
     if (!hresetn) begin
       marginal <= SETTINGS_RESET.marginal;
       rewrite <= SETTINGS_RESET.rewrite;
+      second_pass_marginal <= SETTINGS_RESET.second_pass_marginal;
     end else begin
       marginal <= hwdata[11:0];
       rewrite <= hwdata[27:16];
+      second_pass_marginal <= hwdata[31];
     end
   end
 
@@ -186,6 +189,7 @@ module ahb_regs (
     staged.edge3 = edge3;
     staged.marginal = marginal;
     staged.rewrite = rewrite;
+    staged.second_pass_marginal = second_pass_marginal;
   end
 
   // read data
@@ -197,7 +201,7 @@ module ahb_regs (
         WORD_TAPS:   hrdata = {2'd0, tap3, 2'd0, tap2, 2'd0, tap1, 2'd0, tap0};
         WORD_OFFSET: hrdata = {29'd0, offset};
         WORD_BINS:   hrdata = {9'd0, edge3, 1'b0, edge2, 1'b0, edge1};
-        WORD_THRESH: hrdata = {4'd0, rewrite, 4'd0, marginal};
+        WORD_THRESH: hrdata = {second_pass_marginal, 3'd0, rewrite, 4'd0, marginal};
         WORD_STATUS: hrdata = {22'd0, status_core_ready, status_pending, 1'b0, status_generation};
         WORD_GRADED: hrdata = {8'd0, graded_framing_errors, graded_records};
         default:     hrdata = 32'd0;

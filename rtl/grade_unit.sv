@@ -206,7 +206,7 @@ module grade_unit (
 
   assign low_bins = {1'b0, bin_count[0]} + {1'b0, bin_count[1]};
   assign rewrite = (unsat_final != 8'd0) || (bin_count[0] > settings.rewrite);
-  assign marginal = low_bins > {1'b0, settings.marginal};
+  assign marginal = (low_bins > {1'b0, settings.marginal}) || (settings.second_pass_marginal && second_pass);
   assign grade = rewrite ? 2'd2 : (marginal ? 2'd1 : 2'd0);
 
   // sequence numbers, one per half

@@ -5,6 +5,7 @@ package vmg_pkg;
 
   // one committed set of settings, carried with a slot
   typedef struct packed {
+    logic              second_pass_marginal;
     logic [6:0]        generation;
     logic signed [5:0] tap3;
     logic signed [5:0] tap2;
@@ -19,6 +20,7 @@ package vmg_pkg;
   } settings_t;
 
   localparam settings_t SETTINGS_RESET = '{
+    second_pass_marginal: 1'b0,
     generation: 7'd0,
     tap3:       -6'sd2,
     tap2:       6'sd6,

@@ -46,13 +46,8 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another; transparent only in shift"
 
 [[allow]]
-what = "constant_output"
-names = ["hrdata[31]"]
-reason = "no register has a bit 31: the ID word is 0x564D4701 and every setting field ends at bit 29 or below"
-
-[[allow]]
 what = "unread_input"
-names = ["htrans[0]", "hwdata[15]", "hwdata[30]", "hwdata[31]"]
+names = ["htrans[0]", "hwdata[15]", "hwdata[30]"]
 reason = "the slave has no wait states, so SEQ and NONSEQ are taken alike, and no register field uses these data bits"
 
 # Clock-domain crossings

@@ -21,7 +21,8 @@ package vmg_tb_pkg;
   localparam logic [31:0] TAPS_MASK = 32'h3F3F_3F3F;
   localparam logic [31:0] OFFSET_MASK = 32'h0000_0007;
   localparam logic [31:0] BINS_MASK = 32'h007F_7F7F;
-  localparam logic [31:0] THRESH_MASK = 32'h0FFF_0FFF;
+  localparam logic [31:0] THRESH_MASK = 32'h8FFF_0FFF;
+  localparam int THRESH_SECOND_PASS_MARGINAL = 31;
 
   // STATUS fields
   localparam int STATUS_PENDING = 8;
@@ -88,13 +89,33 @@ package vmg_tb_pkg;
   typedef struct packed {
     logic [6:0]  generation;
     logic [7:0]  set;
+    logic        second_pass_marginal;
     logic [63:0] issue_cycle;
     logic [63:0] done_cycle;
   } commit_t;
 
   // records
+  localparam logic [1:0] GRADE_GOOD = 2'd0;
+  localparam logic [1:0] GRADE_MARGINAL = 2'd1;
+  localparam logic [1:0] GRADE_REWRITE = 2'd2;
+
   function automatic logic [6:0] record_generation(logic [95:0] record);
     return record[95:89];
+  endfunction
+
+  // Grade of a record from its own counts and the thresholds of the set that graded it
+  function automatic logic [1:0] record_grade(logic [95:0] record, logic [31:0] thresh);
+    int unsat_final;
+    int bin0;
+    int bin1;
+    unsat_final = int'(record[24:17]);
+    bin0 = int'(record[36:25]);
+    bin1 = int'(record[48:37]);
+    if (unsat_final != 0 || bin0 > int'(thresh[27:16]))
+      return GRADE_REWRITE;
+    if (bin0 + bin1 > int'(thresh[11:0]) || (thresh[THRESH_SECOND_PASS_MARGINAL] && record[2]))
+      return GRADE_MARGINAL;
+    return GRADE_GOOD;
   endfunction
 
   function automatic logic [95:0] fill_record(logic [95:0] graded, logic [4:0] track, logic [15:0] sequence_number,

@@ -16,7 +16,12 @@ module vmg_tb_scoreboard (
   timeprecision 1ps;
   import vmg_tb_pkg::*;
 
+  // A set's records reach the output no sooner than one slot after the set reaches the core, because the core takes
+  // its copy at a slot start and detection alone takes the whole slot.
+  localparam int SLOT_CYCLES = 2048;
+
   logic [95:0] graded [CASES * CASE_CODEWORDS * SETS];
+  logic [31:0] settings [4 * SETS];
 
   int errors = 0;
   bit checking = 0;
@@ -38,6 +43,7 @@ module vmg_tb_scoreboard (
   int dropped = 0;
   int skipped = 0;
   int second_pass_records = 0;
+  int grades [3][2] = '{'{0, 0}, '{0, 0}, '{0, 0}};
   bit keep_complete = 0;
   int bound_cycles = 0;
   bit check_pairs = 0;
@@ -54,8 +60,10 @@ module vmg_tb_scoreboard (
     commit_t initial_set;
     for (int c = 0; c < CASES; c++)
       $readmemh($sformatf("%s/%s_expect.hex", CASES_DIRECTORY, case_name(c)), graded, c * CASE_CODEWORDS * SETS);
+    $readmemh($sformatf("%s/settings.hex", CASES_DIRECTORY), settings);
     initial_set.generation = '0;
     initial_set.set = '0;
+    initial_set.second_pass_marginal = 0;
     initial_set.issue_cycle = '0;
     initial_set.done_cycle = '0;
     commits.push_back(initial_set);
@@ -66,9 +74,28 @@ module vmg_tb_scoreboard (
     $display("ERROR %0.3f ns: records: %s", $realtime, message);
   endtask
 
-  function automatic logic [95:0] graded_record(expected_t entry, int set);
-    return graded[(entry.sample_case * CASE_CODEWORDS + entry.index) * SETS + set];
+  // The cases hold the records with second_pass_marginal at 0, so the grade is worked out again for the committed bit.
+  function automatic logic [95:0] graded_record(expected_t entry, int set, logic second_pass_marginal);
+    logic [95:0] record;
+    logic [31:0] thresh;
+    record = graded[(entry.sample_case * CASE_CODEWORDS + entry.index) * SETS + set];
+    thresh = settings[4 * set + 3];
+    thresh[THRESH_SECOND_PASS_MARGINAL] = second_pass_marginal;
+    record[1:0] = record_grade(record, thresh);
+    return record;
   endfunction
+
+  // The grade rule of the testbench must give every record of the cases with the bit at 0.
+  task automatic check_case_grades(int sample_case, int count);
+    logic [95:0] record;
+    for (int n = 0; n < count; n++)
+      for (int set = 0; set < SETS; set++) begin
+        record = graded[(sample_case * CASE_CODEWORDS + n) * SETS + set];
+        assert (record_grade(record, settings[4 * set + 3]) == record[1:0])
+        else fail($sformatf("case %s codeword %0d set %0d: grade %0d, the rule gives %0d", case_name(sample_case), n,
+                            set, record[1:0], record_grade(record, settings[4 * set + 3])));
+      end
+  endtask
 
   // Codewords
   task automatic declare(codeword_t codeword);
@@ -137,10 +164,11 @@ module vmg_tb_scoreboard (
   endtask
 
   // Settings generations
-  task automatic commit_issued(logic [6:0] generation, int set);
+  task automatic commit_issued(logic [6:0] generation, int set, logic second_pass_marginal = 0);
     commit_t entry;
     entry.generation = generation;
     entry.set = 8'(set);
+    entry.second_pass_marginal = second_pass_marginal;
     entry.issue_cycle = cycle;
     entry.done_cycle = 64'hFFFF_FFFF_FFFF_FFFF;
     commits.push_back(entry);
@@ -155,8 +183,8 @@ module vmg_tb_scoreboard (
       end
   endtask
 
-  // A generation fits a codeword when its commit was issued before the record and no later commit had reached the
-  // core before the codeword was complete, since the slot takes its copy after that. Returns the settings set, -1
+  // A generation fits a codeword when its commit was issued at least a slot before the record and no later commit had
+  // reached the core before the codeword was complete, since the slot takes its copy after that. Returns the set, -1
   // when no commit allows the generation, or -2 with the record that the newest allowed commit would give.
   function automatic int settings_set(expected_t entry, logic [95:0] record, int half, output logic [95:0] wanted);
     logic [6:0] generation;
@@ -166,12 +194,12 @@ module vmg_tb_scoreboard (
     result = -1;
     wanted = '0;
     for (int i = commits.size() - 1; i >= 0; i--) begin
-      if (commits[i].generation != generation || commits[i].issue_cycle > cycle)
+      if (commits[i].generation != generation || commits[i].issue_cycle + SLOT_CYCLES > cycle)
         continue;
       if (i + 1 < commits.size() && commits[i + 1].done_cycle <= entry.complete_cycle)
         continue;
-      candidate = fill_record(graded_record(entry, commits[i].set), entry.track, 16'(sequence_number[half]),
-                              generation);
+      candidate = fill_record(graded_record(entry, commits[i].set, commits[i].second_pass_marginal), entry.track,
+                              16'(sequence_number[half]), generation);
       if (candidate == record) begin
         wanted = candidate;
         return int'(commits[i].set);
@@ -204,6 +232,8 @@ module vmg_tb_scoreboard (
         last_record[entry.id] = record;
         if (record[2])
           second_pass_records++;
+        if (record[1:0] < 3)
+          grades[record[1:0]][record[2]]++;
         if (check_pairs && half == 1 && entry.pair >= 0) begin
           assert (previous_half == 0 && entry.pair == previous_pair)
           else fail($sformatf("record of half 1 of pair %0d does not follow the one of half 0", entry.pair));
