@@ -1,6 +1,6 @@
 -f rtl/files.f
 -f macros/files.f
-tb/cells/ICGx1_ASAP7_75t_R.sv
+-f tb/cells/files.f
 tb/vmg_tb_pkg.sv
 tb/vmg_tb_source.sv
 tb/vmg_tb_ahb.sv

@@ -16,8 +16,8 @@ gate-mutants:
 	@mkdir -p $(GATING_DIR)
 	@$(PYTHON) tests/gating/make_mutants.py --files $(FILE_LIST) --extra tests/gating/extra_mutants.txt \
 		--out $(GATING_DIR)/copy
-	@$(call GATE_MUTANT_BUILD,$(GATING_DIR)/obj,-f $(GATING_DIR)/copy/files.f -f macros/files.f \
-		tb/cells/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES)) > $(GATING_DIR)/build.log 2>&1 \
+	@$(call GATE_MUTANT_BUILD,$(GATING_DIR)/obj,-f $(GATING_DIR)/copy/files.f -f macros/files.f -f tb/cells/files.f \
+		$(BENCH_FILES)) > $(GATING_DIR)/build.log 2>&1 \
 		|| { tail -20 $(GATING_DIR)/build.log; echo "gate-mutants: FAIL the testbench did not build"; false; }
 	@$(PYTHON) tests/gating/run_mutants.py --sim $(GATING_DIR)/obj/sim --gates $(GATING_DIR)/copy/gates.tsv \
 		--extra $(GATING_DIR)/copy/extra.tsv --equivalent tests/gating/equivalent.txt --bounds tests/gating/activity.txt \

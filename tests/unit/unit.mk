@@ -4,7 +4,7 @@ unit_default_goal := $(.DEFAULT_GOAL)
 
 UNIT_DIR = build/unit
 UNIT_TIMEOUT ?= 600
-UNIT_SOURCES := $(shell cat rtl/files.f macros/files.f) tb/cells/ICGx1_ASAP7_75t_R.sv
+UNIT_SOURCES := $(shell cat rtl/files.f macros/files.f tb/cells/files.f)
 
 # One compile job each, so that make -j4 keeps to four cores
 UNIT_VERILATOR = verilator --binary --timing --assert -j 1 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style
