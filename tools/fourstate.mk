@@ -16,8 +16,8 @@ fourstate:
 	@mkdir -p $(FOURSTATE_DIR)
 	@start=$$(date +%s%N); \
 	log=$(FOURSTATE_DIR)/fourstate.log; \
-	timeout $(FOURSTATE_TIMEOUT) $(FOURSTATE_SIM) -f $(FOURSTATE_RTL) -f macros/files.f \
-		tb/cells/ICGx1_ASAP7_75t_R.sv tests/fourstate/vmg_fourstate_tb.sv --top vmg_fourstate_tb > $$log 2>&1; \
+	timeout $(FOURSTATE_TIMEOUT) $(FOURSTATE_SIM) -f $(FOURSTATE_RTL) -f macros/files.f -f tb/cells/files.f \
+		tests/fourstate/vmg_fourstate_tb.sv --top vmg_fourstate_tb > $$log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 124 ]; then \
 		result="FAIL (time-out after $(FOURSTATE_TIMEOUT) s, see $$log)"; \
