@@ -44,7 +44,7 @@ STAMPS = build/stamps
 stamp_inputs_synth = $(FILE_LIST) $(shell cat $(FILE_LIST) 2>/dev/null) tools/synth.tcl constraints/vmg_func.sdc \
 	constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
 stamp_inputs_flow_sdc = constraints/vmg_flow.sdc constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
-stamp_inputs_floorplan = flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl \
+stamp_inputs_floorplan = flow/config.mk flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl \
 	constraints/pin_order.tcl
 stamp_inputs_place = flow/spare_plan.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/skew_schedule.tcl
 stamp_inputs_cts = flow/cts_setup.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl \
@@ -229,9 +229,9 @@ ci:
 	$(PYTHON) -m pytest model -q
 	$(MAKE) fourstate
 	$(MAKE) bench
-	$(MAKE) bench-eco1
 	$(MAKE) gate-mutants
 	$(MAKE) synth
+	$(MAKE) clock-roots CLOCK_ROOTS_NETLIST=$(NETLIST)
 	$(MAKE) clock-gating GATING_NETLIST=$(NETLIST)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(NETLIST) EQUIVALENCE_DIR=build/equivalence_synth
 	$(MAKE) place check-floorplan

@@ -16,7 +16,7 @@ MACROS = fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32
 # included) inside a 2.16 um margin
 export DIE_AREA = 0 0 221.184 139.860
 export CORE_AREA = 2.160 2.160 219.024 137.700
-export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/footprint.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -146,5 +146,45 @@ clock-gates: $(CHECK_LAYOUT) scripts/report_clock_gates.tcl flow/timing_session.
 	echo "$$line on $(CHECK_LAYOUT)"; \
 	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
 
+# Clock root multiplexers of a netlist: each clock port reaches its root's AO22x2 LVT through buffers alone, with
+# the select's complement from the LVT inverter
+CLOCK_ROOTS_NETLIST ?= $(SCAN_DIR)/vmg_final.v
+CLOCK_ROOTS_FAULT_DIR = $(CHECKS_DIR)/clock_roots_fault
+
+.PHONY: clock-roots clock-roots-fault
+
+clock-roots: scripts/check_clock_roots.py tests/scan/liberty_models.py
+	@mkdir -p $(CHECKS_DIR)
+	@$(call clock_roots_check,$(CLOCK_ROOTS_NETLIST),$(CHECKS_DIR)/clock_roots.rpt); \
+	echo "clock-roots: $$line"; \
+	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
+
+# The check on a netlist synthesized from a behavioural multiplexer, where synthesis chooses the cell: it must fail
+clock-roots-fault: scripts/check_clock_roots.py tests/clock_roots/vmg_clock_mux.sv
+	@rm -rf $(CLOCK_ROOTS_FAULT_DIR)
+	@mkdir -p $(CLOCK_ROOTS_FAULT_DIR)
+	@sed 's|^rtl/vmg_clock_mux.sv$$|tests/clock_roots/vmg_clock_mux.sv|' $(FILE_LIST) > $(CLOCK_ROOTS_FAULT_DIR)/files.f
+	@grep -qx tests/clock_roots/vmg_clock_mux.sv $(CLOCK_ROOTS_FAULT_DIR)/files.f \
+		|| { echo "clock-roots-fault: FAIL ($(FILE_LIST) no longer lists rtl/vmg_clock_mux.sv)"; false; }
+	@$(SYNTHESIS) $(CLOCK_ROOTS_FAULT_DIR)/files.f $(CLOCK_ROOTS_FAULT_DIR) > $(CLOCK_ROOTS_FAULT_DIR)/synth.log 2>&1 \
+		|| { tail -5 $(CLOCK_ROOTS_FAULT_DIR)/synth.log; echo "clock-roots-fault: FAIL (no netlist)"; false; }
+	@$(call clock_roots_check,$(CLOCK_ROOTS_FAULT_DIR)/vmg_synth.v,$(CLOCK_ROOTS_FAULT_DIR)/clock_roots.rpt); \
+	grep '^fault: ' $(CLOCK_ROOTS_FAULT_DIR)/clock_roots.rpt | head -3; \
+	if [ $$status -eq 1 ] && [ "$${line%% *}" = FAIL ]; then \
+		echo "clock-roots-fault: PASS (the check failed on the behavioural multiplexer's netlist)"; \
+	else \
+		echo "clock-roots-fault: FAIL (the check gave '$$line', exit status $$status)"; false; \
+	fi
+
+# $(1) netlist, $(2) report. It leaves the exit status and the result line in status and line.
+clock_roots_check = $(PYTHON) scripts/check_clock_roots.py --netlist $(1) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+		--macros $(basename $(notdir $(shell cat macros/files.f))) > $(2) 2>&1; \
+	status=$$?; \
+	line=$$(grep -E '^(PASS|FAIL) clock roots' $(2) | tail -1); \
+	if [ -z "$$line" ]; then \
+		tail -5 $(2); \
+		line="FAIL clock roots (no result, see $(2))"; \
+	fi
+
 # Keep the default goal of the including Makefile
 .DEFAULT_GOAL := $(checks_default_goal)

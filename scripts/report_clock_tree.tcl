@@ -1,4 +1,4 @@
-# core_clk insertion delay and skew outside the scheduled groups, at the slow and fast corners
+# core_clk insertion delay and skew outside the scheduled groups, at the slow and fast corners, and the other trees
 
 source flow/timing_session.tcl
 source flow/clock_arrivals.tcl
@@ -73,6 +73,29 @@ foreach corner {slow fast} {
   }
   puts "  earliest: [join [lrange $unscheduled 0 2] {, }]"
   puts "  latest:   [join [lrange $unscheduled end-2 end] {, }]"
+}
+
+# The other trees, for the record. Each has a root multiplexer like core_clk's, and sign-off limits their skew.
+puts ""
+puts [format "%-8s %-6s %7s %9s %9s %8s" clock corner sinks earliest latest skew]
+foreach clock {smp_clk hclk scan_clk} {
+  set clock_sinks [clock_sinks $clock]
+  if {![llength $clock_sinks]} {
+    lappend failures "$clock reaches no sink"
+    continue
+  }
+  foreach corner {slow fast} {
+    set arrivals [sink_arrivals $clock_sinks $corner $clock]
+    if {[dict size $arrivals] != [llength $clock_sinks]} {
+      lappend failures "$corner: $clock arrives at [dict size $arrivals] of [llength $clock_sinks] sinks"
+      continue
+    }
+    set times [dict values $arrivals]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts [format "%-8s %-6s %7d %9.1f %9.1f %8.1f" $clock $corner [llength $times] $earliest $latest \
+      [expr {$latest - $earliest}]]
+  }
 }
 
 if {[llength $failures]} {
