@@ -215,13 +215,7 @@ bench:
 early-signoff: early
 	$(SIGNOFF) --early $(FLOW_DIR)/vmg_placed.def --out build/signoff/early
 
-# The same source checks at the level of release 1.3's change, on the patched copies of the sources
-.PHONY: bench-eco1
-
-bench-eco1: eco1-sources
-	signoff run signoff/vmg_eco1.toml -j $(CORES) --only $(SIGNOFF_FUNCTION) --out build/signoff/eco1_function
-
-# Continuous integration: the tools, unit benches, model tests, sign-off's source checks at both levels, the flow
+# Continuous integration: the tools, unit benches, model tests, sign-off's source checks, the flow
 # through placement with its checks, equivalence of the placed netlist and the early sign-off run
 ci:
 	$(MAKE) check-tools
@@ -243,10 +237,10 @@ ci:
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
 
-# Own checks of a layout: scan shift through every chain, hold-buffer and SLVT shares. The netlist of the layout that
-# the hand-off is written from (release 1.3's change) is held to the hand-off's chain description, and any other to a
-# description traced from it.
-HANDOFF_SCAN_NETLIST = vmg_eco1_final.v
+# Own checks of a layout: scan shift through every chain, hold-buffer and SLVT shares. The netlist of the final layout,
+# which the hand-off is written from, is held to the hand-off's chain description, and any other to a description
+# traced from it.
+HANDOFF_SCAN_NETLIST = vmg_final.v
 include scripts/checks.mk
 include scripts/spares.mk
 include tools/gating.mk
@@ -267,6 +261,8 @@ POWER_SCOPE ?= TOP/vmg_tb/dut
 POWER_MIN_ANNOTATED ?= 0.99
 POWER_REPORT = $(POWER_DIR)/power_classes.rpt
 POWER_TIMEOUT ?= 3600
+# Release 1.3's 16.850 mW of standard-cell power plus 1%
+POWER_STANDARD_LIMIT ?= 17.02
 POWER_MACROS = $(basename $(notdir $(shell cat macros/files.f)))
 POWER_BENCH ?= $(filter tb/vmg_tb%,$(shell cat tb/files.f))
 POWER_SOURCES = $(shell cat macros/files.f) tb/cells/ICGx1_ASAP7_75t_R.sv $(POWER_DIR)/cells.v $(POWER_NETLIST) \
@@ -320,10 +316,11 @@ power-classes: $(filter $(POWER_WORKLOAD),$(POWER_ACTIVITY)) scripts/report_powe
 	log=$(POWER_DIR)/power_classes.log; \
 	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) POWER_ACTIVITY=$(POWER_ACTIVITY) \
 		POWER_SCOPE=$(POWER_SCOPE) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) POWER_REPORT=$(POWER_REPORT).tmp \
+		POWER_STANDARD_LIMIT=$(POWER_STANDARD_LIMIT) \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) scripts/report_power_classes.tcl > $$log 2>&1; \
 	status=$$?; \
 	line=$$(grep -E '^(PASS|FAIL) ' $$log | tail -1); \
-	grep -E '^(annotated |\[ERROR)' $$log; \
+	grep -E '^(annotated |standard-cell power |\[ERROR)' $$log; \
 	if [ -z "$$line" ]; then \
 		tail -5 $$log; \
 		line="FAIL (no result, see $$log)"; \
@@ -335,6 +332,5 @@ power-classes: $(filter $(POWER_WORKLOAD),$(POWER_ACTIVITY)) scripts/report_powe
 	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
 
 # Hand-off views and the whole sign-off sequence
-include flow/eco1.mk
 include flow/handoff.mk
 include flow/signoff.mk

@@ -1,16 +1,15 @@
 # Hand-off views of the final layout (make handoff)
 
-# Release 1.3: the views of the change's layout
 FINAL_DB ?= $(RESULTS)/6_final.odb
-HANDOFF_DB ?= $(ECO1_DB)
-HANDOFF_GDS ?= $(ECO1_LAYOUT)/vmg_eco1_final.gds
+HANDOFF_DB ?= $(FINAL_DB)
+HANDOFF_GDS ?= $(LAYOUT_DIR)/vmg_final.gds
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast typical
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TIMER = sta -no_init -exit
-SIGNOFF_REPORT ?= $(ECO1_SIGNOFF_OUT)/report.json
+SIGNOFF_REPORT ?= build/signoff/vmg/report.json
 
 # For each mode and corner, the block's own constraints and the clock latencies for a top that uses the model
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -63,21 +62,18 @@ $(HANDOFF_DIR)/vmg.lef: $(HANDOFF_DB) flow/handoff_lef.tcl flow/check_lef.tcl co
 	LEF=$@ $(LEF_CHECK) > $(HANDOFF_WORK)/lef_check.log 2>&1 || { tail $(HANDOFF_WORK)/lef_check.log; rm -f $@; false; }
 	@grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/lef_check.log
 
-# Release 1.3 against release 1.2: the abstract's outline and pins are unchanged, and the model times the two port
-# bits that the change connected
-HANDOFF_RELEASE_CHECKS = $(HANDOFF_WORK)/lef_release_1_2.log \
+# Release 1.4 drops in for release 1.3: the abstract's outline and pins are those of release 1.3's, kept as a pin
+# table written from its abstract, and the model times the two port bits that release 1.3 connected
+HANDOFF_RELEASE_CHECKS = $(HANDOFF_WORK)/lef_release_1_3.log \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/liberty_pins_$(corner).log)
 HANDOFF_CHANGED_PINS = hwdata[31]:hclk:setup_rising,hold_rising hrdata[31]:hclk:rising_edge
+RELEASE_1_3_PINS = flow/release_1_3_pins.json
 
 handoff: $(HANDOFF_RELEASE_CHECKS)
 
-$(HANDOFF_WORK)/vmg_release_1_2.lef: $(FINAL_DB) flow/handoff_lef.tcl
-	@mkdir -p $(HANDOFF_WORK)
-	ODB=$(FINAL_DB) LEF=$@ $(LAYOUT) flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef_release_1_2.gen.log 2>&1 \
-		|| { tail $(HANDOFF_WORK)/lef_release_1_2.gen.log; rm -f $@; false; }
-
-$(HANDOFF_WORK)/lef_release_1_2.log: $(HANDOFF_WORK)/vmg_release_1_2.lef $(HANDOFF_DIR)/vmg.lef flow/compare_lef.py
-	$(PYTHON) flow/compare_lef.py $(HANDOFF_WORK)/vmg_release_1_2.lef $(HANDOFF_DIR)/vmg.lef > $@.tmp 2>&1 \
+$(HANDOFF_WORK)/lef_release_1_3.log: $(RELEASE_1_3_PINS) $(HANDOFF_DIR)/vmg.lef flow/compare_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/compare_lef.py $(RELEASE_1_3_PINS) $(HANDOFF_DIR)/vmg.lef > $@.tmp 2>&1 \
 		|| { tail $@.tmp; false; }
 	mv $@.tmp $@
 	@tail -1 $@
@@ -246,8 +242,8 @@ $(HANDOFF_DIR)/skew_schedule.tcl: $(wildcard flow/skew_schedule.tcl)
 
 # Scan chain description of the final netlist, for the test controller. The scan shift run of the final netlist
 # writes its testbench header from this file, so a description that the netlist does not shift fails that run.
-# Spare cells for metal-only changes: instance, kind, place, whether release 1.3 used it, and the net of each input
-handoff: spare-list-eco1
+# Spare cells for metal-only changes: instance, kind, place and the net of each input
+handoff: spare-list
 
 HANDOFF_CHAINS = $(HANDOFF_DIR)/vmg_scan_chains.txt
 HANDOFF_VIEWS += $(HANDOFF_CHAINS)

@@ -71,6 +71,8 @@ SIGNOFF_CHECKS = \
 	clock-tree:clock-tree \
 	clock-gating:clock-gating:GATING_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
 	clock-gates:clock-gates:CHECK_LAYOUT=$(FINAL_DB) \
+	clock-roots:clock-roots:CLOCK_ROOTS_NETLIST=$(SCAN_DIR)/vmg_final.v \
+	power-classes:power-classes \
 	spares:spares \
 	spare-faults:spare-faults \
 	equivalence-synth:equivalence:EQUIVALENCE_NETLIST=$(NETLIST):EQUIVALENCE_DIR=build/equivalence_synth \
@@ -78,14 +80,8 @@ SIGNOFF_CHECKS = \
 
 .PHONY: signoff-vmg
 
-# Release 1.2's level: the layout is rebuilt first
+# The layout is rebuilt first
 signoff-vmg: $(FINAL_TARGETS)
 	$(call signoff_level,$(SIGNOFF) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT),$(SIGNOFF_LOGS),$(SIGNOFF_CHECKS))
 
-# Both levels, one after the other, so that only one sign-off run is in memory. The change's level runs even when
-# the first one fails.
-signoff:
-	@$(MAKE) --no-print-directory signoff-vmg; first=$$?; \
-	$(MAKE) --no-print-directory signoff-eco1; second=$$?; \
-	echo "signoff: vmg $$([ $$first -eq 0 ] && echo passed || echo failed), vmg_eco1 $$([ $$second -eq 0 ] && echo passed || echo failed)"; \
-	[ $$first -eq 0 ] && [ $$second -eq 0 ]
+signoff: signoff-vmg

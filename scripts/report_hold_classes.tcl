@@ -396,5 +396,11 @@ if {$timed} {
 if {[llength $unclassified]} {
   fail "[llength $unclassified] of [llength $records] hold buffers fit no class, [lrange $unclassified 0 9]"
 }
+if {[info exists ::env(HOLD_AREA_LIMIT)] && $::env(HOLD_AREA_LIMIT) ne ""} {
+  if {$hold_area > $::env(HOLD_AREA_LIMIT)} {
+    fail [format "hold buffers take %.1f um2, over the limit of %s um2" $hold_area $::env(HOLD_AREA_LIMIT)]
+  }
+  puts [format "hold buffer area %.1f um2 within %s um2" $hold_area $::env(HOLD_AREA_LIMIT)]
+}
 puts "PASS hold classes: [llength $records] hold buffers in [dict size $count] classes, [format %.2f%% \
   [expr {100.0 * $hold_area / $cell_area}]] of standard-cell area"

@@ -365,6 +365,13 @@ if {[info exists ::env(POWER_REPORT)] && $::env(POWER_REPORT) ne ""} {
   puts $report $text
   close $report
 }
+if {[info exists ::env(POWER_STANDARD_LIMIT)] && $::env(POWER_STANDARD_LIMIT) ne ""} {
+  set standard_mw [expr {1e3 * [lindex $standard 3]}]
+  if {$standard_mw > $::env(POWER_STANDARD_LIMIT)} {
+    fail [format "standard cells take %.3f mW, over the limit of %s mW" $standard_mw $::env(POWER_STANDARD_LIMIT)]
+  }
+  puts [format "standard-cell power %.3f mW within %s mW" $standard_mw $::env(POWER_STANDARD_LIMIT)]
+}
 puts [format "PASS %s: standard cells %.3f mW (registers %.3f, clock network %.3f, logic %.3f), macros %.3f mW" $check \
   [expr {1e3 * [lindex $standard 3]}] [expr {1e3 * [lindex [dict get $power registers] 3]}] \
   [expr {1e3 * [lindex [dict get $power clock] 3]}] [expr {1e3 * [lindex [dict get $power logic] 3]}] \
