@@ -47,14 +47,11 @@ proc measure_reference {} {
 # room for two stages and its end buffers, else the root net itself, whose driver is the clock multiplexer.
 # Either way the chain adds one buffer input there.
 proc tree_tap {target} {
-  set port_net [[$::block findBTerm core_clk] getNet]
-  set root ""
-  foreach iterm [$port_net getITerms] {
-    set output [[$iterm getInst] getFirstOutput]
-    if {$output ne "NULL"} {
-      set root [$output getNet]
-    }
+  set mux [$::block findInst u_core_clock_mux.u_mux]
+  if {$mux eq "NULL"} {
+    utl::error FLW 962 "the core clock's root multiplexer u_core_clock_mux.u_mux is missing"
   }
+  set root [[$mux getFirstOutput] getNet]
   set best ""
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue

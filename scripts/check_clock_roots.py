@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Clock root multiplexers of a netlist: each clock port must reach, through buffers alone, the AO22x2 LVT cell of
-its own root multiplexer, whose select complement comes from the LVT inverter on scan_mode."""
+its own root multiplexer and nothing else (no register, gate or macro clock pin), and the multiplexer's select
+complement must come from the LVT inverter on scan_mode."""
 
 import argparse
 import os
@@ -37,7 +38,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--liberty-dir', required=True)
-    parser.add_argument('--macros', nargs='*', default=[])
+    parser.add_argument('--macros', nargs='*', default=[], help='macros, read from NAME.lib in the Liberty folder')
     arguments = parser.parse_args()
 
     failures = []
@@ -48,8 +49,14 @@ def main():
         print(f'FAIL clock roots: {error}')
         return 1
 
-    masters = netlist_masters(arguments.netlist) - set(arguments.macros)
-    cells = read_cells(library_files(arguments.liberty_dir), masters)
+    # Standard cells and macros alike, so that a macro clock pin fed from a port is seen. Physical cells have no
+    # pins, and any other master that no Liberty file holds fails the check.
+    masters = netlist_masters(arguments.netlist)
+    macro_files = [os.path.join(arguments.liberty_dir, f'{macro}.lib') for macro in arguments.macros]
+    cells = read_cells(library_files(arguments.liberty_dir) + macro_files, masters)
+    for master in sorted(masters - set(cells)):
+        if not master.startswith(('TAPCELL', 'FILLER', 'DECAP')):
+            failures.append(f'{master} is in no Liberty file')
 
     # Instances, their pins, and the loads and driver of every net
     instances = {}

@@ -87,16 +87,18 @@ HOLD_CLASSES_DIR = build/hold_classes
 HOLD_SPEF ?=
 HOLD_SDC ?= constraints/vmg_func.sdc
 HOLD_UNTIMED ?=
+# Release 1.3's 150.3 um2 of hold buffers plus 5%
+HOLD_AREA_LIMIT ?= 157.8
 
 hold-classes: $(CHECK_LAYOUT) scripts/report_hold_classes.tcl scripts/read_layout.tcl flow/kit_views.tcl \
 		flow/skew_schedule.tcl
 	@mkdir -p $(HOLD_CLASSES_DIR)
 	@LAYOUT_DESIGN=$(CHECK_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) HOLD_UNTIMED=$(HOLD_UNTIMED) \
-		PLATFORM_DIR=$(PLATFORM_DIR) \
+		HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT) scripts/report_hold_classes.tcl > $(HOLD_CLASSES_DIR)/$@.log 2>&1; \
 	status=$$?; \
 	sed -n '/^class /,/^total /p' $(HOLD_CLASSES_DIR)/$@.log; \
-	grep -E '^(hold slack|untimed) ' $(HOLD_CLASSES_DIR)/$@.log; \
+	grep -E '^(hold slack|untimed|hold buffer area) ' $(HOLD_CLASSES_DIR)/$@.log; \
 	line=$$(grep -E '^(PASS|FAIL) ' $(HOLD_CLASSES_DIR)/$@.log | tail -1); \
 	if [ -z "$$line" ]; then \
 		tail -5 $(HOLD_CLASSES_DIR)/$@.log; \
@@ -153,14 +155,16 @@ CLOCK_ROOTS_FAULT_DIR = $(CHECKS_DIR)/clock_roots_fault
 
 .PHONY: clock-roots clock-roots-fault
 
-clock-roots: scripts/check_clock_roots.py tests/scan/liberty_models.py
+clock-roots: $(CLOCK_ROOTS_NETLIST) scripts/check_clock_roots.py tests/scan/liberty_models.py
 	@mkdir -p $(CHECKS_DIR)
 	@$(call clock_roots_check,$(CLOCK_ROOTS_NETLIST),$(CHECKS_DIR)/clock_roots.rpt); \
 	echo "clock-roots: $$line"; \
 	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
 
-# The check on a netlist synthesized from a behavioural multiplexer, where synthesis chooses the cell: it must fail
-clock-roots-fault: scripts/check_clock_roots.py tests/clock_roots/vmg_clock_mux.sv
+# The check must fail on two faulty netlists: one synthesized from a behavioural multiplexer, where synthesis
+# chooses the cell, and a copy of the synthesis netlist with one macro clocked from the port ahead of the root
+clock-roots-fault: $(NETLIST) scripts/check_clock_roots.py tests/clock_roots/vmg_clock_mux.sv \
+		tests/clock_roots/bypass_macro_clock.py
 	@rm -rf $(CLOCK_ROOTS_FAULT_DIR)
 	@mkdir -p $(CLOCK_ROOTS_FAULT_DIR)
 	@sed 's|^rtl/vmg_clock_mux.sv$$|tests/clock_roots/vmg_clock_mux.sv|' $(FILE_LIST) > $(CLOCK_ROOTS_FAULT_DIR)/files.f
@@ -168,13 +172,20 @@ clock-roots-fault: scripts/check_clock_roots.py tests/clock_roots/vmg_clock_mux.
 		|| { echo "clock-roots-fault: FAIL ($(FILE_LIST) no longer lists rtl/vmg_clock_mux.sv)"; false; }
 	@$(SYNTHESIS) $(CLOCK_ROOTS_FAULT_DIR)/files.f $(CLOCK_ROOTS_FAULT_DIR) > $(CLOCK_ROOTS_FAULT_DIR)/synth.log 2>&1 \
 		|| { tail -5 $(CLOCK_ROOTS_FAULT_DIR)/synth.log; echo "clock-roots-fault: FAIL (no netlist)"; false; }
-	@$(call clock_roots_check,$(CLOCK_ROOTS_FAULT_DIR)/vmg_synth.v,$(CLOCK_ROOTS_FAULT_DIR)/clock_roots.rpt); \
-	grep '^fault: ' $(CLOCK_ROOTS_FAULT_DIR)/clock_roots.rpt | head -3; \
-	if [ $$status -eq 1 ] && [ "$${line%% *}" = FAIL ]; then \
-		echo "clock-roots-fault: PASS (the check failed on the behavioural multiplexer's netlist)"; \
-	else \
-		echo "clock-roots-fault: FAIL (the check gave '$$line', exit status $$status)"; false; \
-	fi
+	@$(PYTHON) tests/clock_roots/bypass_macro_clock.py --netlist $(NETLIST) \
+		--output $(CLOCK_ROOTS_FAULT_DIR)/bypass.v || { echo "clock-roots-fault: FAIL (no bypass copy)"; false; }
+	@missed=0; \
+	for case in vmg_synth bypass; do \
+		$(call clock_roots_check,$(CLOCK_ROOTS_FAULT_DIR)/$$case.v,$(CLOCK_ROOTS_FAULT_DIR)/$$case.rpt); \
+		grep '^fault: ' $(CLOCK_ROOTS_FAULT_DIR)/$$case.rpt | head -2; \
+		if [ $$status -eq 1 ] && [ "$${line%% *}" = FAIL ]; then \
+			echo "clock-roots-fault: $$case failed as it must"; \
+		else \
+			echo "clock-roots-fault: $$case gave '$$line', exit status $$status"; missed=$$((missed + 1)); \
+		fi; \
+	done; \
+	[ $$missed -eq 0 ] && echo "clock-roots-fault: PASS (the check failed on both faulty netlists)"; \
+	[ $$missed -eq 0 ]
 
 # $(1) netlist, $(2) report. It leaves the exit status and the result line in status and line.
 clock_roots_check = $(PYTHON) scripts/check_clock_roots.py --netlist $(1) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
