@@ -30,8 +30,9 @@ spares spare-list: $(SPARE_SOURCES)
 	@start=$$(date +%s); \
 	log=$(SPARES_DIR)/$@.log; \
 	$(call spare_check,$$log,$(SPARE_DEF),$(SPARE_NETLIST),$(SPARE_RECORD),$(spare_list),$(SPARE_USED)); \
-	sed -n '/^kind /,/^total /p' $$log; \
+	sed -n '/^kind /,/^total /{p;/^total /q}' $$log; \
 	grep -E '^(spare area|worst reach|spare list|used|left) ' $$log; \
+	sed -n '/^reach by kind/,/^$$/{/^$$/!p}' $$log; \
 	grep '^fault ' $$log | head -20; \
 	echo "$@: $$line on $(SPARE_DEF), $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
