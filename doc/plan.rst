@@ -162,14 +162,22 @@ get no hold repair. scan_en is then timed as a test input of core_clk, at its 44
 gate's test enable. The sign-off modes hold both by case analysis, and the sign-off timer still times the registers
 behind gates held open in shift.
 
-The root multiplexers are written behaviourally in ``vmg_clock_mux``, and synthesis mapped each to an OA222x2 in
-SLVT. Every worst path of release 1.2 passes the core root's copy, which is the first cell of every core register's
-clock, so its delay at each corner sets the tree's insertion and it can change with any resynthesis. At the next
-change of the RTL the wrapper instantiates the cell itself, kept from resizing: AO22x2 in LVT, with the select and
-its complement from an LVT inverter. LVT is the threshold of the tree's buffers, so the root tracks the tree from
-corner to corner, where SLVT's delay spreads most. AO22 has two series devices in each stack against OA222's three
-and no unused inputs to tie, and its rise and fall delays match more closely. Release 1.3 is metal only and keeps
-the OA222 cells.
+Each root multiplexer is an AO22x2 in LVT that ``vmg_clock_mux`` instantiates, with the functional clock on A1,
+the select's complement from an LVT inverter (INVx1) on A2, scan_clk on B1 and scan_mode on B2. Up to release 1.3
+the wrapper was behavioural and synthesis mapped each copy to an OA222x2, which timing repair took to SLVT. Every
+worst path passes the core root's copy, which is the first cell of every core register's clock, so its delay at each
+corner sets the tree's insertion and could change with any resynthesis. LVT is the threshold of the tree's buffers,
+so the root now tracks the tree from corner to corner, where SLVT's delay spreads most. AO22 has two series devices
+in each stack against OA222's three, and its rise and fall delays match more closely. Unlike the OA222, whose third
+term covered the switch, the AO22 has no consensus term: if scan_mode changes while both clock inputs are high, the
+output can drop for about the inverter's delay (10 ps at the slow corner) and clock every register of that root with
+a runt pulse. scan_mode must therefore change only while the functional clock and scan_clk are both low, as a test
+controller does when it stops the clocks to enter or leave test mode (the integration notes give the rule).
+Synthesis warns of this race for 291 registers and macro pins behind the three roots, and the warnings are
+expected.
+The cells carry dont_touch in the RTL, which synthesis keeps, and the flow sets dont_touch on them again before the
+floorplan's own repair, so that no later step resizes or swaps them. ``make clock-roots`` fails if a clock port
+reaches anything but its own root's AO22x2 through buffers, or if the select or its complement comes from elsewhere.
 
 Floorplan
 ---------
@@ -223,7 +231,10 @@ for release 1.0 at the same step, and the first routed layout of release 1.1 gav
 within 80 ps outside the scheduled groups. smp_clk and hclk are small local trees.
 
 Each macro clock pin of a scheduled group gets a buffer of its own, fed by a chain of BUFx12 from the root buffer
-(or, for the earliest groups, from the root multiplexer), whose length sets the offset. The lane registers get one
+(or, for the earliest groups, from the root multiplexer's output), whose length sets the offset. Up to release 1.3
+the script took the port buffer's output for the root, so the chains started ahead of the multiplexer and 24 macro
+clock pins took core_clk in shift mode instead of scan_clk. Release 1.4 starts them behind it, and ``make
+clock-roots`` fails if a clock port reaches a macro or register before its root multiplexer. The lane registers get one
 delay buffer per leaf net, and the ACS group needs none: it stands behind the detectors' gates, as in release 1.0,
 and its offset of 0 ps is what the balanced tree gives. The schedule report holds it within 20 ps like every
 group. After routing, an ECO step measures the arrivals on
@@ -304,7 +315,7 @@ it, would be a cell that serves no function.
      - slot start for set s, fetch of half h, shift not empty, first fetch, decoder ready, slot active, and for
        each half's empty counter: the half empty below the timeout, or the half holding data with the count not
        yet at zero
-     - the two setting copies (79 bits each, generation included, with their tracks and halves), fetched and
+     - the two setting copies (80 bits each from release 1.4, 79 before, generation included, with their tracks and halves), fetched and
        shift words (48 bits a half), taps, record target, step, empty counters
    * - decoder
      - 10
@@ -388,7 +399,7 @@ Scan
 ----
 
 Every register except the synchronizers' is replaced by a scan flop after the floorplan and stitched by location
-after the first global placement into 8 chains, balanced within one flop (1,280 or 1,281 flops at window 24). Each
+after the first global placement into 8 chains, balanced within one flop (1,281 or 1,282 flops at window 24 in release 1.4, one fewer in some chains before). Each
 chain takes a band of the core from north to south, and within it the next flop is the nearest one left, where a
 flop behind another clock gate counts 20 um farther away (see Hold). A lockup latch stands wherever a chain passes
 from one clock tree to another, and no chain ends on a synchronizer's first stage. Clock gates take scan_en on
@@ -602,9 +613,10 @@ Release 1.3: the second-pass grading bit in metal
 
 Release 1.3 adds THRESH.second_pass_marginal (the interface specification, section Registers). It is a metal-only
 change on release 1.2's routed layout: the base layers stay exactly as released, and only signal wires and vias
-change. The frozen RTL, testbench and scripts still rebuild release 1.2 with ``make``, and the change is a script
-on that database (``make eco1``, level ``vmg_eco1``). The RTL, testbench and model changes are patches in ``eco/``
-that make applies to a copy in ``build/eco1/src``.
+change. Commit 2478b35 builds it: its frozen RTL, testbench and scripts rebuild release 1.2 with ``make``, and the
+change is a script on that database (``make eco1``, level ``vmg_eco1``). The RTL, testbench and model changes were
+patches in ``eco/`` that make applied to a copy in ``build/eco1/src``. Release 1.4 takes them into the sources
+(next section), and the scripts of the change leave the make with it.
 
 Where the bit lives
 ~~~~~~~~~~~~~~~~~~~
@@ -765,6 +777,113 @@ That release 1.2's layout is rebuilt unchanged is shown by ``make base-layout``,
 rebuilt final DEF with the one kept from run r13 (``eco/release_1_2_layout.sha256``), and again by the frozen check,
 whose start is that DEF.
 
+Release 1.4: the bit in the RTL
+-------------------------------
+
+Release 1.4 is the full-layer revision that follows the metal-only change. THRESH.second_pass_marginal is written in
+the RTL like every other setting, and synthesized, placed and routed with them, so that RTL, netlist and layout
+agree again. It runs at the same 900 MHz, on the same outline and pins, with the same port budgets, and drops in
+for release 1.3. Every mask changes. The release also instantiates the root multiplexers' cells and makes the
+testbench ready for a faster core clock, and it makes no change for speed.
+
+Register bit
+~~~~~~~~~~~~
+
+Release 1.3's patches are applied to ``rtl/``, ``tb/`` and ``model/``. The bit is the most significant field of
+``settings_t``, so each copy below comes from the always block that already stores the settings, with the clock
+gate of that block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - RTL register
+     - clock
+     - next state
+   * - staged
+     - ``u_ahb_regs.second_pass_marginal``
+     - hclk, THRESH clock gate
+     - hresetn ? hwdata[31] : 0
+   * - committed
+     - ``u_settings_cdc.committed``
+     - hclk, COMMIT clock gate
+     - hresetn ? staged : 0
+   * - held for the crossing
+     - ``u_settings_cdc.settings_held``
+     - hclk, transfer clock gate
+     - committed
+   * - core's set
+     - ``u_settings_cdc.core_settings``
+     - core_clk, take clock gate
+     - held
+   * - slot copies 0 and 1
+     - ``u_slot_control.g_copy[s].copy_settings``
+     - core_clk, copy clock gates
+     - core's set
+
+The read-back puts the staged bit on hrdata[31] in a THRESH read, and the grade unit's marginal term gains
+(bit of the grading slot's copy & second_pass). The crossing's rules are unchanged, since the held set crosses as a
+whole under one synchronized request. Synthesis gives six more flops than release 1.2's 10,324 and a few gates for
+the read-back and the grade term. In release 1.3 the three hclk copies were spare flops on chains 0 and 1 and the
+core copies took AOI22 load multiplexers. Here all six are ordinary registers behind their own clock gates, stitched
+like any other, so the chains are again within one flop of each other. Our own equivalence run takes the routed
+netlist against the RTL with the synthesis stages as hints, as for release 1.2, and an undecided run fails.
+
+Clock multiplexer cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The wrapper instantiates AO22x2 and INVx1 in LVT at each of the three roots (section Clocks and modes). At release
+1.3's operating point of the core root (an input edge of 47 ps and 7.9 fF of load) the kit gives the AO22x2 in LVT 48
+to 50 ps at the slow corner, and the OA222x2 in SLVT 43 to 53 ps over its arcs, so the cell alone moves insertion by a
+few ps at most. A new placement builds a new tree, which moves it more. core_clk's insertion must stay within 350 ps
+(release 1.3: 332.6 ps at the slow corner). The clock tree report gives insertion and skew of every tree at the slow
+and fast corners, and the release record compares them with release 1.3's, together with the root cell's own delay.
+
+Testbench clocks
+~~~~~~~~~~~~~~~~
+
+The testbench's clocks follow ``+period_ns``, the core period that the sign-off command passes. The sample clock is
+four core periods, because the read channel's maximum rate matches the core's, and the runs that slow the channel
+give their sample periods as ratios of that nominal period. hclk stays at 5 ns. design.json keeps 1.111 and 4.444
+ns, so sign-off runs the bench as before, and ``make bench-period`` runs every run at 1.0 ns, where the workload must
+still give 2,048 cycles a pair. The next speed grade's bench is then this one.
+
+What the rebuild keeps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The full flow runs from the new RTL with release 1.2's scripts and settings, at the same thread count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kept
+     - as in release 1.2
+   * - floorplan
+     - die and core, macro places and orientations, the pin order and pin shapes (the abstract must equal release
+       1.3's)
+   * - power grid
+     - the same straps and rings
+   * - spare cells
+     - the 36 clusters at their planned sites, all complete and unused
+   * - clock schedule
+     - the skew table above, trimmed by the same ECO
+   * - hold plan
+     - repair to 15 ps with the delay cells free, stitching by place with the cost of crossing a gate
+
+What moves is everything that placement decides: standard cells, the clock tree's buffers, the hold buffers and
+every wire. The changed synthesis and six more flops move the placement everywhere, not only near the register
+slave, so the figures are expected within the noise of a new placement rather than equal. The targets are release
+1.3's, measured the same way: the sign-off limits in both modes at every corner, the schedule within 20 ps and skew
+outside it within 80 ps, every cell within 25 um of a complete spare cluster, hold buffers at most 157.8 um2
+(release 1.3's 150.3 um2 plus 5%), standard-cell power at most 17.02 mW (16.850 mW plus 1%), SLVT at most 25%, and
+a cell count near release 1.3's 47,929, which is a figure and not a bound.
+
+Release 1.4 drops in for release 1.3 in the abstract (outline, pins and layers compared by the hand-off), the port
+budgets and the register map. Everything that the layout decides is new, and a chip team must take it again: every
+mask, the netlist, the timing models, the constraints' clock latencies and the SPEF, the scan chain description
+and with it every scan pattern (release 1.3's chains held used spare flops, release 1.4's hold 10,252 flops in a
+new order), and the spare list, in which every spare is free again.
+
 Budgets
 -------
 
@@ -792,6 +911,7 @@ RTL freeze
 The RTL was frozen at commit 9ac3d90, the last change that a sign-off run called for (the FIFO's request
 synchronizer, run r04). From then on an RTL change needs a reason from a report, a review or a failing test. Release
 1.1 changed it only for the clock gating that the specification asks for, and each of those commits says so. Release
-1.2 left it unchanged: the spare cells and the hold fixes are the flow's. Release 1.3 leaves it unchanged too, and
-its change is a patch applied to a copy (section Release 1.3 above). The outline frozen with it is a die of 221.184 x
+1.2 left it unchanged: the spare cells and the hold fixes are the flow's. Release 1.3 left it unchanged too, and
+its change was a patch applied to a copy (section Release 1.3 above). Release 1.4 takes that patch into the RTL and
+instantiates the root multiplexers' cells, and changes nothing else. The outline frozen with it is a die of 221.184 x
 139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized for 53% starting utilization.
