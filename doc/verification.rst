@@ -22,6 +22,10 @@ Top-level testbench
 It also checks the AHB-Lite protocol, that rec_data holds while rec_valid waits, and that rec_valid is low in core
 reset. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog bounds it.
 
+The clocks follow ``+period_ns``, the core period that the sign-off command passes (1.111 ns unless given). smp_clk
+runs at four core periods, because the read channel's maximum rate matches the core's, and hclk stays at 5 ns.
+Delays placed after a core or sample edge are fractions of that clock's period, and the watchdogs count core cycles.
+
 .. list-table::
    :header-rows: 1
 
@@ -33,8 +37,8 @@ reset. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog bound
    * - offset
      - halves' codeword starts 8 and 120 beats apart, 2,048 cycles per pair with smp_ready high
    * - resets
-     - each reset alone in mid-traffic, a 2 ns smp_rst_n pulse after an smp_clk edge, a core reset with smp_clk
-       stopped, and an access in the first cycle after each reset
+     - each reset alone in mid-traffic, an smp_rst_n pulse of 0.45 sample periods (2 ns at 225 MHz) just after an
+       smp_clk edge, a core reset with smp_clk stopped, and an access in the first cycle after each reset
    * - framing
      - missing and extra starts, missing and early ends, a one-beat codeword, the framing error count
    * - bursts
@@ -42,26 +46,30 @@ reset. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog bound
    * - backpressure
      - rec_ready low for 10,000 core cycles, no record lost, smp_ready falls and recovers
    * - second_pass
-     - codewords that need the second pass
+     - codewords that need the second pass at a sample period of 5.0/4.444 of the nominal one, then under set 2 two
+       codewords that need it, end with every check satisfied and are rewrite by bin0 alone, with
+       second_pass_marginal at 0 and at 1
    * - registers
      - every register, error responses, settings committed while codewords are in flight
    * - review
      - the second round of the design review: one codeword after two different predecessors and after idle gives
        one record, and a partial codeword left by a sample-side reset blocks nothing
    * - slow_channel
-     - sample clock slightly below 225 MHz, so each slot starts while the previous lane is still flushing
+     - sample clock slightly below 225 MHz, so each slot starts while the previous lane is still flushing, then the
+       phase sweep: a sample period 1 ps short of four core periods, so that the sample edge passes every phase of
+       the core clock
 
-All ten runs take about 4 s in Verilator, and the twelve of release 1.3's patched bench (section Release 1.3)
-about 9 s. The sign-off command runs them, with coverage and mutants. On the gated
-RTL of release 1.1, from its first landing in run r09, coverage is 99.7% of lines and 98.4% of branches (release
-1.0: 99.7% and 98.6%).
+The sign-off command runs the twelve runs, with coverage and mutants. In the function run of release 1.4 they took
+14.3 s of RTL simulation in Verilator. On the gated RTL of release 1.1, from its first landing in run r09, coverage
+was 99.7% of lines and 98.4% of branches (release 1.0: 99.7% and 98.6%), and release 1.4's figures are below.
 
 Mutants
 -------
 
-The mutant run of release 1.1 caught 26 of 30 mutants over all modules and 15 of 20 in control logic. The sign-off
-command runs them on the top-level testbench alone, so a survivor that an own test now catches still counts as a
-survivor in its figures. Every survivor was studied. Each one that a test now answers was applied by hand to a copy
+The mutant run of release 1.1 caught 26 of 30 mutants over all modules and 15 of 20 in control logic. The function
+run of release 1.4, 2026-12-21, caught 26 of 30 and 16 of 20, and its eight survivors all stand in the table below.
+The sign-off command runs them on the top-level testbench alone, so a survivor that an own test now catches still
+counts as a survivor in its figures. Every survivor was studied. Each one that a test now answers was applied by hand to a copy
 of the RTL, and that test fails on the copy and passes on the RTL.
 
 .. list-table::
@@ -300,7 +308,132 @@ release 1.2's the offset run passes while the runs that test the bit fail.
 
 Sign-off runs the patched bench on the changed RTL, on the netlist synthesized from it and on the change's final
 netlist (its gate-level check). Its equivalence check proves the change's final netlist equal to that synthesis, and
-its RTL check proves it equal to the changed RTL.
+its RTL check proves it equal to the changed RTL. Our own equivalence run never decided release 1.3's routed
+netlist, which kept release 1.2's synthesis with the spare cells in it (budget exhausted after 300 and 1,800 s
+against the changed RTL, and after 600 s against the changed synthesis netlist). Release 1.4's routed netlist is
+decided again.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the testbench, its cases and the case generator in place, without patches.
+
+Core period
+~~~~~~~~~~~
+
+The runs that change the sample rate give their periods as ratios of the nominal four core periods: framing and
+second_pass run at 5.0/4.444 of it, and slow_channel at 4.46, 4.48 and 4.52 over 4.444. design.json keeps 1.111 and
+4.444 ns, so the sign-off command runs the bench as before. ``make bench-period`` builds the bench on the RTL and
+runs every run of design.json at ``+period_ns=1.0`` (``BENCH_PERIOD`` sets another period, ``BENCH_PERIOD_DIR`` the
+folder). A run passes on exit status 0 and the line ``BENCH PASS``, and the workload run must also print
+``FIGURE cycles_per_pair 2048``. The target was seen to fail with ``BENCH_PERIOD_FIGURE`` set to 2047 and with a
+design file that names an unknown test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+period_ns``
+     - runs passed
+     - workload
+     - phase sweep of slow_channel
+   * - 1.0
+     - 12 of 12
+     - 2,048 cycles a pair
+     - sample period 3.999 ns, 2,048 cycles a pair, one beat held at smp_ready low
+   * - 1.111
+     - 12 of 12
+     - 2,048 cycles a pair
+     - sample period 4.443 ns, 2,048 cycles a pair, one beat held at smp_ready low
+
+New tests
+~~~~~~~~~
+
+* The ``rewrite`` case holds two strong codewords that need the second pass under set 2, end with every check
+  satisfied and are rewrite only because bin0 exceeds set 2's rewrite threshold of 0. The second_pass run grades
+  them with second_pass_marginal at 0 and at 1, and checks their records field by field as well as against the
+  model, because both their bins and their second pass would otherwise make them marginal.
+* held_commit_slots, at the end of second_pass_marginal, holds a COMMIT by force. Records are held, so pairs 0 and
+  1 fill both posterior sets and the slots of pairs 2 and 3 wait. With core_clk stopped, a COMMIT of the bit A
+  stays pending and a COMMIT of the bit B written after it is held. hclk then stops while the core runs and takes
+  A, and pair 0's records are taken, which frees a set. Pair 2's slot starts with A, B lands 28 core cycles into
+  that slot (read at 1.111 ns from a probe on the slot start in a copy of the bench), and pair 3's slot starts
+  with B. Each pair must carry exactly its generation and grade by its bit, both with A at 1 and with A at 0.
+* The phase sweep ends slow_channel. The sample period is four core periods less 1 ps, so the sample edge slides
+  1 ps a beat against the core edge, and the 32 workload codewords pass through every phase of the core clock about
+  15 times. A probe in a copy of the bench found every 10 ps step of the core period hit about 80 times at both
+  periods. The halves' starts lie 120 beats apart, the most at which the specification still gives one pair every
+  2,048 cycles, so the rings run fuller than elsewhere and the lagging half ends with 120 beats back to back. The
+  channel is then above 225 MHz, where the specification lets smp_ready fall but loses nothing. The run therefore
+  checks every record and exactly 2,048 cycles a pair over pairs 3 to 14, and does not require smp_ready to stay
+  high.
+
+Each test was checked against a fault written by hand into a copy of the RTL outside the repository. The bench as
+committed before these changes (release 1.3's) and the new one both ran all twelve runs on each copy at 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - release 1.3's bench
+     - release 1.4's bench
+   * - ``grade_unit``: bin0 above the rewrite threshold ignored after a second pass
+     - every run passes
+     - second_pass fails: both codewords of the rewrite case graded marginal, with the bit at 0 and at 1
+   * - ``settings_cdc``: a COMMIT written during a transfer takes the bit of the earlier COMMIT
+     - second_pass_marginal and marginal_resets fail
+     - the same runs fail, and held_commit_slots fails on pair 3 in both directions
+   * - ``slot_control``: a slot's copy of the settings also loads in the slot's first 64 steps
+     - every run passes
+     - second_pass_marginal fails: held_commit_slots finds pair 2 graded by B's generation, in both directions
+   * - the same in the first 512 steps
+     - resets fails on one record
+     - resets and second_pass_marginal fail
+
+Clock roots
+~~~~~~~~~~~
+
+``make clock-roots`` reads a netlist with the kit's and the macros' views and follows each clock port through
+buffers to its first cell. That must be its own root's AO22x2 in LVT at the functional input, scan_clk must reach
+the three roots' B1 pins and nothing else, and the select and its complement must come from scan_mode and the root's
+INVx1. A master that no view holds fails the check, and so does any register or macro pin reached before a root.
+``make signoff`` runs it on the final netlist, where it passed (run r17). ``make clock-roots-fault`` runs it on two
+faulty netlists, each of which must fail: the block synthesized with a behavioural multiplexer in place of
+``vmg_clock_mux`` (synthesis chose OA222x2 in RVT for each root), and a copy of the synthesis netlist with one sign
+macro clocked from core_clk through a buffer. Release 1.3's final netlist fails the check with 36 faults: its three
+roots are OA222x2 in SLVT, which synthesis chose and repair resized, and 24 macro clock pins (the eight posterior
+macros' two clocks, the four sample buffers and the four decoder macros) take core_clk through buffers alone, so in
+shift mode they kept core_clk, held low, where they should take scan_clk. The skew chains of the scheduled groups
+started on the port buffer's output in releases 1.2 and 1.3, and start behind the root multiplexer in release 1.4.
+
+Figures
+~~~~~~~
+
+The function run of release 1.4, 2026-12-21 (the sign-off command with lock, design, bench, coverage and mutants),
+passed every check. The twelve runs took 14.3 s of RTL simulation, and the workload gave 2,048 cycles a pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - lines covered
+     - 99.75%
+     - 99.75% (795 of 797)
+   * - branches covered
+     - 98.41%
+     - 98.72% (309 of 313)
+   * - mutants caught, all modules
+     - 26 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 16 of 20
+     - 16 of 20
+
+The lines and branches left are the FIFO handshake's returns to its hold and request states (``smp_fifo`` lines 92,
+233, 234 and 237), and the scan_mode arm of the reset synchronizer, which a functional run never selects. The
+handshake's returns would need one side of the FIFO reset while the other runs, but core_rst_n and smp_rst_n each
+reset the FIFO as a whole.
 
 Known weaknesses
 ----------------
@@ -317,7 +450,12 @@ Known weaknesses
 * A one-cycle hresetn pulse within about three core cycles of a settings request is safe only with the core clock
   above about 600 MHz. At 900 MHz it holds.
 * The ingest's guard against two beats of one half arriving less than four core cycles apart has no margin at
-  exactly 225 MHz against 900 MHz. The synchronizer's timing keeps it safe in simulation.
+  exactly 225 MHz against 900 MHz. The synchronizer's timing keeps it safe in simulation. The phase sweep runs the
+  channel 1 ps a beat faster through every phase, with 120 beats of one half back to back, and loses nothing, but a
+  simulation without delays only orders edges that coincide and never shows a synchronizer resolving late.
+* The phase sweep does not check that smp_ready stays high, because its channel is above 225 MHz, where the
+  specification lets smp_ready fall. It saw one beat held in each sweep.
+* ``make bench-period`` runs the RTL only. The netlists are simulated at 1.111 ns alone.
 * The model writer leaves the delay arcs nominal, and ``flow/handoff_timing.tcl`` derates them by the block's 5%
   afterwards. A delay arc through an SRAM would miss the SRAMs' further 5%. None of the worst paths to the outputs
   passes an SRAM (checked at SS in functional mode), so no arc of the model is affected now.
@@ -346,35 +484,20 @@ Known weaknesses
 * The scan shift run reads every flop that the chain description lists, with a pattern window that no other
   position of the same chain sees, so a swap within a chain is always caught. A swap between two chains is very
   likely but not certain to be caught.
-* Release 1.3's bench cannot see when a slot starts, so "the bit takes effect only from the next slot" rests on the
-  2,048-cycle rule and on each generation's records matching that generation's own bit. A fault that gave a slot
-  the new set when the COMMIT lands in roughly the first 550 cycles of that slot would pass.
-* The bench cannot force a COMMIT to be held: it relies on the first transfer taking a few hclk cycles, since the
-  specification gives no least time for pending.
-* No case holds a codeword that needed a second pass, ended with every check satisfied and is rewrite by bin0
-  alone, so "stays rewrite" is shown only with unsat_final above zero. Covering it needs a new case file.
-* Our own equivalence run does not decide release 1.3's routed netlist. Against the changed RTL it found no
-  relation between the registers within 300 s, nor within 1,800 s with the spare flops renamed after the registers
-  they stand for and both synthesis runs' stages as hints; against the changed synthesis netlist, register by
-  register with clock gates taken as enables, it was still undecided after 600 s. The routed netlist keeps release
-  1.2's synthesis, so neither run's stages lead to it. ``make signoff`` therefore runs ours only on the changed
-  synthesis netlist, which passes, and the routed netlist rests on sign-off's equiv check (against that synthesis)
-  and rtl check (against the changed RTL), which both pass.
-* ``make clock-gating`` leaves the six used spare flops out, because they carry no register name of the RTL. Each
-  is a single bit, so none can form a bank of 8 bits.
-* ``make change-paths`` times the change's pins in the project's own session, with the block's constraints on
-  sign-off's parasitics. Its figures are not sign-off's and can differ from them by a few ps.
-* Release 1.3's chains are 1,281 to 1,283 flops long, where release 1.2's were within one flop: the three hclk flops
-  can only join the two chains that hold the hclk registers, because the spares hold no lockup latch. A pattern
-  takes two more shift cycles.
-* With release 1.3's 32 spares used, the eight clusters around the register slave and the grade unit are no longer
-  full, and a standard cell can lie 83.21 um from the nearest full cluster.
-* On every worst path of run r13 the core_clk root passes an OA222x2 SLVT gate (``_43831_``), which synthesis chose
-  for the clock multiplexer wrapper, and hclk's root another (``_45564_``). The plan's Clocks and modes section says
-  which cell the multiplexers must be at the next change of the RTL; release 1.3 is metal only and keeps them.
-* Of release 1.2's 2,445 hold buffers, 166 lie on no path that functional mode times for hold at the fast corner.
-  144 of them sit on paths that shift mode times (worst +25.1 ps there), so they serve scan shift. The other 22
-  lie on scan_en's tree to the scan enables of hclk and smp_clk registers: both sign-off modes hold scan_en
-  constant, so no sign-off path times them, while the flow's constraints leave scan_en free and repaired its hold
-  for the switch between shift and capture. They are kept for that switch, which sign-off does not judge
-  (``make hold-classes`` with ``HOLD_SDC`` of each mode and ``HOLD_UNTIMED``, run r15).
+* The bench sees slot starts only through the records. held_commit_slots lands a COMMIT 28 core cycles into a
+  slot, so a fault that gave a slot a set arriving within fewer of its first cycles would still pass it. Release
+  1.3's bench passed such a fault with a window of 64 cycles.
+* held_commit_slots allows 16 core cycles from the record that frees a posterior set to the start of the waiting
+  slot, a figure that the specification leaves open. A design that starts the slot later, and is still within the
+  specification, would fail the test. The older held-COMMIT test of second_pass_marginal still relies on the first
+  transfer taking a few hclk cycles, since the specification gives no least time for pending.
+* Each clock root's AO22x2 has no consensus term, so a change of scan_mode while the functional clock and scan_clk
+  are both high can give a runt pulse (the plan's Clocks and modes section). No test changes scan_mode with the
+  clocks running: the bench holds it low, and sign-off times each mode with it constant. The integration notes give
+  the rule that avoids the race.
+* Of release 1.4's 2,411 hold buffers, 295 lie on no path that functional mode times for hold at the fast corner
+  (``make hold-classes``, run r17). In release 1.2, 144 of the 166 such buffers sat on paths that shift mode times
+  (worst +25.1 ps there) and 22 on scan_en's tree to the scan enables of hclk and smp_clk registers, which neither
+  sign-off mode times since both hold scan_en constant, while the flow's constraints leave scan_en free and repair
+  its hold for the switch between shift and capture (``make hold-classes`` with ``HOLD_SDC`` of each mode and
+  ``HOLD_UNTIMED``, run r15). Release 1.4's 295 were not split by mode.

@@ -78,7 +78,7 @@ def classify(record):
         return "marginal"
     if fields["unsat_final"] != 0:
         return "failed2" if fields["unsat_final"] < fields["unsat_first"] else "failed"
-    return "rewrite"
+    return "rewrite2" if fields["second_pass"] else "rewrite"
 
 
 def package_window():
@@ -207,7 +207,12 @@ def main():
         chosen = pool.take("strong", {"marginal": 1, "rewrite": 1}, settings=2)
         corners += [candidate("strong", i) for i in chosen]
 
-        cases = {"workload": workload, "second": second, "burst": burst, "corner": corners}
+        # rewrite by bin0 alone: a pair of strong codewords that set 2 decodes in a second pass with every check
+        # satisfied, and grades rewrite only because bin0 exceeds its rewrite threshold
+        chosen = pool.take("strong", {"rewrite2": 2}, settings=2)
+        rewrite = [candidate("strong", i) for i in chosen]
+
+        cases = {"workload": workload, "second": second, "burst": burst, "corner": corners, "rewrite": rewrite}
         lines = []
         for name, codewords in cases.items():
             records = list(executor.map(grade_all, [(samples, window) for samples in codewords]))

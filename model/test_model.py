@@ -335,6 +335,26 @@ def test_cases_match_model():
                 assert grade_codeword(samples, settings, window)[0] == expect[len(SETTINGS) * n + s], (name, n, s)
 
 
+def test_rewrite_case_is_bin0_alone():
+    from dataclasses import replace
+
+    from make_cases import SETTINGS
+    from vmg_model import grade_codeword
+
+    with open(os.path.join(CASES, "settings.hex")) as data:
+        window = int(data.readline().split()[-1])
+    beats = read_hex(os.path.join(CASES, "rewrite_samples.hex"))
+    assert len(beats) == 2 * 256
+    extreme = SETTINGS[2]
+    for n in range(2):
+        samples = unpack_beats(beats[256 * n:256 * n + 256])
+        for settings in (extreme, replace(extreme, second_pass_marginal=1)):
+            fields = unpack_record(grade_codeword(samples, settings, window)[0])
+            assert fields["second_pass"] == 1 and fields["unsat_final"] == 0, (n, fields)
+            assert fields["bin0"] > settings.rewrite and fields["bin0"] + fields["bin1"] > settings.marginal, (n, fields)
+            assert fields["grade"] == 2, (n, fields)
+
+
 def main():
     tests = [(name, value) for name, value in globals().items() if name.startswith("test_")]
     failed = 0

@@ -119,15 +119,19 @@ module vmg_tb;
 
   string test_name = "workload";
   int errors = 0;
+
+  // The read channel's fastest sample clock is four core periods, so that its beats match the core's rate.
   real core_period = 1.111;
-  real smp_period = 4.444;
+  real smp_period;
   real hclk_period = 5.0;
+  bit core_running = 1;
   bit smp_running = 1;
+  bit hclk_running = 1;
   longint hclk_cycle = 0;
 
   logic [7:0] meta [CASES * CASE_CODEWORDS];
   logic [31:0] settings [4 * SETS];
-  int case_size [CASES] = '{0, 0, 0, 0};
+  int case_size [CASES] = '{0, 0, 0, 0, 0};
   int next_id = 1;
   int stream_ids[$];
   logic [6:0] generation = '0;
@@ -144,10 +148,12 @@ module vmg_tb;
     return (first ? total / 2 : total - total / 2) * 1ps;
   endfunction
 
+  // core_clk and hclk stop low while core_running or hclk_running is clear.
   task automatic run_core_clock();
     forever begin
       #(half_period(core_period, 0));
-      core_clk = 1;
+      if (core_running)
+        core_clk = 1;
       #(half_period(core_period, 1));
       core_clk = 0;
     end
@@ -155,7 +161,7 @@ module vmg_tb;
 
   // smp_clk stops low while smp_running is clear.
   task automatic run_smp_clock();
-    #(0.9ns);
+    #(0.81 * core_period);
     forever begin
       if (smp_running)
         smp_clk = 1;
@@ -168,7 +174,8 @@ module vmg_tb;
   task automatic run_hclk();
     #(1.7ns);
     forever begin
-      hclk = 1;
+      if (hclk_running)
+        hclk = 1;
       #(half_period(hclk_period, 1));
       hclk = 0;
       #(half_period(hclk_period, 0));
@@ -178,13 +185,15 @@ module vmg_tb;
   always @(posedge hclk)
     hclk_cycle++;
 
-  // Record port back-pressure
+  // Record port back-pressure. With rec_ready_limit set, records are taken only until the count reaches it.
   int rec_ready_percent = 100;
   bit rec_ready_hold = 0;
+  int rec_ready_limit = -1;
 
   always @(posedge core_clk) begin
-    #(0.2ns);
-    rec_ready = !rec_ready_hold && ($urandom_range(99) < rec_ready_percent);
+    #(0.18 * core_period);
+    rec_ready = !rec_ready_hold && (rec_ready_limit < 0 || scoreboard.records_total < rec_ready_limit)
+                && ($urandom_range(99) < rec_ready_percent);
   end
 
   // smp_ready checks. It comes from flops, so it must be low from the second smp_clk edge after smp_rst_n falls. A
@@ -198,6 +207,13 @@ module vmg_tb;
   int ready_low_steady = 0;
   bit ready_low_seen = 0;
   bit ready_high_seen = 0;
+
+  // beats offered and held, for the runs' reports
+  int offered_not_taken = 0;
+
+  always @(posedge smp_clk)
+    if (smp_checking && smp_valid === 1'b1 && smp_ready !== 1'b1)
+      offered_not_taken++;
 
   always @(negedge smp_rst_n) begin
     edges_after_smp_reset = 0;
@@ -239,7 +255,7 @@ module vmg_tb;
 
   // Cases
   task automatic load_cases();
-    int expected_size [CASES] = '{32, 8, 3, 4};
+    int expected_size [CASES] = '{32, 8, 3, 4, 2};
     foreach (meta[i])
       meta[i] = '0;
     for (int c = 0; c < CASES; c++) begin
@@ -352,19 +368,19 @@ module vmg_tb;
   // Resets
   task automatic core_reset(int cycles);
     @(posedge core_clk);
-    #(0.23ns);
+    #(0.21 * core_period);
     core_rst_n = 0;
     core_cycles(cycles);
-    #(0.41ns);
+    #(0.37 * core_period);
     core_rst_n = 1;
   endtask
 
   task automatic smp_reset(int cycles);
     @(posedge smp_clk);
-    #(1.3ns);
+    #(0.29 * smp_period);
     smp_rst_n = 0;
     repeat (cycles) @(posedge smp_clk);
-    #(1.1ns);
+    #(0.25 * smp_period);
     smp_rst_n = 1;
   endtask
 
@@ -445,9 +461,9 @@ module vmg_tb;
     repeat (4) @(posedge smp_clk);
     smp_checking = 1;
     core_cycles(20);
-    #(0.31ns);
+    #(0.28 * core_period);
     smp_rst_n = 1;
-    #(0.52ns);
+    #(0.47 * core_period);
     core_rst_n = 1;
     wait (hresetn === 1'b1);
     status = '0;
@@ -545,14 +561,14 @@ module vmg_tb;
     drain();
     check_graded();
 
-    // a 2 ns smp_rst_n pulse just after an smp_clk edge, in the middle of a codeword
+    // an smp_rst_n pulse of under half a sample period just after an smp_clk edge, in the middle of a codeword
     base = source.taken;
     stream(CASE_WORKLOAD, 0, 8);
     wait_taken(base + PAIR_BEATS + 137);
     @(posedge smp_clk);
-    #(0.1ns);
+    #(0.02 * smp_period);
     smp_rst_n = 0;
-    #(2ns);
+    #(0.45 * smp_period);
     smp_rst_n = 1;
     drain();
     check_graded();
@@ -695,8 +711,31 @@ module vmg_tb;
     drain();
     assert (scoreboard.second_pass_records >= 4)
     else fail($sformatf("%0d records with a second pass, expected 4 or more", scoreboard.second_pass_records));
+    test_bin0_rewrite();
     rec_ready_percent = 100;
     check_graded();
+  endtask
+
+  // Under set 2 both codewords of the rewrite case need the second pass, end with every check satisfied and are
+  // rewrite only because bin0 exceeds the rewrite threshold. Their bins and their second pass would each make them
+  // marginal, so rewrite must win with second_pass_marginal at 0 and at 1.
+  task automatic test_bin0_rewrite();
+    logic [95:0] record;
+    for (int bit_value = 0; bit_value < 2; bit_value++) begin
+      commit(2, bit_value);
+      mark_grades();
+      stream(CASE_REWRITE, 0, 2);
+      drain();
+      check_grades($sformatf("rewrite by bin0, second_pass_marginal %0d", bit_value), '{0, 0, 2}, '{0, 0, 0});
+      foreach (stream_ids[i])
+        if (scoreboard.last_record.exists(stream_ids[i])) begin
+          record = scoreboard.last_record[stream_ids[i]];
+          assert (record[1:0] == GRADE_REWRITE && record[2] && record[24:17] == 0
+                  && int'(record[36:25]) > int'(settings[4 * 2 + 3][27:16]))
+          else fail($sformatf("rewrite case is not a rewrite by bin0 alone after a second pass: %s",
+                              describe_record(record)));
+        end
+    end
   endtask
 
   // Every register, ERROR responses, and settings committed while codewords are in flight
@@ -945,12 +984,15 @@ module vmg_tb;
 
   // The read channel a little slower than the core, so that each slot starts a few cycles after the previous one
   // ends, while the detectors still flush the codewords before it. The core keeps ahead, so smp_ready stays high.
+  // The sample periods are 4.46, 4.48 and 4.52 ns at the nominal 4.444 ns, and scale with the core period.
   task automatic test_slow_channel();
-    real periods [3] = '{4.46, 4.48, 4.52};
+    real ratios [3] = '{4.46 / 4.444, 4.48 / 4.444, 4.52 / 4.444};
+    real nominal;
     int base;
     scoreboard.check_pairs = 1;
-    foreach (periods[i]) begin
-      smp_period = periods[i];
+    nominal = smp_period;
+    foreach (ratios[i]) begin
+      smp_period = ratios[i] * nominal;
       base = source.taken;
       stream(CASE_WORKLOAD, 16 * (i % 2), 16, 1, 8 * i);
       wait_taken(base + PAIR_BEATS);
@@ -960,7 +1002,28 @@ module vmg_tb;
       expect_ready_high = 0;
       drain();
     end
+    phase_sweep(nominal);
     check_graded();
+  endtask
+
+  // The read channel a hair faster than the core, four core periods less 1 ps, so that the sample edges slide
+  // through the whole core period once every 1,111 beats at 900 MHz, about every two pairs. This is above the
+  // channel's 225 MHz, where smp_ready may fall, but no beat may be lost and the core, now the slower side, must
+  // still grade a pair every 2,048 cycles. The halves' starts are 120 beats apart, the most that keeps that rate, so
+  // the rings run fuller than in the other runs and the lagging half ends with 120 beats back to back.
+  task automatic phase_sweep(real nominal);
+    int figure;
+    int stalls;
+    smp_period = nominal - 0.001;
+    stalls = offered_not_taken;
+    stream(CASE_WORKLOAD, 0, 32, 120, 24);
+    drain();
+    figure = cycles_per_pair(27, 38);
+    $display("phase sweep at %0.3f ns: %0d cycles per pair, %0d beats held at smp_ready low", smp_period, figure,
+             offered_not_taken - stalls);
+    assert (figure == 2048)
+    else fail($sformatf("phase sweep: %0d cycles per pair, expected 2,048", figure));
+    smp_period = nominal;
   endtask
 
   // Codewords that need a second pass and end good under set 0, as case and index for each half
@@ -1094,7 +1157,91 @@ module vmg_tb;
       else
         check_grades("held COMMIT without the bit", '{8, 0, 0}, '{0, 0, 0});
     end
+    for (int bit_value = 0; bit_value < 2; bit_value++)
+      held_commit_slots(1 - bit_value, 100 + 4 * bit_value);
     check_graded();
+  endtask
+
+  // Records taken, from rec_ready going high, until the record count reaches the given one
+  task automatic take_records(int count);
+    rec_ready_limit = count;
+    rec_ready_hold = 0;
+    while (scoreboard.records_total < count)
+      @(posedge core_clk);
+    rec_ready_hold = 1;
+    rec_ready_limit = -1;
+  endtask
+
+  // A slot starts only when the posterior set that it fills is free, that is once the records of the set's previous
+  // pair are taken, so with records held the bench decides when a waiting slot starts. It allows 16 core cycles from
+  // the record that frees the set to the slot start, a figure that the specification leaves open.
+  localparam int SLOT_START_CYCLES = 16;
+
+  // Four pairs, records held: pairs 0 and 1 fill both posterior sets, and the slots of pairs 2 and 3 wait. With
+  // core_clk stopped, a COMMIT of the bit A stays pending, and a COMMIT of B written after it is held. hclk then
+  // stops, so B cannot follow before the core has taken A. Pair 2's slot starts with A, B lands early in that slot,
+  // and pair 3's slot starts with B. Each pair's records must carry exactly that generation and grade by its bit.
+  task automatic held_commit_slots(logic first_bit, int pair_base);
+    logic [6:0] earlier;
+    logic [6:0] wanted [4];
+    longint start;
+    int base;
+
+    commit(0, !first_bit);
+    earlier = generation;
+    scoreboard.check_pairs = 1;
+    rec_ready_hold = 1;
+    base = scoreboard.records_total;
+    mark_grades();
+    stream_second_pass(4, pair_base);
+    wait_idle();
+
+    // Pair 1's slot must have ended before set 0 is freed. Were it still running, pair 2's slot would start late and
+    // the test would fail, not pass.
+    core_cycles(2 * 2048);
+
+    @(negedge core_clk);
+    core_running = 0;
+    ahb.add(1, ADDRESS_THRESH, thresh_value(0, first_bit));
+    ahb.add(1, ADDRESS_COMMIT, {!first_bit, 31'h1});
+    ahb.add(0, ADDRESS_STATUS, 32'h0);
+    ahb.add(1, ADDRESS_THRESH, thresh_value(0, !first_bit));
+    ahb.add(1, ADDRESS_COMMIT, {first_bit, 31'h1});
+    ahb.add(1, ADDRESS_THRESH, thresh_value(0, first_bit));
+    scoreboard.commit_issued(earlier + 1, 0, first_bit);
+    scoreboard.commit_issued(earlier + 2, 0, !first_bit);
+    ahb.execute();
+    generation = earlier + 2;
+    assert (ahb.read_data[2][STATUS_PENDING])
+    else fail($sformatf("STATUS 0x%08h with core_clk stopped after COMMIT, pending not set", ahb.read_data[2]));
+    @(negedge hclk);
+    hclk_running = 0;
+
+    // The core takes A within the 16 hclk periods that a transfer may take, then pair 0's records free set 0 for
+    // pair 2's slot.
+    core_running = 1;
+    core_cycles(int'($ceil(16 * hclk_period / core_period)) + 8);
+    take_records(base + 2);
+    core_cycles(SLOT_START_CYCLES);
+    hclk_running = 1;
+    start = hclk_cycle;
+    wait_commit(generation, start, 40);
+    take_records(base + 4);
+    rec_ready_hold = 0;
+    drain();
+
+    wanted = '{earlier, earlier, earlier + 1, earlier + 2};
+    foreach (stream_ids[i])
+      if (scoreboard.last_record.exists(stream_ids[i]))
+        assert (record_generation(scoreboard.last_record[stream_ids[i]]) == wanted[i / 2])
+        else fail($sformatf("held COMMIT: pair %0d graded by generation %0d, expected %0d", i / 2,
+                            record_generation(scoreboard.last_record[stream_ids[i]]), wanted[i / 2]));
+    if (first_bit)
+      check_grades("held COMMIT across slot starts, bit 1 then 0", '{6, 2, 0}, '{0, 0, 0});
+    else
+      check_grades("held COMMIT across slot starts, bit 0 then 1", '{2, 6, 0}, '{0, 0, 0});
+    ahb.check(ADDRESS_THRESH, thresh_value(0, first_bit));
+    scoreboard.check_pairs = 0;
   endtask
 
   // Resets with second_pass_marginal committed
@@ -1200,10 +1347,10 @@ module vmg_tb;
     check_graded();
   endtask
 
-  // Watchdog
-  task automatic watchdog(int microseconds);
-    #(microseconds * 1us);
-    fail($sformatf("watchdog: test %s still running after %0d us", test_name, microseconds));
+  // Watchdog, in core cycles, since the work of every run scales with the core period
+  task automatic watchdog(int cycles);
+    #(cycles * core_period);
+    fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, cycles));
     finish_run();
   endtask
 
@@ -1224,20 +1371,25 @@ module vmg_tb;
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.111;
+    smp_period = 4 * core_period;
+    source.drive_delay = 0.27 * core_period;
+
+    // These two runs take samples at 5.0 ns against the nominal 4.444 ns.
     if (test_name == "framing" || test_name == "second_pass")
-      smp_period = 5.0;
+      smp_period = 5.0 / 4.444 * smp_period;
     load_cases();
 
     // Both asynchronous resets fall before the first clock edge, so that their synchronizers clear at once.
-    #(0.1ns);
+    #(0.09 * core_period);
     core_rst_n = 0;
     smp_rst_n = 0;
     fork
       run_core_clock();
       run_smp_clock();
       run_hclk();
-      watchdog(test_name == "second_pass_marginal" ? 300
-               : test_name == "resets" || test_name == "offset" || test_name == "marginal_resets" ? 200 : 120);
+      watchdog(test_name == "second_pass_marginal" ? 270000
+               : test_name == "resets" || test_name == "offset" || test_name == "marginal_resets"
+                 || test_name == "slow_channel" ? 180000 : 108000);
     join_none
     start();
     case (test_name)

@@ -35,7 +35,8 @@ package vmg_tb_pkg;
   localparam int CASE_SECOND = 1;
   localparam int CASE_BURST = 2;
   localparam int CASE_CORNER = 3;
-  localparam int CASES = 4;
+  localparam int CASE_REWRITE = 4;
+  localparam int CASES = 5;
   localparam int CASE_CODEWORDS = 32;
   localparam int SETS = 3;
 
@@ -44,7 +45,8 @@ package vmg_tb_pkg;
       CASE_WORKLOAD: return "workload";
       CASE_SECOND: return "second";
       CASE_BURST: return "burst";
-      default: return "corner";
+      CASE_CORNER: return "corner";
+      default: return "rewrite";
     endcase
   endfunction
 

@@ -14,7 +14,8 @@ module vmg_tb_source (
   timeprecision 1ps;
   import vmg_tb_pkg::*;
 
-  localparam realtime DRIVE_DELAY = 0.3ns;
+  // Drive delay after the smp_clk edge in ns, set by the testbench from the core period
+  real drive_delay = 0.3;
 
   logic [47:0] samples [CASES * CASE_CODEWORDS * BEATS];
 
@@ -52,7 +53,7 @@ module vmg_tb_source (
           position[offered_half] = 0;
         end
       end
-      #(DRIVE_DELAY);
+      #(drive_delay);
       if (!offered)
         offer();
     end
