@@ -243,6 +243,7 @@ include tools/equivalence.mk
 HANDOFF_SCAN_NETLIST = vmg_final.v
 include scripts/checks.mk
 include scripts/spares.mk
+include scripts/speed.mk
 include tools/gating.mk
 include tests/gating/gating.mk
 
