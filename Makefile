@@ -223,16 +223,18 @@ ci:
 	$(PYTHON) -m pytest model -q
 	$(MAKE) fourstate
 	$(MAKE) bench
+	$(MAKE) bench-period
 	$(MAKE) gate-mutants
 	$(MAKE) synth
 	$(MAKE) clock-roots CLOCK_ROOTS_NETLIST=$(NETLIST)
+	$(MAKE) clock-roots-fault
 	$(MAKE) clock-gating GATING_NETLIST=$(NETLIST)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(NETLIST) EQUIVALENCE_DIR=build/equivalence_synth
 	$(MAKE) place check-floorplan
 	$(MAKE) equivalence
 	$(MAKE) scan-shift slvt-share
 	$(MAKE) early-signoff
-	@echo "ci: 15 passed, 0 failed"
+	@echo "ci: 17 passed, 0 failed"
 
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
