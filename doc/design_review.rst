@@ -356,3 +356,92 @@ crossing, the routing and the frozen check, and found no fault there.
      - minor
      - Corrected.
      - None needed
+
+The bit in the RTL
+------------------
+
+Release 1.4 takes release 1.3's bit into the RTL, instantiates the root multiplexers' cells and rebuilds the layout
+from the new RTL. A reviewer who saw only the requirements and the changed plan tried to break it, and also read the
+scripts and the databases of the first layout to check its claims. The register copies, their next states, clock
+gates and reset values, the read-back and the order of the grade terms agreed with the specification, and the root
+cells kept their masters through the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 40
+     - The chains of every scheduled macro group started on the port buffer's output, ahead of the root multiplexer:
+       the clock script took that net for the root. Through buffers alone core_clk reached 24 macro clock pins (8
+       rclk, 8 wclk, 4 sample buffers, 2 difference and 2 sign macros), which in shift mode took core_clk, held
+       low, instead of scan_clk. Release 1.3's final netlist has the same structure. The root check read only the
+       standard cells' Liberty, so it passed a netlist with a macro clocked from the port.
+     - serious
+     - The chains start on the multiplexer's output or on a root buffer behind it. The root check reads the
+       macros' views, fails on any master that no view holds, and depends on its netlist. Its fault run gains a
+       copy of the synthesis netlist with one macro clocked from core_clk through a buffer.
+     - ``make clock-roots`` on the final netlist (in ``make signoff``), ``make clock-roots-fault``, the skew schedule
+       report
+   * - 41
+     - AO22 with the select's complement has no consensus term, where the OA222 had one. If scan_mode changes while
+       scan_clk and the functional clock are both high, the scan term drops about 10 ps before the functional term
+       rises, and every register on that root can see a runt pulse. Synthesis warns of it (291 warnings).
+     - minor
+     - The cell is kept, as the plan names it. The plan and the integration notes state that scan_mode changes only
+       while both clocks of each root are low, as a test controller does when it stops the clocks to enter or
+       leave test mode.
+     - The integration notes' rule for mode changes
+   * - 42
+     - The plan's delays for the two cells were not the kit's at the stated point (54 ps was the AO22x2's figure at
+       11.52 fF). At release 1.3's operating point (47 ps edge, 7.9 fF) the AO22x2 takes 48 to 50 ps and the
+       OA222x2 in SLVT 43 to 53 ps at the slow corner, so the cell changes insertion by a few ps at most, and a new
+       tree moves it more.
+     - minor
+     - Corrected. The run record gives the root cell's own delay beside insertion and skew.
+     - Run record of release 1.4 (clock tree table against release 1.3)
+   * - 43
+     - Three targets failed nothing when missed: the hold-buffer report failed only at 10% of standard-cell area,
+       and the hold-class and power reports printed PASS whenever they ran. A layout with 200 um2 of hold buffers
+       or 18 mW would pass make signoff. The cell count had no bound.
+     - moderate
+     - The hold-class report fails above 157.8 um2 and the power report above 17.02 mW, each seen to fail once with
+       a lower limit. The cell count is a figure, not a bound.
+     - ``make hold-classes`` and ``make power-classes`` in ``make signoff``
+   * - 44
+     - With the sample clock at exactly four core periods the two clocks keep one phase for a whole run, at 1.111 ns
+       as at 1.0 ns, so the crossings into the core see a single phase of the sample edge, and a fault that shows
+       only at another phase passes. Nothing runs the bench at 1.0 ns in CI, so a change that breaks it there would
+       stay unseen until the next speed grade.
+     - moderate
+     - slow_channel ends with a phase sweep at four core periods less 1 ps, in which the sample edge passes every
+       phase of the core clock many times, every record is checked against the model and a pair must take exactly
+       2,048 cycles. CI runs ``make bench-period``.
+     - The slow_channel run (sign-off's bench and ``make bench-period``), ``make ci``
+   * - 45
+     - A team taking release 1.4 for release 1.3 must take more than the plan said: release 1.3's chains held used
+       spare flops and release 1.4's hold 10,252 flops in a new order, so every scan pattern changes, and so do the
+       spare list, the timing models and the constraints' latencies. The plan also kept stale figures (1,280 or
+       1,281 flops a chain, 79-bit setting copies).
+     - moderate
+     - The plan and the integration notes list what a chip team takes again. The figures are corrected.
+     - ``make handoff`` (chain description traced from the final netlist and read by the scan shift run)
+   * - 46
+     - The comparison with release 1.3's abstract could not run, since its pin table did not exist yet, and it
+       ignored obstructions, so an abstract that left a layer open would pass.
+     - minor
+     - The table is written once from release 1.3's own abstract (commit 2478b35, the change's final layout) and
+       names its source. The comparison also holds the obstructed layers. A copy of release 1.3's abstract with
+       hwdata[31] moved by one track fails it.
+     - ``make handoff`` (its comparison with release 1.3)
+   * - 47
+     - The first sign-off run of release 1.4 under the release bars must fail the record check, since
+       runs/signoff.csv holds release 1.2's figures and a new placement moves setup and hold by more than 2%.
+     - minor
+     - The first runs are working runs without the bars. runs/signoff.csv is recorded from release 1.4's run, and
+       the release run follows.
+     - Run records of release 1.4
