@@ -92,9 +92,13 @@ of the RTL, and that test fails on the copy and passes on the RTL.
      - the snapshot loads in every core cycle but the acknowledging one, so it changes while hclk takes it, and its
        gate is open almost all the time
      - the same check (0.8 ns), and ``make gate-mutants`` (the gate passes 94.3% of the workload's edges, bound 8%)
-   * - ``vmg_clock_mux``: ``scan_mode`` stuck at 0 at the bus clock root
-     - in scan mode the bus domain stays on hclk
-     - ``make unit``, scan-mode run: with only scan_clk running, ID reads 0
+   * - ``vmg_clock_mux``: ``scan_mode`` stuck at 0 at the bus clock root (release 1.4: at the input of the root's
+       INVx1, so the AO22 passes hclk as well as scan_clk in scan mode)
+     - in scan mode the bus domain also follows hclk, which the shift rules hold low, so it shows only when hclk
+       stands high
+     - ``make unit``, scan-mode runs: with only scan_clk running, ID reads 0 when the whole select is stuck; with
+       the functional clocks standing high (``scan-mode-high``), ID reads 0 on release 1.4's mutant, which the run
+       with them low passes
    * - clock gate test enable stuck at 1 on the detector of half 1
      - power only: the detector also steps while it idles. An idle step has zero branch metrics, so once the flush
        that ends every slot has run, all path metrics are equal and the window holds only idle steps. Further idle

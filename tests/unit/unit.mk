@@ -56,6 +56,7 @@ UNIT_BUILD_slot-lone = slot
 UNIT_BUILD_config = config
 UNIT_BUILD_grade = grade
 UNIT_BUILD_scan-mode = scanmode
+UNIT_BUILD_scan-mode-high = scanmode
 
 UNIT_ARGS_sova12 = +vectors=$(UNIT_DIR)/sova12/vectors
 UNIT_ARGS_sova16 = +vectors=$(UNIT_DIR)/sova16/vectors
@@ -66,6 +67,7 @@ UNIT_ARGS_slot-burst = +test=burst
 UNIT_ARGS_slot-hold = +test=hold
 UNIT_ARGS_slot-framing = +test=framing
 UNIT_ARGS_slot-lone = +test=lone
+UNIT_ARGS_scan-mode-high = +functional_high
 
 UNIT_PASS_sova12 = PASS
 UNIT_PASS_sova16 = PASS
@@ -80,10 +82,11 @@ UNIT_PASS_slot-lone = PASS slot_control_tb lone
 UNIT_PASS_config = vmg_config_tb PASS
 UNIT_PASS_grade = grade_unit_tb PASS
 UNIT_PASS_scan-mode = PASS vmg_scan_mode_tb
+UNIT_PASS_scan-mode-high = PASS vmg_scan_mode_tb functional_high
 
 UNIT_RUNS_sova = sova16 sova12 sova24
 UNIT_RUNS_slot = slot-workload slot-burst slot-hold slot-framing slot-lone
-UNIT_RUNS = $(UNIT_RUNS_sova) ldpc fifo $(UNIT_RUNS_slot) config grade scan-mode
+UNIT_RUNS = $(UNIT_RUNS_sova) ldpc fifo $(UNIT_RUNS_slot) config grade scan-mode scan-mode-high
 
 unit-run-sova12: $(UNIT_DIR)/sova12/obj/sim $(UNIT_DIR)/sova12/vectors/settings.txt
 unit-run-sova16: $(UNIT_DIR)/sova16/obj/sim $(UNIT_DIR)/sova16/vectors/settings.txt
@@ -93,7 +96,7 @@ unit-run-fifo: $(UNIT_DIR)/fifo/obj/sim
 $(addprefix unit-run-,$(UNIT_RUNS_slot)): $(UNIT_DIR)/slot/obj/sim
 unit-run-config: $(UNIT_DIR)/config/obj/sim
 unit-run-grade: $(UNIT_DIR)/grade/obj/sim
-unit-run-scan-mode: $(UNIT_DIR)/scanmode/obj/sim
+unit-run-scan-mode unit-run-scan-mode-high: $(UNIT_DIR)/scanmode/obj/sim
 
 # A run passes only when the simulation ends by itself with exit status 0 and prints its pass line
 $(addprefix unit-run-,$(UNIT_RUNS)): unit-run-%:

@@ -45,6 +45,17 @@ module vmg_scan_mode_tb;
 
   always #(SCAN_PERIOD / 2) scan_clk = !scan_clk;
 
+  // With +functional_high the functional clocks stand high instead of low, and each root must still block them
+  bit functional_high = 1'b0;
+
+  initial
+    if ($test$plusargs("functional_high")) begin
+      functional_high = 1'b1;
+      core_clk = 1'b1;
+      smp_clk = 1'b1;
+      hclk = 1'b1;
+    end
+
   int errors = 0;
 
   task automatic check(input bit condition, input string message);
@@ -109,7 +120,10 @@ module vmg_scan_mode_tb;
     check(!rec_valid, "rec_valid high with no codeword sent");
 
     if (errors == 0) begin
-      $display("PASS vmg_scan_mode_tb");
+      if (functional_high)
+        $display("PASS vmg_scan_mode_tb functional_high");
+      else
+        $display("PASS vmg_scan_mode_tb");
     end else begin
       $display("FAIL vmg_scan_mode_tb with %0d errors", errors);
     end
