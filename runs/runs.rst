@@ -200,3 +200,26 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 47,929
      - 7,671
      - :doc:`r16_release_1_3`
+   * - r17
+     - 779e411
+     - release 1.4's layout, a full-layer rebuild from the new RTL: every group of the working sign-off run and every
+       own script passed
+     - +55.7
+     - 0
+     - +18.4
+     - 2
+     - 0
+     - 47,584
+     - 7,659
+     - :doc:`r17_release_1_4_layout`
+   * - r18
+     - 779e411
+     - run r17's layout timed at 1.0 GHz, figures only
+     - -55.4
+     - -372.7
+     - +18.4
+     - as r17
+     - as r17
+     - 47,584
+     - 7,659
+     - :doc:`r18_speed_look`

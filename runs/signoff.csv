@@ -1,18 +1,18 @@
 name,figure,value
 vmg,bench_cycles_per_pair,2048
-vmg,cell_area_um2,7671.1
+vmg,cell_area_um2,7659.4
 vmg,core_area_um2,22074.6
 vmg,die_area_um2,30934.8
-vmg,excepted_endpoints,321
+vmg,excepted_endpoints,323
 vmg,exceptions,18
-vmg,hold_slack_ns,0.017817
+vmg,hold_slack_ns,0.018368
 vmg,max_delays_ns,1.111
 vmg,period_ns,1.111
-vmg,power_mw,122.136
-vmg,setup_slack_ns,0.12568
-vmg,synth_cells,40769
-vmg,timed_endpoints,43302
-vmg,wire_length_um,359973
+vmg,power_mw,122.122
+vmg,setup_slack_ns,0.055696
+vmg,synth_cells,40817
+vmg,timed_endpoints,44812
+vmg,wire_length_um,366098
 vmg_eco1,bench_cycles_per_pair,2048
 vmg_eco1,cell_area_um2,7671.09
 vmg_eco1,core_area_um2,22074.6
