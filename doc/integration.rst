@@ -6,29 +6,64 @@ edge, so the three neighbours abut along that edge only. This note gives what ch
 interface specification: the views, the pin order, the budgets and how a top clocks the block so that they hold,
 the skew schedule inside it, its supply, its hold margin, its scan chains and how to change it in metal.
 
-Release 1.3 is release 1.2's layout with one functional change made in metal: THRESH.second_pass_marginal (next
-section). Figures here come from release 1.3's layout (run r15, rebuilt identically in the release run r16) and
-from its hand-off views (run r16), unless another run is named. Release 1.2's own figures are those of runs r13 and
-r14. Every timing and power figure that involves an
-SRAM rests on the macros' typical-only views (timing derated by 10%), so such figures are estimates.
+Release 1.4 is a full-layer revision of release 1.3 and drops in for it (next section). Figures here come from
+release 1.4's layout (run r17, rebuilt identically in the release run r19) and from its hand-off views (run r19),
+unless another run is named. Every timing and power figure that involves an SRAM rests on the macros' typical-only
+views (timing derated by 10%), so such figures are estimates.
 
-Release 1.3
+Release 1.4
 -----------
 
-THRESH (0x010) gains bit 31, second_pass_marginal, read and written over AHB-Lite like the other thresholds. With it
-at 1, a codeword that needed a second pass is graded marginal unless it is rewrite (the interface specification,
-sections Records and Registers). With it at 0, which is its reset value, every record is as in release 1.2. A top
-that only writes THRESH with bit 31 clear sees no difference.
+Release 1.4 has the function of release 1.3, on the same outline, pins, port budgets and register map, at the same
+900 MHz. THRESH (0x010) bit 31, second_pass_marginal, came in release 1.3 as a change in metal. Release 1.4 writes it
+in the RTL like every other setting, so RTL, netlist and layout agree again, and our own equivalence run proves the
+routed netlist equal to the RTL. With the bit at 1, a codeword that needed a second pass is graded marginal unless it
+is rewrite (the interface specification, sections Records and Registers). With it at 0, its reset value, every record
+is as in release 1.2. hwdata[31] is read and hrdata[31] driven, and the timing model has hwdata[31]'s setup and hold
+checks and hrdata[31]'s clock-to-output arc against hclk, like the other data bits.
 
-At the ports, hwdata[31] is now read and hrdata[31] is now driven (release 1.2 tied it low). Both views of the
-change show it: the timing model has a setup and hold check of hwdata[31] and a clock-to-output arc of hrdata[31]
-against hclk, like the other data bits, and ``make handoff`` fails if either is missing. The abstract is unchanged:
-``make handoff`` compares its outline and every pin's direction, use and shapes with release 1.2's abstract.
+Every mask changes. The abstract is release 1.3's: ``make handoff`` compares the LEF's outline and every pin's
+direction, use and shapes, and the obstructed layers, with release 1.3's abstract and fails on any difference. A top
+that took release 1.3 takes these views of release 1.4 again, all of them: GDS, netlist and SPEF, timing models and
+their clock latencies (core_clk's mean insertion at SS is 315.3 ps, against release 1.3's 322.4 ps), the constraint
+files, the scan chain description and with it every scan pattern (release 1.4's chains hold 10,252 flops in a new
+order, 1,281 or 1,282 a chain), and the spare list, in which every spare is free again. The pin order file and the
+skew schedule are unchanged.
 
-The change altered these masks (``make eco1-masks``, which runs the sign-off command's frozen check with every layer
-listed): the via layers V1 to V6 and the metal layers M2 to M7, and M1, where only the landing pads of new V1 vias
-on cell pins were added or removed. V0, V7, M8, V8 and M9 and every base layer are unchanged, with no cell added,
-removed, resized or moved (the level's frozen check). 70 nets were routed anew.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup slack, func at SS
+     - +125.6 ps
+     - +55.7 ps
+   * - hold slack at FF, both modes
+     - +17.2 ps
+     - +18.4 ps
+   * - core_clk insertion and skew at SS
+     - 332.6 ps, 31.8 ps
+     - 333.0 ps, 36.1 ps
+   * - standard-cell power at TT, workload
+     - 16.850 mW
+     - 16.874 mW
+   * - cells, hold buffers
+     - 47,929, 2,445
+     - 47,584, 2,411
+   * - spares free, reach to a full cluster
+     - 722, 83.21 um
+     - 756, 23.71 um
+   * - clock root cells
+     - OA222x2 SLVT
+     - AO22x2 LVT with an INVx1 LVT
+
+The clock roots are now the plan's cells, kept through the flow. Each is an AO22 without a consensus term, so
+scan_mode must change only while the root's functional clock and scan_clk are both low, as a test controller does
+when it stops the clocks to enter or leave test mode. A change of scan_mode while both are high can give a runt
+pulse on every register of that root. Up to release 1.3, 24 macro clock pins (the posterior, sample buffer,
+difference and sign macros) took core_clk in shift mode, where they should take scan_clk. Release 1.4 clocks them
+from scan_clk in shift, like every register.
 
 Hand-off views
 --------------
@@ -74,7 +109,7 @@ slow, typical and fast corners are SS (0.63 V, 100 C), TT and FF of the kit's li
      - the scan chains, in shift order with parity and lockup latches, and the unused spare flops, which are on none
      - the test controller's patterns
    * - ``vmg_spare_cells.txt``
-     - every spare cell with its kind, place, whether release 1.3 used it, and its input nets
+     - every spare cell with its kind, place, whether it is used, and its input nets
      - metal-only changes, see below
 
 The project's own constraints in ``constraints/`` source a procedure file of the sign-off command and measure the
@@ -160,8 +195,8 @@ has no removal arc, because the block has no removal check. hresetn has ordinary
 and against scan_clk in shift.
 
 The exit test holds every reset arc of the model to flat timing of ``vmg.v`` and its SPEF at the same corner. With
-the hand-off views of release 1.3 (run r16) the largest difference of each kind, in slack terms, was (a negative
-figure means that the model is pessimistic):
+the hand-off views of release 1.4 (run r19) the differences of each kind, in slack terms, were (a negative figure
+means that the model is pessimistic):
 
 .. list-table::
    :header-rows: 1
@@ -171,29 +206,25 @@ figure means that the model is pessimistic):
      - TT
      - FF
    * - recovery at core_rst_n and smp_rst_n, against core_clk and smp_clk
-     - -0.1 ps
-     - -0.1 to +0.1 ps
-     - 0.0 to +0.1 ps
+     - 0.0 ps
+     - 0.0 ps
+     - 0.0 ps
    * - core_rst_n and smp_rst_n to smp_ready, late and early delay
-     - -7.0 ps
-     - -5.2 ps
-     - -3.9 ps
+     - -7.0 to -4.8 ps
+     - -5.1 to -3.1 ps
+     - -3.9 to -2.5 ps
    * - smp_clk to smp_ready, from the sample-side synchronizer
-     - -4.1 ps
-     - -3.1 ps
-     - -4.7 ps
+     - -1.2 to +1.4 ps
+     - -1.9 to +0.8 ps
+     - -3.6 to +0.5 ps
    * - hresetn setup and hold, functional mode
-     - -0.9 ps
-     - -1.0 ps
-     - -0.8 ps
+     - +1.0 to +1.2 ps
+     - +0.5 to +0.6 ps
+     - +0.1 to +0.5 ps
    * - hresetn setup and hold, scan shift
-     - +0.5 ps
-     - -0.3 ps
-     - -0.3 ps
-
-Release 1.3's first layout put the staged bit's flop on hresetn's earliest path, and the model's hold check of
-hresetn then lay 10.7 ps below flat timing at SS, over the exit test's 10 ps. More delay in front of that flop
-(the plan's section on release 1.3) brought it back to -0.9 ps.
+     - +2.1 to +2.5 ps
+     - +1.3 ps
+     - +0.5 to +1.0 ps
 
 Clocking the block
 ------------------
@@ -210,21 +241,21 @@ corner loaded at a time.
      - TT
      - FF
    * - core_clk
-     - 322.4 ps
-     - 233.6 ps
-     - 183.6 ps
+     - 315.3 ps
+     - 226.1 ps
+     - 175.4 ps
    * - smp_clk
-     - 174.9 ps
-     - 127.6 ps
-     - 100.7 ps
+     - 202.7 ps
+     - 143.7 ps
+     - 111.1 ps
    * - hclk
-     - 177.1 ps
-     - 129.9 ps
-     - 103.3 ps
+     - 183.8 ps
+     - 132.0 ps
+     - 102.8 ps
    * - scan_clk (shift)
-     - 357.8 ps
-     - 262.9 ps
-     - 208.4 ps
+     - 390.0 ps
+     - 279.2 ps
+     - 216.2 ps
 
 A top's clock tree must reach each of the block's clock pins earlier than its own registers by that delay, so that
 the block's registers and the neighbours' registers see the same edge on average and the budgets above hold as
@@ -234,13 +265,13 @@ corner, for example:
 .. code-block:: tcl
 
    set vmg_instance u_vmg
-   set_clock_latency -322.4 [get_pins $vmg_instance/core_clk]
-   set_clock_latency -174.9 [get_pins $vmg_instance/smp_clk]
-   set_clock_latency -177.1 [get_pins $vmg_instance/hclk]
+   set_clock_latency -315.3 [get_pins $vmg_instance/core_clk]
+   set_clock_latency -202.7 [get_pins $vmg_instance/smp_clk]
+   set_clock_latency -183.8 [get_pins $vmg_instance/hclk]
 
 These lines serve a top's timing before its tree is built and give the tree builder its target for the pins. Once
 the top's clocks are propagated through a built tree, they are taken out. Note that the model's clock-tree arcs for
-core_clk run from the earliest to the latest register (199 to 396 ps at SS, derated), so a tree builder that takes
+core_clk run from the earliest to the latest register (192 to 387 ps at SS for a rising edge, derated), so a tree builder that takes
 its target from the model's arcs must be given the mean above instead.
 
 A top that times the block by its model reads the latency file of the same mode and corner. Every arc of the model
@@ -251,7 +282,7 @@ instance with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on 
 that times the block flat, from ``vmg.v`` and ``vmg_<corner>.spef``, reads ``constraints/vmg_<mode>_<corner>.sdc``
 of that corner instead.
 
-The block's clock pins feed 118 clock gates inside the block, which stand in front of 10,065 of its 10,324
+The block's clock pins feed 118 clock gates inside the block, which stand in front of 10,071 of its 10,330
 registers. Every gate takes scan_en on its test enable, so shift needs scan_en high to open every gate, and a top
 must bring scan_en to the block within the test ports' budget above. Both modes of the hand-off views hold scan_en
 constant, so the model has no arc for it and the exit test does not time it. The insertion delays above include the
@@ -279,8 +310,8 @@ recovery arc raised by 11 ps.
 
 ``make handoff`` also times ``vmg.v`` and its SPEF flat with each ``constraints/vmg_<mode>_<corner>.sdc`` and fails
 when anything is left unconstrained or a slack is negative. In run r10 the worst slack of each interface in the exit
-test agreed with this flat timing within 4.1 ps; runs r14 and r16 did not compare them. The worst slacks of the
-flat timing of release 1.3 (run r16), against those of sign-off, were:
+test agreed with this flat timing within 4.1 ps; later runs did not compare them. The worst slacks of the flat
+timing of release 1.4 (run r19), against those of sign-off, were:
 
 .. list-table::
    :header-rows: 1
@@ -291,35 +322,35 @@ flat timing of release 1.3 (run r16), against those of sign-off, were:
      - hold, hand-off
      - hold, sign-off
    * - func, SS
-     - +115.9 ps
-     - +125.6 ps
+     - +49.8 ps
+     - +55.7 ps
+     - +38.5 ps
      - +42.9 ps
-     - +42.7 ps
    * - func, TT
-     - +378.5 ps
-     - +395.6 ps
-     - +28.5 ps
-     - +28.1 ps
+     - +332.0 ps
+     - +352.2 ps
+     - +29.0 ps
+     - +28.7 ps
    * - func, FF
-     - +452.4 ps
-     - +463.9 ps
-     - +17.5 ps
-     - +17.2 ps
+     - +417.3 ps
+     - +432.1 ps
+     - +18.5 ps
+     - +18.4 ps
    * - shift, SS
-     - +4,249.9 ps
-     - +4,227.6 ps
-     - +46.5 ps
-     - +45.9 ps
+     - +4,265.4 ps
+     - +4,238.6 ps
+     - +38.5 ps
+     - +42.9 ps
    * - shift, TT
-     - +4,447.0 ps
-     - +4,440.7 ps
-     - +28.5 ps
-     - +28.1 ps
+     - +4,459.6 ps
+     - +4,441.1 ps
+     - +29.0 ps
+     - +28.7 ps
    * - shift, FF
-     - +4,558.9 ps
-     - +4,559.0 ps
-     - +17.5 ps
-     - +17.2 ps
+     - +4,560.8 ps
+     - +4,546.1 ps
+     - +18.5 ps
+     - +18.4 ps
 
 In shift the worst setup paths are fabric ports, whose budgets sign-off counts from a reference register rather
 than from the mean register arrival.
@@ -345,41 +376,41 @@ because there is only one pin per clock and the offsets lie entirely inside the 
    * - posterior read
      - rclk of the 8 posterior macros
      - -100 ps
-     - -97.2 ps
-     - -48.3 ps
+     - -94.7 ps
+     - -48.5 ps
      - the macro's 240 ps clock-to-output starts the read path into the lane registers
    * - posterior write
      - wclk of the 8 posterior macros
      - -80 ps
-     - -75.8 ps
-     - -35.3 ps
+     - -82.0 ps
+     - -43.7 ps
      - the write data leaves flops one gate before the pins, against the macro's 50 ps hold
    * - decoder macros
      - clk of the 2 difference and 2 sign macros
      - -80 ps
-     - -79.5 ps
-     - -41.1 ps
+     - -78.4 ps
+     - -43.6 ps
      - difference and sign read data feed the subtract and add stages
    * - sample buffers
      - clk of the 4 sample buffers
      - -60 ps
-     - -60.3 ps
-     - -29.5 ps
+     - -58.7 ps
+     - -29.6 ps
      - sample read data feeds the branch metrics
    * - ACS
      - path-metric, decision and metric-difference registers of both detectors (272)
      - 0 ps
-     - -2.0 ps
-     - -0.6 ps
+     - -3.5 ps
+     - -2.4 ps
      - the loop can't borrow time, and the paths into and out of it keep slack
    * - lanes
      - decoder registers that capture posterior read data (256)
      - +40 ps
-     - +31.7 ps
-     - +17.5 ps
+     - +39.7 ps
+     - +22.3 ps
      - lends time to the posterior read path
 
-Every group lies within 20 ps of plan at the slow corner (worst 11.2 ps, the lanes). At the fast corner buffer delay
+Every group lies within 20 ps of plan at the slow corner (worst 10.0 ps, a posterior read clock). At the fast corner buffer delay
 roughly halves, so the offsets shrink with it. Those offsets are reported and not held to a plan.
 
 Supply
@@ -392,23 +423,21 @@ mesh of the same width and pitch lies under them, and M7, M6 and M5 straps and t
 grid. A top joins the block by landing its own supply on these M9 straps. Its signal routing must not cross the
 block on M8 or M9.
 
-On the workload run of the testbench the block takes 122.1 mW at TT, of which the macros take 106.6 mW (run r16,
+On the workload run of the testbench the block takes 122.1 mW at TT, of which the macros take 106.6 mW (run r17,
 an estimate, since the macros' power is what their views state). Fed at every one of its M9 straps, the block's own
-static drop is 1.98% on VDD (13.9 mV) and 1.90% on VSS (13.3 mV), worst at a posterior macro. The limit of 3% per
+static drop is 1.98% on VDD (13.9 mV) and 1.90% on VSS (13.3 mV), as in release 1.3. The limit of 3% per
 rail is shared between the levels, because their drops add, so the block leaves the top 1.02% (7.1 mV) on VDD and
 1.10% on VSS from the bumps to the block's M9 straps.
 
 Hold margin
 -----------
 
-At the fast corner the block's worst hold slack is +17.2 ps in both modes, from committed[41] to held[41] of the
-settings crossing, two hclk registers whose transfer clock leaf release 1.3 routed again when it gained the held
-bit's flop. Release 1.2 had +17.8 ps. Flat timing at a top has read hold inside a block 4 to 6 ps worse than the
-block alone, which leaves +11.2 to +13.2 ps (release 1.2: +11.8 to +13.8 ps), with the block's 8 ps hold uncertainty
-still in every check. The flow repairs hold to 15 ps, and every path that release 1.3 made keeps at least that
-(``make change-paths``). The 2,445 hold buffers (1.96% of the standard-cell area, most of them the kit's delay
-cells) sit on these classes of path, and every path through them that is timed for hold keeps at least +18.8 ps
-(``make hold-classes``, run r16):
+At the fast corner the block's worst hold slack is +18.4 ps in both modes, from the first to the second stage of
+the status crossing's core-side synchronizer. Release 1.3 had +17.2 ps and release 1.2 +17.8 ps. Flat timing at a
+top has read hold inside a block 4 to 6 ps worse than the block alone, which leaves +12.4 to +14.4 ps, with the
+block's 8 ps hold uncertainty still in every check. The flow repairs hold to 15 ps. The 2,411 hold buffers (1.90% of
+the standard-cell area, most of them the kit's delay cells) sit on these classes of path, and every path through
+them that is timed for hold keeps at least +22.6 ps (``make hold-classes``, run r17):
 
 .. list-table::
    :header-rows: 1
@@ -418,31 +447,31 @@ cells) sit on these classes of path, and every path through them that is timed f
      - of cell area
      - worst hold at FF through its buffers
    * - crossings and ports
-     - 409
-     - 0.40%
-     - +27.5 ps
+     - 610
+     - 0.52%
+     - +24.1 ps
    * - SRAM inputs
-     - 116
+     - 115
      - 0.09%
-     - +18.8 ps
+     - +31.0 ps
    * - scan links
-     - 1,319
-     - 1.00%
-     - +20.3 ps
+     - 1,268
+     - 0.97%
+     - +22.6 ps
    * - scheduled groups
-     - 170
-     - 0.13%
-     - +39.8 ps
+     - 97
+     - 0.07%
+     - +52.9 ps
    * - other paths
-     - 431
-     - 0.33%
-     - +21.3 ps
+     - 321
+     - 0.24%
+     - +25.3 ps
 
 Release 1.1 had 6,440 hold buffers. The plan's Hold section gives the causes that release 1.2 removed: the late
-posterior write clock, now 80 ps early, and scan chains that crossed between clock gates. Of the 2,445, 166 lie on
-no path that functional mode times for hold: 144 of them serve scan shift (worst +25.1 ps in shift mode), and 22
-sit on scan_en's tree to the scan enables of hclk and smp_clk registers, which neither mode times, since both hold
-scan_en constant (``doc/verification.rst``).
+posterior write clock, now 80 ps early, and scan chains that crossed between clock gates. Of the 2,411, 295 lie on
+no path that functional mode times for hold. In release 1.2 such buffers served scan shift or sat on scan_en's
+tree to the scan enables of hclk and smp_clk registers, which neither mode times, since both hold scan_en constant
+(``doc/verification.rst``).
 
 Modes and scan
 --------------
@@ -450,14 +479,13 @@ Modes and scan
 core_clk, smp_clk and hclk are asynchronous to each other, and every crossing between them is inside the block. In
 functional mode scan_mode and scan_en must be held low and scan_clk low. For scan shift scan_mode and scan_en are
 high, the functional clocks are held low and both asynchronous resets released. scan_clk then clocks every scanned
-register through a multiplexer at each clock root, and every clock gate is held open.
+register through a multiplexer at each clock root, and every clock gate is held open. scan_mode changes only while
+core_clk, smp_clk, hclk and scan_clk are all low, since each root's AO22 can pass a runt pulse if it changes while
+a root's two clocks are high.
 
-There are eight chains, from scan_in[i] to scan_out[i], of 1,281 to 1,283 flops each, 10,252 in all, with 8 lockup
+There are eight chains, from scan_in[i] to scan_out[i], of 1,281 or 1,282 flops each, 10,252 in all, with 8 lockup
 latches where a chain passes from one clock tree to another. ASAP7's scan flop has only an inverted output, so a
-chain may invert what it carries. Release 1.3 stitched its six used spare flops into the chains (two each into
-chains 0 and 1, which hold the hclk registers, and one each into chains 6 and 7), so every chain is one to three
-flops longer than in release 1.2 and now inverts. The other 30 spare flops are on no chain, with their scan inputs
-and enables tied low.
+chain may invert what it carries. The 36 spare flops are on no chain, with their scan inputs and enables tied low.
 
 ``make handoff`` writes the scan definition for the test controller as ``vmg_scan_chains.txt``, traced from the
 hand-off netlist. Lines that begin with ``#`` are comments, and every other line is a row of fields separated by
@@ -469,18 +497,18 @@ carries the position of the flop it follows. A ``spare`` row gives the cell and 
 on no chain. The scan shift simulation of the final netlist builds its testbench from this file and reads every
 flop and latch it lists, so the file and the netlist can't disagree.
 
-Chain 0, for example, has 1,283 flops, 2 lockup latches and parity 1, so scan_out[0] gives the complement of what
-went in at scan_in[0] 1,283 shift cycles earlier. It begins:
+Chain 0, for example, has 1,282 flops, 2 lockup latches and parity 0, so scan_out[0] gives what went in at
+scan_in[0] 1,282 shift cycles earlier. It begins:
 
 .. code-block:: text
 
-   chain  0      scan_in[0]   scan_out[0]  1283   2        1
-   flop   0      1         0       SDFHx1_ASAP7_75t_R   u_config.u_settings_cdc.core_settings[4]$_DFF_P_
+   chain  0      scan_in[0]   scan_out[0]  1282   2        0
+   flop   0      1         0       SDFHx1_ASAP7_75t_R   u_config.u_settings_cdc.core_settings[18]$_DFF_P_
    latch  0      1         1       DLLx1_ASAP7_75t_R    scan_lockup_0_1
-   flop   0      2         1       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.error_second$_SDFF_PP0_
-   flop   0      3         0       SDFHx4_ASAP7_75t_R   u_config.u_ahb_regs.data_word[2]$_DFF_P_
+   flop   0      2         1       SDFHx1_ASAP7_75t_R   u_config.u_ahb_regs.tap3[5]$_SDFF_PP1_
+   flop   0      3         0       SDFHx1_ASAP7_75t_R   u_config.u_ahb_regs.tap3[3]$_SDFF_PP1_
 
-Chains 0 and 1 have 1,283 flops and chains 2 to 7 have 1,281, and all of them invert.
+Chains 0 to 3 have 1,282 flops and do not invert, and chains 4 to 7 have 1,281 and invert.
 
 Metal-only changes
 ------------------
@@ -490,28 +518,30 @@ alone and a top keeps the block's base layers. The plan's Spare cells section gi
 why. Release 1.2 had 36 full clusters, with a complete cluster within 25 um of every standard cell, counted as the
 distance along x plus along y between cell centres (23.71 um at most in run r13).
 
-Release 1.3 used 34 spares from eight clusters (c02, c03, c04, c05, c09, c10, c15 and c16): six flops and 28 gates.
-722 spares are left, in 28 full clusters and the unused cells of the eight. Those eight clusters sit in the north
-middle of the core, around the register slave and the grade unit, so the reach from a standard cell to the nearest
-full cluster is now 83.21 um at worst (``make spares`` with the change's list of used spares). A further change
-there takes its spares from the eight partly used clusters or from farther away.
+Release 1.4 uses none of them: all 756 spares are free, in 36 full clusters, and every standard cell lies within
+23.71 um of a full cluster (run r17). The spare list also gives, for each kind of spare, the worst distance from a
+standard cell to the nearest free spare of that kind, which is what a change needs to know once a few spares are
+used. In release 1.4 every kind is within 23.71 um. Release 1.3's change took 34 spares from eight clusters in the
+north middle of the core, and the reach to a full cluster then rose to 83.21 um, while the nearest free flop lay
+within 62.69 um and every other kind within 42.44 um (``make spares`` with its list of used spares).
 
 ``make handoff`` writes the spare list, ``vmg_spare_cells.txt``, from the final DEF once the spare check passes. A
 line gives the instance, its kind, cell, cluster, the lower left corner in um, the DEF orientation, ``used`` or
-``free``, and the net on each input pin:
+``free``, and the net on each input pin. Its header gives the reach by kind.
 
 .. code-block:: text
 
-   spare_c14_flop_0       flop   SDFHx1_ASAP7_75t_R   spare_c14     39.960    95.580 N  free CLK=clknet_leaf_59__11913_ D=spare_c14_tie_lo SE=spare_c14_tie_lo SI=spare_c14_tie_lo
-   spare_c03_and2_0       and2   AND2x2_ASAP7_75t_L   spare_c03    128.574   137.430 FS used A=eco1_hresetn_6 B=eco1_hwdata31_6
+   spare_c14_flop_0       flop   SDFHx1_ASAP7_75t_R   spare_c14     39.960    95.580 N  free CLK=clknet_leaf_50__11756_ D=spare_c14_tie_lo SE=spare_c14_tie_lo SI=spare_c14_tie_lo
+   spare_c03_and2_0       and2   AND2x2_ASAP7_75t_L   spare_c03    128.574   137.430 FS free A=spare_c03_tie_lo B=spare_c03_tie_lo
 
 A change may add, cut and reroute signal wires on M2 to M7 and the vias V1 to V6 between them and onto the cells'
 M1 pins, whose landing pads change the M1 mask too. It leaves alone every cell, V0, the supply grid (the M1 and M2
 rails, the straps on M5 to M7 and the M8 and M9 mesh), the macros and the north pins on M5. The change's sign-off
-level holds this with a ``[frozen]`` table that keeps the base layers, the clock tree and the pins of the released
-layout and the shapes on V7 to M9.
+level held this with a ``[frozen]`` table that kept the base layers, the clock tree and the pins of the released
+layout and the shapes on V7 to M9 (``signoff/vmg_eco1.limits.toml`` keeps that level's limits).
 
-Release 1.3 was made so, by ``make eco1`` on release 1.2's routed database:
+Release 1.3 was made so, by ``make eco1`` on release 1.2's routed database at commit 2478b35, whose scripts a
+further change can start from:
 
 1. ``flow/eco1_change.tcl`` picks the spares of each function in the cluster nearest the logic, cuts the inputs
    it uses off the cluster's tie net and connects them, and connects the outputs. Inputs it does not use stay tied.
