@@ -312,7 +312,8 @@ $(POWER_WORKLOAD): $(STAMPS)/power_activity.md5 $(POWER_DIR)/cells.v
 	mv $@.tmp $@
 
 # Power by class at the typical corner. An activity file given in POWER_ACTIVITY is taken as it is.
-power-classes: $(filter $(POWER_WORKLOAD),$(POWER_ACTIVITY)) scripts/report_power_classes.tcl flow/kit_views.tcl
+power-classes: $(filter $(POWER_WORKLOAD),$(POWER_ACTIVITY)) scripts/report_power_classes.tcl scripts/inputs.tcl \
+		flow/kit_views.tcl
 	@mkdir -p $(POWER_DIR)
 	@rm -f $(POWER_REPORT) $(POWER_REPORT).tmp
 	@start=$$(date +%s); \

@@ -1,22 +1,11 @@
 # Power at the typical corner by class of cell and by unit, at the switching activity of a simulation
+source scripts/inputs.tcl
 source flow/kit_views.tcl
 
 set check "power classes"
 
-proc fail {message} {
-  puts "FAIL $::check: $message"
-  exit 1
-}
-
 # Inputs
-foreach {variable what} {POWER_NETLIST netlist POWER_SPEF parasitics POWER_SDC constraints POWER_ACTIVITY activity} {
-  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-    fail "no $what given in $variable"
-  }
-  if {![file readable $::env($variable)]} {
-    fail "$what file $::env($variable) is missing or can't be read"
-  }
-}
+require_files {POWER_NETLIST netlist POWER_SPEF parasitics POWER_SDC constraints POWER_ACTIVITY activity}
 set netlist $::env(POWER_NETLIST)
 set spef $::env(POWER_SPEF)
 set sdc $::env(POWER_SDC)

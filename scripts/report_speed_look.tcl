@@ -1,23 +1,12 @@
 # Timing of a final layout at other clocks: setup at SS or hold at FF, with failing endpoints by class of path
+source scripts/inputs.tcl
 source flow/kit_views.tcl
 source flow/skew_schedule.tcl
 
 set check "speed look"
 
-proc fail {message} {
-  puts "FAIL $::check: $message"
-  exit 1
-}
-
 # Inputs
-foreach {variable what} {LOOK_NETLIST netlist LOOK_DEF layout LOOK_SPEF parasitics LOOK_SDC constraints} {
-  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-    fail "no $what given in $variable"
-  }
-  if {![file readable $::env($variable)]} {
-    fail "$what file $::env($variable) is missing or can't be read"
-  }
-}
+require_files {LOOK_NETLIST netlist LOOK_DEF layout LOOK_SPEF parasitics LOOK_SDC constraints}
 foreach variable {LOOK_CORNER PLATFORM_DIR} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     fail "$variable is not set"

@@ -12,7 +12,7 @@ SPEED_CORNERS ?= SS FF
 
 # The layout files are not prerequisites, so that a missing one gives the script's FAIL line. Setup is timed at SS
 # and hold at FF, each corner in a session of its own as in sign-off. The full path reports stay in the logs.
-speed-look: scripts/report_speed_look.tcl flow/kit_views.tcl flow/skew_schedule.tcl $(SPEED_SDC) \
+speed-look: scripts/report_speed_look.tcl scripts/inputs.tcl flow/kit_views.tcl flow/skew_schedule.tcl $(SPEED_SDC) \
 		constraints/vmg_ports.sdc constraints/speed_1000/vmg_crossings.sdc
 	@mkdir -p $(SPEED_DIR)
 	@failed=0; \
