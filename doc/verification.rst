@@ -238,34 +238,40 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
      - the placed or routed netlist, or with ``EQUIVALENCE_NETLIST`` the synthesis netlist, equal to the RTL in
        functional mode
      - a netlist with an output inverted, and one with an XOR changed to XNOR
-   * - ``make base-layout``
-     - release 1.2's final DEF, rebuilt by make, equal to run r13's by its checksum
-     - a copy with one component turned
    * - ``scripts/check_spares.tcl`` with ``SPARE_USED``
      - each listed spare connected (no input left on the tie net, an output in use), what is left by kind and
-       cluster, and the reach to full clusters as a figure
+       cluster, the reach to full clusters as a figure, and for each kind the reach to its nearest free spare
      - a list that names an unused NAND2
-   * - ``scripts/report_change_paths.tcl`` (``make change-paths``)
-     - the worst setup at SS and hold at FF through every pin that the change connected, in both modes, on
-       sign-off's parasitics, with hold at least the flow's 15 ps repair margin
-     - parasitics of an earlier layout of the change (14 drivers partly annotated), and the margin raised to 25 ps
    * - ``flow/compare_lef.py``
-     - release 1.3's abstract has release 1.2's outline, and every pin its direction, use and shapes
-     - an abstract with hwdata[31] moved by 40 nm
+     - the hand-off abstract has release 1.3's outline, every pin its direction, use and shapes, and the same
+       obstructed layers (``flow/release_1_3_pins.json``, written once from release 1.3's abstract)
+     - the abstract with hwdata[31] moved by 40 nm
    * - ``flow/check_liberty_pins.py``
      - the timing model of each corner has hwdata[31]'s setup and hold checks and hrdata[31]'s arc against hclk
      - release 1.2's model
-   * - ``make eco1-masks`` (``flow/report_masks.py``)
-     - the layers whose shapes the change altered, from the frozen check run with every layer listed, and an item
-       for every layer
-     - a report that has no item for two of the layers
+   * - ``scripts/check_clock_roots.py`` (``make clock-roots``)
+     - each clock port reaches its own root's AO22x2 in LVT through buffers alone, scan_clk reaches the three
+       roots' B1 pins, each select and its complement come from scan_mode and the root's INVx1, and no register or
+       macro clock pin comes before a root
+     - ``make clock-roots-fault``: the block synthesized with a behavioural multiplexer, and a netlist with one
+       sign macro clocked from core_clk through a buffer; also release 1.3's final netlist (36 faults)
+   * - ``scripts/report_hold_classes.tcl`` with its limit
+     - hold-buffer area at most 157.8 um2
+     - the limit set to 100 um2 on release 1.4's layout (145.6 um2)
+   * - ``scripts/report_power_classes.tcl`` with its limit
+     - standard-cell power at most 17.02 mW, with at least 99% of the driven nets annotated
+     - the limit set to 16.0 mW on release 1.4's layout (16.874 mW), and a missing SPEF
+   * - ``make bench-period``
+     - every run of design.json passes at another core period, and the workload gives 2,048 cycles a pair
+     - the expected figure set to 2,047, and a design file that names an unknown test
 
 Release 1.3
 -----------
 
-The testbench, the RTL and the model stay as released, so release 1.2's level is verified exactly as before.
-Release 1.3's changes to them are patches in ``eco/`` that make applies to a copy in ``build/eco1/src``, and the
-level ``vmg_eco1`` runs the patched bench. The patched model grades with the new bit, and its self-tests gain one
+Release 1.3 kept the testbench, the RTL and the model as released, so release 1.2's level was verified exactly as
+before. Its changes to them were patches in ``eco/`` that make applied to a copy in ``build/eco1/src``, and the
+level ``vmg_eco1`` ran the patched bench (commit 2478b35). Release 1.4 applies the patches to the sources, and the
+runs below are part of its bench. The patched model grades with the new bit, and its self-tests gain one
 for the rule. No case file changes: every case is graded with the bit at 0, and the bench grades each case record
 again for the bit of its generation with the rule of the specification's Records section, after checking at start
 that its rule gives all 141 case records back with the bit at 0.
@@ -306,13 +312,13 @@ second COMMIT.
 
 On release 1.2's RTL with only the bench patched, four runs fail: registers (THRESH reads 0x0fff0fff where
 0x8fff0fff is due), workload (a second-pass codeword graded good where marginal is due), second_pass_marginal and
-marginal_resets, while the other eight pass. ``make eco1-bench-base`` repeats this on the final netlists of both
-releases, built with the kit's cells from Liberty: every run it makes passes on release 1.3's netlist, and on
-release 1.2's the offset run passes while the runs that test the bit fail.
+marginal_resets, while the other eight pass. ``make eco1-bench-base`` at commit 2478b35 repeated this on the final
+netlists of both releases, built with the kit's cells from Liberty: every run it made passed on release 1.3's
+netlist, and on release 1.2's the offset run passed while the runs that test the bit failed.
 
-Sign-off runs the patched bench on the changed RTL, on the netlist synthesized from it and on the change's final
-netlist (its gate-level check). Its equivalence check proves the change's final netlist equal to that synthesis, and
-its RTL check proves it equal to the changed RTL. Our own equivalence run never decided release 1.3's routed
+Sign-off ran the patched bench on the changed RTL, on the netlist synthesized from it and on the change's final
+netlist (its gate-level check). Its equivalence check proved the change's final netlist equal to that synthesis, and
+its RTL check proved it equal to the changed RTL. Our own equivalence run never decided release 1.3's routed
 netlist, which kept release 1.2's synthesis with the spare cells in it (budget exhausted after 300 and 1,800 s
 against the changed RTL, and after 600 s against the changed synthesis netlist). Release 1.4's routed netlist is
 decided again.
