@@ -223,3 +223,15 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 47,584
      - 7,659
      - :doc:`r18_speed_look`
+   * - r19
+     - 3deed7b
+     - release 1.4 from a clean checkout: SIGNOFF PASS under the release bars, every own script and the hand-off
+       checks passed
+     - +55.7
+     - 0
+     - +18.4
+     - 2
+     - 0
+     - 47,584
+     - 7,659
+     - :doc:`r19_release_1_4`
