@@ -108,7 +108,7 @@ module vmg_config_tb;
   endfunction
 
   function automatic logic [31:0] thresh_word(input settings_t s);
-    return {4'd0, s.rewrite, 4'd0, s.marginal};
+    return {s.second_pass_marginal, 3'd0, s.rewrite, 4'd0, s.marginal};
   endfunction
 
   function automatic bit same_values(input settings_t a, input settings_t b);
@@ -198,6 +198,7 @@ module vmg_config_tb;
       ADDRESS_THRESH: begin
         staged_model.marginal = value[11:0];
         staged_model.rewrite = value[27:16];
+        staged_model.second_pass_marginal = value[31];
       end
       ADDRESS_COMMIT: begin
         generation_model = generation_model + 7'd1;
@@ -368,7 +369,7 @@ module vmg_config_tb;
     expect_word(ADDRESS_BINS, 32'h007F_7F7F);
     write_word(ADDRESS_BINS, 32'h0040_2010);
     write_word(ADDRESS_THRESH, 32'hFFFF_FFFF);
-    expect_word(ADDRESS_THRESH, 32'h0FFF_0FFF);
+    expect_word(ADDRESS_THRESH, 32'h8FFF_0FFF);
     write_word(ADDRESS_THRESH, 32'h0123_0456);
     expect_staged();
     expect_word(ADDRESS_COMMIT, 32'd0);
