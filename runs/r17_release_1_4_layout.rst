@@ -1,5 +1,5 @@
 r17: release 1.4's layout, a full-layer rebuild from the new RTL
-==============================================================
+================================================================
 
 With the bit in the RTL, the root multiplexers instantiated and the skew chains starting behind the core root
 (commit 779e411, whose layout inputs are unchanged at the later commits) we ran ``make finish`` into an empty build

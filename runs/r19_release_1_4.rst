@@ -1,7 +1,7 @@
 r19: release 1.4 from a clean checkout
 ======================================
 
-With ``runs/signoff.csv`` holding release 1.4's figures from the record run of run r17, we cloned commit 3deed7b
+With ``runs/signoff.csv`` holding release 1.4's figures from the record run of run r17, we cloned commit 23420d5
 into an empty folder, pointed ``build/`` at an empty cache folder, and ran ``make signoff`` and then ``make -j 4
 handoff``, with the flow's thread count at its default of 8. ``make signoff`` now signs off one level, ``vmg``:
 the layout rebuilt from the RTL, the sign-off command with the release bars, and the 16 own scripts.
@@ -14,12 +14,12 @@ the layout rebuilt from the RTL, the sign-off command with the release bars, and
      - time
    * - ``make signoff``: synthesis, the full flow to GDS, the sign-off command (release bars) and 16 own scripts
      - SIGNOFF PASS (29 checks), 16 scripts passed
-     - 28.8 minutes (1,728 s)
+     - 30.4 minutes (1,825 s)
    * - ``make -j 4 handoff``: release 1.4's views, six constraint checks, six exit tests with the reset arcs, the
        Liberty and LEF read-backs, the abstract against release 1.3's, the two port arcs at every corner, the scan
        chains and the spare list
      - every check passed
-     - 5.2 minutes (311 s)
+     - 5.2 minutes (310 s)
 
 The flow rebuilt run r17's layout exactly: the final DEF, the routed netlist, the abstract and the slow-corner
 timing model have the same checksums as run r17's, and the record check found every main figure of
@@ -50,6 +50,11 @@ a plain timer with the hand-off netlist and its SPEF, left nothing unconstrained
 from a reference register). The exit test timed the model in a small top in both modes at three corners: 257 ports
 in func and 255 in shift met their budgets, and every reset arc lay within 7.0 ps of flat timing. The spare list
 marks every spare free.
+
+A first clean-checkout run, at commit 3deed7b, passed ``make signoff`` (28.8 minutes) and ``make -j 4 handoff``
+with the same layout and figures, but CI on that commit failed the register slave's unit test, which still expected
+THRESH bit 31 to read 0 as in release 1.2 (0x8fff0fff read where 0x0fff0fff was due). ``make signoff`` runs no unit
+test. Commit 23420d5 mended the test's model of the register, CI then passed, and this run was repeated there.
 
 Not run here: CI, which ran on its own clean clone (see the README), ``make power-classes`` outside ``make
 signoff``, and a top-level timing of the block, which this project does not have.

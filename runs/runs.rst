@@ -224,7 +224,7 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 7,659
      - :doc:`r18_speed_look`
    * - r19
-     - 3deed7b
+     - 23420d5
      - release 1.4 from a clean checkout: SIGNOFF PASS under the release bars, every own script and the hand-off
        checks passed
      - +55.7
