@@ -206,7 +206,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(DEFS)
 
 # Sign-off checks that need only the sources, and the early run on the placed design
-SIGNOFF = signoff run signoff/vmg.toml -j $(CORES)
+SIGNOFF = signoff run signoff/vmg_1ghz.toml -j $(CORES)
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 bench:
@@ -255,8 +255,8 @@ include tools/power.mk
 include tools/bench.mk
 
 POWER_DIR ?= build/power
-POWER_NETLIST ?= build/signoff/vmg/layout/final.v
-POWER_SPEF ?= build/signoff/vmg/parasitics/TT.spef
+POWER_NETLIST ?= build/signoff/vmg_1ghz/layout/final.v
+POWER_SPEF ?= build/signoff/vmg_1ghz/parasitics/TT.spef
 POWER_SDC ?= constraints/vmg_func.sdc
 POWER_WORKLOAD = $(POWER_DIR)/vmg_workload.saif
 POWER_ACTIVITY ?= $(POWER_WORKLOAD)
@@ -264,8 +264,8 @@ POWER_SCOPE ?= TOP/vmg_tb/dut
 POWER_MIN_ANNOTATED ?= 0.99
 POWER_REPORT = $(POWER_DIR)/power_classes.rpt
 POWER_TIMEOUT ?= 3600
-# Release 1.3's 16.850 mW of standard-cell power plus 1%
-POWER_STANDARD_LIMIT ?= 17.02
+# Release 1.4's 16.874 mW of standard-cell power at 900 MHz, scaled to 1.0 GHz (18.75 mW), plus 3%
+POWER_STANDARD_LIMIT ?= 19.3
 POWER_MACROS = $(basename $(notdir $(shell cat macros/files.f)))
 POWER_BENCH ?= $(filter tb/vmg_tb%,$(shell cat tb/files.f))
 POWER_SOURCES = $(shell cat macros/files.f) tb/cells/ICGx1_ASAP7_75t_R.sv $(POWER_DIR)/cells.v $(POWER_NETLIST) \
@@ -292,7 +292,7 @@ $(POWER_WORKLOAD): $(STAMPS)/power_activity.md5 $(POWER_DIR)/cells.v
 	echo "power activity: built $(POWER_NETLIST) in $$(( $$(date +%s) - start )) s"
 	@start=$$(date +%s); \
 	log=$(POWER_DIR)/workload.log; \
-	timeout $(POWER_TIMEOUT) $(call POWER_SIMULATION_RUN,$(POWER_DIR)/sim,$@.tmp) +test=workload +period_ns=1.111 \
+	timeout $(POWER_TIMEOUT) $(call POWER_SIMULATION_RUN,$(POWER_DIR)/sim,$@.tmp) +test=workload +period_ns=1.0 \
 		> $$log 2>&1; \
 	status=$$?; \
 	grep -E '^(power harness|FIGURE|ERROR|BENCH)' $$log | head -20; \

@@ -38,13 +38,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "smp_clk",
-      "period_ns": 4.444,
-      "target_ns": 4.444
+      "period_ns": 4.0,
+      "target_ns": 4.0
     },
     {
       "port": "hclk",

@@ -2,25 +2,25 @@
 
 # The FIFO's write pointer and reset handshake reach the core through synchronizers. One core period bounds
 # their skew, so no Gray code step is seen out of order.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 
 # The read pointer and reset handshake return to the sample side through synchronizers, bounded alike.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 
 # Settings cross from the fabric under a synchronized handshake. The bound keeps each word settled before the
 # core samples it.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # Status words return to the fabric under the same handshake, bounded alike.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # The core and sample resets are asserted asynchronously and released through the reset synchronizers, so only
 # a bound of one core period applies to them.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
 
 # Either raw reset also drops smp_ready at once through the asynchronous clear of the sample-side reset

@@ -1,10 +1,10 @@
 # Layout: both modes at once, with scan_mode and scan_en free so that shift paths are repaired too
 
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-create_clock -name smp_clk -period 4444 [get_ports smp_clk]
+create_clock -name smp_clk -period 4000 [get_ports smp_clk]
 set_clock_uncertainty -setup 120 [get_clocks smp_clk]
 set_clock_uncertainty -hold 8 [get_clocks smp_clk]
 
@@ -27,16 +27,16 @@ source constraints/vmg_ports.sdc
 
 # Read channel
 set outside [at_mean_arrival smp_clk]
-set_input_delay {*}$outside -max 2000 $sample_inputs
+set_input_delay {*}$outside -max 1800 $sample_inputs
 set_input_delay {*}$outside -min 0 $sample_inputs
-set_output_delay {*}$outside -max 2000 $sample_outputs
+set_output_delay {*}$outside -max 1800 $sample_outputs
 set_output_delay {*}$outside -min 0 $sample_outputs
 
 # Rewrite controller
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 445 $record_inputs
+set_input_delay {*}$outside -max 400 $record_inputs
 set_input_delay {*}$outside -min 0 $record_inputs
-set_output_delay {*}$outside -max 445 $record_outputs
+set_output_delay {*}$outside -max 400 $record_outputs
 set_output_delay {*}$outside -min 0 $record_outputs
 
 # Fabric
@@ -48,9 +48,9 @@ set_output_delay {*}$outside -min 0 $fabric_outputs
 
 # Test ports
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 445 $other_inputs
+set_input_delay {*}$outside -max 400 $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
-set_output_delay {*}$outside -max 445 $other_outputs
+set_output_delay {*}$outside -max 400 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs
 
 # Shift budgets on every port beside the functional ones

@@ -57,12 +57,12 @@ set_load 5 [all_outputs]
 # Clocks and budgets (ps) of each mode. The neighbours' registers take each clock at its edge. The test ports keep
 # the core budget in functional mode, as the block's own constraints give them.
 if {$mode eq "func"} {
-  set clocks {core_clk 1111 33 smp_clk 4444 120 hclk 5000 150}
+  set clocks {core_clk 1000 33 smp_clk 4000 120 hclk 5000 150}
   set budgets [list \
-    smp_clk 2000 [concat $sample_inputs $sample_outputs] \
-    core_clk 445 [concat $record_inputs $record_outputs] \
+    smp_clk 1800 [concat $sample_inputs $sample_outputs] \
+    core_clk 400 [concat $record_inputs $record_outputs] \
     hclk 2500 [concat $fabric_inputs $fabric_outputs] \
-    core_clk 445 [concat $test_inputs $test_outputs]]
+    core_clk 400 [concat $test_inputs $test_outputs]]
   set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk}]
 } else {
   set clocks {scan_clk 10000 150}
@@ -89,7 +89,7 @@ foreach {clock budget group} $budgets {
 # The resets are asynchronous and bounded to one core period, as inside the block. Their edge on smp_ready is
 # asynchronous to the read channel and is not timed.
 if {$mode eq "func"} {
-  set_max_delay 1111 -ignore_clock_latency -from $reset_inputs
+  set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
   set_false_path -hold -from $reset_inputs
   set_false_path -from $reset_inputs -to $sample_outputs
 }

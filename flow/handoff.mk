@@ -9,7 +9,7 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast typical
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TIMER = sta -no_init -exit
-SIGNOFF_REPORT ?= build/signoff/vmg/report.json
+SIGNOFF_REPORT ?= build/signoff/vmg_1ghz/report.json
 
 # For each mode and corner, the block's own constraints and the clock latencies for a top that uses the model
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \

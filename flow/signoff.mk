@@ -3,8 +3,8 @@
 FINAL_TARGETS ?= finish
 FINAL_DB ?= $(RESULTS)/6_final.odb
 FINAL_DEF = $(LAYOUT_DIR)/vmg_final.def
-SIGNOFF_OUT = build/signoff/vmg
-SIGNOFF_LOGS = build/signoff/vmg_scripts
+SIGNOFF_OUT = build/signoff/vmg_1ghz
+SIGNOFF_LOGS = build/signoff/vmg_1ghz_scripts
 
 # The release bars: nothing may be pending, and the figures must agree with runs/signoff.csv. SIGNOFF_BARS= gives a
 # working run in which pending items only leave the verdict open.

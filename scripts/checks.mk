@@ -110,7 +110,7 @@ hold-classes: $(CHECK_LAYOUT) scripts/report_hold_classes.tcl scripts/read_layou
 # Registers behind clock gates by unit, and banks of 8 bits or more with a load enable on an ungated clock. The
 # netlist is not a prerequisite, so that a missing one gives the script's FAIL line.
 CHECKS_DIR = build/checks
-GATING_NETLIST ?= build/signoff/vmg/layout/final.v
+GATING_NETLIST ?= build/signoff/vmg_1ghz/layout/final.v
 GATING_EXCEPTIONS ?= scripts/clock_gating_exceptions.txt
 
 clock-gating: scripts/check_clock_gating.py $(GATING_EXCEPTIONS)

@@ -1,11 +1,12 @@
-# Timing of the final layout at the next speed grade (core_clk 1.0 GHz, smp_clk 250 MHz), on the parasitics that
-# sign-off extracted. Figures only; nothing here is a sign-off check.
+# Timing of a final layout by class of path (make speed-look): setup at SS and hold at FF on the parasitics that
+# sign-off extracted, with the sign-off constraints unless SPEED_SDC names others. Figures only; nothing here is a
+# sign-off check.
 
 SPEED_DIR ?= build/speed_look
 SPEED_DEF ?= build/layout/vmg_final.def
 SPEED_NETLIST ?= $(RESULTS)/6_final.v
-SPEED_PARASITICS ?= build/signoff/vmg/parasitics
-SPEED_SDC ?= constraints/speed_1000/vmg_func.sdc
+SPEED_PARASITICS ?= build/signoff/vmg_1ghz/parasitics
+SPEED_SDC ?= constraints/vmg_func.sdc
 SPEED_CORNERS ?= SS FF
 
 .PHONY: speed-look
@@ -13,7 +14,7 @@ SPEED_CORNERS ?= SS FF
 # The layout files are not prerequisites, so that a missing one gives the script's FAIL line. Setup is timed at SS
 # and hold at FF, each corner in a session of its own as in sign-off. The full path reports stay in the logs.
 speed-look: scripts/report_speed_look.tcl scripts/inputs.tcl flow/kit_views.tcl flow/skew_schedule.tcl $(SPEED_SDC) \
-		constraints/vmg_ports.sdc constraints/speed_1000/vmg_crossings.sdc
+		constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
 	@mkdir -p $(SPEED_DIR)
 	@failed=0; \
 	for corner in $(SPEED_CORNERS); do \

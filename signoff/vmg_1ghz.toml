@@ -1,4 +1,4 @@
-include = "signoff/vmg.limits.toml"
+include = "signoff/vmg_1ghz.limits.toml"
 design = "design.json"
 
 [vars]
