@@ -82,23 +82,38 @@ hold-share slvt-share: $(CHECK_LAYOUT) scripts/report_hold_buffers.tcl scripts/r
 	[ $$status -eq 0 ] && [ "$${line%% *}" = PASS ]
 
 # Hold buffers by class of path. With HOLD_SPEF, the parasitics of the same layout, each class also gets its worst
-# hold slack at the fast corner in the mode of HOLD_SDC.
+# hold slack at the fast corner in the mode of HOLD_SDC. The buffers that this mode leaves untimed are split with
+# a session in shift mode and one under the flow's own constraints, each at the fast corner alone.
 HOLD_CLASSES_DIR = build/hold_classes
 HOLD_SPEF ?=
 HOLD_SDC ?= constraints/vmg_func.sdc
+HOLD_SHIFT_SDC ?= constraints/vmg_shift.sdc
+HOLD_SHIFT_SPEF ?= $(HOLD_SPEF)
+HOLD_FLOW_SDC ?= constraints/vmg_flow.sdc
 HOLD_UNTIMED ?=
 # Release 1.3's 150.3 um2 of hold buffers plus 5%
 HOLD_AREA_LIMIT ?= 157.8
 
+# $(1) session, $(2) constraints, $(3) parasitics. A session that fails leaves no timing file, so the report fails.
+hold_session = LAYOUT_DESIGN=$(CHECK_LAYOUT) HOLD_SDC=$(2) HOLD_SPEF=$(3) HOLD_SESSION=$(HOLD_CLASSES_DIR)/$(1).timing \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) scripts/report_hold_classes.tcl > $(HOLD_CLASSES_DIR)/$(1).log 2>&1 \
+		|| sed -n 's/^FAIL /$(1) session: FAIL /p' $(HOLD_CLASSES_DIR)/$(1).log | grep . \
+		|| tail -5 $(HOLD_CLASSES_DIR)/$(1).log
+
 hold-classes: $(CHECK_LAYOUT) scripts/report_hold_classes.tcl scripts/read_layout.tcl flow/kit_views.tcl \
 		flow/skew_schedule.tcl
 	@mkdir -p $(HOLD_CLASSES_DIR)
-	@LAYOUT_DESIGN=$(CHECK_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) HOLD_UNTIMED=$(HOLD_UNTIMED) \
+	@rm -f $(HOLD_CLASSES_DIR)/shift.timing $(HOLD_CLASSES_DIR)/flow.timing
+	@$(call hold_session,shift,$(HOLD_SHIFT_SDC),$(HOLD_SHIFT_SPEF)); \
+	$(call hold_session,flow,$(HOLD_FLOW_SDC),$(HOLD_SPEF)); \
+	LAYOUT_DESIGN=$(CHECK_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) HOLD_UNTIMED=$(HOLD_UNTIMED) \
+		HOLD_SHIFT_TIMING=$(HOLD_CLASSES_DIR)/shift.timing HOLD_FLOW_TIMING=$(HOLD_CLASSES_DIR)/flow.timing \
 		HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT) scripts/report_hold_classes.tcl > $(HOLD_CLASSES_DIR)/$@.log 2>&1; \
 	status=$$?; \
 	sed -n '/^class /,/^total /p' $(HOLD_CLASSES_DIR)/$@.log; \
-	grep -E '^(hold slack|untimed|hold buffer area) ' $(HOLD_CLASSES_DIR)/$@.log; \
+	grep -E '^(hold slack|hold checks|untimed|shift mode|scan_en tree|no timed path|hold buffer area)[ :]' \
+		$(HOLD_CLASSES_DIR)/$@.log; \
 	line=$$(grep -E '^(PASS|FAIL) ' $(HOLD_CLASSES_DIR)/$@.log | tail -1); \
 	if [ -z "$$line" ]; then \
 		tail -5 $(HOLD_CLASSES_DIR)/$@.log; \

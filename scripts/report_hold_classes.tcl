@@ -8,14 +8,17 @@ proc fail {message} {
   exit 1
 }
 
-# Timing views go in ahead of the layout, so that the timer links every cell
+# Timing views go in ahead of the layout, so that the timer links every cell. Each run is one session of one mode
+# at the fast corner alone, because a session with several corners gives the fast one slow delays.
 set spef [expr {[info exists ::env(HOLD_SPEF)] ? $::env(HOLD_SPEF) : ""}]
-if {$spef ne ""} {
-  if {![file readable $spef]} {
-    fail "parasitics $spef can't be read"
-  }
-  read_kit_liberty FF
+if {$spef ne "" && ![file readable $spef]} {
+  fail "parasitics $spef can't be read"
 }
+set sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : "constraints/vmg_func.sdc"}]
+if {![file readable $sdc]} {
+  fail "constraints $sdc can't be read"
+}
+read_kit_liberty FF
 source [file join [file dirname [info script]] read_layout.tcl]
 source flow/skew_schedule.tcl
 set dbu [$block getDbUnitsPerMicron]
@@ -205,6 +208,30 @@ proc startpoints {net} {
   set ::startpoint_memo($id) [lsort -unique $found]
 }
 
+# Input ports in the fan-in of a net, back through logic to registers and macros
+proc source_ports {net} {
+  set id [$net getId]
+  if {[info exists ::source_memo($id)]} {
+    return $::source_memo($id)
+  }
+  set ::source_memo($id) {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend found [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [is_register [$inst getMaster]]} continue
+    foreach input [input_nets $inst] {
+      lappend found {*}[source_ports $input]
+    }
+  }
+  set ::source_memo($id) [lsort -unique $found]
+}
+
 # Class of a buffer from the endpoints and startpoints of the paths through it, or "" where it has none or
 # an endpoint has no functional clock. The first rule that fits wins:
 #   crossing   from an input port, to an output port, into a synchronizer, or between functional clocks
@@ -281,8 +308,83 @@ if {![llength $buffers]} {
   fail "no instance named hold<N>, so no hold buffer to classify"
 }
 
-# Each buffer traced back to the net ahead of its chain, and forward to its endpoints
 interp recursionlimit {} 20000
+
+# Worst hold slack through each buffer at the fast corner. Parasitics that leave a driver partly annotated, or
+# a hold buffer bare, belong to another layout.
+set timed [expr {$spef ne ""}]
+if {$timed} {
+  read_spef $spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+if {$timed} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "no annotation count for $spef"
+  }
+  set bare [lsearch -all -inline -regexp [split $annotation \n] {^\s*hold[0-9]+/}]
+  if {$partial || [llength $bare]} {
+    fail "$spef does not fit $design ($partial drivers partly annotated, [llength $bare] hold buffers bare)"
+  }
+}
+
+# Input ports that case analysis holds in this mode
+set constant_ports {}
+foreach port [all_inputs] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    lappend constant_ports [get_full_name $port]
+  }
+}
+
+# Why a buffer lies on no path timed for hold here, or "" where the timer shows no reason
+proc untimed_reason {inst} {
+  set pin [get_pins [$inst getName]/Y]
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    set ports {}
+    foreach port [source_ports [[$inst findITerm A] getNet]] {
+      if {$port in $::constant_ports} {
+        lappend ports $port
+      }
+    }
+    return [expr {[llength $ports] ? "constant by case analysis on [join $ports +]" : "constant"}]
+  }
+  foreach path [find_timing_paths -through $pin -path_delay max] {
+    set ends {}
+    foreach {point clock} {startpoint startpoint_clock endpoint endpoint_clock} {
+      set object [get_property $path $clock]
+      lappend ends [expr {$object in {"" NULL} ? [get_full_name [get_property $path $point]] : [get_name $object]}]
+    }
+    return "hold cut from [lindex $ends 0] to [lindex $ends 1]"
+  }
+  return ""
+}
+
+set slack {}
+set reasons {}
+foreach inst $buffers {
+  dict set slack $inst [expr {[get_property [get_pins [$inst getName]/Y] slack_min] * 1.0}]
+  if {[dict get $slack $inst] >= 1e6} {
+    dict set reasons $inst [untimed_reason $inst]
+  }
+}
+
+# A session of another mode leaves its slack and reasons by buffer name for the report, and stops here
+if {[info exists ::env(HOLD_SESSION)] && $::env(HOLD_SESSION) ne ""} {
+  set timing {}
+  foreach inst $buffers {
+    set reason [expr {[dict exists $reasons $inst] ? [dict get $reasons $inst] : ""}]
+    dict set timing [$inst getName] [list [dict get $slack $inst] $reason]
+  }
+  set channel [open $::env(HOLD_SESSION).part w]
+  puts $channel [list [file tail $sdc] [file tail $spef] $timing]
+  close $channel
+  file rename -force $::env(HOLD_SESSION).part $::env(HOLD_SESSION)
+  puts "[llength $buffers] hold buffers timed in [file tail $sdc], [dict size $reasons] of them untimed"
+  exit 0
+}
+
+# Each buffer traced back to the net ahead of its chain, and forward to its endpoints
 set records {}
 foreach inst $buffers {
   set net [[$inst findITerm A] getNet]
@@ -301,28 +403,6 @@ foreach inst $buffers {
   lappend records [list $inst [classify $ends [startpoints $net]] [$net getName]]
 }
 
-# Worst hold slack through each buffer at the fast corner. Parasitics that leave a driver partly annotated, or
-# a hold buffer bare, belong to another layout.
-set timed [expr {$spef ne ""}]
-if {$timed} {
-  read_spef $spef
-  set ::clock_tree_built 1
-  set sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : "constraints/vmg_func.sdc"}]
-  read_sdc $sdc
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    fail "no annotation count for $spef"
-  }
-  set bare [lsearch -all -inline -regexp [split $annotation \n] {^\s*hold[0-9]+/}]
-  if {$partial || [llength $bare]} {
-    fail "$spef does not fit $design ($partial drivers partly annotated, [llength $bare] hold buffers bare)"
-  }
-  foreach record $records {
-    set pin [get_pins [[lindex $record 0] getName]/Y]
-    dict set slack [lindex $record 0] [expr {[get_property $pin slack_min] * 1.0}]
-  }
-}
-
 # Table by class, in the order of the rules
 set titles {crossing "crossings and ports" macro "macro inputs" scan "scan links" scheduled "scheduled groups"}
 set unclassified {}
@@ -330,7 +410,6 @@ set count {}
 set area {}
 set chains {}
 set worst {}
-set timed_count 0
 foreach record $records {
   lassign $record inst class chain
   if {$class eq ""} {
@@ -347,7 +426,6 @@ foreach record $records {
     if {![dict exists $worst $class] || [dict get $slack $inst] < [dict get $worst $class]} {
       dict set worst $class [dict get $slack $inst]
     }
-    incr timed_count
   }
 }
 set order [concat [dict keys $titles] [lsort [lsearch -all -inline -glob [dict keys $count] other*]]]
@@ -368,33 +446,187 @@ foreach class $order {
 }
 puts [format "%-20s %8d %7s %10.1f %8.2f%%" total [llength $records] "" $hold_area \
   [expr {100.0 * $hold_area / $cell_area}]]
+set untimed {}
+foreach record $records {
+  if {[dict get $slack [lindex $record 0]] >= 1e6} {
+    lappend untimed $record
+  }
+}
 if {$timed} {
-  set untimed [expr {[llength $records] - $timed_count}]
   puts "hold slack at the fast corner through each buffer, [file tail $sdc] and [file tail $spef];\
-    $untimed buffers lie on no path timed for hold there"
+    [llength $untimed] buffers lie on no path timed for hold there"
+} else {
+  puts "hold checks at the fast corner without parasitics, [file tail $sdc];\
+    [llength $untimed] buffers lie on no path timed for hold there"
+}
+set untimed_class {}
+foreach record $untimed {
+  set class [lindex $record 1]
+  dict incr untimed_class [expr {$class eq "" ? "none" : $class}]
+}
+dict for {class number} $untimed_class {
+  puts "untimed $class $number"
+}
 
-  # The untimed buffers by class, and their names with HOLD_UNTIMED, so that the runs of both modes can be compared
-  set untimed_class {}
-  set names {}
-  foreach record $records {
-    lassign $record inst class
-    if {[dict get $slack $inst] >= 1e6} {
-      dict incr untimed_class [expr {$class eq "" ? "none" : $class}]
-      lappend names "[$inst getName] $class"
+# Timing of the same buffers from the session of another mode
+proc session_timing {mode variable} {
+  set file [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
+  if {$file eq "" || ![file readable $file]} {
+    fail "no $mode-mode timing in '$file'"
+  }
+  set channel [open $file]
+  set content [read $channel]
+  close $channel
+  if {[catch {dict size [lindex $content 2]} size] || $size != [llength $::buffers]} {
+    fail "$file does not time the [llength $::buffers] hold buffers of $::design"
+  }
+  foreach inst $::buffers {
+    if {![dict exists [lindex $content 2] [$inst getName]]} {
+      fail "$file does not time [$inst getName]"
     }
   }
-  dict for {class number} $untimed_class {
-    puts "untimed $class $number"
+  return $content
+}
+lassign [session_timing shift HOLD_SHIFT_TIMING] shift_sdc shift_spef shift_timing
+lassign [session_timing flow HOLD_FLOW_TIMING] flow_sdc flow_spef flow_timing
+
+# scan_en's tree: buffers and inverters forward from the port
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} {
+  fail "no net on port scan_en"
+}
+set tree {}
+set nets [list [$scan_enable getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [dict exists $tree $inst] || [$master isBlock] || [is_register $master]} continue
+    if {[llength [input_nets $inst]] == 1} {
+      dict set tree $inst 1
+      lappend nets {*}[output_nets $inst]
+    }
   }
-  if {[info exists ::env(HOLD_UNTIMED)] && $::env(HOLD_UNTIMED) ne ""} {
-    set channel [open $::env(HOLD_UNTIMED) w]
-    puts $channel [join $names \n]
-    close $channel
+}
+
+# Untimed buffers by group: timed for hold in shift mode, on scan_en's tree, which case analysis holds in both
+# modes, or on no timed path for a reason found in each mode
+set groups {shift "shift mode" enable "scan_en tree" none "no timed path"}
+set group_count {}
+set group_area {}
+set group_chains {}
+set group_worst {}
+set cuts {}
+set none_reasons {}
+set enable_ends {}
+set ungrouped {}
+set names {}
+foreach group [dict keys $groups] {
+  dict set group_count $group 0
+  dict set group_area $group 0.0
+  dict set group_chains $group {}
+}
+foreach record $untimed {
+  lassign $record inst class chain
+  set name [$inst getName]
+  set reason [dict get $reasons $inst]
+  lassign [dict get $shift_timing $name] shift_slack shift_reason
+  if {$shift_slack < 1e6} {
+    set group shift
+    set value $shift_slack
+    dict incr cuts [expr {$reason eq "" ? "no check" : $reason}]
+  } elseif {[dict exists $tree $inst] && $reason eq "constant by case analysis on scan_en" \
+      && $shift_reason eq $reason} {
+    set group enable
+    set value [lindex [dict get $flow_timing $name] 0]
+    foreach end [endpoints [[$inst findITerm Y] getNet]] {
+      dict set enable_ends [lindex $end 0] [lindex $end 2] 1
+    }
+  } elseif {$reason ne "" && $shift_reason ne ""} {
+    set group none
+    set value Inf
+    if {$reason eq $shift_reason} {
+      dict lappend none_reasons "$reason in both modes" $name
+    } else {
+      dict lappend none_reasons "$reason in [file tail $sdc], $shift_reason in $shift_sdc" $name
+    }
+  } else {
+    set modes [concat [expr {$reason eq "" ? [file tail $sdc] : {}}] [expr {$shift_reason eq "" ? $shift_sdc : {}}]]
+    lappend ungrouped "$name (unconstrained in [join $modes { and }])"
+    continue
   }
+  dict incr group_count $group
+  dict set group_area $group [expr {[dict get $group_area $group] + [cell_area $inst]}]
+  dict set group_chains $group $chain 1
+  if {$value < 1e6 && (![dict exists $group_worst $group] || $value < [dict get $group_worst $group])} {
+    dict set group_worst $group $value
+  }
+  lappend names "$name $class $group"
+}
+
+set header [format "%-20s %8s %7s %10s %9s %9s" "untimed group" buffers chains "area um2" "of cells" "of hold"]
+puts [expr {$timed ? [format "%s %12s" $header "shift hold"] : $header}]
+foreach {group title} $groups {
+  set worst_text ""
+  if {$timed} {
+    set worst_text [expr {$group eq "shift" && [dict exists $group_worst shift] ? \
+      [format "%+.1f ps" [dict get $group_worst shift]] : "not timed"}]
+  }
+  set group_total [dict get $group_area $group]
+  puts [string trimright [format "%-20s %8d %7d %10.1f %8.2f%% %8.1f%% %12s" $title [dict get $group_count $group] \
+    [dict size [dict get $group_chains $group]] $group_total [expr {100.0 * $group_total / $cell_area}] \
+    [expr {100.0 * $group_total / $hold_area}] $worst_text]]
+}
+
+# One line of reasons for each group
+set cut_text {}
+set other_text {}
+dict for {reason number} $cuts {
+  if {[regexp {^hold cut from (.*)$} $reason -> pair]} {
+    lappend cut_text "$pair ($number)"
+  } else {
+    lappend other_text "$reason ($number)"
+  }
+}
+if {[dict get $group_count shift]} {
+  set functional [concat [expr {[llength $cut_text] ? [list "cut from [join $cut_text {, }]"] : {}}] $other_text]
+  puts "shift mode: hold timed in $shift_sdc; in [file tail $sdc] [join $functional {; }]"
+}
+if {[dict get $group_count enable]} {
+  set pin_names {enable "scan enables" gate "clock-gate enables"}
+  set kinds [lmap kind [lsort [dict keys $enable_ends]] {
+    expr {[dict exists $pin_names $kind] ? [dict get $pin_names $kind] : $kind}
+  }]
+  set clocks [lsort [dict keys [dict merge {} {*}[dict values $enable_ends]]]]
+  set flow_worst ""
+  if {$flow_spef ne ""} {
+    set flow_worst [expr {[dict exists $group_worst enable] ? \
+      [format " (worst %+.1f ps)" [dict get $group_worst enable]] : " (none timed there)"}]
+  }
+  if {[llength $clocks] > 1} {
+    set clocks [list [join [lrange $clocks 0 end-1] {, }] [lindex $clocks end]]
+  }
+  puts "scan_en tree: held by case analysis in both modes but free in $flow_sdc, where repair met its hold into\
+    [join $kinds { and }] of [join $clocks { and }] registers$flow_worst"
+}
+dict for {reason members} $none_reasons {
+  puts "no timed path: [llength $members], $reason ([join [lrange $members 0 4] {, }])"
+}
+
+# Untimed buffers by name, class and group
+if {[info exists ::env(HOLD_UNTIMED)] && $::env(HOLD_UNTIMED) ne ""} {
+  set channel [open $::env(HOLD_UNTIMED) w]
+  puts $channel [join $names \n]
+  close $channel
 }
 
 if {[llength $unclassified]} {
   fail "[llength $unclassified] of [llength $records] hold buffers fit no class, [lrange $unclassified 0 9]"
+}
+if {[llength $ungrouped]} {
+  fail "[llength $ungrouped] of [llength $untimed] untimed hold buffers fit no group,\
+    [join [lrange $ungrouped 0 4] {, }]"
 }
 if {[info exists ::env(HOLD_AREA_LIMIT)] && $::env(HOLD_AREA_LIMIT) ne ""} {
   if {$hold_area > $::env(HOLD_AREA_LIMIT)} {
