@@ -23,10 +23,6 @@ set skew_schedule {
      g_half*.u_detector.u_acs.metric_difference*/CLK}
     0
     "the loop can't borrow, and the paths into and out of it keep over 170 ps of placed slack"}
-  {lanes
-    {u_decoder.read_lane_q*/CLK}
-    40
-    "lends time to the posterior read path, which the lanes capture"}
 }
 
 # Plan and tolerance of a routed group, in ps

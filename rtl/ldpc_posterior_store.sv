@@ -22,7 +22,11 @@ module ldpc_posterior_store (
 );
 
   logic [255:0] set_read_data [2];
-  logic         read_select_q;
+
+  // One copy of the set select for each pair of macros, the fourth of the word that it steers. A single flop
+  // reached the multiplexers of all 256 lanes through a tree of ten buffers and inverters; each copy now drives
+  // 64 multiplexers beside its pair. The copies are equal registers, kept apart against synthesis merging them.
+  (* keep *) logic [3:0] read_select_q;
 
   for (genvar set_index = 0; set_index < 2; set_index++) begin : g_set
     logic         fill_hit;
@@ -54,10 +58,12 @@ module ldpc_posterior_store (
   // read data select
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      read_select_q <= read_set;
+      read_select_q <= {4{read_set}};
     end
   end
 
-  assign read_data = read_select_q ? set_read_data[1] : set_read_data[0];
+  for (genvar m = 0; m < 4; m++) begin : g_select
+    assign read_data[64 * m +: 64] = read_select_q[m] ? set_read_data[1][64 * m +: 64] : set_read_data[0][64 * m +: 64];
+  end
 
 endmodule
