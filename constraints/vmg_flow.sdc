@@ -23,6 +23,11 @@ set_clock_groups -logically_exclusive -group [get_clocks scan_clk] -group [get_c
 # multiplexers and reset bypasses are not timed here. The sign-off modes hold it by case analysis.
 set_false_path -from [get_ports scan_mode]
 
+# scan_en is low whenever a functional clock runs, and the functional clocks stand whenever it is high, so it is
+# timed against scan_clk alone. Left on core_clk's port budget, its tree to every scan-enable pin was the worst
+# setup path of the flow at 1.0 GHz (-75 ps after the tree), a path that neither sign-off mode has.
+set_false_path -from [get_ports scan_en] -to [get_clocks {core_clk smp_clk hclk}]
+
 source constraints/vmg_ports.sdc
 
 # Read channel
