@@ -47,10 +47,10 @@ stamp_inputs_flow_sdc = constraints/vmg_flow.sdc constraints/vmg_ports.sdc const
 stamp_inputs_floorplan = flow/config.mk flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl \
 	constraints/pin_order.tcl
 stamp_inputs_place = flow/spare_plan.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/skew_schedule.tcl
-stamp_inputs_cts = flow/cts_setup.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl \
+stamp_inputs_cts = flow/cts_setup.tcl flow/stage_slack.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl \
 	flow/spare_plan.tcl
-stamp_inputs_route = flow/route_setup.tcl
-stamp_inputs_eco = flow/eco.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl flow/extract_wires.tcl
+stamp_inputs_route = flow/route_setup.tcl flow/route_done.tcl flow/stage_slack.tcl
+stamp_inputs_eco = flow/eco.tcl flow/stage_slack.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl flow/extract_wires.tcl
 stamp_inputs_final = flow/final_setup.tcl
 stamp_inputs_clock_reports = scripts/report_clock_tree.tcl scripts/report_skew_schedule.tcl flow/timing_session.tcl \
 	flow/kit_views.tcl flow/extract_wires.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl constraints/vmg_flow.sdc \
@@ -201,6 +201,29 @@ skew-schedule: $(FLOW_DIR)/skew_schedule_6_final.rpt
 
 clock-tree: $(FLOW_DIR)/clock_tree_6_final.rpt
 	@tail -1 $<
+
+# Worst slack as each stage of the layout left it, from the stages' logs. Every stage must have reported.
+STAGE_SLACK = placed:4 tree:4 "tree repaired":4 "global route":5 routed:6 ECO:6
+FLOW_LOGS = $(FLOW_DIR)/logs/asap7/vmg/base
+
+.PHONY: stage-slack
+stage-slack: $(RESULTS)/6_1_fill.odb
+	@printf '%-16s %9s %10s %9s\n' stage "setup ps" "TNS ps" "hold ps" > $(FLOW_DIR)/stage_slack.rpt.tmp
+	@missing=0; \
+	for entry in $(STAGE_SLACK); do \
+		stage=$${entry%:*}; \
+		line=$$(cat $(FLOW_LOGS)/$${entry##*:}_*.log 2>/dev/null | grep -F "stage slack $$stage:" | tail -1); \
+		if [ -z "$$line" ]; then \
+			echo "stage-slack: FAIL, no slack reported for the stage '$$stage'"; \
+			missing=$$((missing + 1)); \
+			continue; \
+		fi; \
+		echo "$$line" | sed 's/.*stage slack [^:]*: //' | \
+			awk -v stage="$$stage" '{ printf "%-16s %9s %10s %9s\n", stage, $$2, $$4, $$6 }' >> $(FLOW_DIR)/stage_slack.rpt.tmp; \
+	done; \
+	[ $$missing -eq 0 ] || { rm -f $(FLOW_DIR)/stage_slack.rpt.tmp; exit 1; }
+	@mv $(FLOW_DIR)/stage_slack.rpt.tmp $(FLOW_DIR)/stage_slack.rpt
+	@cat $(FLOW_DIR)/stage_slack.rpt
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(DEFS)

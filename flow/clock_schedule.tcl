@@ -306,8 +306,11 @@ foreach inst [$::block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
+source flow/stage_slack.tcl
+report_stage_slack tree
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_stage_slack "tree repaired"
+

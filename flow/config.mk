@@ -55,14 +55,20 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_schedule.tcl
 
-# Timing repair margins in ps. Hold is repaired to 15 ps, so that the worst hold at the fast corner stays above
-# the 11.8 ps of release 1.1 after sign-off's own extraction.
+# Timing repair margins in ps. Setup has one for each stage that repairs it: the floorplan's repair on wire-load
+# estimates, the repair after the tree on placement estimates, the one on global-route estimates, and the ECO on
+# extracted wires. Hold is repaired to 15 ps, so that the worst hold at the fast corner stays above the 11.8 ps of
+# release 1.1 after sign-off's own extraction.
 export SETUP_SLACK_MARGIN = 0
+export CTS_SETUP_MARGIN ?= 20
+export GRT_SETUP_MARGIN ?= 10
+export ECO_SETUP_MARGIN ?= 10
 export HOLD_SLACK_MARGIN = 15
 
 # Routing: blockages that keep vias off the macro pins. Finishing: the fakeregfile views have no layout, like
 # the fakerams.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_done.tcl
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_setup.tcl
 export SKIP_REPORT_METRICS = 1

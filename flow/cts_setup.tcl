@@ -1,3 +1,7 @@
+source flow/stage_slack.tcl
+estimate_parasitics -placement
+report_stage_slack placed
+
 # Clock wires priced as M5, where the tree is routed, in place of the platform's mean over all layers
 set_wire_rc -clock -layer M5
 

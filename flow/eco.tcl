@@ -5,6 +5,7 @@
 source flow/clock_arrivals.tcl
 source flow/skew_schedule.tcl
 source flow/extract_wires.tcl
+source flow/stage_slack.tcl
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -71,6 +72,7 @@ proc eco_round {title body} {
 }
 
 report_corners "routed, before the ECO"
+report_stage_slack routed
 
 # Skew schedule: each tap cell that the clock scripts placed is trimmed against its plan
 set ::members [schedule_members $skew_schedule]
@@ -186,9 +188,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$trimmed} break
 }
 
-# Hold to the flow's margin, then setup, each at both corners
+# Hold to the flow's margin, then setup to the ECO's, each at both corners
 report_corners "after the skew trim"
-set setup_miss [expr {[worst_slack -max] < 0}]
+set setup_miss [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}]
 set hold_miss [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}]
 if {$setup_miss || $hold_miss} {
   eco_round "timing repair" {
@@ -197,7 +199,7 @@ if {$setup_miss || $hold_miss} {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
     }
     if {$setup_miss} {
-      repair_timing -setup -verbose
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     }
   }
 }
@@ -207,3 +209,4 @@ global_connect
 check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 report_corners "after the ECO"
+report_stage_slack ECO

@@ -15,3 +15,6 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
   }
 }
+
+# Setup margin of the repair on global-route parasitics
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
