@@ -62,18 +62,18 @@ $(HANDOFF_DIR)/vmg.lef: $(HANDOFF_DB) flow/handoff_lef.tcl flow/check_lef.tcl co
 	LEF=$@ $(LEF_CHECK) > $(HANDOFF_WORK)/lef_check.log 2>&1 || { tail $(HANDOFF_WORK)/lef_check.log; rm -f $@; false; }
 	@grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/lef_check.log
 
-# Release 1.4 drops in for release 1.3: the abstract's outline and pins are those of release 1.3's, kept as a pin
-# table written from its abstract, and the model times the two port bits that release 1.3 connected
-HANDOFF_RELEASE_CHECKS = $(HANDOFF_WORK)/lef_release_1_3.log \
+# Release 2.0 drops in for release 1.4: the abstract's outline and pins are those of release 1.4's, kept as a pin
+# table written from its abstract, and the model times the two port bits that release 1.4 connected
+HANDOFF_RELEASE_CHECKS = $(HANDOFF_WORK)/lef_release_1_4.log \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/liberty_pins_$(corner).log)
 HANDOFF_CHANGED_PINS = hwdata[31]:hclk:setup_rising,hold_rising hrdata[31]:hclk:rising_edge
-RELEASE_1_3_PINS = flow/release_1_3_pins.json
+RELEASE_1_4_PINS = flow/release_1_4_pins.json
 
 handoff: $(HANDOFF_RELEASE_CHECKS)
 
-$(HANDOFF_WORK)/lef_release_1_3.log: $(RELEASE_1_3_PINS) $(HANDOFF_DIR)/vmg.lef flow/compare_lef.py
+$(HANDOFF_WORK)/lef_release_1_4.log: $(RELEASE_1_4_PINS) $(HANDOFF_DIR)/vmg.lef flow/compare_lef.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/compare_lef.py $(RELEASE_1_3_PINS) $(HANDOFF_DIR)/vmg.lef > $@.tmp 2>&1 \
+	$(PYTHON) flow/compare_lef.py $(RELEASE_1_4_PINS) $(HANDOFF_DIR)/vmg.lef > $@.tmp 2>&1 \
 		|| { tail $@.tmp; false; }
 	mv $@.tmp $@
 	@tail -1 $@
