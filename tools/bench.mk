@@ -5,18 +5,28 @@ NETLIST_BENCH_BUILD = poppy verilate --binary -j 4 --timing --x-assign unique --
 	-Wno-fatal -Wno-lint -Wno-style --top-module vmg_tb -Mdir $(1) $(2)
 NETLIST_BENCH_RUN = $(1)/Vvmg_tb +verilator+rand+reset+2 +verilator+seed+1
 
-# Every run of design.json on the RTL at another core period (make bench-period). A run passes only with exit status
-# 0 and the line BENCH PASS, and the workload run must print the goal's figure as well.
+# Every run of design.json on the RTL at each core period of BENCH_PERIODS (make bench-period): the grade's own
+# period and release 1.4's. A run passes only with exit status 0 and the line BENCH PASS, and the workload run must
+# print the goal's figure as well.
+BENCH_PERIODS ?= 1.0 1.111
 BENCH_PERIOD ?= 1.0
 BENCH_PERIOD_DESIGN ?= design.json
 BENCH_PERIOD_FIGURE ?= FIGURE cycles_per_pair 2048
-BENCH_PERIOD_DIR ?= build/bench_period
+BENCH_PERIOD_DIR ?= build/bench_period/$(BENCH_PERIOD)
 BENCH_PERIOD_TIMEOUT ?= 600
 BENCH_PERIOD_JOBS ?= 4
 
-.PHONY: bench-period
+.PHONY: bench-period bench-period-one
 
 bench-period:
+	@failed=""; \
+	for period in $(BENCH_PERIODS); do \
+		$(MAKE) --no-print-directory bench-period-one BENCH_PERIOD=$$period || failed="$$failed $$period"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-period: FAIL at +period_ns=$${failed# }"; exit 1; fi; \
+	echo "bench-period: PASS at every period ($(BENCH_PERIODS) ns)"
+
+bench-period-one:
 	@rm -rf $(BENCH_PERIOD_DIR)
 	@mkdir -p $(BENCH_PERIOD_DIR)/logs
 	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_PERIOD_DESIGN)"))["bench"]["plusargs"]))' \
