@@ -78,10 +78,10 @@ SIGNOFF_CHECKS = \
 	equivalence-synth:equivalence:EQUIVALENCE_NETLIST=$(NETLIST):EQUIVALENCE_DIR=build/equivalence_synth \
 	equivalence:equivalence:EQUIVALENCE_DB=$(FINAL_DB):EQUIVALENCE_DIR=build/equivalence_final
 
-.PHONY: signoff-vmg
+.PHONY: signoff-vmg_1ghz
 
 # The layout is rebuilt first
-signoff-vmg: $(FINAL_TARGETS)
+signoff-vmg_1ghz: $(FINAL_TARGETS)
 	$(call signoff_level,$(SIGNOFF) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT),$(SIGNOFF_LOGS),$(SIGNOFF_CHECKS))
 
-signoff: signoff-vmg
+signoff: signoff-vmg_1ghz
