@@ -294,6 +294,43 @@ foreach inst $::schedule_cells {
   set_dont_touch [get_cells [sta::db_to_sta_inst $inst]]
 }
 
+# Clock gates stand inside the tree, where the leaves' slew aim does not reach them. The driver of a gate whose
+# clock pin is slower than the taps' limit goes one size up, and a driver already at the largest size gets a buffer
+# of its own for those gates.
+proc slow_gate_pins {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+    if {[get_property $pin slew_max] > $::slew_limit} {
+      dict lappend found [[[$inst findITerm CLK] getNet] getFirstOutput] $pin
+    }
+  }
+  return $found
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set slow [slow_gate_pins]
+  if {![dict size $slow]} break
+  dict for {driver pins} $slow {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $::tap_ladder $master]
+    set before [worst_slew $pins]
+    if {$step >= 0 && $step < [llength $::tap_ladder] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::tap_ladder [expr {$step + 1}]]]
+      set action "driver [$inst getName] sized to [lindex $::tap_ladder [expr {$step + 1}]]"
+    } else {
+      insert_buffer -buffer_cell [lindex $::tap_ladder end] -load_pins $pins -buffer_name gate_clock_buffer \
+        -net_name gate_clock
+      set action "[llength $pins] gates behind a buffer of their own"
+    }
+    settle
+    utl::info FLW 945 [format "gate clock pins behind %s: %.1f ps, then %.1f ps, %s" [$inst getName] $before \
+      [worst_slew $pins] $action]
+  }
+}
+
 # Spare flops, now on the tree's leaves, join the other spares under dont_touch before any repair
 source flow/spare_plan.tcl
 foreach inst [$::block getInsts] {
