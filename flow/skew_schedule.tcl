@@ -23,6 +23,10 @@ set skew_schedule {
      g_half*.u_detector.u_acs.metric_difference*/CLK}
     0
     "the loop can't borrow, and the paths into and out of it keep over 170 ps of placed slack"}
+  {lanes
+    {u_decoder.read_lane_q*/CLK}
+    0
+    "the read path into the lanes keeps over 600 ps at 1.0 GHz, so they take the mean clock, held to it for the rotate-and-subtract stage behind them"}
 }
 
 # Plan and tolerance of a routed group, in ps
