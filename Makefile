@@ -202,8 +202,11 @@ skew-schedule: $(FLOW_DIR)/skew_schedule_6_final.rpt
 clock-tree: $(FLOW_DIR)/clock_tree_6_final.rpt
 	@tail -1 $<
 
-# Worst slack as each stage of the layout left it, from the stages' logs. Every stage must have reported.
+# Worst slack as each stage of the layout left it, from the stages' logs. Every stage must have reported, and the
+# ECO must leave setup and hold at or above its margins.
 STAGE_SLACK = placed:4 tree:4 "tree repaired":4 "global route":5 routed:6 ECO:6
+ECO_SETUP_FLOOR = $(shell sed -n 's/^export ECO_SETUP_MARGIN ?= //p' flow/config.mk)
+ECO_HOLD_FLOOR = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
 FLOW_LOGS = $(FLOW_DIR)/logs/asap7/vmg/base
 
 .PHONY: stage-slack
@@ -224,6 +227,14 @@ stage-slack: $(RESULTS)/6_1_fill.odb
 	[ $$missing -eq 0 ] || { rm -f $(FLOW_DIR)/stage_slack.rpt.tmp; exit 1; }
 	@mv $(FLOW_DIR)/stage_slack.rpt.tmp $(FLOW_DIR)/stage_slack.rpt
 	@cat $(FLOW_DIR)/stage_slack.rpt
+	@awk -v setup=$(ECO_SETUP_FLOOR) -v hold=$(ECO_HOLD_FLOOR) '$$1 == "ECO" { found = 1; \
+		low = ($$2 + 0 < setup || $$4 + 0 < hold); worst = $$2; hold_worst = $$4 } \
+		END { if (setup == "" || hold == "") { print "stage-slack: FAIL, no margins read from flow/config.mk"; exit 1 } \
+			if (!found) { print "stage-slack: FAIL, no ECO row"; exit 1 } \
+			if (low) { printf "stage-slack: FAIL, the ECO left setup %s and hold %s ps, below its margins of %s and %s ps\n", \
+				worst, hold_worst, setup, hold; exit 1 } \
+			printf "stage-slack: PASS, the ECO left setup and hold at or above its margins of %s and %s ps\n", setup, hold }' \
+		$(FLOW_DIR)/stage_slack.rpt
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(DEFS)
