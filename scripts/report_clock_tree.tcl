@@ -75,6 +75,31 @@ foreach corner {slow fast} {
   puts "  latest:   [join [lrange $unscheduled end-2 end] {, }]"
 }
 
+# Clock gates' clock pins, which sign-off's slew check of register clock pins leaves out, are held to the 70 ps at
+# the slow corner that the clock scripts keep at the taps for sign-off's 60 ps at the typical one.
+set gate_slew_limit 70.0
+set gate_count 0
+set gate_slew 0.0
+set gate_worst ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gate_count
+  set slew [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] slew_max]
+  if {$slew > $gate_slew} {
+    set gate_slew $slew
+    set gate_worst [$inst getName]
+  }
+}
+if {!$gate_count} {
+  lappend failures "no clock gate found"
+} else {
+  puts [format "clock gates: %d, slowest clock edge %.1f ps at the slow corner, at %s" $gate_count $gate_slew \
+    $gate_worst]
+  if {$gate_slew > $gate_slew_limit} {
+    lappend failures [format "clock gate %s: clock slew %.1f ps over %.0f ps" $gate_worst $gate_slew $gate_slew_limit]
+  }
+}
+
 # The other trees, for the record. Each has a root multiplexer like core_clk's, and sign-off limits their skew.
 puts ""
 puts [format "%-8s %-6s %7s %9s %9s %8s" clock corner sinks earliest latest skew]
@@ -104,4 +129,4 @@ if {[llength $failures]} {
   }
   utl::error FLW 951 "core_clk tree misses its limits"
 }
-puts "core_clk tree within ${insertion_limit} ps insertion and ${skew_limit} ps skew"
+puts "core_clk tree within ${insertion_limit} ps insertion and ${skew_limit} ps skew, clock gates within ${gate_slew_limit} ps slew"
