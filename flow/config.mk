@@ -53,10 +53,6 @@ export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/vmg_flow.sdc
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_setup.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
-# Leaves aim at 50 ps of slew at the registers, where the builder takes 37.5 ps from the libraries. At 1.0 GHz that
-# took the tree from 643 to 450 buffers and its power on the workload from 3.93 to 3.53 mW, with the registers' own
-# power unchanged, for 8 ps more insertion delay.
-export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -max_slew 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_schedule.tcl
 
