@@ -76,7 +76,8 @@ SIGNOFF_CHECKS = \
 	spares:spares \
 	spare-faults:spare-faults \
 	equivalence-synth:equivalence:EQUIVALENCE_NETLIST=$(NETLIST):EQUIVALENCE_DIR=build/equivalence_synth \
-	equivalence:equivalence:EQUIVALENCE_DB=$(FINAL_DB):EQUIVALENCE_DIR=build/equivalence_final
+	equivalence:equivalence:EQUIVALENCE_DB=$(FINAL_DB):EQUIVALENCE_DIR=build/equivalence_final \
+	stage-slack:stage-slack
 
 .PHONY: signoff-vmg_1ghz
 
