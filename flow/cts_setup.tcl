@@ -2,17 +2,6 @@ source flow/stage_slack.tcl
 estimate_parasitics -placement
 report_stage_slack placed
 
-# The reset ports keep their input buffers as placement left them. Hold repair had put a delay cell between
-# hresetn and its buffer, and the hand-off model's setup check at that port then read 10.3 ps from flat timing,
-# outside the exit test's 10 ps. Repairs now work behind the buffer.
-foreach port {core_rst_n smp_rst_n hresetn} {
-  set net [get_nets $port]
-  set_dont_touch $net
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set_dont_touch [get_cells -of_objects $pin]
-  }
-}
-
 # Clock wires priced as M5, where the tree is routed, in place of the platform's mean over all layers
 set_wire_rc -clock -layer M5
 
