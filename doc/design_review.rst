@@ -445,3 +445,104 @@ cells kept their masters through the tree.
      - The first runs are working runs without the bars. runs/signoff.csv is recorded from release 1.4's run, and
        the release run follows.
      - Run records of release 1.4
+
+The 1.0 GHz grade
+-----------------
+
+Release 2.0 moves the block to 1.0 GHz. A reviewer who saw only the requirements and the changed plan tried to
+break it, read the constraints, the flow settings, the changed RTL and run r18, and timed the first layout with the
+release's settings. The scan_en cut was found sound for func, shift and capture, and the power target's arithmetic
+(16.874 mW / 0.9 x 1.03 = 19.31 mW) held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 48
+     - The plan's figures came from layouts with no run record, disagreed with each other (the select's tree, the
+       insertion delay that scan_en cost) and did not match the layout that the release's settings gave: its
+       sign-off read +56.4 ps on the ACS metric difference, not +97.3 ps.
+     - serious
+     - Run r20 records every layout of the grade and the release layout, and the plan quotes only its figures. The
+       release layout differs from the one reviewed (the lanes group and the gate check came after it).
+     - Run r20, run r21
+   * - 49
+     - With the leaves aimed at 50 ps, the decoder's stage gates saw 77.0 ps at SS and 59.9 ps at TT, against
+       sign-off's 60 ps for register clock pins, which its check does not apply to gates. The plan said the limit
+       was far above.
+     - serious
+     - ``make clock-tree`` holds every gate's clock pin within the taps' 70 ps at SS and fails above it. After the
+       tree a gate's driver below the largest size goes one size up. Putting the gates behind a buffer of their own
+       was tried and delayed their branches (352.1 ps of insertion), so it is not done.
+     - ``make clock-tree`` in ``make signoff`` (63.4 ps at SS in the release layout)
+   * - 50
+     - The reasons for leaving out the ACS stage were off: the loop and the metric difference were merged, one
+       layout's slack was taken as a margin, and 160 flops were priced at an idle flop's 0.83 uW.
+     - moderate
+     - The plan separates the loop from the difference, quotes sign-off on the signed-off layouts, prices the
+       stage at 2.6 uW a flop (run r12) and names the slack at which it is to be taken.
+     - Sign-off's slack group; ``make speed-look`` by class in run r20
+   * - 51
+     - Taking the lanes out of the schedule drops a group that the requirements name, and the lanes then fall under
+       the 80 ps bound instead of the 20 ps window.
+     - moderate
+     - The lanes stay a group, at 0 ps, with no buffer.
+     - ``make skew-schedule`` in ``make signoff``
+   * - 52
+     - The 20, 10 and 10 ps margins were not tabulated, the final slack followed the placement rather than the
+       margins, and the floor that the ECO's margin should give was not checked.
+     - moderate
+     - The plan tabulates the three settings by the stages that ``make stage-slack`` reports, and says the final
+       slack above the floor follows the placement. ``make stage-slack`` fails below the ECO's margins.
+     - ``make stage-slack``
+   * - 53
+     - The select's copies stand together, not beside their pairs as the comment said, the change had no report
+       behind it at 0 ps, and nothing shows that they survive synthesis.
+     - minor
+     - The comment and the plan say where they stand. With the lanes at 0 ps the single select would have missed
+       by about 25 ps (run r18's +15.0 ps with the lanes 40 ps late). The synthesis keeps equal registers, and the
+       netlist and our own equivalence run hold four.
+     - ``make equivalence`` on the routed netlist, the scan shift run
+   * - 54
+     - The scan_en cut rests on scan_en being high only while scan_mode is high, which the plan did not say, and the
+       integration notes still put scan_en within a 400 ps test-port budget.
+     - minor
+     - The plan and the integration notes state the condition, and that the block has no at-speed capture from
+       the functional clocks.
+     - ``make hold-classes`` (its scan_en group), the scan shift run
+   * - 55
+     - The macros' power rises to 2.3 and 3.4 mW, and no drop figure was given for the grade, though the drop is
+       shared with the top.
+     - moderate
+     - Sign-off's drop analysis at the new powers gives 2.21% on VDD (run r20), and the integration notes give the
+       top's share again.
+     - Sign-off's ir group
+   * - 56
+     - The interface and verification documents still read 225 MHz and 900 MHz, and the ingest guard's zero margin now
+       sits at 250 MHz, the channel's maximum.
+     - moderate
+     - The interface specification gives 250 MHz at most, and the known weaknesses restate the guard at 250 MHz.
+     - The slow_channel run's phase sweep at 1.0 ns (sign-off's bench, ``make bench-period``)
+   * - 57
+     - The hand-off, the integration notes and the README stayed at release 1.4, and runs/signoff.csv had no rows of
+       the new level, so the first release run would fail its record check.
+     - moderate
+     - The notes and the README are rewritten for release 2.0. A working run with --record wrote the new level's
+       figures, and the release run follows.
+     - ``make handoff``, run r21
+   * - 58
+     - Stale figures: paths out of the macros "over 120 ps" against +81.0 ps in run r18, a crossing bound said to fall
+       when run r18 already used it, 67 ps where 66 was meant, and the gate enables' slack of release 1.1.
+     - minor
+     - Corrected from run r20's sign-off.
+     - None needed
+   * - 59
+     - The power target rose to 3% over the scaled figure where release 1.4 had 1%, without a reason.
+     - minor
+     - The target is the release's: release 1.4's figure scaled to 1.0 GHz, plus 3%.
+     - ``make power-classes`` in ``make signoff``

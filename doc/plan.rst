@@ -7,7 +7,8 @@ detector, one layered min-sum decoder handles both codewords, and a grade record
 rewrite controller. The ports, registers and arithmetic are specified in the interface specification. This document
 describes how the block is built and laid out, and derives its main sizes and margins.
 
-The block is one flat level, ``vmg``, with top module ``vmg_top``, on ASAP7 at 900 MHz (SS, 0.63 V, 100 C). At
+The block is one flat level, ``vmg_1ghz``, with top module ``vmg_top``, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
+Releases up to 1.4 ran at 900 MHz as level ``vmg``, and release 2.0 is the 1.0 GHz grade on the same outline. At
 about 50,000 cells and 17 SRAM macros a flat run fits the machine, and it keeps the skew schedule and the decoder's
 SRAM paths in one clock tree and one timing session.
 
@@ -111,9 +112,9 @@ Schedule
 --------
 
 Each detector takes one sample per core cycle, so a codeword takes 2,048 cycles and a pair slot exactly 2,048 cycles.
-At 225 MHz the read channel delivers 8 samples a beat, 1,800 Msample/s in all, which is exactly what the two
-detectors take at 900 MHz. At the nominal 200 MHz the input is 11% slower than the detectors, and slots then follow
-at the input's pace.
+At 250 MHz the read channel delivers 8 samples a beat, 2,000 Msample/s in all, which is exactly what the two
+detectors take at 1.0 GHz. A slower channel leaves the detectors idle between slots, and slots then follow at the
+input's pace.
 
 A decoder pass is 4 layers of 64 circulants. The read phase of a layer reads P, rotates it, subtracts the old
 message, stores Q and updates the minima. The add-write phase adds the new message to Q and writes P back. Layer
@@ -132,11 +133,11 @@ Clocks and modes
      - setup / hold uncertainty
      - domain
    * - core_clk
-     - 1.111 ns
+     - 1.0 ns
      - 33 / 8 ps
      - everything but the two below
    * - smp_clk
-     - 4.444 ns (225 MHz)
+     - 4.0 ns (250 MHz)
      - 120 / 8 ps
      - FIFO write side
    * - hclk
@@ -158,8 +159,9 @@ logically exclusive with them. That is no crossing bound, since no register pass
 In mode ``func`` scan_mode and scan_en are 0. In mode ``shift`` both are 1: a clock multiplexer at each root selects
 scan_clk, the clock gates are held open and the SDC defines scan_clk alone. The flow times one SDC with scan_mode and
 scan_en free, because a gate whose test enable is held at 1 passes no edge in the flow's timer and shift paths would
-get no hold repair. scan_en is then timed as a test input of core_clk, at its 445 ps budget, into every flop's and
-gate's test enable. The sign-off modes hold both by case analysis, and the sign-off timer still times the registers
+get no hold repair. scan_en is then timed against scan_clk alone, at the shift budget, into every flop's and gate's
+test enable: it is low whenever a functional clock runs, and the functional clocks stand while it is high, so its
+paths to registers of the functional clocks are false paths in the flow's constraints. The sign-off modes hold both by case analysis, and the sign-off timer still times the registers
 behind gates held open in shift.
 
 Each root multiplexer is an AO22x2 in LVT that ``vmg_clock_mux`` instantiates, with the functional clock on A1,
@@ -234,11 +236,12 @@ Each macro clock pin of a scheduled group gets a buffer of its own, fed by a cha
 (or, for the earliest groups, from the root multiplexer's output), whose length sets the offset. Up to release 1.3
 the script took the port buffer's output for the root, so the chains started ahead of the multiplexer and 24 macro
 clock pins took core_clk in shift mode instead of scan_clk. Release 1.4 starts them behind it, and ``make
-clock-roots`` fails if a clock port reaches a macro or register before its root multiplexer. The lane registers get one
-delay buffer per leaf net, and the ACS group needs none: it stands behind the detectors' gates, as in release 1.0,
-and its offset of 0 ps is what the balanced tree gives. The schedule report holds it within 20 ps like every
-group. After routing, an ECO step measures the arrivals on
-extracted wires and trims each tap by resizing it, moving it along its chain or adding a delay buffer.
+clock-roots`` fails if a clock port reaches a macro or register before its root multiplexer. Up to release 1.4
+the lane registers were 40 ps late behind one delay buffer per leaf net. Release 2.0 keeps them a group at 0 ps
+(section Release 2.0), which needs no buffer, like the ACS group: that one stands behind the detectors' gates, as
+in release 1.0, and 0 ps is what the balanced tree gives. The schedule report holds both within 20 ps like every
+group. After routing, an ECO step measures the arrivals on extracted wires and trims each tap by resizing it,
+moving it along its chain or adding a delay buffer.
 
 Scheduled skew is applied by the clock scripts from one table and checked on the routed design by a script that
 reports arrivals against it. Offsets are planned and checked at the slow corner and also reported at the fast
@@ -274,8 +277,9 @@ Hold below). The table:
      - the loop can't borrow, so the offset is set from the slack into and out of it
    * - lanes
      - decoder registers that capture posterior read data
-     - +40 ps
-     - lends time to the macro read path
+     - 0 ps
+     - the read path into them keeps over 600 ps, and the rotate-and-subtract stage behind them is the decoder's
+       tightest (+40 ps up to release 1.4)
 
 Clock gating
 ------------
@@ -383,10 +387,10 @@ same: their gates about break even on that workload and pay off whenever the rea
 
 The gate latches its enable while the clock is low and is clocked ahead of its registers by its own delay and the
 branch behind it, 60 to 110 ps at the slow corner for the largest banks. Its setup is 55 to 60 ps. An enable
-launched by a register therefore has 1,111 - 33 (uncertainty) - 60 (setup) - 110 (advance) - 60 (clock to output)
-= 848 ps, or about 800 ps after 5% derate, for its logic at the slow corner, against some 1,000 ps on an ordinary
-register path. Every enable is decoded from registers through a few gates, except the FIFO's beat gate, which
-takes smp_valid from its port within the sample clock's 2,000 ps input budget. Before layout, with ideal clocks
+launched by a register therefore has 1,000 - 33 (uncertainty) - 60 (setup) - 110 (advance) - 60 (clock to output)
+= 737 ps, or about 700 ps after 5% derate, for its logic at the slow corner, against some 880 ps on an ordinary
+register path (release 1.1 planned these figures at 900 MHz, with 848 and 1,000 ps). Every enable is decoded from registers through a few gates, except the FIFO's beat gate, which
+takes smp_valid from its port within the sample clock's 1,800 ps input budget. Before layout, with ideal clocks
 that don't yet show the advance, the latest enables (the framing error count, the slot step and the FIFO read
 pointers) had 230 to 340 ps of slack, so 120 to 280 ps after it. The run records list the worst enable paths of
 the routed layout.
@@ -884,6 +888,202 @@ mask, the netlist, the timing models, the constraints' clock latencies and the S
 and with it every scan pattern (release 1.3's chains held used spare flops, release 1.4's hold 10,252 flops in a
 new order), and the spare list, in which every spare is free again.
 
+Release 2.0: the 1.0 GHz grade
+------------------------------
+
+Release 2.0 is the block's next speed grade. core_clk runs at 1.0 GHz and the read channel's sample clock at up to
+250 MHz, at the same corner (SS, 0.63 V, 100 C), and two codewords are still graded every 2,048 core cycles, so
+throughput rises from 1.8 to 2.0 Gb/s with the channel at its maximum. It drops in for release 1.4: the outline,
+pins and register map are the same, the function is release 1.4's, and every mask changes. The level is
+``vmg_1ghz``, with limits of its own. Release 1.4 builds from commit 23420d5. Figures in this section come from the
+layouts of run r20 unless another run is named.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+The read channel delivers 8 samples a beat and the two detectors take one each a core cycle, so the sample clock's
+maximum is a quarter of the core clock. Every port budget stays the same share of its interface's clock, and the
+uncertainties stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 2.0
+     - rule
+   * - core_clk
+     - 1.111 ns
+     - 1.0 ns
+     - the grade
+   * - smp_clk
+     - 4.444 ns
+     - 4.0 ns
+     - four core periods
+   * - hclk, scan_clk
+     - 5.0 ns, 10.0 ns
+     - 5.0 ns, 10.0 ns
+     - unchanged
+   * - read channel (smp_*)
+     - 2.000 ns
+     - 1.800 ns
+     - 45% of the sample period, in and out
+   * - rewrite controller (rec_*) and the scan ports in func
+     - 0.445 ns
+     - 0.400 ns
+     - 40% of the core period
+   * - fabric (h*)
+     - 2.5 ns
+     - 2.5 ns
+     - 50% of hclk
+   * - every port in shift
+     - 5.0 ns
+     - 5.0 ns
+     - half the scan period
+   * - crossings and asynchronous resets
+     - 1.111 ns
+     - 1.0 ns
+     - one core period, set_max_delay with -ignore_clock_latency
+
+A register-to-register path at the slow corner has 1,000 - 33 = 967 ps for clock to output, logic and setup, 111 ps
+less than in release 1.4, and loses another 10 to 20 ps to the 5% derate on the unshared clock branches of distant
+registers. A record port keeps 600 ps inside the block, 66 ps less, and a read channel port 2,200 ps, 244 ps less.
+The crossings were already timed at the 1.0 ns bound in run r18, with +675.4 ps at worst.
+
+Classes of run r18
+~~~~~~~~~~~~~~~~~~
+
+Run r18 timed release 1.4's layout at 1.0 GHz and missed setup by 55.4 ps on 15 endpoints. We read each class again
+on release 1.4's placed and routed databases at 1.0 ns before changing anything.
+
+ACS. The two detectors' ACS registers stand in boxes of about 25 x 22 um, side by side, so distance does not set
+them apart. At placement, release 1.4's netlist timed at 1.0 ns on ideal clocks gave the metric differences
++37.1 ps in half 0 and +19.4 ps in half 1. After routing, half 1's worst path runs from an LVT path-metric flop
+(fan-out 7, 98 ps clock to output) through ten FAx1 carry stages, all RVT at about 57 ps each, and misses by
+55.4 ps, where the same sum in half 0 has LVT adders at 38 to 45 ps a stage. The cause is sizing. The repair stops at
+its setup margin and sizes the other cells for area, so at 900 MHz it left half 1's adders in RVT. Synthesis at
+1.0 ns and the repair margins below fix that with no RTL change. Only the path-metric endpoints close the loop
+(-17.3 ps in run r18); the -55.4 ps endpoints are the magnitude and saturation of the same sum, which leave it.
+Taking those a cycle later, with the decision delayed to match, was written and simulated (2,048 cycles a pair at
+1.0 ns) and is not in the release: the ACS classes keep +56 ps or more at sign-off in every layout of run r20, and
+its 160 registers would draw about 0.46 mW (2.6 uW a flop with its share of the tree, run r12, scaled to 1.0 GHz).
+It is the first change to take if the metric difference ever falls below +25 ps at sign-off.
+
+Decoder. The lanes group's +40 ps offset lent time to the posterior read path into the lane registers, which had
++623.6 ps at 1.0 GHz, and took it from the rotate-and-subtract stage behind them (-9.3 ps). Its one other user was
+the posterior set select: one flop that reached the multiplexers of all 256 lanes through 28 buffers and inverters,
+13 deep, three of them delay cells (two HB1xp67 and an HB2xp67, 135 ps) that held the late lanes (release 1.4's
+final database). Its worst path into the lanes kept +15.0 ps with the lanes 40 ps late, so it would have missed by
+about 25 ps with the lanes at the mean clock. Release 2.0 sets the lanes group to 0 ps and gives the select one
+copy for each macro pair, each steering the 64 bits of that pair. The synthesis keeps equal registers as written,
+and the netlist holds the four copies. The placer puts them side by side near the decoder's middle, not beside
+their pairs. In the release layout the select's worst path into the lanes keeps +142.4 ps at sign-off, and the
+four stems hold three HB1xp67 between them.
+
+Grade unit. The bin counts' popcount ripple had +15.6 ps in run r18, again a path that the repair left where 900 MHz
+met. Synthesis and repair at 1.0 ns keep it over +100 ps. Should it fall short, the two half counts can be added in
+the popcount stage, which has over 150 ps, so that the accumulator adds two operands instead of three.
+
+SRAM paths, ports and crossings kept over 80 ps at 1.0 GHz in run r18 and take no change. Sign-off confirms them
+in both modes.
+
+One more cause showed up only in the flow. The flow's constraints leave scan_en free, so that shift paths get hold
+repair, and they timed it as a test input of core_clk at the 400 ps budget. Its tree to every scan-enable pin became
+the flow's worst path at 1.0 GHz (-75.3 ps after the tree, TNS -9.8 ns), a path that neither sign-off mode has, and
+the first layout's tree came out at 352.0 ps of insertion, 16.0 ps more than the next one's without it. scan_en can
+be high only while scan_mode is high, and every clock root then passes scan_clk alone, so the flow now times it
+against scan_clk only (section Clocks and modes). Capture is on scan_clk too, so the block has no at-speed
+capture from the functional clocks.
+
+Skew schedule at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The four macro groups keep their offsets (-100, -80, -80 and -60 ps). Every path out of them keeps over 100 ps at
+1.0 GHz at sign-off, and their early clocks are what meets the macros' 50 ps input hold without delay cells
+(section Hold). The ACS group stays at 0 ps, since the loop can't borrow, and the lanes stay a group at 0 ps, so that
+the schedule report holds them within 20 ps of the mean clock for the stage behind them.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each stage that repairs setup now has its own margin, and every stage reports its worst setup and hold slack on the
+flow's constraints (``make stage-slack``). Three layouts with the same placement and tree settings set them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margins 0, 0, 0 ps
+     - margins 25, 15, 10 ps
+     - margins 20, 10, 10 ps
+   * - tree repaired
+     - +35.2 ps
+     - +48.8 ps
+     - +41.0 ps
+   * - global route
+     - +35.1 ps
+     - +76.7 ps
+     - +39.3 ps
+   * - routed
+     - +46.9 ps
+     - +81.1 ps
+     - +48.0 ps
+   * - ECO
+     - +46.9 ps
+     - +81.2 ps
+     - +48.0 ps
+
+Global-route estimates read up to 8 ps worse than the repaired tree before their own repair, and detailed routing
+gave 4 to 12 ps back. Sign-off's extraction read 6 ps better than the flow's in run r17 and 4 to 8 ps better in run
+r20.
+The margins are 20 ps after the tree, above the global route's loss, 10 ps on global-route estimates and 10 ps in
+the ECO on extracted wires. The ECO's margin is the floor, and ``make stage-slack`` fails below it, so sign-off keeps
+at least about 15 ps whatever else the repair leaves. Above the floor the final slack follows the placement more
+than the margins: the layouts of run r20 with scan_en cut ended between +46.9 and +108.2 ps, and the higher margins
+cost 0.09 mW
+and 11 um2 of hold buffers.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder aims its leaves at 37.5 ps of slew at the registers, its default from the libraries, and the
+release keeps that. An aim of 50 ps took the core tree from 643 to 450 buffers and the clock network from 3.93 to
+3.53 mW on the workload, but it applied to the small trees too. smp_clk's skew rose to 36.6 ps and hclk's to 27.6 ps
+at the slow corner (13.2 and 10.0 ps at the default), and with hclk that far apart the hand-off model's one clock
+latency put hresetn's setup check 11.9 ps from flat timing, outside the exit test's 10 ps. The aim also leaves the
+118 clock gates out, since they stand inside the tree: with it the decoder's stage gates saw 77.0 ps at the slow
+corner and 59.9 ps at the typical one, against sign-off's 60 ps for register clock pins, which its check does not
+apply to gates. ``make clock-tree`` now holds every gate's clock pin to the 70 ps at the slow corner that the clock
+scripts keep at the taps, and after the tree a gate's driver below the largest size goes one size up where its gate
+is slower.
+
+At the default aim the exit test still found hresetn's setup check 10.3 ps from flat timing, on the pessimistic
+side. Its worst end is now the enable of the settings commit's clock gate, near hclk's root, where release 1.4's was
+a register. The model's views are timed from an ideal edge at each clock pin, and the stand-alone constraints carry
+the specification's clock driver, and on an end that near the root the two differ by that much. Keeping the reset
+ports' input buffers, timing the model's hresetn checks again from its views, and driving the exit test's clocks
+changed nothing or moved other arcs out (run r20), so the item stays open.
+
+What the rebuild keeps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the macro places, the pin order and shapes, the power grid, the 36 spare clusters, the hold plan
+(repair to 15 ps with the delay cells free, stitching by place) and the skew table are release 1.4's, with the lanes
+at 0 ps. The RTL changes only in the set select, and synthesis reads the 1.0 GHz constraints, so the netlist is new
+and with it every placement, tree and wire. The macros' power in the drop analysis rises to 2.3 mW for a
+single-port and 3.4 mW for the two-port macro, and the drop must stay within 3%.
+
+The targets are the release's: sign-off at every corner in both modes, hold at the fast corner at the 15 ps margin,
+core_clk insertion within 350 ps and skew within 80 ps outside the groups, the groups within 20 ps of plan, hold
+buffers at most 157.8 um2, standard-cell power at most 19.3 mW on the workload (release 1.4's 16.874 mW scaled to
+1.0 GHz, plus 3%), SLVT at most 25%, and a cell count near release 1.4's 47,584.
+
+A chip team that took release 1.4 takes everything that the layout decides again: every mask, the netlist, the
+timing models with the 1.0 GHz budgets, the constraints' clock latencies, the SPEF, the scan chain description with
+every scan pattern (the chains hold three more flops, the select's copies), and the spare list, in which every spare
+is free. The read channel's, the record port's and the crossings' budgets change for the neighbours (integration
+notes).
+
 Budgets
 -------
 
@@ -896,8 +1096,8 @@ Budgets
      - 50,000 placed (detectors 15,000, decoder 16,000, the rest 7,000, buffers and tree 12,000); the limits set
        100,000, so synthesis may give up to 150,000
    * - slow-corner path
-     - 1,111 ps less 33 ps uncertainty, with 5% derate (10% on macros), scan flop and clock-to-output; placed slack
-       within 56 ps
+     - 1,000 ps less 33 ps uncertainty, with 5% derate (10% on macros), scan flop and clock-to-output (release
+       1.4: 1,111 ps)
    * - hold buffers
      - under 10% of standard-cell area, at the fast corner
    * - SLVT
@@ -913,5 +1113,6 @@ synchronizer, run r04). From then on an RTL change needs a reason from a report,
 1.1 changed it only for the clock gating that the specification asks for, and each of those commits says so. Release
 1.2 left it unchanged: the spare cells and the hold fixes are the flow's. Release 1.3 left it unchanged too, and
 its change was a patch applied to a copy (section Release 1.3 above). Release 1.4 takes that patch into the RTL and
-instantiates the root multiplexers' cells, and changes nothing else. The outline frozen with it is a die of 221.184 x
+instantiates the root multiplexers' cells, and changes nothing else. Release 2.0 changes only the posterior set
+select, for the reason that run r18 gave (section Release 2.0). The outline frozen with it is a die of 221.184 x
 139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized for 53% starting utilization.
