@@ -24,7 +24,7 @@ All ports stand on the north edge. The pin order is held in ``constraints/pin_or
      - in
      - 1
      -
-     - recovered sample clock, 200 MHz nominal, at most 225 MHz
+     - recovered sample clock, at most 250 MHz (at most 225 MHz up to release 1.4)
    * - smp_rst_n
      - in
      - 1
@@ -64,7 +64,7 @@ All ports stand on the north edge. The pin order is held in ``constraints/pin_or
      - in
      - 1
      -
-     - 900 MHz core clock
+     - 1.0 GHz core clock (900 MHz up to release 1.4)
    * - core_rst_n
      - in
      - 1

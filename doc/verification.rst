@@ -22,9 +22,15 @@ Top-level testbench
 It also checks the AHB-Lite protocol, that rec_data holds while rec_valid waits, and that rec_valid is low in core
 reset. Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog bounds it.
 
-The clocks follow ``+period_ns``, the core period that the sign-off command passes (1.111 ns unless given). smp_clk
-runs at four core periods, because the read channel's maximum rate matches the core's, and hclk stays at 5 ns.
-Delays placed after a core or sample edge are fractions of that clock's period, and the watchdogs count core cycles.
+The clocks follow ``+period_ns``, the core period that the sign-off command passes from design.json. Since release
+2.0 that is 1.0 ns, so sign-off runs core_clk at 1.0 GHz and smp_clk at 4.0 ns (250 MHz). Without ``+period_ns``
+the testbench keeps release 1.4's 1.111 ns. smp_clk runs at four core periods, because the read channel's maximum
+rate matches the core's, and hclk stays at 5 ns. Delays placed after a core or sample edge are fractions of that
+clock's period, and the watchdogs count core cycles.
+
+The testbench's own comments give the sample rates at 1.111 ns (225 MHz for four core periods, and 200 MHz for a
+sample period 5.0/4.444 times as long). Each of them stands for a ratio to four core periods, and the table below
+gives them that way.
 
 .. list-table::
    :header-rows: 1
@@ -32,13 +38,13 @@ Delays placed after a core or sample edge are fractions of that clock's period, 
    * - run
      - what it shows
    * - workload
-     - sustained traffic at smp_clk 225 MHz, both halves interleaved beat by beat, prints
-       ``FIGURE cycles_per_pair`` (2,048)
+     - sustained traffic with smp_clk at four core periods (250 MHz in sign-off), both halves interleaved beat by
+       beat, prints ``FIGURE cycles_per_pair`` (2,048)
    * - offset
      - halves' codeword starts 8 and 120 beats apart, 2,048 cycles per pair with smp_ready high
    * - resets
-     - each reset alone in mid-traffic, an smp_rst_n pulse of 0.45 sample periods (2 ns at 225 MHz) just after an
-       smp_clk edge, a core reset with smp_clk stopped, and an access in the first cycle after each reset
+     - each reset alone in mid-traffic, an smp_rst_n pulse of 0.45 sample periods (1.8 ns at 250 MHz) just after
+       an smp_clk edge, a core reset with smp_clk stopped, and an access in the first cycle after each reset
    * - framing
      - missing and extra starts, missing and early ends, a one-beat codeword, the framing error count
    * - bursts
@@ -55,22 +61,26 @@ Delays placed after a core or sample edge are fractions of that clock's period, 
      - the second round of the design review: one codeword after two different predecessors and after idle gives
        one record, and a partial codeword left by a sample-side reset blocks nothing
    * - slow_channel
-     - sample clock slightly below 225 MHz, so each slot starts while the previous lane is still flushing, then the
-       phase sweep: a sample period 1 ps short of four core periods, so that the sample edge passes every phase of
-       the core clock
+     - sample clock slightly slower than four core periods (below 250 MHz in sign-off), so each slot starts while
+       the previous lane is still flushing, then the phase sweep: a sample period 1 ps short of four core periods,
+       so that the sample edge passes every phase of the core clock
 
-The sign-off command runs the twelve runs, with coverage and mutants. In the function run of release 1.4 they took
-14.3 s of RTL simulation in Verilator. On the gated RTL of release 1.1, from its first landing in run r09, coverage
-was 99.7% of lines and 98.4% of branches (release 1.0: 99.7% and 98.6%), and release 1.4's figures are below.
+The sign-off command runs the twelve runs, with coverage and mutants. In the function run of release 2.0 they took
+15.0 s of RTL simulation in Verilator at 1.0 ns (release 1.4: 14.3 s at 1.111 ns). On the gated RTL of release 1.1,
+from its first landing in run r09, coverage was 99.7% of lines and 98.4% of branches (release 1.0: 99.7% and
+98.6%). The figures of releases 1.4 and 2.0 are given in their sections below.
 
 Mutants
 -------
 
 The mutant run of release 1.1 caught 26 of 30 mutants over all modules and 15 of 20 in control logic. The function
-run of release 1.4, 2026-12-21, caught 26 of 30 and 16 of 20, and its eight survivors all stand in the table below.
-The sign-off command runs them on the top-level testbench alone, so a survivor that an own test now catches still
-counts as a survivor in its figures. Every survivor was studied. Each one that a test now answers was applied by hand to a copy
-of the RTL, and that test fails on the copy and passes on the RTL.
+runs of release 1.4 and of release 2.0 (level ``vmg_1ghz``), both on 2026-12-21, each caught 26 of 30 and 16 of 20.
+Release 2.0's eight survivors are the same eight as release 1.4's, and they all stand in the table below. One
+mutant of release 2.0's draw fell in the changed RTL (``read_select_q[1]`` of ``ldpc_posterior_store`` stuck at 1),
+and the workload run caught it. The sign-off command runs the mutants on the top-level testbench alone, so a
+survivor that an own test now catches still counts as a survivor in its figures. Every survivor was studied. Each
+one that a test now answers was applied by hand to a copy of the RTL, and that test fails on the copy and passes on
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +102,8 @@ of the RTL, and that test fails on the copy and passes on the RTL.
      - the snapshot loads in every core cycle but the acknowledging one, so it changes while hclk takes it, and its
        gate is open almost all the time
      - the same check (0.8 ns), and ``make gate-mutants`` (the gate passes 94.3% of the workload's edges, bound 8%)
-   * - ``vmg_clock_mux``: ``scan_mode`` stuck at 0 at the bus clock root (release 1.4: at the input of the root's
-       INVx1, so the AO22 passes hclk as well as scan_clk in scan mode)
+   * - ``vmg_clock_mux``: ``scan_mode`` stuck at 0 at the bus clock root (releases 1.4 and 2.0: at the input of the
+       root's INVx1, so the AO22 passes hclk as well as scan_clk in scan mode)
      - in scan mode the bus domain also follows hclk, which the shift rules hold low, so it shows only when hclk
        stands high
      - ``make unit``, scan-mode runs: with only scan_clk running, ID reads 0 when the whole select is stuck; with
@@ -167,7 +177,8 @@ Own sign-off scripts
 
 The sign-off command does not measure every target, so these scripts stand beside it. ``make signoff`` runs them
 after the command on the final layout, except the hand-off constraint check and the exit test, which ``make
-handoff`` runs. Each was seen to fail once on a deliberately broken input.
+handoff`` runs, and ``make bench-period``, which CI runs.
+Each was seen to fail once on a deliberately broken input.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +191,12 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
        routing layers, scan chains and the scan-enable tree
      - a DEF with the FIFO moved into the pin band and two pins swapped
    * - ``scripts/report_clock_tree.tcl``
-     - core_clk insertion within 350 ps and skew within 80 ps outside the scheduled groups, slow and fast corners
-     - the tree without the schedule (390 ps insertion), and 50 registers moved onto the root net (247 ps skew)
+     - core_clk insertion within 350 ps and skew within 80 ps outside the scheduled groups, slow and fast corners,
+       and every clock gate's clock pin within 70 ps at the slow corner. Sign-off's clock slew check covers only the
+       registers' clock pins, and the clock scripts keep 70 ps at the slow corner as a stand-in for its 60 ps at
+       the typical corner
+     - the tree without the schedule (390 ps insertion), 50 registers moved onto the root net (247 ps skew), and a
+       placed database with the leaf driver of the detector's gate swapped to BUFx2 (212.1 ps)
    * - ``scripts/report_skew_schedule.tcl``
      - every scheduled group within 20 ps of plan and every offset within 120 ps
      - the tree without the schedule, and an earlier routed run with four groups 23 to 38 ps off
@@ -192,9 +207,17 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
      - SLVT cells at most 25% of standard cells
      - a DEF with every RVT cell changed to SLVT (93%)
    * - ``scripts/report_hold_classes.tcl``
-     - every hold buffer sorted into one class of path, with area and worst fast-corner hold slack per class
+     - every hold buffer sorted into one class of path, with area and worst fast-corner hold slack per class. The
+       buffers that mode func leaves untimed are split into those timed in shift mode, those on scan_en's tree and
+       those on no timed path, each with its reason, and a buffer that fits no group fails the check
      - a database with one hold buffer's output left open (8 buffers fit no class), a database from before hold
-       repair, and parasitics of another layout
+       repair, parasitics of another layout, a missing shift-mode SDC, and a layout with a buffer driven from an
+       unconstrained input
+   * - ``make stage-slack``
+     - the worst setup and hold slack that each stage of the layout left (placed, tree, tree repaired, global route,
+       routed, ECO), read from the stages' logs. Every stage must report, and the ECO must leave setup at least
+       ``ECO_SETUP_MARGIN`` (10 ps) and hold at least ``HOLD_SLACK_MARGIN`` (15 ps)
+     - the setup floor raised to 90 ps on a layout that left 86.8 ps, and a table without the ECO row
    * - ``scripts/report_clock_gates.tcl``
      - every clock gate within 10 um of the bounding box of the registers it drives, and its enable met at the slow
        corner (setup) and the fast corner (hold) on extracted wires
@@ -243,8 +266,9 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
        cluster, the reach to full clusters as a figure, and for each kind the reach to its nearest free spare
      - a list that names an unused NAND2
    * - ``flow/compare_lef.py``
-     - the hand-off abstract has release 1.3's outline, every pin its direction, use and shapes, and the same
-       obstructed layers (``flow/release_1_3_pins.json``, written once from release 1.3's abstract)
+     - the hand-off abstract has release 1.4's outline, every pin its direction, use and shapes, and the same
+       obstructed layers (``flow/release_1_4_pins.json``, written once from release 1.4's abstract, whose outline
+       and pins equal release 1.3's)
      - the abstract with hwdata[31] moved by 40 nm
    * - ``flow/check_liberty_pins.py``
      - the timing model of each corner has hwdata[31]'s setup and hold checks and hrdata[31]'s arc against hclk
@@ -259,10 +283,12 @@ handoff`` runs. Each was seen to fail once on a deliberately broken input.
      - hold-buffer area at most 157.8 um2
      - the limit set to 100 um2 on release 1.4's layout (145.6 um2)
    * - ``scripts/report_power_classes.tcl`` with its limit
-     - standard-cell power at most 17.02 mW, with at least 99% of the driven nets annotated
+     - standard-cell power at most 19.3 mW (release 1.4's 16.874 mW scaled to 1.0 GHz, plus 3%), with at least 99%
+       of the driven nets annotated
      - the limit set to 16.0 mW on release 1.4's layout (16.874 mW), and a missing SPEF
    * - ``make bench-period``
-     - every run of design.json passes at another core period, and the workload gives 2,048 cycles a pair
+     - every run of design.json passes on the RTL at each core period of ``BENCH_PERIODS`` (1.0 and 1.111 ns), and
+       the workload gives 2,048 cycles a pair at each
      - the expected figure set to 2,047, and a design file that names an unknown test
 
 Release 1.3
@@ -332,12 +358,12 @@ Core period
 ~~~~~~~~~~~
 
 The runs that change the sample rate give their periods as ratios of the nominal four core periods: framing and
-second_pass run at 5.0/4.444 of it, and slow_channel at 4.46, 4.48 and 4.52 over 4.444. design.json keeps 1.111 and
-4.444 ns, so the sign-off command runs the bench as before. ``make bench-period`` builds the bench on the RTL and
-runs every run of design.json at ``+period_ns=1.0`` (``BENCH_PERIOD`` sets another period, ``BENCH_PERIOD_DIR`` the
-folder). A run passes on exit status 0 and the line ``BENCH PASS``, and the workload run must also print
-``FIGURE cycles_per_pair 2048``. The target was seen to fail with ``BENCH_PERIOD_FIGURE`` set to 2047 and with a
-design file that names an unknown test.
+second_pass run at 5.0/4.444 of it, and slow_channel at 4.46, 4.48 and 4.52 over 4.444. In release 1.4 design.json
+kept 1.111 and 4.444 ns, so the sign-off command ran the bench as before. ``make bench-period`` built the bench on
+the RTL and ran every run of design.json at ``+period_ns=1.0`` (``BENCH_PERIOD`` set another period,
+``BENCH_PERIOD_DIR`` the folder). A run passes on exit status 0 and the line ``BENCH PASS``, and the workload run
+must also print ``FIGURE cycles_per_pair 2048``. The target was seen to fail with ``BENCH_PERIOD_FIGURE`` set to
+2047 and with a design file that names an unknown test.
 
 .. list-table::
    :header-rows: 1
@@ -373,9 +399,9 @@ New tests
   15 times. A probe in a copy of the bench found every 10 ps step of the core period hit about 80 times at both
   periods. The halves' starts lie 120 beats apart, the most at which the specification still gives one pair every
   2,048 cycles, so the rings run fuller than elsewhere and the lagging half ends with 120 beats back to back. The
-  channel is then above 225 MHz, where the specification lets smp_ready fall but loses nothing. The run therefore
-  checks every record and exactly 2,048 cycles a pair over pairs 3 to 14, and does not require smp_ready to stay
-  high.
+  channel is then faster than four core periods (above 225 MHz at 1.111 ns), where the specification lets smp_ready
+  fall but loses nothing. The run therefore checks every record and exactly 2,048 cycles a pair over pairs 3 to 14,
+  and does not require smp_ready to stay high.
 
 Each test was checked against a fault written by hand into a copy of the RTL outside the repository. The bench as
 committed before these changes (release 1.3's) and the new one both ran all twelve runs on each copy at 1.111 ns.
@@ -445,8 +471,108 @@ The lines and branches left are the FIFO handshake's returns to its hold and req
 handshake's returns would need one side of the FIFO reset while the other runs, but core_rst_n and smp_rst_n each
 reset the FIFO as a whole.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.0 GHz grade of the block, signed off at level ``vmg_1ghz`` (``signoff/vmg_1ghz.toml``). Its
+function and its testbench are release 1.4's, and the testbench is unchanged since commit 23420d5, from which
+release 1.4 still builds at level ``vmg``. design.json now gives core_clk 1.0 ns and smp_clk 4.0 ns, so the sign-off
+command runs the bench at 1.0 ns with the sample clock at 250 MHz. The one RTL change is in
+``rtl/ldpc_posterior_store.sv``, where the posterior set select has four copies, one for each macro pair.
+
+Core periods
+~~~~~~~~~~~~
+
+``make bench-period`` now runs every run of design.json on the RTL at each period of ``BENCH_PERIODS``, so the
+bench covers both grades on the same RTL. On release 2.0's RTL, with the four select copies, every run passed at
+both periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+period_ns``
+     - runs passed
+     - workload
+   * - 1.0
+     - 12 of 12
+     - 2,048 cycles a pair
+   * - 1.111
+     - 12 of 12
+     - 2,048 cycles a pair
+
+Changed RTL
+~~~~~~~~~~~
+
+Each copy of the set select steers the 64 bits of one macro pair, so a fault in one copy shows only on that pair's
+lanes. One mutant of the function run's draw fell there (``read_select_q[1]`` stuck at 1), and the workload run
+caught it. ``make unit-sova unit-ldpc`` passed on the release's RTL.
+
+A change of the ACS was written and left out of the release. It registers the metric difference before its
+magnitude and saturation, which puts the detector's latency at WINDOW + 9. It passed the detector's unit tests at
+windows 12, 16 and 24 and all twelve bench runs at 1.0 ns. The plan's section Release 2.0 gives the reason it was
+not kept.
+
+Own checks
+~~~~~~~~~~
+
+Three of the own checks were extended for the grade and one is new. Each was seen to fail on a broken input, as the
+table in section Own sign-off scripts gives.
+
+* ``make hold-classes`` also times the layout in shift mode and under the flow's constraints, and splits the hold
+  buffers that mode func leaves untimed into those timed in shift mode, those on scan_en's tree and those on no
+  timed path. Of the 2,411 hold buffers of release 1.4's layout, 295 are untimed in mode func (run r17). They are 293
+  on crossings whose hold mode func cuts and shift mode times (worst +30.0 ps), 2 on scan_en's tree and none on no
+  timed path. Of release 2.0's 2,400 (run r21), 227 are untimed in mode func: 224 timed in shift mode (worst
+  +32.4 ps), 3 on scan_en's tree and none on no timed path.
+* ``make stage-slack`` tabulates the worst setup and hold slack that each layout stage left, and holds the ECO's to
+  its margins. ``make signoff`` runs it, and in run r21 the ECO left +47.2 ps of setup and +17.7 ps of hold.
+* ``make clock-tree`` holds every clock gate's clock pin within 70 ps at the slow corner (39.5 ps in run r21).
+* ``make bench-period`` runs both core periods (above).
+
+The flow's constraints now cut scan_en's paths to the functional clocks, so the flow times scan_en against scan_clk
+only. The sign-off modes hold scan_en constant as before, so this changes the flow alone.
+
+Figures
+~~~~~~~
+
+The function run of release 2.0, 2026-12-21 (``make bench``, the sign-off command with lock, design, bench,
+coverage and mutants at level ``vmg_1ghz``), passed all five groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 2.0
+   * - core period of the bench
+     - 1.111 ns
+     - 1.0 ns
+   * - RTL simulation, twelve runs
+     - 14.3 s
+     - 15.0 s
+   * - workload
+     - 2,048 cycles a pair
+     - 2,048 cycles a pair
+   * - lines covered
+     - 99.75% (795 of 797)
+     - 99.75%
+   * - branches covered
+     - 98.72% (309 of 313)
+     - 98.72%
+   * - mutants caught, all modules
+     - 26 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 16 of 20
+     - 16 of 20
+
 Known weaknesses
 ----------------
+
+* The hand-off's exit test fails in mode func at the slow corner on one reset arc (run r21): the timing model gives
+  hresetn's setup check against hclk 10.3 ps more pessimistically than flat timing, against the test's 10 ps. The
+  worst end is the enable of the settings commit's clock gate, near hclk's root. Three attempts in run r20 left it
+  at 10.3 or 10.4 ps, and it stays open.
 
 * Marginal grades are rare in realistic data, because a successful decode drives almost every magnitude to 127.
   The generator finds them with two dropouts of 18 to 28 bits. A rewrite caused by bin0 alone, with every check
@@ -458,14 +584,20 @@ Known weaknesses
 * A codeword completed just before a sample-side reset may still be in the FIFO, so its record is optional in the
   resets run.
 * A one-cycle hresetn pulse within about three core cycles of a settings request is safe only with the core clock
-  above about 600 MHz. At 900 MHz it holds.
+  above about 600 MHz. It holds at 1.0 GHz, and at release 1.4's 900 MHz.
 * The ingest's guard against two beats of one half arriving less than four core cycles apart has no margin at
-  exactly 225 MHz against 900 MHz. The synchronizer's timing keeps it safe in simulation. The phase sweep runs the
-  channel 1 ps a beat faster through every phase, with 120 beats of one half back to back, and loses nothing, but a
-  simulation without delays only orders edges that coincide and never shows a synchronizer resolving late.
-* The phase sweep does not check that smp_ready stays high, because its channel is above 225 MHz, where the
-  specification lets smp_ready fall. It saw one beat held in each sweep.
-* ``make bench-period`` runs the RTL only. The netlists are simulated at 1.111 ns alone.
+  exactly 250 MHz against 1.0 GHz, as it had none at 225 MHz against 900 MHz in release 1.4. The synchronizer's
+  timing keeps it safe in simulation. The phase sweep runs the channel 1 ps a beat faster through every phase, with
+  120 beats of one half back to back, and loses nothing, but a simulation without delays only orders edges that
+  coincide and never shows a synchronizer resolving late.
+* The phase sweep does not check that smp_ready stays high, because its channel runs faster than four core periods
+  (above 250 MHz in sign-off), where the specification lets smp_ready fall. In release 1.4 it saw one beat held in
+  each sweep.
+* ``make bench-period`` runs the RTL only. The sign-off command simulates the netlists at the design description's
+  1.0 ns alone, so no netlist of release 2.0 is simulated at 1.111 ns.
+* The ACS metric difference is the block's tightest class at 1.0 GHz. The register stage that would relieve it was
+  written and tested but left out of the release (section Release 2.0 above, and the plan's section of the same
+  name).
 * The model writer leaves the delay arcs nominal, and ``flow/handoff_timing.tcl`` derates them by the block's 5%
   afterwards. A delay arc through an SRAM would miss the SRAMs' further 5%. None of the worst paths to the outputs
   passes an SRAM (checked at SS in functional mode), so no arc of the model is affected now.
@@ -505,9 +637,7 @@ Known weaknesses
   are both high can give a runt pulse (the plan's Clocks and modes section). No test changes scan_mode with the
   clocks running: the bench holds it low, and sign-off times each mode with it constant. The integration notes give
   the rule that avoids the race.
-* Of release 1.4's 2,411 hold buffers, 295 lie on no path that functional mode times for hold at the fast corner
-  (``make hold-classes``, run r17). In release 1.2, 144 of the 166 such buffers sat on paths that shift mode times
-  (worst +25.1 ps there) and 22 on scan_en's tree to the scan enables of hclk and smp_clk registers, which neither
-  sign-off mode times since both hold scan_en constant, while the flow's constraints leave scan_en free and repair
-  its hold for the switch between shift and capture (``make hold-classes`` with ``HOLD_SDC`` of each mode and
-  ``HOLD_UNTIMED``, run r15). Release 1.4's 295 were not split by mode.
+* The flow repairs hold on scan_en's tree for the switch between shift and capture, which neither sign-off mode
+  times, because both hold scan_en constant. On release 1.4's layout 2 hold buffers sit there (``make
+  hold-classes``), and on release 1.2's 22 did (run r15), with 144 more on paths that only shift mode times (worst
+  +25.1 ps there).
