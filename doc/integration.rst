@@ -1,69 +1,96 @@
 Integration notes
 =================
 
-VMG is delivered as one hard block, ``vmg``, with top module ``vmg_top``. All 266 signal pins sit on the north
-edge, so the three neighbours abut along that edge only. This note gives what chip integration needs beyond the
-interface specification: the views, the pin order, the budgets and how a top clocks the block so that they hold,
-the skew schedule inside it, its supply, its hold margin, its scan chains and how to change it in metal.
+VMG is delivered as one hard block with top module ``vmg_top``. It is built as level ``vmg_1ghz`` and its views
+are named ``vmg``. All 266 signal pins sit on the north edge, so the three neighbours (read channel, rewrite
+controller and fabric) abut along that edge only. Beyond the interface specification, a top needs the views, the
+pin order and the port budgets below, and it must clock, supply and test the block as described here.
 
-Release 1.4 is a full-layer revision of release 1.3 and drops in for it (next section). Figures here come from
-release 1.4's layout (run r17, rebuilt identically in the release run r19) and from its hand-off views (run r19),
-unless another run is named. Every timing and power figure that involves an SRAM rests on the macros' typical-only
-views (timing derated by 10%), so such figures are estimates.
+Release 2.0 is the block's 1.0 GHz speed grade and drops in for release 1.4 (next section). Figures here come from
+run r21 unless another run is named. Run r21 is release 2.0's release run from a clean checkout of commit 931c5b3,
+and its layout equals the release layout of run r20. Its sign-off passes at level ``vmg_1ghz`` (29 checks, and the
+project's own 17 scripts), and the hand-off's exit test fails on one reset arc, which is the open item below. Every
+timing and power figure that involves an SRAM rests on the macros' typical-only views (timing derated by 10%), so
+such figures are estimates.
 
-Release 1.4
+Release 2.0
 -----------
 
-Release 1.4 has the function of release 1.3, on the same outline, pins, port budgets and register map, at the same
-900 MHz. THRESH (0x010) bit 31, second_pass_marginal, came in release 1.3 as a change in metal. Release 1.4 writes it
-in the RTL like every other setting, so RTL, netlist and layout agree again, and our own equivalence run proves the
-routed netlist equal to the RTL. With the bit at 1, a codeword that needed a second pass is graded marginal unless it
-is rewrite (the interface specification, sections Records and Registers). With it at 0, its reset value, every record
-is as in release 1.2. hwdata[31] is read and hrdata[31] driven, and the timing model has hwdata[31]'s setup and hold
-checks and hrdata[31]'s clock-to-output arc against hclk, like the other data bits.
+Release 2.0 runs core_clk at 1.0 GHz and takes smp_clk at up to 250 MHz, at the same slow corner (SS, 0.63 V,
+100 C). It has release 1.4's function, outline, pins and register map, and every mask changes. Two codewords are
+still graded every 2,048 core cycles (the workload run measures 2,048 cycles a pair), so throughput rises with the
+clock.
 
-Every mask changes. The abstract is release 1.3's: ``make handoff`` compares the LEF's outline and every pin's
-direction, use and shapes, and the obstructed layers, with release 1.3's abstract and fails on any difference. A top
-that took release 1.3 takes these views of release 1.4 again, all of them: GDS, netlist and SPEF, timing models and
-their clock latencies (core_clk's mean insertion at SS is 315.3 ps, against release 1.3's 322.4 ps), the constraint
-files, the scan chain description and with it every scan pattern (release 1.4's chains hold 10,252 flops in a new
-order, 1,281 or 1,282 a chain), and the spare list, in which every spare is free again. The pin order file and the
-skew schedule are unchanged.
+The abstract is release 1.4's, which in turn equals release 1.3's. ``make handoff`` compares the LEF's outline,
+every pin's direction, use and shapes, and the obstructed layers with that abstract (``flow/release_1_4_pins.json``)
+and fails on any difference. In run r21 the 221.184 x 139.86 um outline and all 268 pins (266 signal pins, VDD and
+VSS) matched.
+
+A top that took release 1.4 takes every view of release 2.0 again: GDS, netlist and SPEF, the timing models with
+the 1.0 GHz budgets and their clock latencies, the constraint files, the scan chain description and with it every
+scan pattern, and the spare list, in which every spare is free. The chains hold three more flops than before,
+because the posterior set select now has four copies, one for each macro pair. The pin order file is unchanged.
+The skew schedule file changes only in the lanes group, which is at 0 ps instead of +40 ps, while the four macro
+groups keep -100, -80, -80 and -60 ps and ACS stays at 0 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - release 1.3
+   * - item
      - release 1.4
+     - release 2.0
+   * - core_clk, smp_clk at most
+     - 900 MHz, 225 MHz
+     - 1.0 GHz, 250 MHz
+   * - read channel budget (samples, smp_ready)
+     - 2.0 ns
+     - 1.8 ns
+   * - records budget (rec_*), and the scan ports in func
+     - 0.445 ns
+     - 0.400 ns
+   * - bound on crossings and asynchronous resets
+     - 1.111 ns
+     - 1.0 ns
    * - setup slack, func at SS
-     - +125.6 ps
      - +55.7 ps
+     - +54.7 ps
    * - hold slack at FF, both modes
-     - +17.2 ps
      - +18.4 ps
+     - +17.5 ps
    * - core_clk insertion and skew at SS
-     - 332.6 ps, 31.8 ps
      - 333.0 ps, 36.1 ps
+     - 341.8 ps, 29.6 ps
+   * - core_clk mean insertion at SS in the latency file
+     - 315.3 ps
+     - 325.6 ps
    * - standard-cell power at TT, workload
-     - 16.850 mW
      - 16.874 mW
+     - 18.821 mW
+   * - static IR drop, VDD and VSS
+     - 1.98%, 1.90%
+     - 2.21%, 2.12%
    * - cells, hold buffers
-     - 47,929, 2,445
      - 47,584, 2,411
+     - 48,284, 2,400
+   * - flops on the scan chains
+     - 10,252
+     - 10,255
    * - spares free, reach to a full cluster
-     - 722, 83.21 um
      - 756, 23.71 um
-   * - clock root cells
-     - OA222x2 SLVT
-     - AO22x2 LVT with an INVx1 LVT
+     - 756, 23.65 um
 
-The clock roots are now the plan's cells, kept through the flow. Each is an AO22 without a consensus term, so
-scan_mode must change only while the root's functional clock and scan_clk are both low, as a test controller does
-when it stops the clocks to enter or leave test mode. A change of scan_mode while both are high can give a runt
-pulse on every register of that root. Up to release 1.3, 24 macro clock pins (the posterior, sample buffer,
-difference and sign macros) took core_clk in shift mode, where they should take scan_clk. Release 1.4 clocks them
-from scan_clk in shift, like every register.
+The fabric's budget (2.5 ns) and every budget in scan shift (5.0 ns) stay as they were.
+
+scan_en is now timed against scan_clk alone and cut from the functional clocks, so a top must keep scan_en low
+whenever scan_mode is low and time it against scan_clk at the shift budget (section Modes and scan). The block has
+no at-speed capture from the functional clocks.
+
+One item of the hand-off is open. The exit test fails in functional mode at the slow corner on one reset arc. The
+model reads hresetn's setup check against hclk 10.3 ps lower than flat timing does, and the test allows 10 ps.
+Because the model is the pessimistic side, a top that times hresetn by the model loses up to about 10 ps of that
+input's 2.5 ns budget. Flat timing of the top with the block's netlist and SPEF gives the exact figure. Every port
+meets its budget in all six runs of the test, and every other reset arc lies within 10 ps. The cause and what was
+tried are given under Exit test.
 
 Hand-off views
 --------------
@@ -162,15 +189,18 @@ driven by BUFx2_ASAP7_75t_R (clocks by BUFx4_ASAP7_75t_R) and outputs drive 5 fF
      - clock
      - budget outside the block
    * - samples, smp_ready
-     - smp_clk, 4.444 ns at 225 MHz
-     - 2.0 ns both ways (45%)
+     - smp_clk, 4.0 ns at 250 MHz
+     - 1.8 ns both ways (45%)
    * - records
-     - core_clk, 1.111 ns
-     - 0.445 ns both ways (40%)
+     - core_clk, 1.0 ns
+     - 0.400 ns both ways (40%)
+   * - scan_in, scan_out in functional mode
+     - core_clk, 1.0 ns
+     - 0.400 ns both ways (40%)
    * - AHB-Lite
      - hclk, 5.0 ns
      - 2.5 ns both ways (50%)
-   * - test ports in shift mode
+   * - every port in scan shift, and scan_en
      - scan_clk, 10.0 ns
      - 5.0 ns both ways (50%)
 
@@ -183,20 +213,21 @@ their asynchronous edge on smp_ready. With the block's port names, as in the exi
 
 .. code-block:: tcl
 
-   set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
+   set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n smp_rst_n}]
    set_false_path -hold -from [get_ports {core_rst_n smp_rst_n}]
    set_false_path -from [get_ports {core_rst_n smp_rst_n}] -to [get_ports smp_ready]
 
 The model's recovery arcs at core_rst_n and smp_rst_n are written for this bound. Each holds the path delay to the
 synchronizers' asynchronous pins plus their recovery margin, without the clock latency to those registers, so it
-does not change with the slew at the clock pin. A top that times the resets against its clocks instead reads them
-pessimistic by the synchronizers' insertion delay (128 to 263 ps at SS on release 1.0's layout, run r08). The model
+does not change with the slew at the clock pin (100.3 to 195.8 ps at SS over the table's input slews). A top that
+times the resets against its clocks instead reads them pessimistic by the synchronizers' insertion delay. The model
 has no removal arc, because the block has no removal check. hresetn has ordinary setup and hold arcs against hclk,
 and against scan_clk in shift.
 
-The exit test holds every reset arc of the model to flat timing of ``vmg.v`` and its SPEF at the same corner. With
-the hand-off views of release 1.4 (run r19) the differences of each kind, in slack terms, were (a negative figure
-means that the model is pessimistic):
+The exit test holds every reset arc of the model to flat timing of ``vmg.v`` and its SPEF at the same corner. In
+run r21 all six runs of the test (two modes at three corners) ran, and the differences of each kind, in slack
+terms, were as below. A negative figure means that the model is pessimistic. The one figure outside the test's
+10 ps is hresetn's setup check in functional mode at SS.
 
 .. list-table::
    :header-rows: 1
@@ -206,73 +237,98 @@ means that the model is pessimistic):
      - TT
      - FF
    * - recovery at core_rst_n and smp_rst_n, against core_clk and smp_clk
-     - 0.0 ps
-     - 0.0 ps
-     - 0.0 ps
+     - -0.1 to 0.0 ps
+     - -0.1 to 0.0 ps
+     - -0.2 to -0.1 ps
    * - core_rst_n and smp_rst_n to smp_ready, late and early delay
-     - -7.0 to -4.8 ps
-     - -5.1 to -3.1 ps
-     - -3.9 to -2.5 ps
+     - -6.8 to -5.3 ps
+     - -4.9 to -3.8 ps
+     - -3.9 to -2.8 ps
    * - smp_clk to smp_ready, from the sample-side synchronizer
-     - -1.2 to +1.4 ps
-     - -1.9 to +0.8 ps
-     - -3.6 to +0.5 ps
-   * - hresetn setup and hold, functional mode
-     - +1.0 to +1.2 ps
-     - +0.5 to +0.6 ps
-     - +0.1 to +0.5 ps
-   * - hresetn setup and hold, scan shift
-     - +2.1 to +2.5 ps
-     - +1.3 ps
-     - +0.5 to +1.0 ps
+     - -2.1 to +1.5 ps
+     - -6.7 to +0.7 ps
+     - -5.2 to +0.6 ps
+   * - hresetn setup, functional mode
+     - -10.3 ps
+     - -7.0 ps
+     - -5.0 ps
+   * - hresetn hold, functional mode
+     - +1.1 ps
+     - +0.7 ps
+     - +0.5 ps
+   * - hresetn setup, scan shift
+     - -9.5 ps
+     - -6.5 ps
+     - -4.8 ps
+   * - hresetn hold, scan shift
+     - +2.5 ps
+     - +1.5 ps
+     - +1.0 ps
+
+In release 1.4 (run r19) hresetn's checks were within +0.1 to +2.5 ps of flat timing.
 
 Clocking the block
 ------------------
 
-Each clock pin drives a tree inside the block. The table gives the insertion delay from the pin to the mean arrival
-at the block's registers of that clock (macros and clock gates left out), measured on the final layout with one
-corner loaded at a time.
+Each clock pin drives a tree inside the block. The latency files give the insertion delay from the pin to the mean
+arrival at the block's registers of that clock (macros and clock gates left out), measured on the final layout
+with one corner loaded at a time and no driver at the pin. The stand-alone constraints state the same mean arrival
+in their header, measured behind the BUFx4_ASAP7_75t_R clock driver that they set, so it reads later.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - SS
-     - TT
-     - FF
+     - SS, latency file
+     - SS, constraints
+     - TT, latency file
+     - TT, constraints
+     - FF, latency file
+     - FF, constraints
    * - core_clk
-     - 315.3 ps
-     - 226.1 ps
-     - 175.4 ps
+     - 325.6 ps
+     - 331.1 ps
+     - 234.8 ps
+     - 238.5 ps
+     - 183.4 ps
+     - 185.9 ps
    * - smp_clk
-     - 202.7 ps
-     - 143.7 ps
-     - 111.1 ps
+     - 195.2 ps
+     - 218.8 ps
+     - 142.3 ps
+     - 156.1 ps
+     - 111.8 ps
+     - 121.0 ps
    * - hclk
-     - 183.8 ps
-     - 132.0 ps
-     - 102.8 ps
+     - 173.9 ps
+     - 180.2 ps
+     - 125.7 ps
+     - 129.9 ps
+     - 98.3 ps
+     - 101.1 ps
    * - scan_clk (shift)
-     - 390.0 ps
-     - 279.2 ps
-     - 216.2 ps
+     - 353.4 ps
+     - 383.8 ps
+     - 257.3 ps
+     - 275.0 ps
+     - 202.4 ps
+     - 213.5 ps
 
 A top's clock tree must reach each of the block's clock pins earlier than its own registers by that delay, so that
 the block's registers and the neighbours' registers see the same edge on average and the budgets above hold as
-written. The latency files give this for every clock pin. In functional mode at the slow
-corner, for example:
+written. The latency files give this for every clock pin of the model. In functional mode at the slow corner:
 
 .. code-block:: tcl
 
    set vmg_instance u_vmg
-   set_clock_latency -315.3 [get_pins $vmg_instance/core_clk]
-   set_clock_latency -202.7 [get_pins $vmg_instance/smp_clk]
-   set_clock_latency -183.8 [get_pins $vmg_instance/hclk]
+   set_clock_latency -325.6 [get_pins $vmg_instance/core_clk]
+   set_clock_latency -195.2 [get_pins $vmg_instance/smp_clk]
+   set_clock_latency -173.9 [get_pins $vmg_instance/hclk]
 
 These lines serve a top's timing before its tree is built and give the tree builder its target for the pins. Once
-the top's clocks are propagated through a built tree, they are taken out. Note that the model's clock-tree arcs for
-core_clk run from the earliest to the latest register (192 to 387 ps at SS for a rising edge, derated), so a tree builder that takes
-its target from the model's arcs must be given the mean above instead.
+the top's clocks are propagated through a built tree, they are taken out. Note that the model's clock-tree arcs run
+from the earliest to the latest register of each clock, so a tree builder that takes its target from those arcs
+must be given the mean above instead.
 
 A top that times the block by its model reads the latency file of the same mode and corner. Every arc of the model
 carries the block's on-chip derate, as flat timing of the block applies it (5% early and late, 10% on the SRAMs):
@@ -282,11 +338,10 @@ instance with ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on 
 that times the block flat, from ``vmg.v`` and ``vmg_<corner>.spef``, reads ``constraints/vmg_<mode>_<corner>.sdc``
 of that corner instead.
 
-The block's clock pins feed 118 clock gates inside the block, which stand in front of 10,071 of its 10,330
-registers. Every gate takes scan_en on its test enable, so shift needs scan_en high to open every gate, and a top
-must bring scan_en to the block within the test ports' budget above. Both modes of the hand-off views hold scan_en
-constant, so the model has no arc for it and the exit test does not time it. The insertion delays above include the
-gates.
+The block's clock pins feed 118 clock gates inside the block, which stand in front of 10,071 of its 10,333
+registers. Every gate takes scan_en on its test enable, so shift needs scan_en high to open every gate. Both modes
+of the hand-off views hold scan_en constant, so the model has no arc for it and the exit test does not time it. A
+top times it against scan_clk (section Modes and scan). The insertion delays above include the gates.
 
 In scan shift the clock gates' test enables are held high. With the kit's sequential views OpenSTA then leaves every
 register behind a clock gate unclocked, because of a condition on the gate's falling clock arc. ``make handoff``
@@ -304,14 +359,39 @@ exactly what this note asks of a top: every neighbour at its budget, driving wit
 model with flat timing of ``vmg.v`` and its SPEF at the same corner: the checks of core_rst_n, smp_rst_n and hresetn
 against every clock, their delays to the outputs that they reach, and the clock-to-output arcs of the outputs that
 the reset synchronizers drive. It fails when any port misses or a reset arc differs from flat timing by more than
-10 ps. It was seen to fail with the records budget raised from 445 to 800 ps, with a LEF in which smp_data[3] and
-smp_data[4] were swapped, with the model of release 1.0 (recovery arcs up to 263 ps optimistic) and with one
-recovery arc raised by 11 ps.
+10 ps. At 900 MHz it was seen to fail with the records budget raised from 445 to 800 ps, with a LEF in which
+smp_data[3] and smp_data[4] were swapped, with the model of release 1.0 (recovery arcs up to 263 ps optimistic) and
+with one recovery arc raised by 11 ps.
+
+In run r21 the LEF passed its read-back. In all six runs every timed port met its budget, 257 ports in functional
+mode and 255 in shift. The test leaves out scan_en and scan_mode, which both modes hold constant, and htrans[0],
+hwdata[15] and hwdata[30], which the block does not read. In shift the two asynchronous resets are held released, so
+they are left out too. Five runs passed. The functional run at SS failed on one reset arc:
+
+.. code-block:: text
+
+   reset arc                                    model      flat  model - flat
+   check hresetn hclk hold                       79.0      77.9           1.1
+   check hresetn hclk setup                    1922.3    1932.6         -10.3
+   FAIL the reset arc 'check hresetn hclk setup' differs from flat timing by -10.3 ps
+
+This is the open item of release 2.0. The worst end of hresetn's setup check is the enable of the settings commit's
+clock gate (``u_config.u_settings_cdc.u_commit_clock_gate``), which stands near hclk's root. Its clock arrives
+86.7 ps after the edge at SS, where hclk's registers average about 180 ps. The model's views are timed from an ideal
+edge at each clock pin, with the latency measured without a driver, while the stand-alone constraints carry the
+specification's BUFx4 clock driver. On an end that close to the root the two disagree by that much. In release 1.4
+the worst end was a register. Three attempts in run r20 did not close it: keeping the reset ports' input buffers
+through the repairs, timing the model's hresetn checks again from its views, and driving the exit test's clocks
+with BUFx4. The model stays pessimistic on this arc, so a top that uses it for hresetn loses up to about 10 ps of
+the 2.5 ns budget on that input, and flat timing of the top with ``vmg.v`` and its SPEF gives the exact figure.
+
+Because of the failure, ``make -k handoff`` did not remake the ``handoff`` target itself. Its own last step, which
+checks that the hand-off constraint files stand alone and then lists the views, did not run in run r21. Every view
+and every other check was made.
 
 ``make handoff`` also times ``vmg.v`` and its SPEF flat with each ``constraints/vmg_<mode>_<corner>.sdc`` and fails
-when anything is left unconstrained or a slack is negative. In run r10 the worst slack of each interface in the exit
-test agreed with this flat timing within 4.1 ps; later runs did not compare them. The worst slacks of the flat
-timing of release 1.4 (run r19), against those of sign-off, were:
+when anything is left unconstrained or a slack is negative. All six passed in run r21. Their worst slacks, against
+those of sign-off, were:
 
 .. list-table::
    :header-rows: 1
@@ -322,45 +402,47 @@ timing of release 1.4 (run r19), against those of sign-off, were:
      - hold, hand-off
      - hold, sign-off
    * - func, SS
-     - +49.8 ps
-     - +55.7 ps
-     - +38.5 ps
-     - +42.9 ps
+     - +47.2 ps
+     - +54.7 ps
+     - +41.9 ps
+     - +41.2 ps
    * - func, TT
-     - +332.0 ps
-     - +352.2 ps
-     - +29.0 ps
-     - +28.7 ps
+     - +313.6 ps
+     - +314.5 ps
+     - +27.1 ps
+     - +26.7 ps
    * - func, FF
-     - +417.3 ps
-     - +432.1 ps
-     - +18.5 ps
-     - +18.4 ps
+     - +382.7 ps
+     - +391.8 ps
+     - +17.7 ps
+     - +17.5 ps
    * - shift, SS
-     - +4,265.4 ps
-     - +4,238.6 ps
-     - +38.5 ps
-     - +42.9 ps
+     - +4,309.7 ps
+     - +4,300.9 ps
+     - +41.9 ps
+     - +41.2 ps
    * - shift, TT
-     - +4,459.6 ps
-     - +4,441.1 ps
-     - +29.0 ps
-     - +28.7 ps
+     - +4,486.1 ps
+     - +4,490.5 ps
+     - +27.1 ps
+     - +26.7 ps
    * - shift, FF
-     - +4,560.8 ps
-     - +4,546.1 ps
-     - +18.5 ps
-     - +18.4 ps
+     - +4,586.5 ps
+     - +4,591.9 ps
+     - +17.7 ps
+     - +17.5 ps
 
 In shift the worst setup paths are fabric ports, whose budgets sign-off counts from a reference register rather
-than from the mean register arrival.
+than from the mean register arrival. Run r10 compared the exit test's port slacks with this flat timing and found
+them within 4.1 ps. Later runs, r21 among them, did not compare them.
 
 The skew schedule
 -----------------
 
-Inside the block, core_clk is skewed on purpose at six groups of clock pins. The offsets count from the mean arrival
-at the other core_clk registers, are set by the clock scripts from the table in ``flow/skew_schedule.tcl`` (handed
-off as ``skew_schedule.tcl``), and are checked on the routed design by ``scripts/report_skew_schedule.tcl``. They are
+Inside the block, core_clk arrives at six groups of clock pins on a schedule. The four macro groups are early on
+purpose, and the ACS and lane registers are held at the mean arrival. The offsets count from the mean arrival at
+the other core_clk registers, are set by the clock scripts from the table in ``flow/skew_schedule.tcl`` (handed off
+as ``skew_schedule.tcl``), and are checked on the routed design by ``scripts/report_skew_schedule.tcl``. They are
 the block's own business. A top must not retime, rebuffer or move the block's clock pins relative to each other,
 because there is only one pin per clock and the offsets lie entirely inside the block.
 
@@ -376,42 +458,44 @@ because there is only one pin per clock and the offsets lie entirely inside the 
    * - posterior read
      - rclk of the 8 posterior macros
      - -100 ps
-     - -94.7 ps
-     - -48.5 ps
+     - -101.7 ps
+     - -55.0 ps
      - the macro's 240 ps clock-to-output starts the read path into the lane registers
    * - posterior write
      - wclk of the 8 posterior macros
      - -80 ps
      - -82.0 ps
-     - -43.7 ps
+     - -43.6 ps
      - the write data leaves flops one gate before the pins, against the macro's 50 ps hold
    * - decoder macros
      - clk of the 2 difference and 2 sign macros
      - -80 ps
-     - -78.4 ps
-     - -43.6 ps
+     - -81.4 ps
+     - -46.0 ps
      - difference and sign read data feed the subtract and add stages
    * - sample buffers
      - clk of the 4 sample buffers
      - -60 ps
-     - -58.7 ps
-     - -29.6 ps
+     - -61.4 ps
+     - -33.7 ps
      - sample read data feeds the branch metrics
    * - ACS
      - path-metric, decision and metric-difference registers of both detectors (272)
      - 0 ps
-     - -3.5 ps
-     - -2.4 ps
+     - -2.7 ps
+     - -1.9 ps
      - the loop can't borrow time, and the paths into and out of it keep slack
    * - lanes
      - decoder registers that capture posterior read data (256)
-     - +40 ps
-     - +39.7 ps
-     - +22.3 ps
-     - lends time to the posterior read path
+     - 0 ps
+     - +3.5 ps
+     - +2.2 ps
+     - the rotate-and-subtract stage behind them keeps its time (+40 ps in release 1.4)
 
-Every group lies within 20 ps of plan at the slow corner (worst 10.0 ps, a posterior read clock). At the fast corner buffer delay
-roughly halves, so the offsets shrink with it. Those offsets are reported and not held to a plan.
+At the slow corner the mean arrival outside the groups is 330.7 ps, and every group lies within 20 ps of plan
+(worst 9.0 ps, a sample buffer clock). At the fast corner the mean arrival is 185.6 ps and buffer delay roughly
+halves, so the offsets shrink with it. The report lists them against the plan scaled by the ratio of the two mean
+arrivals, for reference only, and holds them to nothing.
 
 Supply
 ------
@@ -423,21 +507,22 @@ mesh of the same width and pitch lies under them, and M7, M6 and M5 straps and t
 grid. A top joins the block by landing its own supply on these M9 straps. Its signal routing must not cross the
 block on M8 or M9.
 
-On the workload run of the testbench the block takes 122.1 mW at TT, of which the macros take 106.6 mW (run r17,
-an estimate, since the macros' power is what their views state). Fed at every one of its M9 straps, the block's own
-static drop is 1.98% on VDD (13.9 mV) and 1.90% on VSS (13.3 mV), as in release 1.3. The limit of 3% per
-rail is shared between the levels, because their drops add, so the block leaves the top 1.02% (7.1 mV) on VDD and
-1.10% on VSS from the bumps to the block's M9 straps.
+On the workload run of the testbench the block takes 136.7 mW at TT, of which the macros take 119.4 mW. This is an
+estimate, since the macros' power is only what their views and the sign-off configuration state. The drop analysis
+takes 2.3 mW per single-port macro and 3.4 mW per two-port macro. Fed at every one of its M9 straps, the block's own
+static drop is 2.21% on VDD (15.5 mV) and 2.12% on VSS (14.8 mV), both worst at the posterior macro
+``u_decoder.u_posterior.g_set[0].g_macro[3]``. The limit of 3% per rail is shared between the levels, because their
+drops add, so the block leaves the top 0.79% (5.5 mV) on VDD and 0.88% (6.2 mV) on VSS from the bumps to the block's
+M9 straps.
 
 Hold margin
 -----------
 
-At the fast corner the block's worst hold slack is +18.4 ps in both modes, from the first to the second stage of
-the status crossing's core-side synchronizer. Release 1.3 had +17.2 ps and release 1.2 +17.8 ps. Flat timing at a
-top has read hold inside a block 4 to 6 ps worse than the block alone, which leaves +12.4 to +14.4 ps, with the
-block's 8 ps hold uncertainty still in every check. The flow repairs hold to 15 ps. The 2,411 hold buffers (1.90% of
-the standard-cell area, most of them the kit's delay cells) sit on these classes of path, and every path through
-them that is timed for hold keeps at least +22.6 ps (``make hold-classes``, run r17):
+At the fast corner the block's worst hold slack is +17.5 ps in both modes, on a scan link inside the decoder's
+sequencer (``count_layer[0]`` to the scan input of ``count_layer[1]``). Release 1.4 had +18.4 ps. The 8 ps hold
+uncertainty is still in every check. The flow repairs hold to 15 ps. The 2,400 hold buffers take 145.2 um2, 1.88%
+of the standard-cell area, and every path through them that functional mode times for hold keeps at least +19.3 ps
+(``make hold-classes``):
 
 .. list-table::
    :header-rows: 1
@@ -447,31 +532,38 @@ them that is timed for hold keeps at least +22.6 ps (``make hold-classes``, run 
      - of cell area
      - worst hold at FF through its buffers
    * - crossings and ports
-     - 610
-     - 0.52%
-     - +24.1 ps
-   * - SRAM inputs
-     - 115
-     - 0.09%
-     - +31.0 ps
+     - 503
+     - 0.44%
+     - +19.3 ps
+   * - macro inputs
+     - 73
+     - 0.06%
+     - +27.4 ps
    * - scan links
-     - 1,268
-     - 0.97%
-     - +22.6 ps
+     - 1,251
+     - 0.94%
+     - +20.5 ps
    * - scheduled groups
-     - 97
-     - 0.07%
-     - +52.9 ps
-   * - other paths
-     - 321
-     - 0.24%
-     - +25.3 ps
+     - 2
+     - 0.00%
+     - +37.4 ps
+   * - other core_clk paths
+     - 561
+     - 0.42%
+     - +23.0 ps
+   * - other hclk paths
+     - 1
+     - 0.00%
+     - +30.6 ps
+   * - other smp_clk paths
+     - 9
+     - 0.01%
+     - +24.0 ps
 
-Release 1.1 had 6,440 hold buffers. The plan's Hold section gives the causes that release 1.2 removed: the late
-posterior write clock, now 80 ps early, and scan chains that crossed between clock gates. Of the 2,411, 295 lie on
-no path that functional mode times for hold. In release 1.2 such buffers served scan shift or sat on scan_en's
-tree to the scan enables of hclk and smp_clk registers, which neither mode times, since both hold scan_en constant
-(``doc/verification.rst``).
+227 of the 2,400 lie on no path that functional mode times for hold. 224 sit on paths between clock domains, which
+functional mode cuts for hold and scan shift times (+32.4 ps at worst). The other 3 sit on scan_en's tree to scan
+enables of core_clk registers, which neither sign-off mode times because both hold scan_en constant. The flow's own
+constraints leave scan_en free, and there its hold into those enables keeps +33.6 ps at worst.
 
 Modes and scan
 --------------
@@ -479,13 +571,20 @@ Modes and scan
 core_clk, smp_clk and hclk are asynchronous to each other, and every crossing between them is inside the block. In
 functional mode scan_mode and scan_en must be held low and scan_clk low. For scan shift scan_mode and scan_en are
 high, the functional clocks are held low and both asynchronous resets released. scan_clk then clocks every scanned
-register through a multiplexer at each clock root, and every clock gate is held open. scan_mode changes only while
-core_clk, smp_clk, hclk and scan_clk are all low, since each root's AO22 can pass a runt pulse if it changes while
-a root's two clocks are high.
+register through a multiplexer at each clock root, and every clock gate is held open. Capture, with scan_en low
+and scan_mode still high, is on scan_clk too, so the block has no at-speed capture from the functional clocks.
+scan_mode changes only while core_clk, smp_clk, hclk and scan_clk are all low, since each root's AO22 can pass a
+runt pulse if it changes while a root's two clocks are high.
 
-There are eight chains, from scan_in[i] to scan_out[i], of 1,281 or 1,282 flops each, 10,252 in all, with 8 lockup
-latches where a chain passes from one clock tree to another. ASAP7's scan flop has only an inverted output, so a
-chain may invert what it carries. The 36 spare flops are on no chain, with their scan inputs and enables tied low.
+scan_en reaches every flop's scan enable and every clock gate's test enable. It may be high only while scan_mode is
+high, when every clock root passes scan_clk alone, so a top must keep scan_en low whenever scan_mode is low. The
+block's flow times scan_en against scan_clk only, and a top times it against scan_clk at the 5.0 ns shift budget.
+
+There are eight chains, from scan_in[i] to scan_out[i], 10,255 flops in all. Chains 0 to 6 have 1,282 flops and
+chain 7 has 1,281. Chains 0 to 3 each hold 2 lockup latches where they pass from one clock tree to another, and
+chains 4 to 7 hold none. ASAP7's scan flop has only an inverted output, so a chain may invert what it carries.
+Chains 0 to 6 do not invert, and chain 7 does. The 36 spare flops are on no chain, with their scan inputs and
+enables tied low.
 
 ``make handoff`` writes the scan definition for the test controller as ``vmg_scan_chains.txt``, traced from the
 hand-off netlist. Lines that begin with ``#`` are comments, and every other line is a row of fields separated by
@@ -503,27 +602,25 @@ scan_in[0] 1,282 shift cycles earlier. It begins:
 .. code-block:: text
 
    chain  0      scan_in[0]   scan_out[0]  1282   2        0
-   flop   0      1         0       SDFHx1_ASAP7_75t_R   u_config.u_settings_cdc.core_settings[18]$_DFF_P_
+   flop   0      1         0       SDFHx1_ASAP7_75t_R   u_config.u_settings_cdc.core_settings[3]$_DFF_P_
    latch  0      1         1       DLLx1_ASAP7_75t_R    scan_lockup_0_1
-   flop   0      2         1       SDFHx1_ASAP7_75t_R   u_config.u_ahb_regs.tap3[5]$_SDFF_PP1_
-   flop   0      3         0       SDFHx1_ASAP7_75t_R   u_config.u_ahb_regs.tap3[3]$_SDFF_PP1_
-
-Chains 0 to 3 have 1,282 flops and do not invert, and chains 4 to 7 have 1,281 and invert.
+   flop   0      2         1       SDFHx1_ASAP7_75t_R   u_config.u_ahb_regs.error_second$_SDFF_PP0_
+   flop   0      3         0       SDFHx1_ASAP7_75t_R   u_config.u_ahb_regs.error_first$_SDFF_PP0_
 
 Metal-only changes
 ------------------
 
 The block carries spare cells, so that a late functional fix, or a fix after first silicon, can be made in metal
 alone and a top keeps the block's base layers. The plan's Spare cells section gives the contents of a cluster and
-why. Release 1.2 had 36 full clusters, with a complete cluster within 25 um of every standard cell, counted as the
-distance along x plus along y between cell centres (23.71 um at most in run r13).
+why. There are 36 clusters of 21 cells, 756 spares in all, taking 92.90 um2 (1.20% of the standard-cell area).
 
-Release 1.4 uses none of them: all 756 spares are free, in 36 full clusters, and every standard cell lies within
-23.71 um of a full cluster (run r17). The spare list also gives, for each kind of spare, the worst distance from a
-standard cell to the nearest free spare of that kind, which is what a change needs to know once a few spares are
-used. In release 1.4 every kind is within 23.71 um. Release 1.3's change took 34 spares from eight clusters in the
-north middle of the core, and the reach to a full cluster then rose to 83.21 um, while the nearest free flop lay
-within 62.69 um and every other kind within 42.44 um (``make spares`` with its list of used spares).
+Release 2.0 uses none of them. All 756 spares are free, and every standard cell lies within 23.65 um of a full
+cluster, counted as the distance along x plus along y between cell centres. The spare list also gives, for each
+kind of spare, the worst distance from a standard cell to the nearest free spare of that kind, which is what a
+change needs to know once a few spares are used. In release 2.0 every kind is within 23.65 um. As an example of
+how fast that grows, release 1.3's change took 34 spares from eight clusters in the north middle of the core, and
+the reach to a full cluster then rose to 83.21 um, while the nearest free flop lay within 62.69 um and every other
+kind within 42.44 um.
 
 ``make handoff`` writes the spare list, ``vmg_spare_cells.txt``, from the final DEF once the spare check passes. A
 line gives the instance, its kind, cell, cluster, the lower left corner in um, the DEF orientation, ``used`` or
@@ -531,7 +628,7 @@ line gives the instance, its kind, cell, cluster, the lower left corner in um, t
 
 .. code-block:: text
 
-   spare_c14_flop_0       flop   SDFHx1_ASAP7_75t_R   spare_c14     39.960    95.580 N  free CLK=clknet_leaf_50__11756_ D=spare_c14_tie_lo SE=spare_c14_tie_lo SI=spare_c14_tie_lo
+   spare_c14_flop_0       flop   SDFHx1_ASAP7_75t_R   spare_c14     39.960    95.580 N  free CLK=clknet_leaf_52__11759_ D=spare_c14_tie_lo SE=spare_c14_tie_lo SI=spare_c14_tie_lo
    spare_c03_and2_0       and2   AND2x2_ASAP7_75t_L   spare_c03    128.574   137.430 FS free A=spare_c03_tie_lo B=spare_c03_tie_lo
 
 A change may add, cut and reroute signal wires on M2 to M7 and the vias V1 to V6 between them and onto the cells'
@@ -540,8 +637,8 @@ rails, the straps on M5 to M7 and the M8 and M9 mesh), the macros and the north 
 level held this with a ``[frozen]`` table that kept the base layers, the clock tree and the pins of the released
 layout and the shapes on V7 to M9 (``signoff/vmg_eco1.limits.toml`` keeps that level's limits).
 
-Release 1.3 was made so, by ``make eco1`` on release 1.2's routed database at commit 2478b35, whose scripts a
-further change can start from:
+Release 1.3 was made so, by ``make eco1`` on release 1.2's routed database. Its scripts left the tree with
+release 1.4, and a further change can start from them at commit 2478b35:
 
 1. ``flow/eco1_change.tcl`` picks the spares of each function in the cluster nearest the logic, cuts the inputs
    it uses off the cluster's tie net and connects them, and connects the outputs. Inputs it does not use stay tied.
