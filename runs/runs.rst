@@ -235,3 +235,27 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 47,584
      - 7,659
      - :doc:`r19_release_1_4`
+   * - r20
+     - ea96330 to 5cf5092
+     - the 1.0 GHz grade, one cause at a time in thirteen layouts; the release layout (L, commit b6b260b) passed the
+       working sign-off run and every own script, and its hand-off failed the exit test on hresetn's setup arc
+     - +54.7
+     - 0
+     - +17.5
+     - 3
+     - 0
+     - 48,284
+     - 7,737
+     - :doc:`r20_closing_1ghz`
+   * - r21
+     - 931c5b3
+     - release 2.0 from a clean checkout: SIGNOFF PASS under the release bars and every own script passed; the
+       hand-off's exit test fails in mode func at SS on hresetn's setup arc
+     - +54.7
+     - 0
+     - +17.5
+     - 3
+     - 0
+     - 48,284
+     - 7,737
+     - :doc:`r21_release_2_0`
