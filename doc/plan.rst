@@ -158,11 +158,11 @@ logically exclusive with them. That is no crossing bound, since no register pass
 
 In mode ``func`` scan_mode and scan_en are 0. In mode ``shift`` both are 1: a clock multiplexer at each root selects
 scan_clk, the clock gates are held open and the SDC defines scan_clk alone. The flow times one SDC with scan_mode and
-scan_en free, because a gate whose test enable is held at 1 passes no edge in the flow's timer and shift paths would
-get no hold repair. scan_en is then timed against scan_clk alone, at the shift budget, into every flop's and gate's
-test enable: it is low whenever a functional clock runs, and the functional clocks stand while it is high, so its
-paths to registers of the functional clocks are false paths in the flow's constraints. The sign-off modes hold both by case analysis, and the sign-off timer still times the registers
-behind gates held open in shift.
+scan_en free, because a gate whose test enable is held at 1 passes no edge in the flow's timer and shift paths would get
+no hold repair. scan_en is then timed against scan_clk alone, at the shift budget, into every flop's and gate's test
+enable: it is low whenever a functional clock runs, and the functional clocks stand while it is high, so its paths to
+registers of the functional clocks are false paths in the flow's constraints. The sign-off modes hold both by case
+analysis, and the sign-off timer still times the registers behind gates held open in shift.
 
 Each root multiplexer is an AO22x2 in LVT that ``vmg_clock_mux`` instantiates, with the functional clock on A1,
 the select's complement from an LVT inverter (INVx1) on A2, scan_clk on B1 and scan_mode on B2. Up to release 1.3
@@ -385,15 +385,16 @@ workload's cycles (the slot step, the shift words, the FIFO's beat register, the
 same: their gates about break even on that workload and pay off whenever the read channel idles or runs below
 225 MHz.
 
-The gate latches its enable while the clock is low and is clocked ahead of its registers by its own delay and the
-branch behind it, 60 to 110 ps at the slow corner for the largest banks. Its setup is 55 to 60 ps. An enable
-launched by a register therefore has 1,000 - 33 (uncertainty) - 60 (setup) - 110 (advance) - 60 (clock to output)
-= 737 ps, or about 700 ps after 5% derate, for its logic at the slow corner, against some 880 ps on an ordinary
-register path (release 1.1 planned these figures at 900 MHz, with 848 and 1,000 ps). Every enable is decoded from registers through a few gates, except the FIFO's beat gate, which
-takes smp_valid from its port within the sample clock's 1,800 ps input budget. Before layout, with ideal clocks
-that don't yet show the advance, the latest enables (the framing error count, the slot step and the FIFO read
-pointers) had 230 to 340 ps of slack, so 120 to 280 ps after it. The run records list the worst enable paths of
-the routed layout.
+The gate latches its enable while the clock is low and is clocked ahead of its registers by its own delay and the branch
+behind it, 60 to 110 ps at the slow corner for the largest banks. Its setup is 55 to 60 ps. An enable launched by a
+register therefore has 1,000 - 33 (uncertainty) - 60 (setup) - 110 (advance) - 60 (clock to output) = 737 ps, or about
+700 ps after 5% derate, for its logic at the slow corner, against some 880 ps on an ordinary register path (release 1.1
+planned these figures at 900 MHz, with 848 and 1,000 ps). Every enable is decoded from registers through a few gates,
+except the FIFO's beat gate, which takes smp_valid from its port within the sample clock's 1,800 ps input budget. Before
+layout, with ideal clocks that don't yet show the advance, the latest enables (the framing error count, the slot step
+and the FIFO read pointers) had 230 to 340 ps of slack at 1.111 ns, so 120 to 280 ps after it (release 1.1). The
+run records list the worst enable paths of the routed layout, and in release 2.0's every gate's enable keeps at least
+203.3 ps of setup at the slow corner (run r21).
 
 Every gate's test enable is scan_en, so that in shift every gate is open and every register on a chain gets each
 scan_clk edge. In capture (scan_mode high, scan_en low) the gates follow their functional enables. The scan shift
