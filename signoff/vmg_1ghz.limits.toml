@@ -43,10 +43,10 @@ modes = ["func"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.150]
 
-# Scan shift: scan_clk reaches every register through the root multiplexers.
+# Scan shift and stuck-at capture: scan_clk reaches every register through the root multiplexers.
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.150]
 
@@ -91,10 +91,10 @@ output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Scan shift: the test controller times every port at half the scan period.
+# Scan shift and capture: the test controller times every port, scan_en included, at half the scan period.
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"

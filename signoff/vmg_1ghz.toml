@@ -18,6 +18,10 @@ sdc = ["constraints/vmg_func.sdc"]
 name = "shift"
 sdc = ["constraints/vmg_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/vmg_capture.sdc"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
