@@ -83,12 +83,14 @@ hold-share slvt-share: $(CHECK_LAYOUT) scripts/report_hold_buffers.tcl scripts/r
 
 # Hold buffers by class of path. With HOLD_SPEF, the parasitics of the same layout, each class also gets its worst
 # hold slack at the fast corner in the mode of HOLD_SDC. The buffers that this mode leaves untimed are split with
-# a session in shift mode and one under the flow's own constraints, each at the fast corner alone.
+# a session in shift mode, one in capture mode and one under the flow's own constraints, each at the fast corner
+# alone; the three sessions run side by side.
 HOLD_CLASSES_DIR = build/hold_classes
 HOLD_SPEF ?=
 HOLD_SDC ?= constraints/vmg_func.sdc
 HOLD_SHIFT_SDC ?= constraints/vmg_shift.sdc
 HOLD_SHIFT_SPEF ?= $(HOLD_SPEF)
+HOLD_CAPTURE_SDC ?= constraints/vmg_capture.sdc
 HOLD_FLOW_SDC ?= constraints/vmg_flow.sdc
 HOLD_UNTIMED ?=
 # Release 1.3's 150.3 um2 of hold buffers plus 5%
@@ -103,16 +105,19 @@ hold_session = LAYOUT_DESIGN=$(CHECK_LAYOUT) HOLD_SDC=$(2) HOLD_SPEF=$(3) HOLD_S
 hold-classes: $(CHECK_LAYOUT) scripts/report_hold_classes.tcl scripts/read_layout.tcl flow/kit_views.tcl \
 		flow/skew_schedule.tcl
 	@mkdir -p $(HOLD_CLASSES_DIR)
-	@rm -f $(HOLD_CLASSES_DIR)/shift.timing $(HOLD_CLASSES_DIR)/flow.timing
-	@$(call hold_session,shift,$(HOLD_SHIFT_SDC),$(HOLD_SHIFT_SPEF)); \
-	$(call hold_session,flow,$(HOLD_FLOW_SDC),$(HOLD_SPEF)); \
+	@rm -f $(HOLD_CLASSES_DIR)/shift.timing $(HOLD_CLASSES_DIR)/capture.timing $(HOLD_CLASSES_DIR)/flow.timing
+	@{ $(call hold_session,shift,$(HOLD_SHIFT_SDC),$(HOLD_SHIFT_SPEF)); } & \
+	{ $(call hold_session,capture,$(HOLD_CAPTURE_SDC),$(HOLD_SHIFT_SPEF)); } & \
+	{ $(call hold_session,flow,$(HOLD_FLOW_SDC),$(HOLD_SPEF)); } & \
+	wait; \
 	LAYOUT_DESIGN=$(CHECK_LAYOUT) HOLD_SPEF=$(HOLD_SPEF) HOLD_SDC=$(HOLD_SDC) HOLD_UNTIMED=$(HOLD_UNTIMED) \
-		HOLD_SHIFT_TIMING=$(HOLD_CLASSES_DIR)/shift.timing HOLD_FLOW_TIMING=$(HOLD_CLASSES_DIR)/flow.timing \
+		HOLD_SHIFT_TIMING=$(HOLD_CLASSES_DIR)/shift.timing HOLD_CAPTURE_TIMING=$(HOLD_CLASSES_DIR)/capture.timing \
+		HOLD_FLOW_TIMING=$(HOLD_CLASSES_DIR)/flow.timing \
 		HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(LAYOUT) scripts/report_hold_classes.tcl > $(HOLD_CLASSES_DIR)/$@.log 2>&1; \
 	status=$$?; \
 	sed -n '/^class /,/^total /p' $(HOLD_CLASSES_DIR)/$@.log; \
-	grep -E '^(hold slack|hold checks|untimed|shift mode|scan_en tree|no timed path|hold buffer area)[ :]' \
+	grep -E '^(hold slack|hold checks|untimed|shift mode|capture mode|no sign-off mode|scan_en tree|hold buffer area)[ :]' \
 		$(HOLD_CLASSES_DIR)/$@.log; \
 	line=$$(grep -E '^(PASS|FAIL) ' $(HOLD_CLASSES_DIR)/$@.log | tail -1); \
 	if [ -z "$$line" ]; then \
@@ -214,3 +219,4 @@ clock_roots_check = $(PYTHON) scripts/check_clock_roots.py --netlist $(1) --libe
 
 # Keep the default goal of the including Makefile
 .DEFAULT_GOAL := $(checks_default_goal)
+

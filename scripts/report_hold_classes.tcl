@@ -488,6 +488,7 @@ proc session_timing {mode variable} {
   return $content
 }
 lassign [session_timing shift HOLD_SHIFT_TIMING] shift_sdc shift_spef shift_timing
+lassign [session_timing capture HOLD_CAPTURE_TIMING] capture_sdc capture_spef capture_timing
 lassign [session_timing flow HOLD_FLOW_TIMING] flow_sdc flow_spef flow_timing
 
 # scan_en's tree: buffers and inverters forward from the port
@@ -510,16 +511,15 @@ while {[llength $nets]} {
   }
 }
 
-# Untimed buffers by group: timed for hold in shift mode, on scan_en's tree, which case analysis holds in both
-# modes, or on no timed path for a reason found in each mode
-set groups {shift "shift mode" enable "scan_en tree" none "no timed path"}
+# Untimed buffers by the sign-off mode that times their hold: shift, else capture, else none of the three
+set groups {shift "shift mode" capture "capture mode" none "no sign-off mode"}
 set group_count {}
 set group_area {}
 set group_chains {}
 set group_worst {}
 set cuts {}
+set capture_reasons {}
 set none_reasons {}
-set enable_ends {}
 set ungrouped {}
 set names {}
 foreach group [dict keys $groups] {
@@ -532,27 +532,29 @@ foreach record $untimed {
   set name [$inst getName]
   set reason [dict get $reasons $inst]
   lassign [dict get $shift_timing $name] shift_slack shift_reason
+  lassign [dict get $capture_timing $name] capture_slack capture_reason
   if {$shift_slack < 1e6} {
     set group shift
     set value $shift_slack
     dict incr cuts [expr {$reason eq "" ? "no check" : $reason}]
-  } elseif {[dict exists $tree $inst] && $reason eq "constant by case analysis on scan_en" \
-      && $shift_reason eq $reason} {
-    set group enable
-    set value [lindex [dict get $flow_timing $name] 0]
-    foreach end [endpoints [[$inst findITerm Y] getNet]] {
-      dict set enable_ends [lindex $end 0] [lindex $end 2] 1
-    }
-  } elseif {$reason ne "" && $shift_reason ne ""} {
+  } elseif {$capture_slack < 1e6} {
+    set group capture
+    set value $capture_slack
+    set where [expr {[dict exists $tree $inst] ? "on scan_en's tree" : "off scan_en's tree"}]
+    dict lappend capture_reasons "$where: $reason in [file tail $sdc], $shift_reason in $shift_sdc" $name
+  } elseif {$reason ne "" && $shift_reason ne "" && $capture_reason ne ""} {
     set group none
     set value Inf
-    if {$reason eq $shift_reason} {
-      dict lappend none_reasons "$reason in both modes" $name
+    set modes [lsort -unique [list $reason $shift_reason $capture_reason]]
+    if {[llength $modes] == 1} {
+      dict lappend none_reasons "$reason in all three modes" $name
     } else {
-      dict lappend none_reasons "$reason in [file tail $sdc], $shift_reason in $shift_sdc" $name
+      dict lappend none_reasons "$reason in [file tail $sdc], $shift_reason in $shift_sdc,\
+        $capture_reason in $capture_sdc" $name
     }
   } else {
-    set modes [concat [expr {$reason eq "" ? [file tail $sdc] : {}}] [expr {$shift_reason eq "" ? $shift_sdc : {}}]]
+    set modes [concat [expr {$reason eq "" ? [file tail $sdc] : {}}] [expr {$shift_reason eq "" ? $shift_sdc : {}}] \
+      [expr {$capture_reason eq "" ? $capture_sdc : {}}]]
     lappend ungrouped "$name (unconstrained in [join $modes { and }])"
     continue
   }
@@ -566,12 +568,12 @@ foreach record $untimed {
 }
 
 set header [format "%-20s %8s %7s %10s %9s %9s" "untimed group" buffers chains "area um2" "of cells" "of hold"]
-puts [expr {$timed ? [format "%s %12s" $header "shift hold"] : $header}]
+puts [expr {$timed ? [format "%s %12s" $header "its hold"] : $header}]
 foreach {group title} $groups {
   set worst_text ""
   if {$timed} {
-    set worst_text [expr {$group eq "shift" && [dict exists $group_worst shift] ? \
-      [format "%+.1f ps" [dict get $group_worst shift]] : "not timed"}]
+    set worst_text [expr {[dict exists $group_worst $group] ? \
+      [format "%+.1f ps" [dict get $group_worst $group]] : "not timed"}]
   }
   set group_total [dict get $group_area $group]
   puts [string trimright [format "%-20s %8d %7d %10.1f %8.2f%% %8.1f%% %12s" $title [dict get $group_count $group] \
@@ -593,25 +595,53 @@ if {[dict get $group_count shift]} {
   set functional [concat [expr {[llength $cut_text] ? [list "cut from [join $cut_text {, }]"] : {}}] $other_text]
   puts "shift mode: hold timed in $shift_sdc; in [file tail $sdc] [join $functional {; }]"
 }
-if {[dict get $group_count enable]} {
-  set pin_names {enable "scan enables" gate "clock-gate enables"}
+dict for {reason members} $capture_reasons {
+  puts "capture mode: hold timed in $capture_sdc for [llength $members] $reason ([join [lrange $members 0 4] {, }])"
+}
+dict for {reason members} $none_reasons {
+  puts "no sign-off mode: [llength $members], $reason ([join [lrange $members 0 4] {, }])"
+}
+
+# Every hold buffer on scan_en's tree against capture's hold slack, with the kinds and clock trees of the pins it
+# feeds, and the flow's own slack for comparison
+set pin_names {enable "scan enables" gate "clock-gate test enables"}
+set tree_buffers [lmap inst $buffers { expr {[dict exists $tree $inst] ? $inst : [continue]} }]
+set tree_area 0.0
+set tree_worst {}
+set tree_flow {}
+set enable_ends {}
+foreach inst $tree_buffers {
+  set tree_area [expr {$tree_area + [cell_area $inst]}]
+  lassign [dict get $capture_timing [$inst getName]] value
+  if {$value < 1e6 && ($tree_worst eq "" || $value < $tree_worst)} {
+    set tree_worst $value
+  }
+  lassign [dict get $flow_timing [$inst getName]] value
+  if {$value < 1e6 && ($tree_flow eq "" || $value < $tree_flow)} {
+    set tree_flow $value
+  }
+  foreach end [endpoints [[$inst findITerm Y] getNet]] {
+    dict set enable_ends [lindex $end 0] [lindex $end 2] 1
+  }
+}
+if {[llength $tree_buffers]} {
   set kinds [lmap kind [lsort [dict keys $enable_ends]] {
     expr {[dict exists $pin_names $kind] ? [dict get $pin_names $kind] : $kind}
   }]
   set clocks [lsort [dict keys [dict merge {} {*}[dict values $enable_ends]]]]
-  set flow_worst ""
-  if {$flow_spef ne ""} {
-    set flow_worst [expr {[dict exists $group_worst enable] ? \
-      [format " (worst %+.1f ps)" [dict get $group_worst enable]] : " (none timed there)"}]
-  }
   if {[llength $clocks] > 1} {
     set clocks [list [join [lrange $clocks 0 end-1] {, }] [lindex $clocks end]]
   }
-  puts "scan_en tree: held by case analysis in both modes but free in $flow_sdc, where repair met its hold into\
-    [join $kinds { and }] of [join $clocks { and }] registers$flow_worst"
-}
-dict for {reason members} $none_reasons {
-  puts "no timed path: [llength $members], $reason ([join [lrange $members 0 4] {, }])"
+  set capture_text [expr {$tree_worst eq "" ? "not timed in $capture_sdc" : \
+    [format "worst hold %+.1f ps in %s" $tree_worst $capture_sdc]}]
+  set flow_text [expr {$tree_flow eq "" ? "none timed in $flow_sdc" : [format "%+.1f ps in %s" $tree_flow $flow_sdc]}]
+  puts [format "scan_en tree: %d hold buffers (%.1f um2) into %s of %s registers, %s (%s)" [llength $tree_buffers] \
+    $tree_area [join $kinds { and }] [join $clocks { and }] $capture_text $flow_text]
+  if {$timed && $tree_worst eq ""} {
+    fail "capture does not time the hold buffers on scan_en's tree"
+  }
+} else {
+  puts "scan_en tree: no hold buffer"
 }
 
 # Untimed buffers by name, class and group
