@@ -27,11 +27,12 @@ $(SCAN_DIR)/vmg_placed.v: $(SCAN_DATABASE) tests/scan/netlist.tcl
 		|| (tail $(SCAN_DIR)/netlist.log; rm -f $@; false)
 	test -s $@
 
-$(SCAN_TRACED): $(SCAN_NETLIST) tests/scan/scan_chains.py tests/scan/liberty_models.py
+$(SCAN_TRACED): $(SCAN_NETLIST) tests/scan/scan_chains.py tests/scan/liberty_models.py constraints/vmg_shift.sdc \
+		constraints/vmg_capture.sdc
 	@mkdir -p $(@D)
 	rm -f $@
 	$(PYTHON) tests/scan/scan_chains.py trace --netlist $< --liberty-dir $(PLATFORM_DIR)/lib/NLDM --output $@ \
-		--spare-prefix $(SPARE_PREFIX)
+		--spare-prefix $(SPARE_PREFIX) --shift-sdc constraints/vmg_shift.sdc --capture-sdc constraints/vmg_capture.sdc
 
 # Cell models and the testbench header are written again on every run, so that they always match the netlist and
 # the description given. The header is written from the description alone, and the simulation reads every flop and

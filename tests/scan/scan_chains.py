@@ -12,6 +12,53 @@ CONNECTION = re.compile(r'\.(\w+)\(\s*([^(){}]*?)\s*\)')
 ASSIGN = re.compile(r'^\s*assign\s+(\\\S+|[\w$\[\]]+)\s*=\s*(\\\S+|[\w$\[\]]+)\s*;', re.M)
 SCAN_OUT = re.compile(r'^\s*output\s*\[(\d+):0\]\s*scan_out\s*;', re.M)
 MODULE = re.compile(r'^\s*module\s+(\w+)', re.M)
+CASE = re.compile(r'^set_case_analysis\s+([01])\s+\[get_ports\s+(\{[^}]*\}|\S+?)\]', re.M)
+CLOCK = re.compile(r'^create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)\s+\[get_ports\s+(\S+?)\]', re.M)
+
+
+def held_ports(path):
+    """Ports that a mode's constraints hold by case analysis, with their values."""
+    with open(path) as constraints:
+        text = constraints.read()
+    held = {}
+    for value, ports in CASE.findall(text):
+        for port in ports.strip('{}').split():
+            held[port] = int(value)
+    return held, {name: float(period) / 1000 for name, period, port in CLOCK.findall(text)}
+
+
+def test_setup(arguments):
+    """Rows of the test setup: ports that shift and capture hold alike, the scan enable in each, the scan clock."""
+    shift, shift_clocks = held_ports(arguments.shift_sdc)
+    capture, capture_clocks = held_ports(arguments.capture_sdc)
+    failures = []
+    enable = arguments.scan_enable
+    if shift.get(enable) != 1 or enable in capture:
+        failures.append(f'{enable} is not held at 1 in {arguments.shift_sdc} and free in {arguments.capture_sdc}')
+    held = sorted(set(shift) - {enable})
+    for port in held:
+        if capture.get(port) != shift[port]:
+            failures.append(f'{port} is held at {shift[port]} in {arguments.shift_sdc} but not in {arguments.capture_sdc}')
+    for port in sorted(set(capture) - set(shift)):
+        failures.append(f'{port} is held in {arguments.capture_sdc} but not in {arguments.shift_sdc}')
+    if len(shift_clocks) != 1 or shift_clocks != capture_clocks:
+        failures.append(f'{arguments.shift_sdc} and {arguments.capture_sdc} do not define the same one clock')
+    if failures:
+        return [], failures
+    (clock, period), = shift_clocks.items()
+    lines = [
+        '#',
+        f'# Test setup, from {arguments.shift_sdc} and {arguments.capture_sdc}. The ports below stay at their values',
+        f'# from before scan_mode rises until after it falls. {enable} is 1 to shift and 0 for the one capture edge.',
+        f'# Every chain shifts and captures on the rising edge of {clock}.',
+        f'#{"":5} {"port":<12} {"shift":<6} capture',
+    ]
+    for port in held:
+        lines.append(f'{"port":<6} {port:<12} {shift[port]:<6} {capture[port]}')
+    lines.append(f'{"port":<6} {enable:<12} {1:<6} 0')
+    lines.append(f'#{"":5} {"clock":<12} {"edge":<6} period_ns')
+    lines.append(f'{"clock":<6} {clock:<12} {"rise":<6} {period:g}')
+    return lines, []
 
 
 def output_parity(function, values):
@@ -170,6 +217,10 @@ def trace(arguments):
         print(f'{index:>5} {chain["flops"]:>6} {stitched[index]:>6} {chain["latches"]:>7} {chain["buffers"]:>7}  {parity}')
     print(f'{len(on_chains)} of {len(scan_flops)} scan flops on {chain_count} chains, {sum(stitched)} spare flops'
           f' stitched in, {len(spares)} spare flops on none')
+    setup = []
+    if arguments.shift_sdc or arguments.capture_sdc:
+        setup, setup_failures = test_setup(arguments)
+        failures += setup_failures
     for failure in failures:
         print(f'FAIL {failure}')
     if failures:
@@ -185,6 +236,7 @@ def trace(arguments):
     for index, chain in enumerate(chains):
         lines.append(f'{"chain":<6} {index:<6} {f"scan_in[{index}]":<12} {f"scan_out[{index}]":<12} '
                      f'{chain["flops"]:<6} {chain["latches"]:<8} {chain["parity"]}')
+    lines += setup
     lines.append('#')
     lines.append(f'#{"":5} {"chain":<6} {"position":<9} {"parity":<7} {"cell":<20} instance')
     for index, chain in enumerate(chains):
@@ -221,6 +273,10 @@ def read_description(path):
                     if index in chains:
                         raise ValueError
                     chains[index] = {'flops': flops, 'latches': latches, 'parity': parity}
+                elif fields[0] == 'port' and len(fields) == 4 and fields[2] in ('0', '1') and fields[3] in ('0', '1'):
+                    pass
+                elif fields[0] == 'clock' and len(fields) == 4 and fields[2] in ('rise', 'fall'):
+                    float(fields[3])
                 elif fields[0] == 'spare' and len(fields) == 3:
                     spares.append(fields[2])
                 elif fields[0] in ('flop', 'latch') and len(fields) == 6:
@@ -231,7 +287,7 @@ def read_description(path):
                 else:
                     raise ValueError
             except ValueError:
-                failures.append(f'line {number} is not a chain, flop, latch or spare row: {line.strip()}')
+                failures.append(f'line {number} is not a chain, port, clock, flop, latch or spare row: {line.strip()}')
 
     # Chains numbered from 0, flops numbered from 1 in each, every latch between two flops of its chain
     if not chains:
@@ -318,6 +374,9 @@ def main():
     tracing.add_argument('--liberty-dir', required=True)
     tracing.add_argument('--output', required=True, help='chain description')
     tracing.add_argument('--spare-prefix', default='', help='scan flops with this prefix may be on no chain')
+    tracing.add_argument('--shift-sdc', default='', help='constraints of scan shift, for the test setup rows')
+    tracing.add_argument('--capture-sdc', default='', help='constraints of capture, for the test setup rows')
+    tracing.add_argument('--scan-enable', default='scan_en')
     including = steps.add_parser('header', help='SystemVerilog include of the testbench, from a chain description')
     including.add_argument('--chains', required=True, help='chain description')
     including.add_argument('--liberty-dir', required=True)
