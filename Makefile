@@ -372,3 +372,4 @@ power-classes: $(filter $(POWER_WORKLOAD),$(POWER_ACTIVITY)) scripts/report_powe
 # Hand-off views and the whole sign-off sequence
 include flow/handoff.mk
 include flow/signoff.mk
+include scripts/modes.mk

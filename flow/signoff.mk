@@ -65,6 +65,7 @@ SIGNOFF_CHECKS = \
 	hold-share:hold-share:CHECK_LAYOUT=$(FINAL_DB) \
 	slvt-share:slvt-share:CHECK_LAYOUT=$(FINAL_DB) \
 	hold-classes:hold-classes:CHECK_LAYOUT=$(FINAL_DB):HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	mode-paths:mode-paths \
 	fourstate:fourstate \
 	check-floorplan:check-floorplan-final \
 	skew-schedule:skew-schedule \
