@@ -218,6 +218,22 @@ clock_roots_check = $(PYTHON) scripts/check_clock_roots.py --netlist $(1) --libe
 		line="FAIL clock roots (no result, see $(2))"; \
 	fi
 
+# Masks of the final layout against those of another build, such as the release before (MASK_BASE: that build's
+# layout folder). The Python with the layout viewer's module is PYTHON_EXE where the machine sets it.
+MASK_BASE ?=
+MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: mask-compare
+
+mask-compare: $(LAYOUT_DIR)/vmg_final.gds $(LAYOUT_DIR)/vmg_final.def scripts/compare_masks.py
+	@test -n "$(MASK_BASE)" || { echo "mask-compare: set MASK_BASE to the layout folder of the build to compare with"; false; }
+	@mkdir -p $(CHECKS_DIR)
+	$(MASK_PYTHON) scripts/compare_masks.py --base-gds $(MASK_BASE)/vmg_final.gds --gds $(LAYOUT_DIR)/vmg_final.gds \
+		--base-def $(MASK_BASE)/vmg_final.def --def $(LAYOUT_DIR)/vmg_final.def > $(CHECKS_DIR)/mask_compare.log 2>&1; \
+	status=$$?; \
+	grep -E '^(DEF|FAIL|PASS)' $(CHECKS_DIR)/mask_compare.log || tail -3 $(CHECKS_DIR)/mask_compare.log; \
+	[ $$status -eq 0 ]
+
 # Keep the default goal of the including Makefile
 .DEFAULT_GOAL := $(checks_default_goal)
 
