@@ -80,6 +80,51 @@ dict for {interface ports} $interfaces {
   puts [format "%-8s %10s %10s %10s %10s" $interface {*}$row]
 }
 
+# In capture scan_en switches under scan_clk: it falls after the last shift edge, for the capture edge, and rises
+# after the capture edge, for the next shift edge. Its worst setup and hold at either edge, into the scan flops'
+# enables and into the clock gates' test enables apart. Each of the eight figures must exist.
+proc enable_pin {cell} {
+  lmap pin [get_pins -of_objects $cell] { expr {[get_property $pin lib_pin_name] eq "SE" ? $pin : [continue]} }
+}
+if {$mode eq "capture"} {
+  set enables {scan {} gate {}}
+  foreach cell [get_cells *] {
+    set master [get_name [get_property $cell liberty_cell]]
+    if {[string match SDFH* $master]} {
+      dict lappend enables scan {*}[enable_pin $cell]
+    } elseif {[string match ICG* $master]} {
+      dict lappend enables gate {*}[enable_pin $cell]
+    }
+  }
+  foreach {enable_kind title} {scan "scan enables" gate "clock-gate test enables"} {
+    set pins [dict get $enables $enable_kind]
+    if {![llength $pins]} {
+      puts "FAIL no $title in the hand-off netlist"
+      set failed 1
+      continue
+    }
+    foreach {edge when} {fall "falling, into capture" rise "rising, back to shift"} {
+      set row {}
+      foreach {side check} {max setup min hold} {
+        set paths [find_timing_paths -${edge}_from [get_ports scan_en] -to $pins -path_delay $side \
+          -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $paths]} {
+          puts "FAIL scan_en $edge has no $check check into the $title"
+          set failed 1
+          continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+          set failed 1
+        }
+        lappend row [format "%s %.1f ps at %s" $check $slack [get_full_name [get_property $path endpoint]]]
+      }
+      puts "worst scan_en $when, to [llength $pins] $title: [join $row {; }]"
+    }
+  }
+}
+
 # Ports without a timed path, clocks aside, for the exit test to hold the model to
 set untimed [lsort [lmap port [get_ports *] {
   set name [get_full_name $port]

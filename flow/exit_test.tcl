@@ -65,9 +65,13 @@ if {$mode eq "func"} {
     core_clk 400 [concat $test_inputs $test_outputs]]
   set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk}]
 } else {
+  # Scan shift holds scan_en high; capture leaves it on the test controller's budget like every other port
   set clocks {scan_clk 10000 150}
   set budgets [list scan_clk 5000 [concat $sample_inputs $record_inputs $fabric_inputs $test_inputs [all_outputs]]]
-  set_case_analysis 1 [get_ports {scan_mode scan_en}]
+  set_case_analysis 1 [get_ports scan_mode]
+  if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+  }
   set_case_analysis 0 [get_ports {core_clk smp_clk hclk}]
   set_case_analysis 1 $reset_inputs
 }

@@ -5,7 +5,8 @@ HANDOFF_DB ?= $(FINAL_DB)
 HANDOFF_GDS ?= $(LAYOUT_DIR)/vmg_final.gds
 HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture
+HANDOFF_TEST_MODES = shift capture
 HANDOFF_CORNERS = slow fast typical
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TIMER = sta -no_init -exit
@@ -16,8 +17,8 @@ HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS
 	vmg_$(mode)_$(corner).sdc vmg_model_$(mode)_$(corner).sdc))
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/vmg.gds $(HANDOFF_DIR)/vmg.lef $(HANDOFF_DIR)/vmg.v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).lib $(HANDOFF_DIR)/vmg_shift_$(corner).lib \
-		$(HANDOFF_DIR)/vmg_$(corner).spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).lib $(HANDOFF_DIR)/vmg_$(corner).spef \
+		$(foreach mode,$(HANDOFF_TEST_MODES),$(HANDOFF_DIR)/vmg_$(mode)_$(corner).lib)) \
 	$(addprefix $(HANDOFF_DIR)/constraints/,$(HANDOFF_SDC)) $(HANDOFF_DIR)/pin_order.tcl \
 	$(HANDOFF_DIR)/skew_schedule.tcl
 
@@ -107,7 +108,7 @@ $(HANDOFF_WORK)/vmg_views_%.sdc: constraints/vmg_%.sdc $(HANDOFF_WORK)/vmg_views
 
 # Liberty and SPEF at each corner, each in a session of its own, because with several corners loaded every view
 # gets the slow clock-to-output. The kit's extraction rules hold one RC set, so the three SPEF files agree. The
-# functional session extracts, and the shift session reads its SPEF. Each session also writes the latencies that
+# functional session extracts, and the sessions of the test modes read its SPEF. Each session also writes the latencies that
 # put the model's clock pins where the block's mean register arrival meets the neighbours' clock edge, times the
 # model's reset checks again and derates its delay arcs.
 # $(1) mode, $(2) corner, $(3) Liberty
@@ -125,7 +126,6 @@ handoff_timing = CORNER=$(2) MODE=$(1) ODB=$(HANDOFF_DB) SDC=$(HANDOFF_WORK)/vmg
 	$(call handoff_written,$(HANDOFF_DIR)/constraints/vmg_model_$(1)_$(2).sdc) || { rm -f $(3); false; }
 
 HANDOFF_FUNCTIONAL = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).lib)
-HANDOFF_SHIFT = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_shift_$(corner).lib)
 
 $(HANDOFF_FUNCTIONAL): $(HANDOFF_DIR)/vmg_%.lib: $(HANDOFF_DB) $(HANDOFF_WORK)/vmg_views_func.sdc \
 		flow/handoff_timing.tcl flow/model_liberty.tcl flow/check_liberty.tcl
@@ -134,17 +134,33 @@ $(HANDOFF_FUNCTIONAL): $(HANDOFF_DIR)/vmg_%.lib: $(HANDOFF_DB) $(HANDOFF_WORK)/v
 	@EXTRACT=1 $(call handoff_timing,func,$*,$@)
 	@$(call handoff_written,$(HANDOFF_DIR)/vmg_$*.spef) || { rm -f $@; false; }
 
-$(HANDOFF_SHIFT): $(HANDOFF_DIR)/vmg_shift_%.lib: $(HANDOFF_DB) $(HANDOFF_DIR)/vmg_%.lib \
-		$(HANDOFF_WORK)/vmg_views_shift.sdc flow/handoff_timing.tcl flow/model_liberty.tcl flow/check_liberty.tcl
-	rm -f $@
-	@$(call handoff_timing,shift,$*,$@)
+# Scan shift and capture, one rule for each test mode
+define handoff_test_mode
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(1)_$(corner).lib): $(HANDOFF_DIR)/vmg_$(1)_%.lib: \
+		$(HANDOFF_DB) $(HANDOFF_DIR)/vmg_%.lib $(HANDOFF_WORK)/vmg_views_$(1).sdc flow/handoff_timing.tcl \
+		flow/model_liberty.tcl flow/check_liberty.tcl
+	rm -f $$@
+	@$$(call handoff_timing,$(1),$$*,$$@)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/constraints/vmg_model_$(1)_$(corner).sdc): \
+	$(HANDOFF_DIR)/constraints/vmg_model_$(1)_%.sdc: $(HANDOFF_DIR)/vmg_$(1)_%.lib ;
+
+$(HANDOFF_DIR)/constraints/vmg_$(1)_%.sdc: $(HANDOFF_WORK)/vmg.def $(HANDOFF_DIR)/vmg_%.spef \
+		$(HANDOFF_SEQUENTIAL_VIEWS) flow/handoff_constraints.tcl constraints/vmg_$(1).sdc constraints/vmg_ports.sdc
+	@mkdir -p $$(@D)
+	@$$(call handoff_constraints,$(1),$$*)
+
+$(EXIT_DIR)/exit_$(1)_%.log: $(HANDOFF_DIR)/vmg_$(1)_%.lib $(HANDOFF_DIR)/constraints/vmg_model_$(1)_%.sdc \
+		$(HANDOFF_WORK)/constraints_$(1)_%.log flow/exit_test.tcl flow/reset_arcs.tcl
+	@mkdir -p $$(@D)
+	@$$(call exit_test,$(1),$$*,$(HANDOFF_DIR)/vmg_$(1)_$$*.lib)
+endef
+$(foreach mode,$(HANDOFF_TEST_MODES),$(eval $(call handoff_test_mode,$(mode))))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).spef): $(HANDOFF_DIR)/vmg_%.spef: \
 	$(HANDOFF_DIR)/vmg_%.lib ;
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/constraints/vmg_model_func_$(corner).sdc): \
 	$(HANDOFF_DIR)/constraints/vmg_model_func_%.sdc: $(HANDOFF_DIR)/vmg_%.lib ;
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/constraints/vmg_model_shift_$(corner).sdc): \
-	$(HANDOFF_DIR)/constraints/vmg_model_shift_%.sdc: $(HANDOFF_DIR)/vmg_shift_%.lib ;
 
 # OpenSTA times no register behind a clock gate whose test enable is held at 1 (scan shift) while the gate's
 # falling clock arc carries its condition. The constraints are measured and checked with a run-time copy of the
@@ -180,10 +196,6 @@ $(HANDOFF_DIR)/constraints/vmg_func_%.sdc: $(HANDOFF_WORK)/vmg.def $(HANDOFF_DIR
 	@mkdir -p $(@D)
 	@$(call handoff_constraints,func,$*)
 
-$(HANDOFF_DIR)/constraints/vmg_shift_%.sdc: $(HANDOFF_WORK)/vmg.def $(HANDOFF_DIR)/vmg_%.spef \
-		$(HANDOFF_SEQUENTIAL_VIEWS) flow/handoff_constraints.tcl constraints/vmg_shift.sdc constraints/vmg_ports.sdc
-	@mkdir -p $(@D)
-	@$(call handoff_constraints,shift,$*)
 
 # Each set of constraints with the hand-off netlist and SPEF: nothing unconstrained, slack against sign-off. The
 # check also times the reset paths that the exit test holds the model to.
@@ -224,10 +236,6 @@ $(EXIT_DIR)/exit_func_%.log: $(HANDOFF_DIR)/vmg_%.lib $(HANDOFF_DIR)/constraints
 	@mkdir -p $(@D)
 	@$(call exit_test,func,$*,$(HANDOFF_DIR)/vmg_$*.lib)
 
-$(EXIT_DIR)/exit_shift_%.log: $(HANDOFF_DIR)/vmg_shift_%.lib $(HANDOFF_DIR)/constraints/vmg_model_shift_%.sdc \
-		$(HANDOFF_WORK)/constraints_shift_%.log flow/exit_test.tcl flow/reset_arcs.tcl
-	@mkdir -p $(@D)
-	@$(call exit_test,shift,$*,$(HANDOFF_DIR)/vmg_shift_$*.lib)
 
 $(HANDOFF_DIR)/pin_order.tcl: constraints/pin_order.tcl
 	@mkdir -p $(@D)
@@ -240,8 +248,9 @@ $(HANDOFF_DIR)/skew_schedule.tcl: $(wildcard flow/skew_schedule.tcl)
 	@mkdir -p $(@D)
 	cp flow/skew_schedule.tcl $@
 
-# Scan chain description of the final netlist, for the test controller. The scan shift run of the final netlist
-# writes its testbench header from this file, so a description that the netlist does not shift fails that run.
+# Scan chain description of the final netlist, for the test controller and a pattern generator, with the test setup
+# that the constraints of shift and capture hold. The scan shift run of the final netlist writes its testbench
+# header from the same kind of file, so a description that the netlist does not shift fails that run.
 # Spare cells for metal-only changes: instance, kind, place and the net of each input
 handoff: spare-list
 
@@ -250,11 +259,12 @@ HANDOFF_VIEWS += $(HANDOFF_CHAINS)
 
 handoff: $(HANDOFF_CHAINS)
 
-$(HANDOFF_CHAINS): $(HANDOFF_DIR)/vmg.v tests/scan/scan_chains.py tests/scan/liberty_models.py
+$(HANDOFF_CHAINS): $(HANDOFF_DIR)/vmg.v tests/scan/scan_chains.py tests/scan/liberty_models.py \
+		constraints/vmg_shift.sdc constraints/vmg_capture.sdc
 	@mkdir -p $(HANDOFF_WORK)
 	rm -f $@
 	$(PYTHON) tests/scan/scan_chains.py trace --netlist $< --liberty-dir $(PLATFORM_DIR)/lib/NLDM --output $@ \
-		--spare-prefix $(SPARE_PREFIX) \
+		--spare-prefix $(SPARE_PREFIX) --shift-sdc constraints/vmg_shift.sdc --capture-sdc constraints/vmg_capture.sdc \
 		> $(HANDOFF_WORK)/scan_chains.log 2>&1 || { cat $(HANDOFF_WORK)/scan_chains.log; rm -f $@; false; }
 	@tail -1 $(HANDOFF_WORK)/scan_chains.log
 	@$(call handoff_written,$@)

@@ -24,7 +24,7 @@ if {[llength $missing]} {
   exit 1
 }
 
-# Parasitics, extracted in the functional session of each corner and read back in the shift session
+# Parasitics, extracted in the functional session of each corner and read back in the test modes' sessions
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
