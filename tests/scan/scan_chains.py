@@ -137,12 +137,15 @@ def trace(arguments):
     # Drivers of every net
     drivers = {}
     scan_flops = set()
+    plain_state = {}
     for master, name, body in STATEMENT.findall(text):
         cell = cells.get(master)
         if cell is None:
             continue
         if cell.ff is not None and 'SI' in cell.pins and 'SE' in cell.pins:
             scan_flops.add(name)
+        elif cell.ff is not None or (cell.latch is not None and cell.clock_gating is None):
+            plain_state[name.lstrip('\\')] = master
         for pin, net in CONNECTION.findall(body):
             if net and cell.pins.get(pin, {}).get('direction') == 'output':
                 drivers[net] = (master, name, pin, body)
@@ -242,6 +245,17 @@ def trace(arguments):
     for index, chain in enumerate(chains):
         for kind, position, parity, master, name in chain['members']:
             lines.append(f'{kind:<6} {index:<6} {position:<9} {parity:<7} {master:<20} {name}')
+    # Flops without scan and latches that no chain passes through. scan_clk clocks them in shift and capture, so
+    # their state follows the load, and a pattern generator must model them as sequential cells off the chains.
+    on_chain_latches = {member[4] for chain in chains for member in chain['members'] if member[0] == 'latch'}
+    nonscan = sorted((master, name) for name, master in plain_state.items() if name not in on_chain_latches)
+    if nonscan:
+        lines.append('#')
+        lines.append('# Flops and latches on no chain (synchronizer and reset synchronizer stages). scan_clk clocks them in')
+        lines.append('# shift and capture, so their state follows the load, but no chain sets or reads it directly.')
+        lines.append(f'#{"":5} {"cell":<20} instance')
+        for master, name in nonscan:
+            lines.append(f'{"nonscan":<7} {master:<20} {name}')
     if spares:
         lines.append('#')
         lines.append('# Spare flops are on no chain. Their scan input, scan enable and data input are tied low, and a')
@@ -279,6 +293,8 @@ def read_description(path):
                     float(fields[3])
                 elif fields[0] == 'spare' and len(fields) == 3:
                     spares.append(fields[2])
+                elif fields[0] == 'nonscan' and len(fields) == 3:
+                    pass
                 elif fields[0] in ('flop', 'latch') and len(fields) == 6:
                     chain, position, parity = (int(value) for value in fields[1:4])
                     if parity not in (0, 1):
@@ -287,7 +303,7 @@ def read_description(path):
                 else:
                     raise ValueError
             except ValueError:
-                failures.append(f'line {number} is not a chain, port, clock, flop, latch or spare row: {line.strip()}')
+                failures.append(f'line {number} is not a chain, port, clock, flop, latch, nonscan or spare row: {line.strip()}')
 
     # Chains numbered from 0, flops numbered from 1 in each, every latch between two flops of its chain
     if not chains:
