@@ -131,11 +131,16 @@ foreach line [split [read_file $::env(PATHS_REASONS)] \n] {
   dict set reasons [list [lsort $where] $side $kind] $reason
 }
 
-# Ends by signature: the sessions that time them, side and kind
+# Ends by signature: the sessions that time them, side and kind. A port that not all four time is a kind of its
+# own, so that its reason names it.
 set groups {}
 foreach key [dict keys $timed] {
   set where [lsort -unique [dict get $timed $key]]
-  dict lappend groups [list $where [lindex $key 0] [dict get $kinds $key]] [lindex $key 1]
+  set kind [dict get $kinds $key]
+  if {[string match "* port" $kind] && [llength $where] < [llength $sessions]} {
+    append kind " [lindex $key 1]"
+  }
+  dict lappend groups [list $where [lindex $key 0] $kind] [lindex $key 1]
 }
 
 set used {}
