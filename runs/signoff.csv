@@ -18,14 +18,14 @@ vmg_1ghz,cell_area_um2,7737.37
 vmg_1ghz,core_area_um2,22074.6
 vmg_1ghz,die_area_um2,30934.8
 vmg_1ghz,excepted_endpoints,323
-vmg_1ghz,exceptions,18
+vmg_1ghz,exceptions,21
 vmg_1ghz,hold_slack_ns,0.017483
 vmg_1ghz,max_delays_ns,1
 vmg_1ghz,period_ns,1
 vmg_1ghz,power_mw,136.733
 vmg_1ghz,setup_slack_ns,0.0547
 vmg_1ghz,synth_cells,41127
-vmg_1ghz,timed_endpoints,44824
+vmg_1ghz,timed_endpoints,77603
 vmg_1ghz,wire_length_um,366619
 vmg_eco1,bench_cycles_per_pair,2048
 vmg_eco1,cell_area_um2,7671.09
