@@ -147,7 +147,7 @@ Clocks and modes
    * - scan_clk
      - 10.0 ns
      - 150 / 8 ps
-     - every scanned register, in shift mode only
+     - every scanned register, in modes shift and capture
 
 The three functional clocks are asynchronous to each other. The crossings are the FIFO's Gray pointers and its reset
 handshake, the settings transfer from hclk to core_clk, the status snapshot back, and the resets. Each crossing is
@@ -157,7 +157,8 @@ functional clocks only at the root multiplexers, which pass one of them at a tim
 logically exclusive with them. That is no crossing bound, since no register passes data between them.
 
 In mode ``func`` scan_mode and scan_en are 0. In mode ``shift`` both are 1: a clock multiplexer at each root selects
-scan_clk, the clock gates are held open and the SDC defines scan_clk alone. The flow times one SDC with scan_mode and
+scan_clk, the clock gates are held open and the SDC defines scan_clk alone. Mode ``capture``, signed off from
+release 2.1, is shift with scan_en low for one or more scan_clk edges (section Release 2.1). The flow times one SDC with scan_mode and
 scan_en free, because a gate whose test enable is held at 1 passes no edge in the flow's timer and shift paths would get
 no hold repair. scan_en is then timed against scan_clk alone, at the shift budget, into every flop's and gate's test
 enable: it is low whenever a functional clock runs, and the functional clocks stand while it is high, so its paths to
@@ -1084,6 +1085,169 @@ timing models with the 1.0 GHz budgets, the constraints' clock latencies, the SP
 every scan pattern (the chains hold three more flops, the select's copies), and the spare list, in which every spare
 is free. The read channel's, the record port's and the crossings' budgets change for the neighbours (integration
 notes).
+
+Release 2.1: stuck-at capture as a third mode
+---------------------------------------------
+
+Release 2.1 is release 2.0's layout signed off in a third mode. The block is tested by full scan on scan_clk, and
+a stuck-at pattern has three states: shift, with scan_mode and scan_en high; capture, with scan_mode high and
+scan_en low for the capture edge, in which every scan flop takes its functional D input and every clock gate
+follows its functional enable; and shift again. The requirements name two modes, functional and scan shift, and
+releases up to 2.0 signed off those two. Both hold scan_en constant, so the switch between shift and capture was
+timed by the flow's constraints alone. The locked limits of level ``vmg_1ghz`` now bind scan_clk's period and
+uncertainty and the test controller's port budget in mode ``capture`` too. The level, the function, the outline
+and the pins are release 2.0's. Release 2.0 builds from commit 931c5b3.
+
+The mode
+~~~~~~~~
+
+``constraints/vmg_capture.sdc`` defines scan_clk alone, at 10.0 ns with 150 and 8 ps of uncertainty, and holds by
+case analysis:
+
+* scan_mode at 1, so that every root multiplexer passes scan_clk and every reset bypass passes its raw reset;
+* core_clk, smp_clk and hclk at 0. The multiplexers block them, and the test controller stops them low before
+  scan_mode rises (section Clocks and modes), so no blocked input is timed as data or as a gating check;
+* core_rst_n and smp_rst_n at 1, as in shift (below).
+
+scan_en is left free. It is the one input that changes between shift and capture, and holding it at either value
+would leave that change untimed, as both earlier modes do. Every other input and every output keeps the test
+controller's budget, 5.0 ns both ways against scan_clk's mean register arrival, scan_en included. hresetn is an
+input of the fabric side like hwdata, sampled by hclk registers, so capture times it like any other port. The
+mode has no false path, multicycle path or clock group, so nothing inside scan_clk needs a proof.
+
+Resets
+~~~~~~
+
+The test controller drives core_rst_n and smp_rst_n high before scan_mode rises and keeps them high until after
+scan_mode falls, through every shift and every capture. Capture therefore holds them released, as shift does, and
+does not time them against scan_clk. With scan_mode high each reset synchronizer passes its raw reset straight
+through, so in capture a reset would mostly be one more data input, acting on the synchronous reset terms at the
+capture edge as hresetn does. Two of its paths are not like that, and they decided it:
+
+* the sample side's reset reaches smp_ready combinationally (the FIFO's ready is the registered ready and the write
+  side's reset), a port-to-port path for which the test budgets of 5.0 ns in and 5.0 ns out leave no time. func
+  cuts it because there the reset is asynchronous, but in capture it is a real path inside scan_clk, and cutting
+  it would be an exception that we can't prove;
+* the six reset synchronizer stages, which are on no chain, would be cleared through their asynchronous pins under
+  scan_clk, with recovery and removal checks that no mode has timed and that the flow has never repaired.
+
+The cost is coverage. A pattern generator must constrain both resets to 1, so the stuck-at faults that need one of
+them low are not tested by scan. In the release netlist the core reset's bypass output alone reaches 1,560 gate
+inputs through 83 buffers, every reset term of the core's registers, and each of those inputs has a fault that
+only an asserted reset shows. The sample side's reset, the bypass multiplexers' reset inputs and the reset input
+buffers add a few more. hresetn, which is a data input in capture, covers the fabric side's reset terms.
+
+After scan_mode falls the block holds whatever the last pattern left, and the reset synchronizers, which scan_clk
+clocked in shift, are already released. The test controller must therefore assert core_rst_n, smp_rst_n and hresetn
+after scan_mode falls and before the block is used.
+
+What capture times
+~~~~~~~~~~~~~~~~~~
+
+``make mode-paths`` reads the final layout with sign-off's slow-corner parasitics four times, under the flow's
+constraints and under each sign-off mode, and lists every path end that has a setup or a hold check in each: the
+inputs of every register, clock gate, lockup latch and macro other than the clock, every output, and every input
+that starts a timed path. It sorts the ends by the sets of constraints that time them and fails on an end that a
+sign-off mode times and the flow does not, on one that the flow times and no sign-off mode does, and on one that a
+single mode times, unless ``scripts/mode_paths_reasons.txt`` gives the reason for its kind. On release 2.0's
+layout (run r22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ends
+     - timed by
+     - reason
+   * - scan_en, the 10,255 scan flops' SE and the 118 clock gates' SE, setup and hold
+     - capture and the flow
+     - scan_en switches only between shift and capture; func holds it at 0 and shift at 1
+   * - core_rst_n, smp_rst_n and the recovery of the six reset synchronizer stages
+     - func and the flow
+     - the resets act only in func, bounded to one core period; both test modes hold them released
+   * - hold of the 36 synchronizer first stages, of 80 scan flops' D fed from another clock tree (most of them
+       the held settings taken into the core) and of the 8 SI behind the lockup latches
+     - shift, capture and the flow
+     - in func these are crossings between asynchronous clocks, bounded by set_max_delay with the hold cut;
+       under scan_clk they are ordinary paths of one clock
+   * - every other end (about 45,000)
+     - all four
+     -
+
+So capture adds only scan_en's paths to what shift already times. The kit's scan flop checks its D input whatever
+SE is, and the clock gate checks its enable whether or not SE holds it open, so shift already times every
+functional register path under scan_clk, including the paths between the three clock trees: the synchronizers,
+the held settings and status words and the FIFO's pointers, at one scan period with the trees' different
+insertion delays. What shift does not time is the switch itself: scan_en falling into capture and rising back,
+into every scan enable and every gate's test enable. In capture the gates pass the capture edge only where their
+functional enable is high, and that enable's setup at the gate is timed in all three modes. The flow's constraints
+time all of this, since they leave scan_en free against scan_clk, and no sign-off mode times a path that the flow
+does not.
+
+The switch
+~~~~~~~~~~
+
+Every budget of the test controller counts from scan_clk's mean arrival at the block's registers, as in shift, and
+the hand-off's latency file of capture gives that arrival for each corner (213.5 ps after the pin at the fast
+corner). The controller shifts with scan_en high. After the last shift edge it lets scan_en fall, no earlier than
+that edge's mean arrival and within 5.0 ns after it, gives the capture edge one period later, and raises scan_en
+again within 5.0 ns after the capture edge's mean arrival. Inputs change within the same 5.0 ns, and outputs are
+strobed no later than 5.0 ns before the next edge. scan_clk keeps its 10.0 ns period through the switch. A
+controller that changes scan_en at the edge of scan_clk at the block's pin misses the hold side by about the
+insertion delay.
+
+The constraints time each capture edge alike, so the controller may give more than one in a row. A pattern with
+one capture edge can't write an SRAM and read it back (below).
+
+The block's own share at each edge is what the hand-off's constraints check reports for scan_en alone: from the
+port to the worst scan enable and the worst clock-gate test enable, setup and hold, falling into capture and rising
+back (run r22, in the integration notes). The worst setup at the slow corner is scan_en into a decoder register's
+SE, +3,801.8 ps with the whole 5.0 ns input budget spent outside. The worst hold is +31 ps at the fast corner, into
+the SE of a sequencer register, with scan_en changing at the mean arrival.
+
+Capture runs on scan_clk at 100 MHz through the same roots, and the functional clocks stay stopped, so the block
+has no at-speed capture: no launch-on-capture or launch-on-shift patterns at 1.0 GHz and no transition-fault
+figure.
+
+SRAMs and state off the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 17 SRAMs are clocked by scan_clk in shift and capture, and their enables come from scanned registers that
+change on every shift edge, so their contents are undefined after a load. Their read data is registered in the
+macro, and in a single capture edge it is unknown to a pattern generator. The logic that only the read data feeds
+is therefore not tested by one-edge patterns, and the logic that only feeds SRAM inputs is not observed. The
+block has no SRAM bypass or built-in self-test; the macros are tested by whatever tests the kit's macros, and a
+pattern generator treats them as sources of unknown values unless it models them with several capture edges.
+
+72 synchronizer stages and the 6 reset synchronizer stages are on no chain. scan_clk clocks them in shift and
+capture, so their state follows the load, one or two edges behind the registers that feed them, and a pattern
+generator that models them as non-scan sequential cells can use it. Eight clock gates take an enable that passes
+through a synchronizer (take, transfer, snapshot, graded, the two FIFO empty flags and both FIFO read pointers).
+The scan chain description lists these stages in rows of their own.
+
+Sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/vmg_1ghz.toml`` lists the mode, and sign-off times it at every corner like the other two. Its crossings
+check searches capture too, in which every register is on scan_clk, and the reset crossing stays on func alone.
+``make hold-classes`` times the hold buffers again in capture: of the 227 that func leaves untimed, 224 are timed in
+shift and the 3 on scan_en's tree in capture, and none is timed in no sign-off mode.
+
+``make handoff`` writes the stand-alone constraints, the clock latencies and the Liberty model of capture at each
+corner beside those of func and shift, and runs the exit test in all three modes at the three corners. In capture
+the exit test times scan_en at the controller's budget like every other port. The scan chain description gains
+the test setup, read from the constraints of shift and capture (the ports that both hold, with their values,
+scan_en's value in each, and the scan clock's edge and period), and the flops and latches on no chain.
+
+``make mode-paths`` compares path ends, not whole paths. Where a kind of end is timed by more than one kind of
+path it can't tell them apart. One such case is known: the flow's constraints leave scan_mode free, so they also
+time the raw resets through the bypass multiplexers into the reset terms (under the one-period bound), which no
+sign-off mode does, since func holds the bypass off and the test modes hold the resets. The same ends are timed
+in func from the synchronizers, so the report does not show it. It costs the flow nothing but a few repairs on
+paths that no mode needs.
+
+If the layout passes capture as it stands, the masks do not change, and the release shows that the final layout
+equals release 2.0's. Otherwise each class of miss is fixed at its cause by a scripted ECO stage, and the run
+record lists the masks that change.
 
 Budgets
 -------
