@@ -546,3 +546,92 @@ release's settings. The scan_en cut was found sound for func, shift and capture,
      - minor
      - The target is the release's: release 1.4's figure scaled to 1.0 GHz, plus 3%.
      - ``make power-classes`` in ``make signoff``
+
+Stuck-at capture
+----------------
+
+Release 2.1 adds mode capture. A reviewer who saw only the requirements and the changed plan tried to break it,
+above all at the switch between shift and capture and at the resets, and traced the release netlist and capture's
+timing reports of the unchanged layout. The switch held: the clock gate latches its enable while the clock is low,
+so a change of its test enable can't glitch the gated clock, both edges of scan_en are timed, and scan_en's tree
+ends on exactly the 10,255 scan enables and 118 gate test enables. So did the claim that capture adds only scan_en's
+paths to what shift times, hresetn as an ordinary input of the fabric side in capture, and the lockup latches, which
+pass the captured bit while a gated clock stays low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 60
+     - The plan held the resets released for a wrong reason: with scan_mode high the raw reset acts on the
+       synchronous reset terms at the capture edge, like hresetn, and acts at once only on smp_ready and the six
+       reset synchronizer stages. Holding them leaves the reset term of every core register untested, and the
+       plan gave no figure.
+     - moderate
+     - The plan keeps the resets held and gives the two reasons that stand: the reset's combinational path to
+       smp_ready, which the test budgets leave no time for and which could only be cut by an exception that we
+       can't prove, and the asynchronous clears of unscanned stages under scan_clk, which no mode has timed. The
+       plan and the integration notes give the cost from the netlist: the core reset's bypass output reaches
+       1,560 gate inputs through 83 buffers.
+     - Sign-off of capture with the resets held; ``make mode-paths`` (the resets timed in func alone)
+   * - 61
+     - The SRAMs are clocked in shift with changing enables, so their read data is unknown in capture, and the
+       plan's one capture edge rules out writing and reading back a macro in one pattern.
+     - moderate
+     - The constraints time every capture edge alike, so the plan allows one or more. The plan and the
+       integration notes state that the contents are undefined after a load, that the block has no SRAM bypass or
+       self-test, and which logic a one-edge pattern can't test. No count of that logic is given, because the
+       project has no pattern generator.
+     - None: a known limit in the integration notes
+   * - 62
+     - The 72 synchronizer stages are on no chain and the chain description does not list them, yet eight clock
+       gates take an enable through one, so a generator that treats them as unknown loses the registers behind
+       those gates.
+     - moderate
+     - The chain description gains a ``nonscan`` row for each of the 78 flops on no chain (the 6 reset
+       synchronizer stages too), and the plan and the integration notes name the eight gates, found again by a
+       trace of the netlist.
+     - ``make handoff`` (the chain description), the scan shift run, which reads the same kind of file
+   * - 63
+     - The plan put scan_en's window at the edge of scan_clk, but the constraints count it from the mean register
+       arrival, 213.5 ps later at FF, where scan_en's worst hold is +31.1 ps. A controller that switches at the pin's
+       edge misses hold by about 180 ps.
+     - moderate
+     - The plan and the integration notes count every test budget from the mean arrival, state it at each corner,
+       and give sign-off's hold figures.
+     - Sign-off of capture at FF; the hand-off constraints check, which reports scan_en at both edges
+   * - 64
+     - The block leaves test mode without a reset: the reset synchronizers, clocked during shift, are already
+       released when scan_mode falls, and the registers hold the last pattern's state.
+     - moderate
+     - The integration notes require core_rst_n, smp_rst_n and hresetn to be asserted after scan_mode falls and
+       before the block is used.
+     - None: a rule for the test controller, not simulated
+   * - 65
+     - The test team lacks the order of the test setup, the load, unload and capture procedures, the pin
+       constraints, pattern-generator models of the kit's cells and a list of what scan does not test.
+     - moderate
+     - The integration notes give the order, the procedures with their budgets and the pin constraints, state that
+       the project gives no pattern-generator models and which cells need them, and list the known limits. The
+       chain description carries the test setup, read from the constraints.
+     - ``make handoff`` (the setup rows fail when the two test modes hold a port differently)
+   * - 66
+     - ``make mode-paths`` matched reasons by kind of end, so a second input timed by capture alone would pass under
+       scan_en's reason. The flow also times the raw resets through the bypass into the reset terms, which no
+       sign-off mode does, and a comparison of ends can't show it.
+     - minor
+     - Ports that not all four time are keyed by name. The plan says that the comparison is by end and names the
+       flow's reset paths.
+     - ``make mode-paths``
+   * - 67
+     - The integration notes said that AHB-Lite requires hresetn to be asserted synchronously. It requires only the
+       synchronous release.
+     - minor
+     - The notes say that AHB-Lite allows an asynchronous assertion and that the block needs a synchronous one,
+       because it samples hresetn on its budget at both edges.
+     - None needed
