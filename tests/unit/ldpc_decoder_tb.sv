@@ -294,11 +294,18 @@ module ldpc_decoder_tb;
     end
   end
 
+  // Sign macro accesses: each macro is enabled only in a cycle that writes it (first pass) or reads it (second
+  // pass), so the two together see one access for every posterior read
+  int sign_accesses;
+
   always @(posedge clk) begin
     if (start && !busy) begin
       for (int g = 0; g < STAGES; g++) begin
         pulses[g] = 0;
       end
+      sign_accesses = 0;
+    end else if (rst_n) begin
+      sign_accesses += int'(u_dut.g_layer_parity[0].u_sign.enable) + int'(u_dut.g_layer_parity[1].u_sign.enable);
     end
   end
 
@@ -320,6 +327,10 @@ module ldpc_decoder_tb;
         $error("case %0d: %s clock pulsed %0d times, expected %0d", number, STAGE_NAMES[g], pulses[g], expected[g]);
         errors++;
       end
+    end
+    if (sign_accesses != reads) begin
+      $error("case %0d: the sign macros were enabled in %0d cycles, expected %0d", number, sign_accesses, reads);
+      errors++;
     end
   endtask
 
