@@ -158,12 +158,13 @@ logically exclusive with them. That is no crossing bound, since no register pass
 
 In mode ``func`` scan_mode and scan_en are 0. In mode ``shift`` both are 1: a clock multiplexer at each root selects
 scan_clk, the clock gates are held open and the SDC defines scan_clk alone. Mode ``capture``, signed off from
-release 2.1, is shift with scan_en low for one or more scan_clk edges (section Release 2.1). The flow times one SDC with scan_mode and
-scan_en free, because a gate whose test enable is held at 1 passes no edge in the flow's timer and shift paths would get
-no hold repair. scan_en is then timed against scan_clk alone, at the shift budget, into every flop's and gate's test
-enable: it is low whenever a functional clock runs, and the functional clocks stand while it is high, so its paths to
-registers of the functional clocks are false paths in the flow's constraints. The sign-off modes hold both by case
-analysis, and the sign-off timer still times the registers behind gates held open in shift.
+release 2.1, is shift with scan_en low for one or more scan_clk edges (section Release 2.1). The flow times one SDC
+with scan_mode and scan_en free, because a gate whose test enable is held at 1 passes no edge in the flow's timer
+and shift paths would get no hold repair. scan_en is then timed against scan_clk alone, at the shift budget, into
+every flop's and gate's test enable: it is low whenever a functional clock runs, and the functional clocks stand
+while it is high, so its paths to registers of the functional clocks are false paths in the flow's constraints.
+func and shift hold both by case analysis and capture holds scan_mode alone, and the sign-off timer still times the
+registers behind gates held open in shift.
 
 Each root multiplexer is an AO22x2 in LVT that ``vmg_clock_mux`` instantiates, with the functional clock on A1,
 the select's complement from an LVT inverter (INVx1) on A2, scan_clk on B1 and scan_mode on B2. Up to release 1.3
