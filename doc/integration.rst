@@ -6,12 +6,29 @@ are named ``vmg``. All 266 signal pins sit on the north edge, so the three neigh
 controller and fabric) abut along that edge only. Beyond the interface specification, a top needs the views, the
 pin order and the port budgets below, and it must clock, supply and test the block as described here.
 
-Release 2.0 is the block's 1.0 GHz speed grade and drops in for release 1.4 (next section). Figures here come from
-run r21 unless another run is named. Run r21 is release 2.0's release run from a clean checkout of commit 931c5b3,
-and its layout equals the release layout of run r20. Its sign-off passes at level ``vmg_1ghz`` (29 checks, and the
-project's own 17 scripts), and the hand-off's exit test fails on one reset arc, which is the open item below. Every
-timing and power figure that involves an SRAM rests on the macros' typical-only views (timing derated by 10%), so
-such figures are estimates.
+Release 2.1 is release 2.0, the block's 1.0 GHz speed grade, signed off in a third mode, stuck-at capture, with the
+same masks (next section). Figures here come from run r22 unless another run is named. Run r22 is release 2.1's
+release run from a clean checkout, and its layout equals release 2.0's (runs r20 and r21). Its sign-off passes at
+level ``vmg_1ghz`` in modes func, shift and capture (29 checks, and the project's own 18 scripts), and the
+hand-off's exit test fails on one reset arc, which is release 2.0's open item below. Every timing and power figure
+that involves an SRAM rests on the macros' typical-only views (timing derated by 10%), so such figures are
+estimates.
+
+Release 2.1
+-----------
+
+Release 2.1 changes no mask, no view of the layout and no budget of the functional neighbours. It adds mode
+``capture`` to the sign-off and the hand-off: scan_mode high, scan_en low, every register clocked by scan_clk and
+taking its functional input. A top that took release 2.0 keeps its GDS, LEF, netlist, SPEF, functional and shift
+models, constraints and latency files, which are written again from the same layout. It takes these, new or
+changed:
+
+* ``vmg_capture_<corner>.lib``, ``constraints/vmg_capture_<corner>.sdc`` and
+  ``constraints/vmg_model_capture_<corner>.sdc`` at the slow, fast and typical corners;
+* the scan chain description, which gains the test setup and the flops and latches on no chain (section Modes and
+  scan). Its chains, flops and order are release 2.0's;
+* the rules for the test controller in section Modes and scan: scan_en timed at both edges of the switch, the
+  resets held released through shift and capture and asserted after test.
 
 Release 2.0
 -----------
@@ -82,15 +99,15 @@ groups keep -100, -80, -80 and -60 ps and ACS stays at 0 ps.
 The fabric's budget (2.5 ns) and every budget in scan shift (5.0 ns) stay as they were.
 
 scan_en is now timed against scan_clk alone and cut from the functional clocks, so a top must keep scan_en low
-whenever scan_mode is low and time it against scan_clk at the shift budget (section Modes and scan). The block has
+whenever scan_mode is low and time it against scan_clk at the test budget (section Modes and scan). The block has
 no at-speed capture from the functional clocks.
 
 One item of the hand-off is open. The exit test fails in functional mode at the slow corner on one reset arc. The
 model reads hresetn's setup check against hclk 10.3 ps lower than flat timing does, and the test allows 10 ps.
 Because the model is the pessimistic side, a top that times hresetn by the model loses up to about 10 ps of that
 input's 2.5 ns budget. Flat timing of the top with the block's netlist and SPEF gives the exact figure. Every port
-meets its budget in all six runs of the test, and every other reset arc lies within 10 ps. The cause and what was
-tried are given under Exit test.
+meets its budget in all nine runs of the test (three modes at three corners), and every other reset arc lies within
+10 ps. The cause and what was tried are given under Exit test.
 
 Hand-off views
 --------------
@@ -200,13 +217,15 @@ driven by BUFx2_ASAP7_75t_R (clocks by BUFx4_ASAP7_75t_R) and outputs drive 5 fF
    * - AHB-Lite
      - hclk, 5.0 ns
      - 2.5 ns both ways (50%)
-   * - every port in scan shift, and scan_en
+   * - every port in scan shift and capture, scan_en included
      - scan_clk, 10.0 ns
      - 5.0 ns both ways (50%)
 
 core_rst_n and smp_rst_n are asynchronous inputs. They are released inside the block through reset synchronizers,
-and their paths are bounded to one core period. hresetn must be asserted and released synchronously to hclk, as
-AHB-Lite requires, because the slave takes an address phase in the first hclk cycle after its release.
+and their paths are bounded to one core period. hresetn must be asserted and released synchronously to hclk.
+AHB-Lite requires the synchronous release, because the slave takes an address phase in the first hclk cycle after
+it, and allows an asynchronous assertion, but the block samples hresetn like any other input of the fabric, on its
+2.5 ns budget at both edges.
 
 A top bounds the two asynchronous resets as the block does, with clock latency left out, and cuts their removal and
 their asynchronous edge on smp_ready. With the block's port names, as in the exit test:
@@ -339,9 +358,10 @@ that times the block flat, from ``vmg.v`` and ``vmg_<corner>.spef``, reads ``con
 of that corner instead.
 
 The block's clock pins feed 118 clock gates inside the block, which stand in front of 10,071 of its 10,333
-registers. Every gate takes scan_en on its test enable, so shift needs scan_en high to open every gate. Both modes
-of the hand-off views hold scan_en constant, so the model has no arc for it and the exit test does not time it. A
-top times it against scan_clk (section Modes and scan). The insertion delays above include the gates.
+registers. Every gate takes scan_en on its test enable, so shift needs scan_en high to open every gate. In capture
+scan_en is low and each gate follows its functional enable. func and shift hold scan_en constant, and only the
+capture views give it arcs, against scan_clk (section Modes and scan). The insertion delays above include the
+gates.
 
 In scan shift the clock gates' test enables are held high. With the kit's sequential views OpenSTA then leaves every
 register behind a clock gate unclocked, because of a condition on the gate's falling clock arc. ``make handoff``
@@ -353,20 +373,21 @@ Exit test
 
 ``make handoff`` ends with the exit test, ``make exit-test``. It reads the LEF back (size equal to the die, every
 signal pin on the north edge on M5 in the written order, the same pins as the model, VDD and VSS on M9), then puts
-the model into a small top at each corner in both modes and times setup and hold on every port. The top applies
-exactly what this note asks of a top: every neighbour at its budget, driving with BUFx2_ASAP7_75t_R and loaded with
-5 fF, the latency file, the reset constraints above and no derate. The test then compares every reset arc of the
-model with flat timing of ``vmg.v`` and its SPEF at the same corner: the checks of core_rst_n, smp_rst_n and hresetn
-against every clock, their delays to the outputs that they reach, and the clock-to-output arcs of the outputs that
-the reset synchronizers drive. It fails when any port misses or a reset arc differs from flat timing by more than
-10 ps. At 900 MHz it was seen to fail with the records budget raised from 445 to 800 ps, with a LEF in which
-smp_data[3] and smp_data[4] were swapped, with the model of release 1.0 (recovery arcs up to 263 ps optimistic) and
-with one recovery arc raised by 11 ps.
+the model into a small top at each corner in each of the three modes and times setup and hold on every port. The top
+applies exactly what this note asks of a top: every neighbour at its budget, driving with BUFx2_ASAP7_75t_R and
+loaded with 5 fF, the latency file, the reset constraints above and no derate. The test then compares every reset
+arc of the model with flat timing of ``vmg.v`` and its SPEF at the same corner: the checks of core_rst_n, smp_rst_n
+and hresetn against every clock, their delays to the outputs that they reach, and the clock-to-output arcs of the
+outputs that the reset synchronizers drive. It fails when any port misses or a reset arc differs from flat timing by
+more than 10 ps. At 900 MHz it was seen to fail with the records budget raised from 445 to 800 ps, with a LEF in
+which smp_data[3] and smp_data[4] were swapped, with the model of release 1.0 (recovery arcs up to 263 ps
+optimistic) and with one recovery arc raised by 11 ps.
 
-In run r21 the LEF passed its read-back. In all six runs every timed port met its budget, 257 ports in functional
-mode and 255 in shift. The test leaves out scan_en and scan_mode, which both modes hold constant, and htrans[0],
-hwdata[15] and hwdata[30], which the block does not read. In shift the two asynchronous resets are held released, so
-they are left out too. Five runs passed. The functional run at SS failed on one reset arc:
+In run r22 the LEF passed its read-back. In all nine runs every timed port met its budget, 257 ports in functional
+mode, 255 in shift and 256 in capture, where scan_en is timed too. The test leaves out scan_mode, which every mode
+holds constant, scan_en in func and shift, and htrans[0], hwdata[15] and hwdata[30], which the block does not read.
+In shift and capture the two asynchronous resets are held released, so they are left out too. Eight runs passed.
+The functional run at SS failed on one reset arc:
 
 .. code-block:: text
 
@@ -375,22 +396,27 @@ they are left out too. Five runs passed. The functional run at SS failed on one 
    check hresetn hclk setup                    1922.3    1932.6         -10.3
    FAIL the reset arc 'check hresetn hclk setup' differs from flat timing by -10.3 ps
 
-This is the open item of release 2.0. The worst end of hresetn's setup check is the enable of the settings commit's
-clock gate (``u_config.u_settings_cdc.u_commit_clock_gate``), which stands near hclk's root. Its clock arrives
-86.7 ps after the edge at SS, where hclk's registers average about 180 ps. The model's views are timed from an ideal
-edge at each clock pin, with the latency measured without a driver, while the stand-alone constraints carry the
-specification's BUFx4 clock driver. On an end that close to the root the two disagree by that much. In release 1.4
-the worst end was a register. Three attempts in run r20 did not close it: keeping the reset ports' input buffers
-through the repairs, timing the model's hresetn checks again from its views, and driving the exit test's clocks
-with BUFx4. The model stays pessimistic on this arc, so a top that uses it for hresetn loses up to about 10 ps of
-the 2.5 ns budget on that input, and flat timing of the top with ``vmg.v`` and its SPEF gives the exact figure.
+This is the open item of release 2.0, unchanged in release 2.1. The worst end of hresetn's setup check is the enable
+of the settings commit's clock gate (``u_config.u_settings_cdc.u_commit_clock_gate``), which stands near hclk's
+root. Its clock arrives 86.7 ps after the edge at SS, where hclk's registers average about 180 ps. The model's views
+are timed from an ideal edge at each clock pin, with the latency measured without a driver, while the stand-alone
+constraints carry the specification's BUFx4 clock driver. On an end that close to the root the two disagree by that
+much. In release 1.4 the worst end was a register. Three attempts in run r20 did not close it: keeping the reset
+ports' input buffers through the repairs, timing the model's hresetn checks again from its views, and driving the
+exit test's clocks with BUFx4. The model stays pessimistic on this arc, so a top that uses it for hresetn loses up
+to about 10 ps of the 2.5 ns budget on that input, and flat timing of the top with ``vmg.v`` and its SPEF gives the
+exact figure.
 
 Because of the failure, ``make -k handoff`` did not remake the ``handoff`` target itself. Its own last step, which
-checks that the hand-off constraint files stand alone and then lists the views, did not run in run r21. Every view
-and every other check was made.
+checks that the hand-off constraint files stand alone and then lists the views, did not run in runs r21 and r22.
+Every view and every other check was made.
+
+In capture hresetn's checks against scan_clk came within -9.5 to +2.5 ps of flat timing (setup -9.5, -6.5 and
+-4.8 ps, hold +2.5, +1.5 and +1.0 ps at SS, TT and FF), the same figures as in shift, where the same registers
+take hresetn on the same clock.
 
 ``make handoff`` also times ``vmg.v`` and its SPEF flat with each ``constraints/vmg_<mode>_<corner>.sdc`` and fails
-when anything is left unconstrained or a slack is negative. All six passed in run r21. Their worst slacks, against
+when anything is left unconstrained or a slack is negative. All nine passed in run r22. Their worst slacks, against
 those of sign-off, were:
 
 .. list-table::
@@ -431,10 +457,26 @@ those of sign-off, were:
      - +4,591.9 ps
      - +17.7 ps
      - +17.5 ps
+   * - capture, SS
+     - +3,816.9 ps
+     - +3,801.8 ps
+     - +41.9 ps
+     - +41.2 ps
+   * - capture, TT
+     - +4,149.3 ps
+     - +4,137.5 ps
+     - +27.1 ps
+     - +26.7 ps
+   * - capture, FF
+     - +4,337.5 ps
+     - +4,328.2 ps
+     - +17.7 ps
+     - +17.5 ps
 
 In shift the worst setup paths are fabric ports, whose budgets sign-off counts from a reference register rather
 than from the mean register arrival. Run r10 compared the exit test's port slacks with this flat timing and found
-them within 4.1 ps. Later runs, r21 among them, did not compare them.
+them within 4.1 ps. Later runs, r21 and r22 among them, did not compare them. In capture the worst setup path is
+scan_en into a scan enable, timed on the same budget.
 
 The skew schedule
 -----------------
@@ -562,23 +604,111 @@ of the standard-cell area, and every path through them that functional mode time
 
 227 of the 2,400 lie on no path that functional mode times for hold. 224 sit on paths between clock domains, which
 functional mode cuts for hold and scan shift times (+32.4 ps at worst). The other 3 sit on scan_en's tree to scan
-enables of core_clk registers, which neither sign-off mode times because both hold scan_en constant. The flow's own
-constraints leave scan_en free, and there its hold into those enables keeps +33.6 ps at worst.
+enables of core_clk registers, which func and shift hold constant and capture times (+34.2 ps at worst, +33.6 ps
+under the flow's own constraints). No hold buffer lies on a path that no sign-off mode times.
 
 Modes and scan
 --------------
 
-core_clk, smp_clk and hclk are asynchronous to each other, and every crossing between them is inside the block. In
-functional mode scan_mode and scan_en must be held low and scan_clk low. For scan shift scan_mode and scan_en are
-high, the functional clocks are held low and both asynchronous resets released. scan_clk then clocks every scanned
-register through a multiplexer at each clock root, and every clock gate is held open. Capture, with scan_en low
-and scan_mode still high, is on scan_clk too, so the block has no at-speed capture from the functional clocks.
-scan_mode changes only while core_clk, smp_clk, hclk and scan_clk are all low, since each root's AO22 can pass a
-runt pulse if it changes while a root's two clocks are high.
+core_clk, smp_clk and hclk are asynchronous to each other, and every crossing between them is inside the block. The
+block is tested by full scan on scan_clk in two states, shift and capture, and has three modes:
 
-scan_en reaches every flop's scan enable and every clock gate's test enable. It may be high only while scan_mode is
-high, when every clock root passes scan_clk alone, so a top must keep scan_en low whenever scan_mode is low. The
-block's flow times scan_en against scan_clk only, and a top times it against scan_clk at the 5.0 ns shift budget.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - func
+     - shift
+     - capture
+   * - scan_mode
+     - 0
+     - 1
+     - 1
+   * - scan_en
+     - 0
+     - 1
+     - 0, switching under scan_clk
+   * - core_clk, smp_clk, hclk
+     - running
+     - 0
+     - 0
+   * - scan_clk
+     - 0
+     - running, 10.0 ns
+     - running, 10.0 ns
+   * - core_rst_n, smp_rst_n
+     - free (asynchronous)
+     - 1
+     - 1
+   * - hresetn and every other input
+     - on its interface's budget
+     - on the test budget
+     - on the test budget
+
+With scan_mode high a multiplexer at each clock root passes scan_clk to every register, and each reset
+synchronizer passes its raw reset straight through. In shift every clock gate is held open and each scan flop takes
+its scan input. In capture each scan flop takes its functional input and each clock gate follows its functional
+enable, so a capture edge clocks only the registers whose gate is enabled. Capture is on scan_clk at 100 MHz, so
+the block has no at-speed capture: no launch-on-capture or launch-on-shift test at 1.0 GHz and no transition-fault
+test.
+
+The test controller must keep to these rules:
+
+* Before test, stop core_clk, smp_clk and hclk low, drive core_rst_n and smp_rst_n high, and only then raise
+  scan_mode, with scan_clk low too. scan_mode changes only while all four clocks are low, because each root's AO22
+  can pass a runt pulse if it changes while a root's two clocks are high.
+* Keep core_rst_n and smp_rst_n high through every shift and capture. With scan_mode high the raw reset reaches
+  smp_ready combinationally and clears the reset synchronizers, which are on no chain, so the sign-off does not
+  time a reset edge in test. A pattern generator must hold both at 1.
+* Keep scan_en low whenever scan_mode is low, because the block times scan_en against scan_clk only.
+* Every budget of the test controller counts from scan_clk's mean arrival at the block's registers, which the
+  stand-alone constraints of shift and capture state at each corner (213.5 ps after the pin at FF and 383.8 ps
+  at SS in run r22, with the pin driven by BUFx4).
+  Inputs, scan_en included, change no earlier than an edge's mean arrival and settle within 5.0 ns after it.
+  Outputs are strobed no later than 5.0 ns before the next edge's mean arrival.
+* To capture, let scan_en fall after the last shift edge, within that budget, give one or more capture edges a
+  period apart, and raise scan_en again after the last capture edge, within the same budget, before the next
+  shift edge.
+* After scan_mode falls, assert core_rst_n, smp_rst_n and hresetn before the block is used. The reset
+  synchronizers were clocked during test and are already released, and every register holds what the last
+  pattern left.
+
+At both edges of the switch the block's own timing of scan_en, from the port to the worst scan enable and the worst
+clock-gate test enable, was (run r22, from the hand-off constraints of capture, with scan_en at the budget's edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_en edge and end
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - falling, into capture, scan enables
+     - +3,816.9 ps
+     - +4,337.5 ps
+     - +99.6 ps
+     - +49.2 ps
+   * - rising, back to shift, scan enables
+     - +3,871.3 ps
+     - +4,348.4 ps
+     - +108.6 ps
+     - +50.5 ps
+   * - falling, into capture, clock-gate test enables
+     - +3,912.9 ps
+     - +4,387.1 ps
+     - +245.2 ps
+     - +124.5 ps
+   * - rising, back to shift, clock-gate test enables
+     - +3,926.4 ps
+     - +4,384.4 ps
+     - +250.8 ps
+     - +125.6 ps
+
+The setup figures already spend the whole 5.0 ns input budget outside. The sign-off command, which counts the same
+budget from one register's clock arrival near the mean, reads scan_en's worst hold as +31.1 ps at FF, +42.0 ps at
+TT and +64.2 ps at SS, into the scan enable of a decoder sequencer register. A controller that changes scan_en at
+scan_clk's edge at the block's pin, ahead of the mean arrival, misses hold by about the insertion delay.
 
 There are eight chains, from scan_in[i] to scan_out[i], 10,255 flops in all. Chains 0 to 6 have 1,282 flops and
 chain 7 has 1,281. Chains 0 to 3 each hold 2 lockup latches where they pass from one clock tree to another, and
@@ -593,8 +723,12 @@ length in flops, its number of lockup latches and its parity. ``flop`` and ``lat
 in shift order from scan_in, with chain, position, parity, cell and instance. A parity of 1 means the complement of
 the bit shifted in at scan_in, taken at scan_out for a chain and at the data input for a flop or latch. A latch row
 carries the position of the flop it follows. A ``spare`` row gives the cell and instance of a spare flop, which is
-on no chain. The scan shift simulation of the final netlist builds its testbench from this file and reads every
-flop and latch it lists, so the file and the netlist can't disagree.
+on no chain. A ``nonscan`` row gives the cell and instance of a flop that no chain passes through: the 72
+synchronizer stages and the 6 reset synchronizer stages. ``port`` rows give the test setup, read from the
+constraints of shift and capture: each port that both hold, with its value in shift and in capture, and scan_en,
+at 1 in shift and 0 in capture. A ``clock`` row gives the scan clock, its active edge and its period in ns. The
+scan shift simulation of the final netlist builds its testbench from the same kind of file, traced from that
+netlist, and reads every flop and latch it lists, so the file and the netlist can't disagree.
 
 Chain 0, for example, has 1,282 flops, 2 lockup latches and parity 0, so scan_out[0] gives what went in at
 scan_in[0] 1,282 shift cycles earlier. It begins:
@@ -606,6 +740,44 @@ scan_in[0] 1,282 shift cycles earlier. It begins:
    latch  0      1         1       DLLx1_ASAP7_75t_R    scan_lockup_0_1
    flop   0      2         1       SDFHx1_ASAP7_75t_R   u_config.u_ahb_regs.error_second$_SDFF_PP0_
    flop   0      3         0       SDFHx1_ASAP7_75t_R   u_config.u_ahb_regs.error_first$_SDFF_PP0_
+
+and its test setup reads:
+
+.. code-block:: text
+
+   port   core_clk     0      0
+   port   core_rst_n   1      1
+   port   hclk         0      0
+   port   scan_mode    1      1
+   port   smp_clk      0      0
+   port   smp_rst_n    1      1
+   port   scan_en      1      0
+   clock  scan_clk     rise   10
+
+Pattern generation
+~~~~~~~~~~~~~~~~~~
+
+The project has no test-pattern generator, so no stuck-at coverage figure exists for the block. The scan chain
+description is what a pattern generator needs from the block, together with the hand-off netlist and the rules
+above. The project gives no pattern-generator models of the kit's cells: the test team models the scan flop
+(SDFHx1, with an inverted output only and no reset), the clock gate (ICGx1, whose test enable is scan_en), the
+lockup latch (DLLx1, transparent while its clock is low), the AO22 clock-root multiplexers and the SRAMs.
+
+Known limits of the test, read from the netlist and not measured by any pattern run:
+
+* The resets are held at 1, so the faults that need core_rst_n or smp_rst_n low are not tested by scan. The core
+  reset's bypass output alone reaches 1,560 gate inputs through 83 buffers, the reset terms of the core's
+  registers. hresetn is a data input in capture and covers the fabric side's reset terms.
+* The 17 SRAMs are clocked by scan_clk in shift and capture with enables that change on every shift edge, so their
+  contents are undefined after a load and their registered read data is unknown in a one-edge capture. The logic
+  fed only by read data is not tested, and the logic that only feeds SRAM inputs is not observed, unless the
+  pattern generator models the macros over several capture edges. The block has no SRAM bypass or built-in
+  self-test.
+* The synchronizer stages on no chain follow the load one or two edges behind the registers that feed them. Eight
+  clock gates take an enable through one of them (the settings take and transfer gates, the status snapshot and
+  graded gates, the slot control's two empty gates and the FIFO's two read-pointer gates), so a generator that
+  treats these stages as unknown also loses the registers behind those gates.
+* The functional clock inputs and scan_mode of the root multiplexers are held by the test setup.
 
 Metal-only changes
 ------------------
