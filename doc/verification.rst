@@ -75,7 +75,11 @@ Mutants
 
 The mutant run of release 1.1 caught 26 of 30 mutants over all modules and 15 of 20 in control logic. The function
 runs of release 1.4 and of release 2.0 (level ``vmg_1ghz``), both on 2026-12-21, each caught 26 of 30 and 16 of 20.
-Release 2.0's eight survivors are the same eight as release 1.4's, and they all stand in the table below. One
+Release 2.0's eight survivors are the same eight as release 1.4's, and they all stand in the table below. Release
+2.1's function run, within the sign-off of run r22 on the same RTL and the same draw, caught 26 of 30 and 15 of
+20: a ninth mutant, in the decoder's sign macro enable, survived there, where release 2.0's run had set it aside
+as one that changes only reads that no output uses. The command's documentation says that this analysis may not
+finish on a large design, and run r22 ran beside CI. A unit test now answers it. One
 mutant of release 2.0's draw fell in the changed RTL (``read_select_q[1]`` of ``ldpc_posterior_store`` stuck at 1),
 and the workload run caught it. The sign-off command runs the mutants on the top-level testbench alone, so a
 survivor that an own test now catches still counts as a survivor in its figures. Every survivor was studied. Each
@@ -125,6 +129,11 @@ the RTL.
    * - ``sova_branch_metric``: bit 2 of the magnitude stuck at 1 in the saturation compare
      - equivalent: the compare against 63 depends only on bits 8 to 6
      - none possible
+   * - ``ldpc_decoder``: ``sign_read`` stuck at 1 in the enable of layer parity 0's sign macro
+     - power only: the macro also reads in every cycle that doesn't write it, and the check signs take its data
+       only in the cycle after a real read
+     - decoder unit test: the two sign macros must see exactly one access per posterior read in each decode (the
+       mutant gives 485 against 320 in the first case)
    * - ``grade_unit``: ``!codeword_open`` stuck at 1 in ``idle``
      - equivalent: the term is always 1 whenever the rest of the condition holds
      - none possible
@@ -208,16 +217,28 @@ Each was seen to fail once on a deliberately broken input.
      - a DEF with every RVT cell changed to SLVT (93%)
    * - ``scripts/report_hold_classes.tcl``
      - every hold buffer sorted into one class of path, with area and worst fast-corner hold slack per class. The
-       buffers that mode func leaves untimed are split into those timed in shift mode, those on scan_en's tree and
-       those on no timed path, each with its reason, and a buffer that fits no group fails the check
+       buffers that mode func leaves untimed are split into those timed in shift, those timed in capture and those
+       timed in no sign-off mode, each with its reason, and a buffer that fits no group fails the check. Every
+       buffer on scan_en's tree must be timed in capture
      - a database with one hold buffer's output left open (8 buffers fit no class), a database from before hold
-       repair, parasitics of another layout, a missing shift-mode SDC, and a layout with a buffer driven from an
-       unconstrained input
+       repair, parasitics of another layout, a missing shift-mode SDC, a layout with a buffer driven from an
+       unconstrained input, and shift's constraints given as capture's (scan_en's tree untimed)
    * - ``make stage-slack``
      - the worst setup and hold slack that each stage of the layout left (placed, tree, tree repaired, global route,
        routed, ECO), read from the stages' logs. Every stage must report, and the ECO must leave setup at least
        ``ECO_SETUP_MARGIN`` (10 ps) and hold at least ``HOLD_SLACK_MARGIN`` (15 ps)
      - the setup floor raised to 90 ps on a layout that left 86.8 ps, and a table without the ECO row
+   * - ``scripts/report_mode_paths.tcl`` (``make mode-paths``)
+     - every path end (an input of a register, clock gate, latch or macro, an output, or an input that starts a
+       timed path) that a sign-off mode times is timed by the flow's constraints too, and the reverse; every end
+       that one mode alone times, or the flow alone, has a reason in ``scripts/mode_paths_reasons.txt``, ports by
+       name; no reason is stale
+     - the flow's list without the scan enables (10,255 ends timed by capture alone, and two stale reasons), and
+       the first run with no reasons written
+   * - ``scripts/compare_masks.py`` (``make mask-compare``)
+     - every layer of two GDS files equal by XOR of the flattened top cells, and the two DEF files equal from their
+       DESIGN line on
+     - release 2.0's layout against a working layout of the same RTL (22 layers and the DEF differ)
    * - ``scripts/report_clock_gates.tcl``
      - every clock gate within 10 um of the bounding box of the registers it drives, and its enable met at the slow
        corner (setup) and the fast corner (hold) on extracted wires
@@ -242,15 +263,21 @@ Each was seen to fail once on a deliberately broken input.
        and every flop and lockup latch holds its bit in the order and parity of the handed-off chain description
      - a flop's scan enable tied low, a clock gate's test enable tied low, a flop bypassed; a description with two
        flops swapped, a flop's or a chain's parity flipped, or a latch moved by one flop
+   * - ``tests/scan/scan_chains.py`` (the test setup rows)
+     - the ports that shift and capture hold by case analysis are held alike in both, scan_en is held at 1 in
+       shift and free in capture, and both define the same one clock
+     - a capture SDC that holds the resets at 0
    * - ``flow/check_handoff_constraints.tcl``
      - each hand-off constraint file, read with the hand-off netlist and SPEF in a plain timer, leaves nothing
        unconstrained and gives no negative slack; its worst slacks are printed beside sign-off's, and it times the
-       reset paths that the exit test compares
-     - a file with the input delay of rec_ready removed
+       reset paths that the exit test compares. In capture it also gives scan_en's worst setup and hold at both
+       edges, into the scan enables and the clock-gate test enables, and fails if any of the eight is missing
+     - a file with the input delay of rec_ready removed, and shift's constraints checked as capture's (scan_en
+       untimed)
    * - ``make exit-test``
      - the hand-off LEF matches the die, the pin order, the layers and the model's pins; the timing model in a
        small top meets every neighbour's budget on every port, and every reset arc of the model lies within 10 ps
-       of flat timing of the hand-off netlist, in both modes at three corners
+       of flat timing of the hand-off netlist, in the three modes at three corners
      - the records budget raised from 445 to 800 ps, a LEF with smp_data[3] and smp_data[4] swapped, a list of
        untimed ports with one entry missing; the release 1.0 model (recovery arcs 263 ps optimistic at SS), one
        recovery arc raised by 11 ps, a missing list of flat reset figures and one with an entry missing
@@ -566,6 +593,30 @@ coverage and mutants at level ``vmg_1ghz``), passed all five groups.
      - 16 of 20
      - 16 of 20
 
+Release 2.1
+-----------
+
+Release 2.1 signs off release 2.0's layout in a third mode, stuck-at capture. The RTL, the testbench and the layout
+are release 2.0's, so the function run, coverage and mutants of release 2.0 stand, and the sign-off command ran
+them again in run r22. What is new is timing in capture and the checks around it.
+
+* Sign-off times capture at every corner (``constraints/vmg_capture.sdc``). The mode holds scan_mode high, the
+  functional clocks low and the resets released, and leaves scan_en free against scan_clk.
+* ``make mode-paths`` compares the path ends that the flow's constraints and the three modes time. On release 2.0's
+  layout capture times exactly what shift does, plus scan_en into 10,255 scan enables and 118 gate test enables
+  at both edges; func alone times the two asynchronous resets; and the flow and sign-off time the same ends.
+* ``make hold-classes`` times the hold buffers in capture too. The 3 buffers on scan_en's tree, which no mode
+  timed before, are timed in capture (+34.2 ps at FF), and none is left in no sign-off mode.
+* ``make handoff`` writes capture's views and runs the exit test in all three modes, and its constraints check
+  gives scan_en's worst slack at both edges. The scan chain description gains the test setup, read from the
+  constraints of shift and capture, and the flops on no chain.
+* ``make mask-compare`` compares the release's final layout with release 2.0's, by a layer XOR of the GDS and the
+  DEF.
+
+Nothing simulates capture. The scan shift run loads and unloads the chains with scan_en high, and the bench runs the
+RTL in mode func. No run loads a pattern, pulses a capture edge with scan_en low and checks what each flop took, and
+no run leaves test mode and checks that a reset follows.
+
 Known weaknesses
 ----------------
 
@@ -637,7 +688,19 @@ Known weaknesses
   are both high can give a runt pulse (the plan's Clocks and modes section). No test changes scan_mode with the
   clocks running: the bench holds it low, and sign-off times each mode with it constant. The integration notes give
   the rule that avoids the race.
-* The flow repairs hold on scan_en's tree for the switch between shift and capture, which neither sign-off mode
-  times, because both hold scan_en constant. On release 1.4's layout 2 hold buffers sit there (``make
-  hold-classes``), and on release 1.2's 22 did (run r15), with 144 more on paths that only shift mode times (worst
-  +25.1 ps there).
+* Up to release 2.0 the flow repaired hold on scan_en's tree for the switch between shift and capture, which neither
+  sign-off mode timed. On release 1.4's layout 2 hold buffers sat there, and on release 1.2's 22 did (run r15).
+  Release 2.1 times the switch in mode capture, and release 2.0's 3 such buffers keep +34.2 ps there.
+* Capture holds core_rst_n and smp_rst_n released, so the stuck-at faults that need one of them low are not tested
+  by scan. The core reset alone reaches 1,560 gate inputs through 83 buffers. The project has no pattern generator,
+  so neither this nor any other coverage figure exists.
+* The SRAMs' contents are undefined after a scan load and their read data is unknown in a one-edge capture, so the
+  logic around them is tested only by patterns that model the macros over several capture edges. The block has no
+  SRAM bypass or self-test.
+* Capture is not simulated, nor is leaving test mode (section Release 2.1 above). The rule that the resets follow
+  the test rests on reading the reset synchronizers, not on a run.
+* ``make mode-paths`` compares ends, not paths. An end timed by two kinds of path in different modes counts once:
+  the flow also times the raw resets through the bypass multiplexers into the reset terms, which no sign-off mode
+  does, and the comparison can't show it.
+* The hand-off constraints and sign-off count scan_en's budget from different references (the mean arrival, and a
+  register near it), so scan_en's worst hold at FF reads +49.2 ps in the hand-off check and +31.1 ps in sign-off.
