@@ -259,3 +259,16 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 48,284
      - 7,737
      - :doc:`r21_release_2_0`
+   * - r22
+     - 4868c1d
+     - release 2.1 from a clean checkout: release 2.0's layout rebuilt unchanged (masks equal), SIGNOFF PASS under
+       the release bars in func, shift and capture, and every own script passed; the hand-off's exit test still fails
+       in mode func at SS on hresetn's setup arc
+     - +54.7
+     - 0
+     - +17.5
+     - 3
+     - 0
+     - 48,284
+     - 7,737
+     - :doc:`r22_release_2_1`
