@@ -7,7 +7,7 @@ ifeq ($(RESULTS),)
 $(error tools/equivalence.mk must be included after RESULTS and NETLIST are set)
 endif
 
-EQUIVALENCE_DIR ?= build/equivalence
+EQUIVALENCE_DIR ?= $(BUILD)/equivalence
 EQUIVALENCE_DB ?= $(RESULTS)/3_place.odb
 EQUIVALENCE_NETLIST ?=
 PHYSICAL_CELLS = TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt) \
