@@ -1,6 +1,19 @@
 # Verify margin grader: synthesis and layout through global placement
 
 CORES ?= 8
+
+# Level: vmg_1ghz is the full-width block, vmg_compact the derivative for the narrow slot. Each builds in a folder
+# of its own, and vmg_1ghz keeps build/ itself, where its earlier releases built.
+LEVEL ?= vmg_1ghz
+LEVELS = vmg_1ghz vmg_compact
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+export LEVEL
+BUILD = $(if $(filter vmg_1ghz,$(LEVEL)),build,build/$(LEVEL))
+LEVEL_CONFIG = flow/levels/$(LEVEL).mk
+HANDOFF_DIR = $(BUILD)/handoff
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 FILE_LIST ?= rtl/files.f
@@ -15,8 +28,8 @@ include tests/unit/unit.mk
 # Instance prefix of the spare cells, as the flow names them
 SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix //p' flow/spare_plan.tcl)
 
-SYNTH_DIR = build/synth
-FLOW_DIR = build/flow
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
 RESULTS = $(FLOW_DIR)/results/asap7/vmg/base
 DEFS = $(FLOW_DIR)/def
 NETLIST = $(SYNTH_DIR)/vmg_synth.v
@@ -27,6 +40,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
 	NUM_CORES=$(CORES) \
+	LEVEL=$(LEVEL) \
 	OPENROAD_EXE=$(LAYOUT_EXE) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
 	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
@@ -40,11 +54,11 @@ all: place
 # inputs, and the stamp's date moves only when their checksum does. A kept build folder is then reused as long as
 # the sources that made it are unchanged. Each run writes its checksums to a file of its own, so that two runs of
 # make side by side cannot mistake a half-written file for a change.
-STAMPS = build/stamps
+STAMPS = $(BUILD)/stamps
 stamp_inputs_synth = $(FILE_LIST) $(shell cat $(FILE_LIST) 2>/dev/null) tools/synth.tcl constraints/vmg_func.sdc \
 	constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
 stamp_inputs_flow_sdc = constraints/vmg_flow.sdc constraints/vmg_ports.sdc constraints/vmg_crossings.sdc
-stamp_inputs_floorplan = flow/config.mk flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl \
+stamp_inputs_floorplan = flow/config.mk $(LEVEL_CONFIG) flow/footprint.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl \
 	constraints/pin_order.tcl
 stamp_inputs_place = flow/spare_plan.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/skew_schedule.tcl
 stamp_inputs_cts = flow/cts_setup.tcl flow/stage_slack.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl \
@@ -144,6 +158,26 @@ $(FLOW_DIR)/skew_schedule_%.rpt: $(RESULTS)/%.odb $(STAMPS)/clock_reports.md5
 # Global route with repair, detailed route with antenna repair, fill cells
 route: $(DEFS)/5_route.def
 
+# Global route with its repair alone, to judge a floorplan before detailed routing. The route stage above does it
+# again.
+.PHONY: global-route
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
+	rm -f $(RESULTS)/5_*
+	$(FLOW) grt
+
+# Figures of a floorplan trial at placement and at global route
+.PHONY: floorplan-trial
+TRIAL_REPORT = SDC=constraints/vmg_flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) scripts/report_floorplan_trial.tcl
+
+floorplan-trial: $(RESULTS)/5_1_grt.odb scripts/report_floorplan_trial.tcl scripts/inputs.tcl
+	ODB=$(RESULTS)/3_place.odb TRIAL_STAGE=placed $(TRIAL_REPORT) > $(FLOW_DIR)/trial_placed.rpt 2>&1 \
+		|| { tail -5 $(FLOW_DIR)/trial_placed.rpt; false; }
+	ODB=$< TRIAL_STAGE=routed ROUTE_LOG=$(FLOW_LOGS)/5_1_grt.log $(TRIAL_REPORT) > $(FLOW_DIR)/trial_routed.rpt 2>&1 \
+		|| { tail -5 $(FLOW_DIR)/trial_routed.rpt; false; }
+	@sed -n '/^== /,$$p' $(FLOW_DIR)/trial_placed.rpt $(FLOW_DIR)/trial_routed.rpt | grep -v '^\[\|^read \|^wrote '
+
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.md5
 	rm -f $(RESULTS)/5_*
 	$(FLOW) route
@@ -156,7 +190,7 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.md5
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc
 
 # Final database, DEF and GDS for sign-off, with the clock reports and a picture of the routed block
-LAYOUT_DIR = build/layout
+LAYOUT_DIR = $(BUILD)/layout
 
 finish: $(LAYOUT_DIR)/vmg_final.def $(LAYOUT_DIR)/vmg_final.gds $(LAYOUT_DIR)/vmg_routed.png \
 	$(FLOW_DIR)/clock_tree_6_final.rpt $(FLOW_DIR)/skew_schedule_6_final.rpt
@@ -174,7 +208,7 @@ $(LAYOUT_DIR)/vmg_routed.png: $(LAYOUT_DIR)/vmg_final.def flow/picture.tcl
 # Floorplan picture of the final layout for the README: macros by role, placed cells and the north pins. The
 # labels need the viewer's GUI, run offscreen. The render has thousands of grey shades, so it is cut to 64 colours
 # to keep the file small.
-PICTURE_DIR = build/picture
+PICTURE_DIR = $(BUILD)/picture
 
 .PHONY: floorplan-picture
 floorplan-picture: $(PICTURE_DIR)/vmg_floorplan.png
@@ -240,17 +274,20 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects $(DEFS)
 
 # Sign-off checks that need only the sources, and the early run on the placed design
-SIGNOFF = signoff run signoff/vmg_1ghz.toml -j $(CORES)
+SIGNOFF = signoff run signoff/$(LEVEL).toml -j $(CORES)
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 bench:
 	$(SIGNOFF) --only $(SIGNOFF_FUNCTION) --out build/signoff/function
 
 early-signoff: early
-	$(SIGNOFF) --early $(FLOW_DIR)/vmg_placed.def --out build/signoff/early
+	$(SIGNOFF) --early $(FLOW_DIR)/vmg_placed.def --out $(BUILD)/signoff/early
 
-# Continuous integration: the tools, unit benches, model tests, sign-off's source checks, the flow
-# through placement with its checks, equivalence of the placed netlist and the early sign-off run
+# Continuous integration: the tools, unit benches, model tests and sign-off's source checks once, since the RTL is
+# shared, then for each level the flow through placement with its checks, equivalence of the placed netlist and
+# the early sign-off run. The two levels build side by side in folders of their own.
+CI_CORES ?= 6
+
 ci:
 	$(MAKE) check-tools
 	$(MAKE) -j4 unit
@@ -263,12 +300,22 @@ ci:
 	$(MAKE) clock-roots CLOCK_ROOTS_NETLIST=$(NETLIST)
 	$(MAKE) clock-roots-fault
 	$(MAKE) clock-gating GATING_NETLIST=$(NETLIST)
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(NETLIST) EQUIVALENCE_DIR=build/equivalence_synth
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(NETLIST) EQUIVALENCE_DIR=$(BUILD)/equivalence_synth
+	$(MAKE) -j2 --output-sync=recurse $(addprefix ci-level-,$(LEVELS)) CORES=$(CI_CORES)
+	@echo "ci: every step passed, layout at $(LEVELS)"
+
+# Layout steps of one level in CI
+.PHONY: ci-level $(addprefix ci-level-,$(LEVELS))
+$(addprefix ci-level-,$(LEVELS)): ci-level-%:
+	$(MAKE) ci-level LEVEL=$*
+
+ci-level:
+	$(MAKE) synth
 	$(MAKE) place check-floorplan
 	$(MAKE) equivalence
 	$(MAKE) scan-shift slvt-share
 	$(MAKE) early-signoff
-	@echo "ci: 17 passed, 0 failed"
+	@echo "ci-level: $(LEVEL) passed"
 
 # Equivalence of the placed netlist with the RTL
 include tools/equivalence.mk
@@ -288,9 +335,9 @@ include tests/gating/gating.mk
 include tools/power.mk
 include tools/bench.mk
 
-POWER_DIR ?= build/power
-POWER_NETLIST ?= build/signoff/vmg_1ghz/layout/final.v
-POWER_SPEF ?= build/signoff/vmg_1ghz/parasitics/TT.spef
+POWER_DIR ?= $(BUILD)/power
+POWER_NETLIST ?= $(BUILD)/signoff/$(LEVEL)/layout/final.v
+POWER_SPEF ?= $(BUILD)/signoff/$(LEVEL)/parasitics/TT.spef
 POWER_SDC ?= constraints/vmg_func.sdc
 POWER_WORKLOAD = $(POWER_DIR)/vmg_workload.saif
 POWER_ACTIVITY ?= $(POWER_WORKLOAD)

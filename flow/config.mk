@@ -12,10 +12,8 @@ export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 MACROS = fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32
 
-# Floorplan: core of 216.864 x 135.540 um (1.6:1, 53% of the synthesis at RELIABILITY_WINDOW 24, scan flops
-# included) inside a 2.16 um margin
-export DIE_AREA = 0 0 221.184 139.860
-export CORE_AREA = 2.160 2.160 219.024 137.700
+# Floorplan: the level's outline and macro arrangement
+include $(PROJECT_DIR)/flow/levels/$(LEVEL).mk
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/footprint.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
@@ -31,7 +29,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement: spare cell clusters first, then scan stitching after a first global placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY ?= 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -7,7 +7,7 @@ proc extract_wires {rules} {
     set ::extraction_corner 1
   }
   extract_parasitics -ext_model_file $rules
-  set spef [file join [pwd] build/flow/extracted.[pid].spef]
+  set spef [file join [pwd] build/extracted.[pid].spef]
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef

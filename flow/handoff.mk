@@ -3,14 +3,13 @@
 FINAL_DB ?= $(RESULTS)/6_final.odb
 HANDOFF_DB ?= $(FINAL_DB)
 HANDOFF_GDS ?= $(LAYOUT_DIR)/vmg_final.gds
-HANDOFF_DIR = build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_MODES = func shift capture
 HANDOFF_TEST_MODES = shift capture
 HANDOFF_CORNERS = slow fast typical
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TIMER = sta -no_init -exit
-SIGNOFF_REPORT ?= build/signoff/vmg_1ghz/report.json
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(LEVEL)/report.json
 
 # For each mode and corner, the block's own constraints and the clock latencies for a top that uses the model
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -45,7 +44,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(EXIT_TESTS)
 	done
 
 # Layout. The abstract must match the die, the pin order and the layers, or it is not kept.
-HANDOFF_DIE = $(shell sed -n 's/^export DIE_AREA *= *//p' flow/config.mk)
+HANDOFF_DIE = $(shell sed -n 's/^export DIE_AREA *= *//p' $(LEVEL_CONFIG))
 LEF_CHECK = TECH_LEF=$(TECH_LEF) DIE_AREA="$(HANDOFF_DIE)" PIN_ORDER=constraints/pin_order.tcl $(VIEWER) \
 	flow/check_lef.tcl
 
@@ -54,7 +53,7 @@ $(HANDOFF_DIR)/vmg.gds: $(HANDOFF_GDS)
 	cp $< $@
 	@$(call handoff_written,$@)
 
-$(HANDOFF_DIR)/vmg.lef: $(HANDOFF_DB) flow/handoff_lef.tcl flow/check_lef.tcl constraints/pin_order.tcl flow/config.mk
+$(HANDOFF_DIR)/vmg.lef: $(HANDOFF_DB) flow/handoff_lef.tcl flow/check_lef.tcl constraints/pin_order.tcl flow/config.mk $(LEVEL_CONFIG)
 	@mkdir -p $(HANDOFF_WORK)
 	rm -f $@
 	ODB=$(HANDOFF_DB) LEF=$@ $(LAYOUT) flow/handoff_lef.tcl > $(HANDOFF_WORK)/lef.log 2>&1 \
@@ -216,7 +215,7 @@ exit-test: $(EXIT_TESTS)
 	@cat $(EXIT_TESTS) | grep -E '^PASS'
 
 $(EXIT_DIR)/$(notdir $(EXIT_LEF)).log: $(EXIT_LEF) $(HANDOFF_DIR)/vmg_slow.lib flow/check_lef.tcl \
-		constraints/pin_order.tcl flow/config.mk
+		constraints/pin_order.tcl flow/config.mk $(LEVEL_CONFIG)
 	@mkdir -p $(@D)
 	LEF=$(EXIT_LEF) LIBERTY=$(HANDOFF_DIR)/vmg_slow.lib $(LEF_CHECK) > $@.tmp 2>&1 \
 		|| { grep -E '^(FAIL|Error)' $@.tmp; false; }

@@ -90,24 +90,54 @@ set wide_channel 12.0
 set row_gap 2.16
 set macro_top [expr {$core_top - $band}]
 
-# Sample buffers: two columns at the west edge whose pin edges face a shared channel
+# The level's arrangement. south_row puts every group in one row along the south edge. The compact outline is too
+# narrow for that row: samples_north moves the sample buffers up under the pin band, and posterior_block stacks the
+# posterior pairs in two tiers.
+set arrangement $::env(MACRO_ARRANGEMENT)
+if {$arrangement ni {south_row samples_north samples_north_split samples_split samples_split_east posterior_block}} {
+  utl::error FLW 904 "unknown macro arrangement $arrangement"
+}
+
 set sample_width [macro_width [lindex $samples 0]]
 set sample_height [macro_height [lindex $samples 0]]
-set west_column $core_left
-set east_column [expr {$core_left + $sample_width + $channel}]
-foreach inst $samples column {west west east east} row {0 1 0 1} {
-  set y [expr {$core_bottom + $row * ($sample_height + $row_gap)}]
-  if {$column eq "west"} {
-    lassign [put_macro $inst $west_column $y MY] x y
-    set channel_left [expr {$x + $sample_width}]
-  } else {
-    lassign [put_macro $inst $east_column $y R0] x y
-    set channel_right $x
-    set samples_right [expr {$x + $sample_width}]
+if {[string match samples_* $arrangement]} {
+  # Sample buffers: two facing pairs just below the pin band, one for each half. The first stands at the west end.
+  # Split, the second stands at the east end of the band's row, against the difference macros' channel, so that
+  # the decoder's lanes below reach the band between them.
+  set difference_width [macro_width [lindex $differences 0]]
+  set y [expr {$macro_top - $sample_height}]
+  set pair_width [expr {2 * $sample_width + $channel}]
+  set x $core_left
+  foreach {west_inst east_inst} $samples pair {0 1} {
+    if {$pair == 1 && [string match samples_split* $arrangement]} {
+      set x [expr {$core_right - $difference_width - $wide_channel - $pair_width - 0.054}]
+    }
+    lassign [put_macro $west_inst $x $y MY ceil floor] west_x samples_y
+    lassign [put_macro $east_inst [expr {$west_x + $sample_width + $channel}] $y R0 ceil floor] east_x
+    clear_rows [expr {$west_x + $sample_width}] $samples_y $east_x [expr {$samples_y + $sample_height}]
+    set x [expr {$east_x + $sample_width + 0.054}]
+    if {$pair == 0 || ![string match samples_split* $arrangement]} {
+      set samples_right [expr {$east_x + $sample_width}]
+    }
   }
-  set samples_top [expr {$y + $sample_height}]
+} else {
+  # Sample buffers: two columns at the west edge whose pin edges face a shared channel
+  set west_column $core_left
+  set east_column [expr {$core_left + $sample_width + $channel}]
+  foreach inst $samples column {west west east east} row {0 1 0 1} {
+    set y [expr {$core_bottom + $row * ($sample_height + $row_gap)}]
+    if {$column eq "west"} {
+      lassign [put_macro $inst $west_column $y MY] x y
+      set channel_left [expr {$x + $sample_width}]
+    } else {
+      lassign [put_macro $inst $east_column $y R0] x y
+      set channel_right $x
+      set samples_right [expr {$x + $sample_width}]
+    }
+    set samples_top [expr {$y + $sample_height}]
+  }
+  clear_rows $channel_left $core_bottom $channel_right $samples_top
 }
-clear_rows $channel_left $core_bottom $channel_right $samples_top
 
 # FIFO back to back with the sample buffers, just below the pin band, facing the detectors
 set fifo_height [macro_height $fifo]
@@ -115,22 +145,68 @@ lassign [put_macro $fifo $samples_right [expr {$macro_top - $fifo_height}] MY ce
 clear_rows [expr {$fifo_x + [macro_width $fifo]}] $fifo_y [expr {$fifo_x + [macro_width $fifo] + $channel}] \
   [expr {$fifo_y + $fifo_height}]
 
-# Posterior macros along the south edge, in pairs whose pin edges face a shared channel
+# Posterior macros along the south edge, in pairs whose pin edges face a shared channel. In the block the pairs
+# stand in two tiers against the sign macros, and the lower tier's channels open into the upper tier's.
 set posterior_width [macro_width [lindex $posterior 0]]
 set posterior_height [macro_height [lindex $posterior 0]]
-set x $samples_right
-foreach {west_inst east_inst} $posterior {
-  lassign [put_macro $west_inst $x $core_bottom MY] west_x
-  lassign [put_macro $east_inst [expr {$west_x + $posterior_width + $channel}] $core_bottom R0] east_x
-  clear_rows [expr {$west_x + $posterior_width}] $core_bottom $east_x [expr {$core_bottom + $posterior_height}]
+set difference_width [macro_width [lindex $differences 0]]
+set sign_width [macro_width [lindex $signs 0]]
+switch $arrangement {
+  south_row {
+    set x $samples_right
+    set tiers {0 0 0 0}
+  }
+  samples_north -
+  samples_split {
+    set x $core_left
+    set tiers {0 0 0 0}
+  }
+  samples_north_split {
+    set x $core_left
+    set tiers {0 0 0 0}
+    set pair_width [expr {2 * $posterior_width + $channel + 0.054}]
+    set signs_left [expr {$core_right - $difference_width - $wide_channel - 2 * $sign_width - $channel}]
+    set split_gap [expr {$signs_left - $core_left - 4 * $pair_width - 0.054}]
+  }
+  samples_split_east {
+    set pair_width [expr {2 * $posterior_width + $channel + 0.054}]
+    set signs_left [expr {$core_right - $difference_width - $wide_channel - 2 * $sign_width - $channel}]
+    set x [expr {$signs_left - 4 * $pair_width - 0.108}]
+    set tiers {0 0 0 0}
+  }
+  posterior_block {
+    set pair_width [expr {2 * $posterior_width + $channel + 0.054}]
+    set signs_left [expr {$core_right - $difference_width - $wide_channel - 2 * $sign_width - $channel}]
+    set x [expr {$signs_left - 2 * $pair_width - 0.054}]
+    set tiers {0 0 1 1}
+  }
+}
+set posterior_left $x
+set posterior_right $x
+set previous_tier [lindex $tiers 0]
+foreach {west_inst east_inst} $posterior tier $tiers {
+  if {$tier != $previous_tier} {
+    set x $posterior_left
+  }
+  set previous_tier $tier
+  set y [expr {$core_bottom + $tier * ($posterior_height + $row_gap)}]
+  lassign [put_macro $west_inst $x $y MY] west_x pair_y
+  lassign [put_macro $east_inst [expr {$west_x + $posterior_width + $channel}] $y R0] east_x
+  clear_rows [expr {$west_x + $posterior_width}] $pair_y $east_x [expr {$pair_y + $posterior_height}]
   # Pairs stand back to back one site apart. Snapped to the site grid alone they would stand 0.01 um apart,
   # under the spacing of the macros' M1 to M3 obstructions.
   set x [expr {$east_x + $posterior_width + 0.054}]
+  if {[info exists split_gap] && $west_inst eq [lindex $posterior 2]} {
+    set x [expr {$x + $split_gap}]
+  }
+  set posterior_right [expr {max($posterior_right, $x)}]
 }
-set posterior_right $x
+if {$arrangement eq "posterior_block"} {
+  clear_rows $posterior_left [expr {$core_bottom + $posterior_height}] $posterior_right \
+    [expr {$core_bottom + $posterior_height + $row_gap}]
+}
 
 # Difference macros stacked at the east edge, pin edges west, with a wide channel in front
-set difference_width [macro_width [lindex $differences 0]]
 set difference_height [macro_height [lindex $differences 0]]
 set difference_x [expr {$core_right - $difference_width}]
 foreach inst $differences row {0 1} {
@@ -144,7 +220,6 @@ if {$difference_top > $macro_top} {
 }
 
 # Sign macros in the south-east corner, a facing pair west of the wide channel
-set sign_width [macro_width [lindex $signs 0]]
 set sign_height [macro_height [lindex $signs 0]]
 set east_x [expr {$difference_x - $wide_channel - $sign_width}]
 set west_x [expr {$east_x - $channel - $sign_width}]
@@ -156,5 +231,8 @@ lassign [put_macro [lindex $signs 0] [expr {$east_x - $channel - $sign_width}] $
 clear_rows [expr {$west_x + $sign_width}] $core_bottom $east_x [expr {$core_bottom + $sign_height}]
 
 # Gaps too narrow for a tap cell, beside the sign macros
-clear_rows $posterior_right $core_bottom $west_x [expr {$core_bottom + $posterior_height}]
+set narrow_gap 14.0
+if {$west_x - $posterior_right < $narrow_gap} {
+  clear_rows $posterior_right $core_bottom $west_x [expr {$core_bottom + $posterior_height}]
+}
 clear_rows [expr {$east_x + $sign_width}] $core_bottom $difference_x [expr {$core_bottom + $sign_height}]

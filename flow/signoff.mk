@@ -3,8 +3,8 @@
 FINAL_TARGETS ?= finish
 FINAL_DB ?= $(RESULTS)/6_final.odb
 FINAL_DEF = $(LAYOUT_DIR)/vmg_final.def
-SIGNOFF_OUT = build/signoff/vmg_1ghz
-SIGNOFF_LOGS = build/signoff/vmg_1ghz_scripts
+SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
+SIGNOFF_LOGS = $(BUILD)/signoff/$(LEVEL)_scripts
 
 # The release bars: nothing may be pending, and the figures must agree with runs/signoff.csv. SIGNOFF_BARS= gives a
 # working run in which pending items only leave the verdict open.
@@ -76,14 +76,14 @@ SIGNOFF_CHECKS = \
 	power-classes:power-classes \
 	spares:spares \
 	spare-faults:spare-faults \
-	equivalence-synth:equivalence:EQUIVALENCE_NETLIST=$(NETLIST):EQUIVALENCE_DIR=build/equivalence_synth \
-	equivalence:equivalence:EQUIVALENCE_DB=$(FINAL_DB):EQUIVALENCE_DIR=build/equivalence_final \
+	equivalence-synth:equivalence:EQUIVALENCE_NETLIST=$(NETLIST):EQUIVALENCE_DIR=$(BUILD)/equivalence_synth \
+	equivalence:equivalence:EQUIVALENCE_DB=$(FINAL_DB):EQUIVALENCE_DIR=$(BUILD)/equivalence_final \
 	stage-slack:stage-slack
 
-.PHONY: signoff-vmg_1ghz
+.PHONY: signoff-$(LEVEL)
 
 # The layout is rebuilt first
-signoff-vmg_1ghz: $(FINAL_TARGETS)
+signoff-$(LEVEL): $(FINAL_TARGETS)
 	$(call signoff_level,$(SIGNOFF) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT),$(SIGNOFF_LOGS),$(SIGNOFF_CHECKS))
 
-signoff: signoff-vmg_1ghz
+signoff: signoff-$(LEVEL)

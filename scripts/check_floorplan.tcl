@@ -1,10 +1,20 @@
 # Placed design and flow settings against the floorplan and scan targets
 source flow/kit_views.tcl
 
-set aspect_target 1.6
-set utilization_target 53.0
+# Outline targets of each level: core aspect, starting utilization and the ceiling after placement
+set level_targets {
+  vmg_1ghz {aspect 1.6 utilization 53.0 placed 65.0}
+  vmg_compact {aspect 1.355 utilization 62.4 placed 72.0}
+}
+set level $::env(LEVEL)
+if {![dict exists $level_targets $level]} {
+  puts "FAIL outline                 no targets for level $level"
+  exit 1
+}
+set aspect_target [dict get $level_targets $level aspect]
+set utilization_target [dict get $level_targets $level utilization]
 set utilization_tolerance 2.0
-set placed_utilization_limit 65.0
+set placed_utilization_limit [dict get $level_targets $level placed]
 set band_depth 29.5
 set chain_count 8
 set clearance_default 8.0
@@ -33,13 +43,15 @@ proc um {value} {
 
 # Flow settings
 set settings {}
-set config [open flow/config.mk]
-foreach line [split [read $config] \n] {
-  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach file [list flow/config.mk flow/levels/$level.mk] {
+  set config [open $file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 
 # Outline, from the flow's settings, since rows cut out of the channels leave the row box smaller than the core
 set die [$block getDieArea]

@@ -6,7 +6,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 include tools/scan.mk
 
 PYTHON ?= python3
-SCAN_DIR = build/scan
+SCAN_DIR = $(BUILD)/scan
 SCAN_TIMEOUT ?= 110
 
 # Layout under test. The defaults are the placed design, and the routed netlist and DEF replace them once they exist.
@@ -17,7 +17,7 @@ CHECK_LAYOUT ?= $(RESULTS)/3_place.odb
 # Chain description that the run holds the netlist to. The netlist of the hand-off's layout (HANDOFF_SCAN_NETLIST)
 # is held to the hand-off description, and any other netlist to a description traced from it here.
 SCAN_TRACED = $(SCAN_DIR)/$(basename $(notdir $(SCAN_NETLIST)))_chains.txt
-SCAN_CHAINS ?= $(if $(filter $(SCAN_DIR)/$(HANDOFF_SCAN_NETLIST),$(SCAN_NETLIST)),build/handoff/vmg_scan_chains.txt,$(SCAN_TRACED))
+SCAN_CHAINS ?= $(if $(filter $(SCAN_DIR)/$(HANDOFF_SCAN_NETLIST),$(SCAN_NETLIST)),$(HANDOFF_DIR)/vmg_scan_chains.txt,$(SCAN_TRACED))
 
 .PHONY: scan-shift hold-share slvt-share hold-classes clock-gating
 
@@ -86,7 +86,7 @@ hold-share slvt-share: $(CHECK_LAYOUT) scripts/report_hold_buffers.tcl scripts/r
 # hold slack at the fast corner in the mode of HOLD_SDC. The buffers that this mode leaves untimed are split with
 # a session in shift mode, one in capture mode and one under the flow's own constraints, each at the fast corner
 # alone; the three sessions run side by side.
-HOLD_CLASSES_DIR = build/hold_classes
+HOLD_CLASSES_DIR = $(BUILD)/hold_classes
 HOLD_SPEF ?=
 HOLD_SDC ?= constraints/vmg_func.sdc
 HOLD_SHIFT_SDC ?= constraints/vmg_shift.sdc
@@ -130,8 +130,8 @@ hold-classes: $(CHECK_LAYOUT) scripts/report_hold_classes.tcl scripts/read_layou
 
 # Registers behind clock gates by unit, and banks of 8 bits or more with a load enable on an ungated clock. The
 # netlist is not a prerequisite, so that a missing one gives the script's FAIL line.
-CHECKS_DIR = build/checks
-GATING_NETLIST ?= build/signoff/vmg_1ghz/layout/final.v
+CHECKS_DIR = $(BUILD)/checks
+GATING_NETLIST ?= $(BUILD)/signoff/$(LEVEL)/layout/final.v
 GATING_EXCEPTIONS ?= scripts/clock_gating_exceptions.txt
 
 clock-gating: scripts/check_clock_gating.py $(GATING_EXCEPTIONS)

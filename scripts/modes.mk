@@ -1,6 +1,6 @@
 # Timed path ends of the flow's constraints and of the three sign-off modes, compared on the final layout with the
 # slow-corner parasitics of the last sign-off run. One session a set of constraints, side by side, then the report.
-MODE_PATHS_DIR = build/mode_paths
+MODE_PATHS_DIR = $(BUILD)/mode_paths
 MODE_PATHS_LAYOUT ?= $(FINAL_DB)
 MODE_PATHS_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 MODE_PATHS_REASONS ?= scripts/mode_paths_reasons.txt

@@ -1,13 +1,13 @@
 # Spare cells of the final layout, the spare list of the hand-off, and the check run on faulty copies
 
 PYTHON ?= python3
-SPARES_DIR = build/spares
+SPARES_DIR = $(BUILD)/spares
 SPARE_FAULTS_DIR = $(SPARES_DIR)/faults
-SPARE_DEF ?= build/layout/vmg_final.def
+SPARE_DEF ?= $(LAYOUT_DIR)/vmg_final.def
 SPARE_NETLIST ?= $(RESULTS)/6_final.v
 SPARE_RECORD ?= $(RESULTS)/spare_cells.txt
 SPARE_USED ?=
-SPARE_LIST_FILE = build/handoff/vmg_spare_cells.txt
+SPARE_LIST_FILE = $(HANDOFF_DIR)/vmg_spare_cells.txt
 SPARE_SOURCES = scripts/check_spares.tcl flow/spare_plan.tcl flow/kit_views.tcl
 
 .PHONY: spares spare-list spare-faults

@@ -2,10 +2,10 @@
 # sign-off extracted, with the sign-off constraints unless SPEED_SDC names others. Figures only; nothing here is a
 # sign-off check.
 
-SPEED_DIR ?= build/speed_look
-SPEED_DEF ?= build/layout/vmg_final.def
+SPEED_DIR ?= $(BUILD)/speed_look
+SPEED_DEF ?= $(LAYOUT_DIR)/vmg_final.def
 SPEED_NETLIST ?= $(RESULTS)/6_final.v
-SPEED_PARASITICS ?= build/signoff/vmg_1ghz/parasitics
+SPEED_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
 SPEED_SDC ?= constraints/vmg_func.sdc
 SPEED_CORNERS ?= SS FF
 
