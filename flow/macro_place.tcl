@@ -91,32 +91,32 @@ set row_gap 2.16
 set macro_top [expr {$core_top - $band}]
 
 # The level's arrangement. south_row puts every group in one row along the south edge. The compact outline is too
-# narrow for that row: samples_north moves the sample buffers up under the pin band, and posterior_block stacks the
+# narrow for that row: samples_split moves the sample buffers up under the pin band, and posterior_block stacks the
 # posterior pairs in two tiers.
 set arrangement $::env(MACRO_ARRANGEMENT)
-if {$arrangement ni {south_row samples_north samples_north_split samples_split samples_split_east posterior_block}} {
+if {$arrangement ni {south_row samples_split posterior_block}} {
   utl::error FLW 904 "unknown macro arrangement $arrangement"
 }
 
 set sample_width [macro_width [lindex $samples 0]]
 set sample_height [macro_height [lindex $samples 0]]
-if {[string match samples_* $arrangement]} {
-  # Sample buffers: two facing pairs just below the pin band, one for each half. The first stands at the west end.
-  # Split, the second stands at the east end of the band's row, against the difference macros' channel, so that
-  # the decoder's lanes below reach the band between them.
+if {$arrangement eq "samples_split"} {
+  # Sample buffers: two facing pairs just below the pin band, one for each half. The first stands at the west end
+  # and the second at the east end of the band's row, against the difference macros' channel, so that the
+  # decoder's lanes below reach the band between them.
   set difference_width [macro_width [lindex $differences 0]]
   set y [expr {$macro_top - $sample_height}]
   set pair_width [expr {2 * $sample_width + $channel}]
   set x $core_left
   foreach {west_inst east_inst} $samples pair {0 1} {
-    if {$pair == 1 && [string match samples_split* $arrangement]} {
+    if {$pair == 1} {
       set x [expr {$core_right - $difference_width - $wide_channel - $pair_width - 0.054}]
     }
     lassign [put_macro $west_inst $x $y MY ceil floor] west_x samples_y
     lassign [put_macro $east_inst [expr {$west_x + $sample_width + $channel}] $y R0 ceil floor] east_x
     clear_rows [expr {$west_x + $sample_width}] $samples_y $east_x [expr {$samples_y + $sample_height}]
     set x [expr {$east_x + $sample_width + 0.054}]
-    if {$pair == 0 || ![string match samples_split* $arrangement]} {
+    if {$pair == 0} {
       set samples_right [expr {$east_x + $sample_width}]
     }
   }
@@ -156,22 +156,8 @@ switch $arrangement {
     set x $samples_right
     set tiers {0 0 0 0}
   }
-  samples_north -
   samples_split {
     set x $core_left
-    set tiers {0 0 0 0}
-  }
-  samples_north_split {
-    set x $core_left
-    set tiers {0 0 0 0}
-    set pair_width [expr {2 * $posterior_width + $channel + 0.054}]
-    set signs_left [expr {$core_right - $difference_width - $wide_channel - 2 * $sign_width - $channel}]
-    set split_gap [expr {$signs_left - $core_left - 4 * $pair_width - 0.054}]
-  }
-  samples_split_east {
-    set pair_width [expr {2 * $posterior_width + $channel + 0.054}]
-    set signs_left [expr {$core_right - $difference_width - $wide_channel - 2 * $sign_width - $channel}]
-    set x [expr {$signs_left - 4 * $pair_width - 0.108}]
     set tiers {0 0 0 0}
   }
   posterior_block {
@@ -196,9 +182,6 @@ foreach {west_inst east_inst} $posterior tier $tiers {
   # Pairs stand back to back one site apart. Snapped to the site grid alone they would stand 0.01 um apart,
   # under the spacing of the macros' M1 to M3 obstructions.
   set x [expr {$east_x + $posterior_width + 0.054}]
-  if {[info exists split_gap] && $west_inst eq [lindex $posterior 2]} {
-    set x [expr {$x + $split_gap}]
-  }
   set posterior_right [expr {max($posterior_right, $x)}]
 }
 if {$arrangement eq "posterior_block"} {

@@ -1,4 +1,10 @@
-# Level vmg_compact: the slot of 187.92 x 139.86 um, a core of 183.600 x 135.540 um inside the same 2.16 um margin
+# Level vmg_compact: the slot of 187.92 x 139.86 um, a core of 183.600 x 135.540 um inside the same 2.16 um margin.
+# The posterior pairs keep the south row and the sample buffers move up under the pin band, split into their two
+# halves (run r23).
 export DIE_AREA = 0 0 187.920 139.860
 export CORE_AREA = 2.160 2.160 185.760 137.700
-export MACRO_ARRANGEMENT = posterior_block
+export MACRO_ARRANGEMENT = samples_split
+
+# The placer swells cells until the routing demand it estimates is at most 85% of capacity, not 100%. At the
+# default the band between the posterior row and the sample buffers left the global route a few tracks over.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
