@@ -8,7 +8,8 @@ rewrite controller. The ports, registers and arithmetic are specified in the int
 describes how the block is built and laid out, and derives its main sizes and margins.
 
 The block is one flat level, ``vmg_1ghz``, with top module ``vmg_top``, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
-Releases up to 1.4 ran at 900 MHz as level ``vmg``, and release 2.0 is the 1.0 GHz grade on the same outline. At
+Releases up to 1.4 ran at 900 MHz as level ``vmg``, and release 2.0 is the 1.0 GHz grade on the same outline.
+Release 3.0 is the same design in a narrower outline, level ``vmg_compact``, built by the same scripts. At
 about 50,000 cells and 17 SRAM macros a flat run fits the machine, and it keeps the skew schedule and the decoder's
 SRAM paths in one clock tree and one timing session.
 
@@ -1250,6 +1251,182 @@ If the layout passes capture as it stands, the masks do not change, and the rele
 equals release 2.0's. Otherwise each class of miss is fixed at its cause by a scripted ECO stage, and the run
 record lists the masks that change.
 
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 is the block for a narrower slot. The SoC's floorplan gives the grader 187.92 x 139.86 um, 85% of
+release 2.1's die area, with the same height and the north edge still facing the fabric channel. The function,
+register map, throughput, clocks, modes, ports and pin order are release 2.1's, and so are scan, clock gating, the
+skew table, the spare plan and the hold plan. Only the outline and what follows from it change: the macro places,
+the pin positions, the grid's extent, the tree and every placement and wire. The level is ``vmg_compact``, with the
+same top module and limits of its own, which are release 2.1's with the die area at most 26,283 um2. Its abstract is
+new, so it is not a drop-in for release 2.1, which stays the product for the full-width slot and keeps building as
+level ``vmg_1ghz`` from the same scripts.
+
+The requirements ask for a 1.6:1 outline at 53% starting utilization. That rule sized release 1.0's core and still
+holds for level ``vmg_1ghz``. The slot fixes the derivative's outline instead, at 1.355:1 for the core and 62.4%
+starting utilization. Figures in this section come from release 2.1's layout (run r21) and from the floorplan
+trials of run r23.
+
+Outline and area budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is the slot, 187.920 x 139.860 um (26,282.5 um2), and the core keeps the 2.16 um margin, so it is
+183.600 x 135.540 um (24,885.1 um2). Every macro stays, and so do the standard cells, since nothing in the
+function changes. Release 2.1's final layout holds them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+   * - logic
+     - 30,465
+     - 3,318.0
+   * - scan flops
+     - 10,333
+     - 3,769.8
+   * - timing repair buffers
+     - 2,885
+     - 233.2
+   * - clock tree buffers and the schedule's chains
+     - 665
+     - 117.0
+   * - hold buffers
+     - 2,400
+     - 145.2
+   * - spares
+     - 756
+     - 92.9
+   * - clock gates, lockup latches and ties
+     - 780
+     - 61.3
+   * - standard cells
+     - 48,284
+     - 7,737.4
+   * - macros
+     - 17
+     - 9,151.5
+
+The rows that remain once the macros, their 2 um halos and the pin channels are cut out give the room that cells
+can use. In release 2.1 that is 15,732.7 um2, so the final cells fill 49.6% of it. The compact core leaves
+11,172.5 um2 (run r23), and the same cells would fill 69.9%. Cells then stand at about the density of the busiest
+part of release 2.1's layout, all over the core, and the floorplan is judged by its routing, not by its area. The
+starting utilization is (6,383 + 9,151.5) / 24,885.1 = 62.4%, and placement is held below 72% of the core with
+the tree, repair and hold buffers in, against 65% for the full width. The pin band stays 30 um deep along the
+north edge, so it is 5,508 um2 in place of 6,506 um2, and it keeps no macro.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Release 2.1's south row is about 210 um long: the sample buffers 41.4 um, the posterior pairs 98.9 um, the signs
+24.7 um and the differences with their channel 45.3 um. The compact core is 183.6 um wide, so at least one group
+leaves the row. The rules stay: every pin edge faces logic or a clear channel, the macros stay unrotated with their
+pins east or west, 8 um channels (12 um in front of the differences) hold no cells, and no macro enters the band.
+
+Two arrangements were laid out as far as global route (run r23):
+
+* Posterior block. The posterior pairs stand in two tiers of two pairs, pushed east against the signs, and the
+  other groups keep their places. The row shrinks to 160.9 um. The lower tier's pins can only leave through the
+  upper tier's channels, so its lane buses are longer and the channels' mouths overflow.
+* Samples under the band. The posterior pairs keep the row from the west edge, with the signs and differences at
+  the east, and the sample buffers move up to stand just below the pin band as two facing pairs. Placed as one
+  row of four at the west, they leave a strip only 29 um deep between themselves and the posterior row, where the
+  lanes cross. Split, one pair for each half, the first stands at the west end with the FIFO back to back with it,
+  and the second at the east end of the band's row against the differences' channel, so that the lanes below
+  reach the band between the two.
+
+Run r23 chose the split arrangement (``MACRO_ARRANGEMENT = samples_split``). It is the only one that reached global
+route with no overflow, and it has the least wire and the shortest sample and lane buses. The data flow stays as
+in release 2.1: the read channel's pins, the FIFO and half 0's sample buffers at the west, the detectors between
+the sample buffers and the posterior row, the decoder's lanes directly above the posterior pairs, and the decoder
+macros at the east. Half 1's sample buffers are 80 um further east, which their 64-bit read and write buses can
+afford (over 200 ps of placed slack at 1.0 GHz).
+
+Placement
+~~~~~~~~~
+
+With the cells at 70% of the free rows, the band between the posterior row and the sample buffers is where the
+lanes' buses cross, and at the default the placer left the global route a few tracks over there. The level's
+placement aims the placer's routing estimate at 85% of capacity in place of 100%
+(``-routability_target_rc_metric 0.85``), so that cells there are spread before routing. Everything else in
+placement, the tree and repair is release 2.1's, with the same margins.
+
+Pins
+~~~~
+
+The pins keep their layer (M5), order and shapes, spread over the narrower edge by the same rule: the west group
+from 4 um inside the west edge to core_clk at the middle of the edge, and the east group from there to 4 um inside
+the east edge. The pitch shrinks from 0.624 to 0.528 um in the west group and from 0.960 to 0.816 um in the east
+group, well above the M5 track pitch of 0.048 um. core_clk moves from 110.6 to 93.9 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - release 2.1 (um from the west edge)
+     - release 3.0
+   * - smp_clk, smp_rst_n
+     - 4.0 to 4.6
+     - 4.0 to 4.5
+   * - read channel, 57 pins
+     - 5.2 to 40.2
+     - 5.1 to 34.6
+   * - rewrite controller, 98 pins
+     - 40.8 to 101.3
+     - 35.1 to 86.4
+   * - core_clk, core_rst_n
+     - 110.6, 111.6
+     - 93.9, 95.0
+   * - hclk, hresetn and the fabric, 88 pins
+     - 112.6 to 196.1
+     - 96.0 to 167.0
+   * - scan_clk, scan_mode, scan_en and the 16 chain ports
+     - 197.1 to 214.3
+     - 167.8 to 182.5
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 2.1's pattern on the new core, so the M9 mesh has 17 straps for each rail in place of 20. The
+block draws the same power, about 137 mW at the typical corner on the workload (release 2.1's sign-off), of which
+the macros take 119 mW, on 15% less area. In release 2.1 the worst drop was 2.21% on VDD and 2.12% on VSS, at a
+posterior macro. The current of each M9 strap rises by 20 / 17, and the drop with it, to an estimated 2.6%, within
+the 3% limit. This estimate rests on the macros' typical views and on a scaling, and sign-off measures the drop.
+
+Clock root and scheduled groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+core_clk still enters at the middle of the north edge, now at 93.9 um, and its root multiplexer stands below it.
+The scheduled groups keep their offsets and their members: the posterior macros' read and write clocks along the
+west half of the south row, the decoder macros at the east edge, the sample buffers now under the band at both
+ends, and the ACS registers and the lanes wherever they are placed. The farthest sink is 227 um from the root
+along x and y, against 243 um in release 2.1, so insertion delay should stay within 350 ps, and the schedule's
+chains are sized to their offsets after the tree as before.
+
+Spares
+~~~~~~
+
+The spare plan is release 2.1's: a lattice of 21 um diamonds over the core, points in macros and channels left
+out, and clusters added where no cluster reaches within 23 um. On the compact core that gives 33 clusters (23 from
+the lattice and 10 for reach), 693 cells and 85.2 um2, which is 1.1% of the placed cells' area. The count follows
+the reach of 25 um, not the area.
+
+What stays of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the synthesis, the constraints of every mode, the scan chains' rules, the clock gating, the skew table,
+the repair margins and the hold plan are shared with level ``vmg_1ghz``, and so are the flow's scripts. Level
+``vmg_compact`` differs only in ``flow/levels/vmg_compact.mk`` (outline, arrangement and the placer's routing aim)
+and in its sign-off configuration, whose design part both levels include. The targets are release 2.1's, measured
+in the same way, with the die area at most 26,283 um2.
+
+A chip team that takes release 3.0 takes every view again: the abstract with its new outline and pin positions, the
+GDS, netlist, SPEF, the timing models and constraints in the three modes, the clock latencies, the scan chain
+description and the spare list. The budgets, modes, test rules and register map are release 2.1's (integration
+notes).
+
 Budgets
 -------
 
@@ -1281,4 +1458,5 @@ synchronizer, run r04). From then on an RTL change needs a reason from a report,
 its change was a patch applied to a copy (section Release 1.3 above). Release 1.4 takes that patch into the RTL and
 instantiates the root multiplexers' cells, and changes nothing else. Release 2.0 changes only the posterior set
 select, for the reason that run r18 gave (section Release 2.0). The outline frozen with it is a die of 221.184 x
-139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized for 53% starting utilization.
+139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized for 53% starting utilization. Release 3.0 leaves the RTL unchanged, and its level ``vmg_compact`` has the slot's outline, a die of 187.920 x
+139.860 um (26,282.5 um2) around a core of 183.600 x 135.540 um (section Release 3.0).
