@@ -62,9 +62,13 @@ $(HANDOFF_DIR)/vmg.lef: $(HANDOFF_DB) flow/handoff_lef.tcl flow/check_lef.tcl co
 	LEF=$@ $(LEF_CHECK) > $(HANDOFF_WORK)/lef_check.log 2>&1 || { tail $(HANDOFF_WORK)/lef_check.log; rm -f $@; false; }
 	@grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/lef_check.log
 
-# Release 2.0 drops in for release 1.4: the abstract's outline and pins are those of release 1.4's, kept as a pin
-# table written from its abstract, and the model times the two port bits that release 1.4 connected
-HANDOFF_RELEASE_CHECKS = $(HANDOFF_WORK)/lef_release_1_4.log \
+# Release 2.0 drops in for release 1.4, and release 2.1 for 2.0: at level vmg_1ghz the abstract's outline and pins
+# are those of release 1.4's, kept as a pin table written from its abstract. At level vmg_compact the outline is
+# the level's, and each pin keeps release 2.1's layer, shape, edge and place in the order. At both, the model times
+# the two port bits that release 1.4 connected.
+HANDOFF_LEF_CHECK_vmg_1ghz = lef_release_1_4
+HANDOFF_LEF_CHECK_vmg_compact = lef_outline
+HANDOFF_RELEASE_CHECKS = $(HANDOFF_WORK)/$(HANDOFF_LEF_CHECK_$(LEVEL)).log \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/liberty_pins_$(corner).log)
 HANDOFF_CHANGED_PINS = hwdata[31]:hclk:setup_rising,hold_rising hrdata[31]:hclk:rising_edge
 RELEASE_1_4_PINS = flow/release_1_4_pins.json
@@ -75,6 +79,13 @@ $(HANDOFF_WORK)/lef_release_1_4.log: $(RELEASE_1_4_PINS) $(HANDOFF_DIR)/vmg.lef 
 	@mkdir -p $(@D)
 	$(PYTHON) flow/compare_lef.py $(RELEASE_1_4_PINS) $(HANDOFF_DIR)/vmg.lef > $@.tmp 2>&1 \
 		|| { tail $@.tmp; false; }
+	mv $@.tmp $@
+	@tail -1 $@
+
+$(HANDOFF_WORK)/lef_outline.log: $(RELEASE_1_4_PINS) $(HANDOFF_DIR)/vmg.lef flow/compare_lef.py $(LEVEL_CONFIG)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/compare_lef.py $(RELEASE_1_4_PINS) $(HANDOFF_DIR)/vmg.lef \
+		--outline "$(word 3,$(HANDOFF_DIE)) BY $(word 4,$(HANDOFF_DIE))" > $@.tmp 2>&1 || { tail $@.tmp; false; }
 	mv $@.tmp $@
 	@tail -1 $@
 
