@@ -205,6 +205,27 @@ $(LAYOUT_DIR)/vmg_final.%: $(RESULTS)/6_final.odb
 $(LAYOUT_DIR)/vmg_routed.png: $(LAYOUT_DIR)/vmg_final.def flow/picture.tcl
 	DEF=$< IMAGE=$@ WIRES=1 PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) flow/picture.tcl
 
+# Pictures of a floorplan trial: the placed cells, and the routing heat map of the placed and clocked design from
+# a separate global route in the open layout tool, cut to a few colours to keep the files small
+.PHONY: floorplan-trial-pictures
+TRIAL_MACROS = $(foreach m,$(TRIAL_MACRO_NAMES),--macro $(m):$(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1:\2/p' \
+	$(PLATFORM_DIR)/lef/$(m).lef))
+TRIAL_MACRO_NAMES = fakeregfile_128x64 fakeram_256x64 fakeram7_64x256 fakeram7_256x32
+
+floorplan-trial-pictures: $(DEFS)/3_place.def $(DEFS)/4_cts.def flow/picture.tcl flow/congestion_picture.tcl \
+		flow/congestion_picture.py
+	mkdir -p $(PICTURE_DIR)
+	DEF=$(DEFS)/3_place.def IMAGE=$(PICTURE_DIR)/trial_placed_full.png PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) \
+		flow/picture.tcl
+	magick $(PICTURE_DIR)/trial_placed_full.png -resize 60% -alpha off +dither -colors 16 -strip \
+		$(PICTURE_DIR)/trial_placed.png
+	DEF=$(DEFS)/4_cts.def HEATMAP=$(PICTURE_DIR)/trial_heatmap.csv PLATFORM_DIR=$(PLATFORM_DIR) $(VIEWER) -gui \
+		flow/congestion_picture.tcl
+	$(PYTHON) flow/congestion_picture.py $(PICTURE_DIR)/trial_heatmap.csv $(DEFS)/4_cts.def \
+		$(PICTURE_DIR)/trial_congestion_full.png --scale 3 $(TRIAL_MACROS)
+	magick $(PICTURE_DIR)/trial_congestion_full.png -alpha off +dither -colors 32 -strip \
+		$(PICTURE_DIR)/trial_congestion.png
+
 # Floorplan picture of the final layout for the README: macros by role, placed cells and the north pins. The
 # labels need the viewer's GUI, run offscreen. The render has thousands of grey shades, so it is cut to 64 colours
 # to keep the file small.

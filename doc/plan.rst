@@ -1338,11 +1338,20 @@ Two arrangements were laid out as far as global route (run r23):
   reach the band between the two.
 
 Run r23 chose the split arrangement (``MACRO_ARRANGEMENT = samples_split``). It is the only one that reached global
-route with no overflow, and it has the least wire and the shortest sample and lane buses. The data flow stays as
+route with no overflow, and it has the least wire (470 mm against 513 mm for the posterior block). Its sample
+buses are half as long as in release 2.1 and its lane buses as long, while the difference macros' buses grow by 3%
+to 44.1 mm. The data flow stays as
 in release 2.1: the read channel's pins, the FIFO and half 0's sample buffers at the west, the detectors between
 the sample buffers and the posterior row, the decoder's lanes directly above the posterior pairs, and the decoder
-macros at the east. Half 1's sample buffers are 80 um further east, which their 64-bit read and write buses can
-afford (over 200 ps of placed slack at 1.0 GHz).
+macros at the east. Half 1's sample buffers are 97 um further east and 38 um further north than in release 2.1,
+which their 64-bit read and write buses can afford (over 200 ps of placed slack at 1.0 GHz).
+
+The rows below the sample buffers hold 5,786 um2 of the 11,172.5, and the detectors and the decoder need more
+than that, so the placer puts the detectors into the pin band above the sample buffers, whose channels open into
+it, and keeps the decoder below the band and in the gap between the two sample pairs. In run r24, 2,935 of the
+detectors' 3,224 scan flops stand in the band and 3,659 of the decoder's 4,937 below it or in the gap. The
+detectors' paths to the rest of the block are few and short (one sample a cycle in, one LLR a cycle out), so the
+band costs them nothing that the timing shows.
 
 Placement
 ~~~~~~~~~
@@ -1390,10 +1399,11 @@ Power grid
 ~~~~~~~~~~
 
 The grid is release 2.1's pattern on the new core, so the M9 mesh has 17 straps for each rail in place of 20. The
-block draws the same power, about 137 mW at the typical corner on the workload (release 2.1's sign-off), of which
-the macros take 119 mW, on 15% less area. In release 2.1 the worst drop was 2.21% on VDD and 2.12% on VSS, at a
-posterior macro. The current of each M9 strap rises by 20 / 17, and the drop with it, to an estimated 2.6%, within
-the 3% limit. This estimate rests on the macros' typical views and on a scaling, and sign-off measures the drop.
+drop analysis takes the limits' macro power (2.3 mW for each single-port and 3.4 mW for each two-port macro, 49 mW
+in all) and the standard cells' power on the workload, which does not change with the outline. In release 2.1 the
+worst drop was 2.21% on VDD and 2.12% on VSS, at a posterior macro. The current of each M9 strap rises by 20 / 17,
+and the drop with it, to an estimated 2.6%, within the 3% limit. The posterior pair at the west end now sits in the
+mesh's south-west corner. This estimate is a scaling, and sign-off measures the drop.
 
 Clock root and scheduled groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1401,9 +1411,12 @@ Clock root and scheduled groups
 core_clk still enters at the middle of the north edge, now at 93.9 um, and its root multiplexer stands below it.
 The scheduled groups keep their offsets and their members: the posterior macros' read and write clocks along the
 west half of the south row, the decoder macros at the east edge, the sample buffers now under the band at both
-ends, and the ACS registers and the lanes wherever they are placed. The farthest sink is 227 um from the root
-along x and y, against 243 um in release 2.1, so insertion delay should stay within 350 ps, and the schedule's
-chains are sized to their offsets after the tree as before.
+ends, and the ACS registers and the lanes wherever they are placed. The core is narrower, but the farthest sinks
+move away from the root: the farthest register row is 193.8 um from it along x and y in place of 166.9 um, and the
+west posterior pair's read clock, in the earliest group (-100 ps), 189.3 um in place of 164.5 um. Release 2.1's
+tree had 341.8 ps of insertion at the slow corner, 8.2 ps inside the 350 ps limit, and about 27 um of buffered
+clock wire costs that much. The tree is built as before and the clock report decides. Run r24 gave 349.7 ps, so
+the margin to the limit is 0.3 ps, and each group stayed within 11.3 ps of its offset.
 
 Spares
 ~~~~~~
