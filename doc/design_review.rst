@@ -635,3 +635,74 @@ pass the captured bit while a gated clock stays low.
      - The notes say that AHB-Lite allows an asynchronous assertion and that the block needs a synchronous one,
        because it samples hresetn on its budget at both edges.
      - None needed
+
+Release 3.0
+-----------
+
+Release 3.0 fits the block into a narrower slot. A reviewer who saw only the requirements and the changed plan
+tried to break it, recomputed the area budget, the free rows, the macro places, the pin pitches, the spare reach
+and the grid, and reproduced the plan's free-row areas within 0.2%. The arrangement's clearances and the spare
+plan held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 68
+     - The requirements ask for a 1.6:1 outline at 53% starting utilization. The same cells and macros need
+       29,310 um2 of core at 53%, more than the whole slot (26,282.5 um2), and a 1.6:1 core at the slot's height is
+       216.9 um wide, so no floorplan in the slot meets either.
+     - serious
+     - None possible in the slot. The level's locked limits bind the slot's die area and no aspect or utilization
+       figure. The plan states the departure, the floorplan check holds each level to its own outline, and the
+       README lists both targets as not met by the derivative, with the slot as the cause.
+     - ``make check-floorplan LEVEL=vmg_compact`` (1.355:1 and 62.4%)
+   * - 69
+     - Only 5,786 um2 of the 11,172.5 um2 of free rows lie below the pin band, less than the detectors and the
+       decoder need, so part of them must stand in the band, 72 um from the posterior macros, and the plan did not
+       say which.
+     - serious
+     - The plan says that the detectors go into the band above the sample buffers and the decoder stays below it.
+       Run r24 measured it (2,935 of the detectors' 3,224 scan flops in the band, 3,659 of the decoder's 4,937
+       below it or between the sample pairs), and setup closed at every corner.
+     - Run r24 (cells by region, sign-off's slack)
+   * - 70
+     - Half 1's sample buffers stand 0.008 um from the difference macros' channel, so the channel's west mouth
+       shrinks from 54.5 to 20.6 um, where difference 1's 256 read-data pins alone take 256 of about 430 M4
+       tracks. Global route does not show pin access.
+     - moderate
+     - No change. The detailed route of run r24 ended with no violation, and setup closed, though the
+       difference and sign macros' read data into the new posterior registers became the block's worst path
+       (+23.1 ps at SS, against +188.2 ps for release 2.0's worst SRAM path). Trial B9, with the mouth open as in
+       release 2.1, gained 8.7 ps at global route but overflowed again at the first route (run r23).
+     - Run r24 (detailed route, sign-off's drc and slack, ``make speed-look``); run r23, trial B9
+   * - 71
+     - The plan said the farthest sink moved nearer the root. The farthest register row moves from 166.9 to
+       193.8 um from it and the west posterior pair's read clock, in the earliest group, from 164.5 to 189.3 um,
+       against release 2.1's 8.2 ps of insertion margin.
+     - moderate
+     - The plan gives the distances and leaves the decision to the clock report. Run r24 reached 349.7 ps, 0.3 ps
+       inside the limit, with every group within 11.3 ps of its offset.
+     - ``make clock-tree``, ``make skew-schedule``
+   * - 72
+     - At release 2.1's pin pitches the four pin groups need 197.5 um, more than the slot's edge, so the
+       neighbours can't keep their pin positions.
+     - moderate
+     - None possible in the slot, which is why the abstract is new and the level is no drop-in. The pins keep
+       their order, layer, shapes and edge. The integration notes give each group's positions in both releases.
+     - ``make handoff LEVEL=vmg_compact`` (the abstract against release 2.1's pins)
+   * - 73
+     - The drop estimate scaled from 119 mW of macro power, while the drop analysis takes the limits' 49 mW.
+     - minor
+     - The plan states the load that the analysis uses and scales from release 2.1's measured drop.
+     - Sign-off's ir check
+   * - 74
+     - Half 1's sample buffers move 97 um east, not 80 um.
+     - minor
+     - Corrected in the plan.
+     - None needed

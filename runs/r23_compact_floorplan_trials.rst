@@ -127,6 +127,14 @@ of what detailed routing can fill there.
      - 0
      - 470.0
      - 98%
+   * - B9
+     - B8, half 1's pair 14.6 um west of the differences' channel
+     - +80.8
+     - +33.8
+     - 6
+     - 0
+     - 472.6
+     - 99%
 
 ``make floorplan-trial`` also gives the worst setup of each class of path at global route, and the half-perimeter
 wire length of the nets on each macro group's pins. Release 2.1's figures are from run r21's databases.
@@ -194,6 +202,12 @@ The placer's log showed the cause of the rest. It estimated the busiest 1% of th
 and stopped swelling cells there, since its aim was 1.0. Aiming at 0.9 (B6) and then 0.85 (B8) spread the strip's
 cells and left the global route with no overflow and the least wire of any trial. It costs setup: the decoder's
 registers keep +25.0 ps at global route, against a stage margin of 10 ps.
+
+After the design review (row 70) we tried B9, which moves half 1's sample pair 14.6 um west, so that the
+differences' channel opens west over its whole height as in release 2.1. It gained 8.7 ps at global route, but the
+first route overflowed again by 6 tracks, which the repair's reroute cleared, and the central gap shrank from 39
+to 24 um. Run r24 had meanwhile routed B8 with no violation and signed it off, so B8 stayed. B9 was a one-line
+change to the split arrangement's second pair and was not committed.
 
 Choice
 ------

@@ -154,6 +154,8 @@ if {$stage eq "routed"} {
       set final $tracks
     } elseif {[string match {*Incremental routing*left an overflow*} $line]} {
       set final unreported
+    } elseif {[string match {*stored no congestion markers*} $line]} {
+      set final 0
     }
   }
   puts "\n== global route"
