@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-VMG is delivered as one hard block with top module ``vmg_top``. It is built as level ``vmg_1ghz`` and its views
-are named ``vmg``. All 266 signal pins sit on the north edge, so the three neighbours (read channel, rewrite
+VMG is delivered as one hard block with top module ``vmg_top``, in two outlines: level ``vmg_1ghz`` for the
+full-width slot (release 2.1) and level ``vmg_compact`` for the narrower slot (release 3.0, next section). Both
+name their views ``vmg``. All 266 signal pins sit on the north edge, so the three neighbours (read channel, rewrite
 controller and fabric) abut along that edge only. Beyond the interface specification, a top needs the views, the
 pin order and the port budgets below, and it must clock, supply and test the block as described here.
 
@@ -13,6 +14,114 @@ level ``vmg_1ghz`` in modes func, shift and capture (29 checks, and the project'
 hand-off's exit test fails on one reset arc, which is release 2.0's open item below. Every timing and power figure
 that involves an SRAM rests on the macros' typical-only views (timing derated by 10%), so such figures are
 estimates.
+
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 is the same block in an outline of 187.920 x 139.860 um, 85% of release 2.1's die, for a slot of that
+size whose north edge still faces the fabric channel. It is built as level ``vmg_compact``
+(``make signoff LEVEL=vmg_compact``, then ``make handoff LEVEL=vmg_compact``), and its views are written to
+``build/vmg_compact/handoff/`` under the same names as release 2.1's. Figures in this section come from run r25,
+release 3.0's release run from a clean checkout, unless another run is named.
+
+The function, the register map, the clocks and their budgets, the three modes and every rule for the test
+controller are release 2.1's, and every section below holds for both levels unless it names a figure of one. The
+pins keep their names, order, layer (M5), shapes and north edge, and the supply pins stay on M9, but the outline
+and every pin's position change, so release 3.0 does not drop in for release 2.1. ``make handoff`` holds the
+abstract to release 2.1's pins in everything but position: it fails on another size than the level's, on a pin that
+changes its direction, use, layers, shape size or edge, on another west-to-east order, and on other obstructed
+layers.
+
+Each pin group keeps its place in the order but moves west with the narrower edge. The floorplan spreads the west
+groups from 4 um inside the west edge to core_clk at the middle of the edge, and the east groups from there to 4 um
+inside the east edge, so the pitch is 0.528 um in place of 0.624 um in the west and 0.816 um in place of 0.960 um
+in the east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins (centres, um from the west edge)
+     - release 2.1
+     - release 3.0
+   * - smp_clk, smp_rst_n
+     - 3.996, 4.620
+     - 3.996, 4.524
+   * - read channel, smp_valid to smp_data[47] (57 pins)
+     - 5.244 to 40.188
+     - 5.052 to 34.620
+   * - records, rec_valid to rec_data[95] (98 pins)
+     - 40.812 to 101.340
+     - 35.148 to 86.364
+   * - core_clk, core_rst_n
+     - 110.604, 111.612
+     - 93.948, 94.956
+   * - hclk, hresetn
+     - 112.572, 113.532
+     - 95.964, 96.780
+   * - fabric, hsel to hresp (86 pins)
+     - 114.492 to 196.092
+     - 97.596 to 166.956
+   * - scan_clk, scan_mode, scan_en
+     - 197.052 to 198.972
+     - 167.772 to 169.404
+   * - scan_in[7:0], scan_out[7:0] (16 pins)
+     - 199.932 to 214.332
+     - 170.220 to 182.460
+
+Inside, the sample buffers stand under the pin band, one pair at each end, with the posterior macros along the
+south edge and the difference and sign macros at the east (the plan's section Release 3.0). Nothing of this is seen
+at the ports, but it moves the clock tree and every path, so the latency files and models are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 3.0
+   * - die, core
+     - 221.184 x 139.860 um, 216.864 x 135.540 um
+     - 187.920 x 139.860 um, 183.600 x 135.540 um
+   * - setup slack, func at SS
+     - +54.7 ps
+     - +23.0 ps
+   * - hold slack at FF, every mode
+     - +17.5 ps
+     - +17.3 ps
+   * - core_clk insertion and skew at SS
+     - 341.8 ps, 29.6 ps
+     - 349.7 ps, 31.7 ps
+   * - core_clk mean insertion at SS in the latency file
+     - 325.6 ps
+     - 328.2 ps
+   * - smp_clk and hclk mean insertion at SS in the latency file
+     - 195.2 ps, 173.9 ps
+     - 191.6 ps, 169.7 ps
+   * - static IR drop, VDD and VSS
+     - 2.21%, 2.12%
+     - 2.22%, 2.13%
+   * - cells, hold buffers
+     - 48,284, 2,400
+     - 48,660, 2,166
+   * - spare clusters, cells, reach to a full cluster
+     - 36, 756, 23.65 um
+     - 33, 693, 22.17 um
+   * - hand-off exit test
+     - 8 of 9 runs; func at SS fails on hresetn's setup arc (10.3 ps)
+     - 9 of 9 runs; hresetn's setup arc within 0.5 ps of flat timing
+
+A top that takes release 3.0 in place of release 2.1 takes every view again: the abstract with its outline and pin
+positions, the GDS, netlist and SPEF, the Liberty models and their latency files in the three modes at three
+corners, the stand-alone constraints, the scan chain description and with it every scan pattern, and the spare
+list. The chains keep their length and flops (1,281 and 1,282 flops in eight chains), but the order along each
+chain follows the new placement and two more lockup latches stand where chains cross between clock trees. The pin
+order file and the skew schedule file are release 2.1's. The neighbours move their pins to the positions above;
+their budgets, the port drivers and loads, and the clock and reset rules do not change.
+
+The supply pins are 17 VDD and 17 VSS straps on M9 in place of 20 each, at the same width, pitch and offsets
+(VSS from x = 3.36 um, VDD from x = 8.76 um, the last at 176.16 and 181.56 um). Fed at every one of them, the
+block's own static drop is 2.22% on VDD (15.5 mV) and 2.13% on VSS (14.9 mV), worst at the posterior macros
+``g_set[0].g_macro[2]`` and ``g_set[1].g_macro[2]``, so the block leaves the top 0.78% (5.5 mV) on VDD and
+0.87% (6.1 mV) on VSS.
 
 Release 2.1
 -----------

@@ -617,13 +617,42 @@ Nothing simulates capture. The scan shift run loads and unloads the chains with 
 RTL in mode func. No run loads a pattern, pulses a capture edge with scan_en low and checks what each flop took, and
 no run leaves test mode and checks that a reset follows.
 
+Release 3.0
+-----------
+
+Release 3.0 is the same RTL and testbench in a new outline, level ``vmg_compact``. The sign-off command ran the
+function checks, coverage and mutants again at that level (runs r24 and r25), and CI runs them once for both
+levels. What is new is in the layout and its checks.
+
+* The floorplan check holds each level to its own outline: 1.6:1 at 53% starting utilization and at most 65% after
+  placement for ``vmg_1ghz``, 1.355:1 at 62.4% and at most 72% for ``vmg_compact``. The rest of it (macro
+  orientation, pin band, channel clearance, pins, layers, scan) is the same at both levels. Run with level
+  ``vmg_1ghz``'s settings and targets on run r24's final DEF, it failed at the outline, since the die differs from
+  that level's. The utilization figures take the core from the level's settings, not from the DEF, so a wrong core
+  is caught by the outline line alone.
+* ``make handoff LEVEL=vmg_compact`` holds the abstract to release 2.1's pins on the new outline
+  (``flow/compare_lef.py --outline``). It failed on release 2.1's own abstract given the compact size, and on a copy
+  of that abstract with two pins swapped.
+* ``make floorplan-trial`` reports a trial's setup by class of path, the macro groups' bus wire length and the global
+  route's overflow, before and after the repair at that stage. It fails when the route's log has no congestion
+  table or its total line can't be read.
+* ``make mask-compare`` compares level ``vmg_1ghz`` built at this release's commit with release 2.1's layout.
+
+The 1.0 GHz grade's checks that hold for a level (scan shift, four-state, clock tree and schedule, clock gating and
+roots, spares, power classes, hold classes, mode paths, stage slack and equivalence) run unchanged at
+``vmg_compact`` as part of ``make signoff LEVEL=vmg_compact``.
+
 Known weaknesses
 ----------------
 
-* The hand-off's exit test fails in mode func at the slow corner on one reset arc (run r21): the timing model gives
-  hresetn's setup check against hclk 10.3 ps more pessimistically than flat timing, against the test's 10 ps. The
-  worst end is the enable of the settings commit's clock gate, near hclk's root. Three attempts in run r20 left it
-  at 10.3 or 10.4 ps, and it stays open.
+* The hand-off's exit test fails at level ``vmg_1ghz`` in mode func at the slow corner on one reset arc (run r21):
+  the timing model gives hresetn's setup check against hclk 10.3 ps more pessimistically than flat timing, against
+  the test's 10 ps. The worst end is the enable of the settings commit's clock gate, near hclk's root. Three
+  attempts in run r20 left it at 10.3 or 10.4 ps, and it stays open for release 2.1. Level ``vmg_compact``'s layout
+  puts the two within 0.5 ps (run r24).
+* At level ``vmg_compact`` core_clk's insertion delay is 349.7 ps at SS, 0.3 ps inside the 350 ps limit, and the
+  worst setup path (+23.0 ps) runs from the difference macros' read data, whose channel mouth is narrower than in
+  release 2.1 (run r24). Both pass, with little margin for a later change of the layout.
 
 * Marginal grades are rare in realistic data, because a successful decode drives almost every magnitude to 127.
   The generator finds them with two dropouts of 18 to 28 bits. A rewrite caused by bin0 alone, with every check

@@ -26,26 +26,44 @@ set roles {
 set macro_top -inf
 foreach {label group master pattern count} $roles {
   set found 0
-  set left inf
-  set right -inf
   set top -inf
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} continue
     gui::highlight_inst [$inst getName] $group
-    set box [$inst getBBox]
-    set left [expr {min($left, [$box xMin] / double($dbu))}]
-    set right [expr {max($right, [$box xMax] / double($dbu))}]
-    if {[$box yMax] / double($dbu) > $top} {
-      set top [expr {[$box yMax] / double($dbu)}]
-      set label_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    }
+    set top [expr {max($top, [[$inst getBBox] yMax] / double($dbu))}]
     incr found
   }
   if {$found != $count} {
     utl::error FLW 990 "expected $count $label macros ($master, $pattern), found $found"
   }
-  put_label [expr {($left + $right) / 2}] $label_y $label 18
   set macro_top [expr {max($macro_top, $top)}]
+
+  # A group that stands in two places, such as the sample buffers of the compact outline, gets a label at each
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  set clusters {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span x1 x2 y_mid y_top
+    if {[llength $clusters] && $x1 - [lindex $clusters end 1] < 20.0} {
+      lassign [lindex $clusters end] c1 c2 cy ct
+      if {$y_top > $ct} {
+        set cy $y_mid
+        set ct $y_top
+      }
+      lset clusters end [list $c1 [expr {max($c2, $x2)}] $cy $ct]
+    } else {
+      lappend clusters [list $x1 $x2 $y_mid $y_top]
+    }
+  }
+  foreach cluster $clusters {
+    lassign $cluster x1 x2 y_mid
+    put_label [expr {($x1 + $x2) / 2}] $y_mid $label 18
+  }
 }
 
 # Pin groups along the north edge, by interface

@@ -272,3 +272,27 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 48,284
      - 7,737
      - :doc:`r22_release_2_1`
+   * - r23
+     - 391b45e
+     - floorplan trials of level vmg_compact to global route: two arrangements and eight variants; the split sample
+       buffers with the placer's routing aim at 0.85 (B8) left no overflow; cells as placed
+     - +25.1
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 46,099
+     - 7,525
+     - :doc:`r23_compact_floorplan_trials`
+   * - r24
+     - 085c59d
+     - level vmg_compact routed and signed off in a working run: 28 checks passed and record failed for want of the
+       level's figures, every own script passed; the hand-off passed every check, the exit test in all nine runs
+     - +23.0
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 48,660
+     - 7,755
+     - :doc:`r24_compact_first_layout`
