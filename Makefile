@@ -34,8 +34,9 @@ RESULTS = $(FLOW_DIR)/results/asap7/vmg/base
 DEFS = $(FLOW_DIR)/def
 NETLIST = $(SYNTH_DIR)/vmg_synth.v
 
-# Layout flow, on the synthesized netlist. The flow's own synthesis never runs.
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Layout flow, on the synthesized netlist. The flow's own synthesis never runs. Its makefile writes some files as a
+# side effect of another stage's rule, so it runs one job at a time whatever make was given.
+FLOW = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
