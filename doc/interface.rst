@@ -7,6 +7,11 @@ codewords with one layered min-sum LDPC decoder and sends one 96-bit grade recor
 controller. Software sets it up through an AHB-Lite slave. This document gives everything that can be seen at the
 ports and in the registers, including the arithmetic, to the bit. The reference model (``model/``) follows it.
 
+The block comes in two outlines, the full-width block (level ``vmg_1ghz``, 221.184 x 139.860 um) and the compact
+derivative (level ``vmg_compact``, 187.920 x 139.860 um). Everything in this document holds for both: the same
+ports, pin order, clocks, registers and function. For a top they differ in the outline, the pins' positions along
+the north edge, the number of supply straps and every view of the layout (integration notes, section Release 3.0).
+
 Ports
 -----
 

@@ -109,7 +109,9 @@ among them. Release 2.1's open reset arc, hresetn's setup check against hclk in 
 model and 1,912.9 ps in flat timing on this layout, 0.5 ps apart, against 10.3 ps in release 2.1. The abstract
 passed the comparison with release 2.1's pins on the new outline (268 pins, the same obstructed layers).
 
-.. image:: img/r24_routed.png
+.. image:: img/r26_routed.png
+
+The release runs r25 and r26 rebuilt this layout byte for byte, so the picture is drawn from run r26's build.
 
 Not checked
 -----------

@@ -296,3 +296,28 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 48,660
      - 7,755
      - :doc:`r24_compact_first_layout`
+   * - r25
+     - 51dab8d
+     - release 3.0 from a clean checkout: run r24's layout rebuilt byte for byte, SIGNOFF PASS under the release bars
+       at level vmg_compact and every own script passed, the hand-off passed, vmg_1ghz's masks equal to release
+       2.1's; CI then failed on the two levels' parallel builds
+     - +23.0
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 48,660
+     - 7,755
+     - :doc:`r25_release_3_0`
+   * - r26
+     - 75e1c4a
+     - release 3.0 again from a clean checkout after CI's fix: the same layout, SIGNOFF PASS under the release bars,
+       every own script and every hand-off check passed, vmg_1ghz's masks equal to release 2.1's, CI passed
+     - +23.0
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 48,660
+     - 7,755
+     - :doc:`r25_release_3_0`
