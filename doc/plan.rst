@@ -1265,8 +1265,8 @@ level ``vmg_1ghz`` from the same scripts.
 
 The requirements ask for a 1.6:1 outline at 53% starting utilization. That rule sized release 1.0's core and still
 holds for level ``vmg_1ghz``. The slot fixes the derivative's outline instead, at 1.355:1 for the core and 62.4%
-starting utilization. Figures in this section come from release 2.1's layout (run r21) and from the floorplan
-trials of run r23.
+starting utilization (design review row 68). Figures in this section come from release 2.1's layout (run r21)
+and from the floorplan trials of run r23, and from the first layout of the level (run r24) where it is named.
 
 Outline and area budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1310,12 +1310,12 @@ function changes. Release 2.1's final layout holds them as follows.
      - 9,151.5
 
 The rows that remain once the macros, their 2 um halos and the pin channels are cut out give the room that cells
-can use. In release 2.1 that is 15,732.7 um2, so the final cells fill 49.6% of it. The compact core leaves
-11,172.5 um2 (run r23), and the same cells would fill 69.9%. Cells then stand at about the density of the busiest
-part of release 2.1's layout, all over the core, and the floorplan is judged by its routing, not by its area. The
-starting utilization is (6,383 + 9,151.5) / 24,885.1 = 62.4%, and placement is held below 72% of the core with
-the tree, repair and hold buffers in, against 65% for the full width. The pin band stays 30 um deep along the
-north edge, so it is 5,508 um2 in place of 6,506 um2, and it keeps no macro.
+can use. In release 2.1 that is 15,732.7 um2, so the final cells and the taps fill 49.6% of it. The compact core
+leaves 11,172.5 um2 (run r23), and the same cells with the compact core's taps would fill 69.8%. Cells then stand
+at about the density of the busiest part of release 2.1's layout, all over the core, and the floorplan is judged by
+its routing, not by its area. The starting utilization is (6,383 + 9,151.5) / 24,885.1 = 62.4%, and placement is
+held below 72% of the core with the tree, repair and hold buffers in, against 65% for the full width. The pin band
+stays 30 um deep along the north edge, so it is 5,508 um2 in place of 6,506 um2, and it keeps no macro.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
