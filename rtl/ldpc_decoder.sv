@@ -208,7 +208,8 @@ module ldpc_decoder (
     .write_enable  (a3_valid),
     .write_set     (decode_set),
     .write_address ({a3_half, a3_column}),
-    .write_data    (write_lane_q)
+    .write_data    (write_lane_q),
+    .scan_en       (scan_en)
   );
 
   // difference and sign macros, even layers in 0 and odd layers in 1
@@ -229,21 +230,23 @@ module ldpc_decoder (
     assign sign_write = a2_valid && !a2_second && (a2_layer[0] == parity[0]);
 
     vmg_ram_sp64x256 u_difference (
-      .clk        (clk),
-      .enable     (difference_write || difference_read),
-      .write      (difference_write),
-      .address    (difference_write ? s3_column : add_column),
-      .write_data (difference_q),
-      .read_data  (difference_read_data[parity])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (difference_write || difference_read),
+      .write       (difference_write),
+      .address     (difference_write ? s3_column : add_column),
+      .write_data  (difference_q),
+      .read_data   (difference_read_data[parity])
     );
 
     vmg_ram_sp256x32 u_sign (
-      .clk        (clk),
-      .enable     (sign_write || sign_read),
-      .write      (sign_write),
-      .address    (sign_write ? {a2_half, a2_layer[1], a2_column} : {s1_half, s1_layer[1], s1_column}),
-      .write_data (sign_write_q),
-      .read_data  (sign_read_data[parity])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (sign_write || sign_read),
+      .write       (sign_write),
+      .address     (sign_write ? {a2_half, a2_layer[1], a2_column} : {s1_half, s1_layer[1], s1_column}),
+      .write_data  (sign_write_q),
+      .read_data   (sign_read_data[parity])
     );
   end
 

@@ -18,7 +18,10 @@ module ldpc_posterior_store (
   input  logic         write_enable,
   input  logic         write_set,
   input  logic [6:0]   write_address,
-  input  logic [255:0] write_data
+  input  logic [255:0] write_data,
+
+  // test
+  input  logic         scan_en
 );
 
   logic [255:0] set_read_data [2];
@@ -50,7 +53,8 @@ module ldpc_posterior_store (
         .read_clk      (clk),
         .read          (read),
         .read_address  (read_address),
-        .read_data     (set_read_data[set_index][64 * m +: 64])
+        .read_data     (set_read_data[set_index][64 * m +: 64]),
+        .test_enable   (scan_en)
       );
     end
   end

@@ -14,7 +14,10 @@ module smp_buffer (
   input  logic [1:0]       read,
   input  logic [1:0]       read_index,
   input  logic [7:0]       read_address,
-  output logic [1:0][47:0] read_data
+  output logic [1:0][47:0] read_data,
+
+  // test
+  input  logic             scan_en
 );
 
   logic [1:0] read_index_taken;
@@ -38,12 +41,13 @@ module smp_buffer (
       assign read_hit = read[h] && read_index[h] == 1'(i);
 
       vmg_ram_sp256x64 u_ram (
-        .clk        (clk),
-        .enable     (write_hit || read_hit),
-        .write      (write_hit),
-        .address    (write_hit ? write_address : read_address),
-        .write_data ({16'd0, write_data}),
-        .read_data  (macro_data[i])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (write_hit || read_hit),
+        .write       (write_hit),
+        .address     (write_hit ? write_address : read_address),
+        .write_data  ({16'd0, write_data}),
+        .read_data   (macro_data[i])
       );
 
       assert property (@(posedge clk) disable iff (!rst_n) !(write_hit && read_hit));

@@ -272,8 +272,10 @@ module smp_fifo (
     assign ring_occupied[h] = (write_gray_at_read[h] != read_gray[h]);
   end
 
-  // ring memory
-  vmg_ram_tp128x64 u_ring (
+  // Ring memory. Its write clock stays free, since at full rate a beat is written on every sample clock edge.
+  vmg_ram_tp128x64 #(
+    .WRITE_CLOCK_GATE (1'b0)
+  ) u_ring (
     .write_clk     (write_clk),
     .write         (ring_write),
     .write_address (ring_write_address),
@@ -281,7 +283,8 @@ module smp_fifo (
     .read_clk      (clk),
     .read          (read && running),
     .read_address  ({read_half, read_pointer[read_half][5:0]}),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .test_enable   (scan_en)
   );
 
   // checks

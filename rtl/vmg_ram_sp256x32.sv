@@ -1,6 +1,7 @@
-// Single-port 256x32 RAM (check-message signs)
+// Single-port 256x32 RAM (check-message signs), clocked only in the cycles that access it
 module vmg_ram_sp256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -8,8 +9,17 @@ module vmg_ram_sp256x32 (
   output logic [31:0] read_data
 );
 
+  logic gated_clk;
+
+  vmg_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -199,7 +199,8 @@ module vmg_top (
     .read          (buffer_read),
     .read_index    (buffer_read_index),
     .read_address  (buffer_read_address),
-    .read_data     (buffer_read_data)
+    .read_data     (buffer_read_data),
+    .scan_en       (scan_en)
   );
 
   // slots
