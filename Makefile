@@ -369,13 +369,17 @@ POWER_REPORT = $(POWER_DIR)/power_classes.rpt
 POWER_TIMEOUT ?= 3600
 # Release 1.4's 16.874 mW of standard-cell power at 900 MHz, scaled to 1.0 GHz (18.75 mW), plus 3%
 POWER_STANDARD_LIMIT ?= 19.3
+# The macros' power on the workload with their clocks gated, from the enabled edges of the workload run (plan,
+# section Release 3.1)
+POWER_MACRO_LIMIT ?= 25.0
 POWER_MACROS = $(basename $(notdir $(shell cat macros/files.f)))
 POWER_BENCH ?= $(filter tb/vmg_tb%,$(shell cat tb/files.f))
 POWER_SOURCES = $(shell cat macros/files.f) tb/cells/ICGx1_ASAP7_75t_R.sv $(POWER_DIR)/cells.v $(POWER_NETLIST) \
-	$(POWER_BENCH) tests/power/vmg_power_window.sv $(CURDIR)/tests/power/vmg_power_harness.cpp
+	$(POWER_BENCH) tests/power/vmg_power_window.sv tests/power/vmg_macro_clock_monitor.sv \
+	$(CURDIR)/tests/power/vmg_power_harness.cpp
 stamp_inputs_power_activity = $(POWER_NETLIST) $(filter-out $(POWER_DIR)/cells.v $(POWER_NETLIST),$(POWER_SOURCES)) \
-	tests/scan/liberty_models.py tools/power.mk tests/cases/workload_samples.hex tests/cases/workload_meta.hex \
-	tests/cases/workload_expect.hex tests/cases/settings.hex
+	tests/scan/liberty_models.py tools/power.mk $(POWER_SIMULATION_CONFIG) tests/cases/workload_samples.hex \
+	tests/cases/workload_meta.hex tests/cases/workload_expect.hex tests/cases/settings.hex
 
 .PHONY: power-classes
 
@@ -423,7 +427,7 @@ power-classes: $(filter $(POWER_WORKLOAD),$(POWER_ACTIVITY)) scripts/report_powe
 	log=$(POWER_DIR)/power_classes.log; \
 	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(POWER_SDC) POWER_ACTIVITY=$(POWER_ACTIVITY) \
 		POWER_SCOPE=$(POWER_SCOPE) POWER_MIN_ANNOTATED=$(POWER_MIN_ANNOTATED) POWER_REPORT=$(POWER_REPORT).tmp \
-		POWER_STANDARD_LIMIT=$(POWER_STANDARD_LIMIT) \
+		POWER_STANDARD_LIMIT=$(POWER_STANDARD_LIMIT) POWER_MACRO_LIMIT=$(POWER_MACRO_LIMIT) \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) scripts/report_power_classes.tcl > $$log 2>&1; \
 	status=$$?; \
 	line=$$(grep -E '^(PASS|FAIL) ' $$log | tail -1); \
@@ -442,3 +446,4 @@ power-classes: $(filter $(POWER_WORKLOAD),$(POWER_ACTIVITY)) scripts/report_powe
 include flow/handoff.mk
 include flow/signoff.mk
 include scripts/modes.mk
+include scripts/macro_clocks.mk

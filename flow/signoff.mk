@@ -74,6 +74,7 @@ SIGNOFF_CHECKS = \
 	clock-gates:clock-gates:CHECK_LAYOUT=$(FINAL_DB) \
 	clock-roots:clock-roots:CLOCK_ROOTS_NETLIST=$(SCAN_DIR)/vmg_final.v \
 	power-classes:power-classes \
+	macro-clocks:macro-clocks \
 	spares:spares \
 	spare-faults:spare-faults \
 	equivalence-synth:equivalence:EQUIVALENCE_NETLIST=$(NETLIST):EQUIVALENCE_DIR=$(BUILD)/equivalence_synth \

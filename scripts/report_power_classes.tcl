@@ -285,6 +285,64 @@ foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
   lappend gates [list [get_full_name $cell] [lindex $clock 0] [lindex $gated 0]]
 }
 
+# Macros by group. The views charge every clock pin the same energy on each edge, so a two-port macro's internal
+# power is shared between its read and write sides in proportion to their clock pins' simulated toggle rates.
+set macro_groups {
+  "sample buffers"  {u_buffer.* clk}
+  "FIFO write"      {u_fifo.* wclk}
+  "FIFO read"       {u_fifo.* rclk}
+  "posterior write" {u_decoder.u_posterior.* wclk}
+  "posterior read"  {u_decoder.u_posterior.* rclk}
+  "differences"     {*u_difference.* clk}
+  "signs"           {*u_sign.* clk}
+}
+set macro_rows [dict create]
+foreach {group entry} $macro_groups {
+  dict set macro_rows $group {0 0.0 0.0 0.0 0.0}
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  set values [sta::instance_power [get_cells [$inst getName]] $scene]
+  set rates {}
+  foreach iterm [$inst getITerms] {
+    set pin [sta::db_to_sta_pin $iterm]
+    if {![get_property $pin is_clock]} continue
+    set activity [get_property $pin activity]
+    if {[lindex $activity 2] ne "saif"} {
+      fail "[get_full_name $pin] takes its activity from [lindex $activity 2], not from the simulation"
+    }
+    dict set rates [[$iterm getMTerm] getName] [lindex $activity 0]
+  }
+  set total_rate [tcl::mathop::+ {*}[dict values $rates]]
+  set sides [dict size $rates]
+  set placed 0
+  dict for {pin_name rate} $rates {
+    set group ""
+    foreach {candidate entry} $macro_groups {
+      lassign $entry pattern clock_pin
+      if {[string match $pattern $name] && $clock_pin eq $pin_name} {
+        set group $candidate
+      }
+    }
+    if {$group eq ""} {
+      fail "macro clock pin $name/$pin_name belongs to no group"
+    }
+    set share [expr {$total_rate > 0 ? double($rate) / $total_rate : 1.0 / $sides}]
+    lassign $values internal switching leakage
+    lassign [dict get $macro_rows $group] count rate_sum group_internal group_leakage group_total
+    set part_internal [expr {($internal + $switching) * $share}]
+    set part_leakage [expr {$leakage / $sides}]
+    dict set macro_rows $group [list [expr {$count + 1}] [expr {$rate_sum + $rate}] \
+      [expr {$group_internal + $part_internal}] [expr {$group_leakage + $part_leakage}] \
+      [expr {$group_total + $part_internal + $part_leakage}]]
+    incr placed
+  }
+  if {!$placed} {
+    fail "macro $name has no clock pin with activity"
+  }
+}
+
 # Report
 set lines {}
 lappend lines "Power at TT (0.7 V, 25 C) by class, in mW"
@@ -333,6 +391,21 @@ foreach unit [lsort [dict keys $units]] {
     [expr {$registers + $clock + $logic}] $macros]
 }
 lappend lines ""
+lappend lines "Macros by group, in mW. A two-port macro's dynamic power is shared between its sides by their clock rates."
+lappend lines [format "%-20s %6s %16s %10s %10s %10s" group pins "clock MHz a pin" dynamic leakage total]
+set macro_sum 0.0
+foreach {group entry} $macro_groups {
+  lassign [dict get $macro_rows $group] count rate_sum internal leakage total
+  set macro_sum [expr {$macro_sum + $total}]
+  lappend lines [format "%-20s %6d %16.1f %10.3f %10.3f %10.3f" $group $count \
+    [expr {$count ? $rate_sum / $count / 2e6 : 0.0}] [expr {1e3 * $internal}] [expr {1e3 * $leakage}] [expr {1e3 * $total}]]
+}
+lappend lines [format "%-20s %6s %16s %10s %10s %10.3f" "all macros" "" "" "" "" [expr {1e3 * $macro_sum}]]
+if {abs($macro_sum - [lindex [dict get $power macros] 3]) > 1e-4 * [lindex [dict get $power macros] 3]} {
+  fail [format "the macro groups add up to %.4f mW, the macros to %.4f mW" [expr {1e3 * $macro_sum}] \
+    [expr {1e3 * [lindex [dict get $power macros] 3]}]]
+}
+lappend lines ""
 lappend lines [format "%-52s %12s %12s %8s" "clock gate" "CLK MHz" "GCLK MHz" "enabled"]
 foreach gate $gates {
   lassign $gate name clock gated
@@ -360,6 +433,13 @@ if {[info exists ::env(POWER_STANDARD_LIMIT)] && $::env(POWER_STANDARD_LIMIT) ne
     fail [format "standard cells take %.3f mW, over the limit of %s mW" $standard_mw $::env(POWER_STANDARD_LIMIT)]
   }
   puts [format "standard-cell power %.3f mW within %s mW" $standard_mw $::env(POWER_STANDARD_LIMIT)]
+}
+if {[info exists ::env(POWER_MACRO_LIMIT)] && $::env(POWER_MACRO_LIMIT) ne ""} {
+  set macro_mw [expr {1e3 * [lindex [dict get $power macros] 3]}]
+  if {$macro_mw > $::env(POWER_MACRO_LIMIT)} {
+    fail [format "the macros take %.3f mW, over the limit of %s mW" $macro_mw $::env(POWER_MACRO_LIMIT)]
+  }
+  puts [format "macro power %.3f mW within %s mW" $macro_mw $::env(POWER_MACRO_LIMIT)]
 }
 puts [format "PASS %s: standard cells %.3f mW (registers %.3f, clock network %.3f, logic %.3f), macros %.3f mW" $check \
   [expr {1e3 * [lindex $standard 3]}] [expr {1e3 * [lindex [dict get $power registers] 3]}] \
