@@ -12,9 +12,12 @@ set ::tuned {}
 set ::tap_ladder {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# A chain stage (buffer and up to 40 um of wire) at the slow corner, for the first choice of its length only
+# A chain stage (buffer and up to 40 um of wire) at the slow corner, for the first choice of its length only. The
+# later stages' BUFx16f drive the long wires to the macros some 10 ps faster than the tree's BUFx12, whose input
+# load the first stage keeps, because it hangs on a net of the tree.
 set ::stage_ps 28.0
 set ::chain_cell BUFx12_ASAP7_75t_L
+set ::chain_drive_cell BUFx16f_ASAP7_75t_L
 
 proc pin_location {pin} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -126,10 +129,13 @@ proc worst_slew {pins} {
 # slower than 70 ps at the slow corner are passed over, since sign-off allows 60 ps at the typical one.
 set ::slew_limit 70.0
 
-proc tune_cell {inst pins target} {
-  set best [lindex $::tap_ladder end]
+proc tune_cell {inst pins target {ladder ""}} {
+  if {$ladder eq ""} {
+    set ladder $::tap_ladder
+  }
+  set best [lindex $ladder end]
   set best_error 1e9
-  foreach name $::tap_ladder {
+  foreach name $ladder {
     $inst swapMaster [[ord::get_db] findMaster $name]
     settle
     set error [expr {abs([mean_offset $pins] - $target)}]
@@ -163,9 +169,74 @@ proc cluster_pins {pins} {
   return $clusters
 }
 
-# A macro group hangs on a chain of buffers of its own from the top of the tree, with one end buffer at each
-# pin. The end buffers are moved along the chain to the stage that lands nearest the plan, the stages beyond it
-# go, and each end buffer is then sized for its pin.
+# Clock gate of a macro clock pin, the wrapper's own, which drives the pin directly
+proc macro_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 947 "[get_full_name $pin] is not driven by its clock gate"
+  }
+  return [$driver getInst]
+}
+
+# Gate sizes for a macro clock pin, slowest first. The wrapper's ICGx1 would take some 220 ps into the pin's
+# 25 fF, with an edge far over the limit, and a gate with a buffer behind it adds a stage that the early groups
+# have no room for.
+set ::gate_ladder {ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_L
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+
+# Chain from a tree net to a cluster of gates: the first stage stands at the tap, which keeps the tree's net
+# short, and the last among the gates, which keeps their clock edge sharp.
+proc build_gate_chain {name net x0 y0 x1 y1 stages} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {$stages > 1 ? double($stage) / ($stages - 1) : 1.0}]
+    set master [expr {$stage ? $::chain_drive_cell : $::chain_cell}]
+    set inst [place_cell $master ${name}_$stage [expr {$x0 + $share * ($x1 - $x0)}] \
+      [expr {$y0 + $share * ($y1 - $y0)}]]
+    connect_cell $inst A $net
+    set net [odb::dbNet_create $::block ${name}_${stage}_clk]
+    $net setSigType CLOCK
+    connect_cell $inst Y $net
+  }
+  return $net
+}
+
+proc destroy_chain {name} {
+  set stages {}
+  for {set stage 0} {[set inst [$::block findInst ${name}_$stage]] ne "NULL"} {incr stage} {
+    set stages [linsert $stages 0 $inst]
+  }
+  foreach inst $stages {
+    [$inst findITerm A] disconnect
+    destroy_cell $inst
+  }
+}
+
+# A pin still early with its slowest gate gets a delay buffer ahead of the gate, sized for the plan
+set ::delay_ladder {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+proc tune_gate {gate pin offset} {
+  set error [tune_cell $gate [list $pin] $offset $::gate_ladder]
+  if {[mean_offset [list $pin]] - $offset >= -8.0} {
+    return $error
+  }
+  set name skew_delay_[string trim [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _] _]
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set box [$gate getBBox]
+    set inst [new_cell [insert_buffer -buffer_cell [lindex $::delay_ladder 0] \
+      -load_pins [sta::db_to_sta_pin [$gate findITerm CLK]] \
+      -location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu) + 0.27}]] \
+      -buffer_name $name -net_name ${name}_clk]]
+  }
+  tune_cell $inst [list $pin] $offset $::delay_ladder
+  tune_cell $gate [list $pin] $offset $::gate_ladder
+}
+
+# A macro group hangs on chains of its own from the top of the tree, one for each cluster of pins. Each pin's
+# clock gate moves to the pin, is sized up to drive it, and takes its clock from the chain's last stage. Chains of
+# two stages and more are tried, the length that lands nearest the plan stays, and each gate is then sized for
+# its pin.
 proc schedule_macros {group offset pins} {
   set index 0
   foreach cluster [cluster_pins $pins] {
@@ -179,58 +250,55 @@ proc schedule_cluster {group offset pins} {
   set placed [lmap pin $pins { list $pin {*}[pin_location $pin] }]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 1 }]] / [llength $placed]}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 2 }]] / [llength $placed]}]
-  set stages [expr {max(2, int(ceil(($::reference + $offset - $tap_time) / $::stage_ps)) + 1)}]
-  build_chain skew_${group} $tap_net $tap_x $tap_y $x $y $stages
+  set longest [expr {max(2, int(ceil(($::reference + $offset - $tap_time) / $::stage_ps)) + 1)}]
 
-  set ends {}
-  set index 0
+  set gates {}
   foreach entry $placed {
     lassign $entry pin pin_x pin_y
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    set inst [place_cell BUFx6f_ASAP7_75t_L skew_${group}_end_$index $pin_x $pin_y]
-    set net [odb::dbNet_create $::block skew_${group}_end_${index}_clk]
-    $net setSigType CLOCK
-    connect_cell $inst Y $net
-    $iterm connect $net
-    lappend ends $inst
-    incr index
+    set gate [macro_gate $pin]
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster [[ord::get_db] findMaster [lindex $::gate_ladder end]]
+    $gate setLocation [expr {round($pin_x * $::dbu)}] [expr {round($pin_y * $::dbu)}]
+    $gate setPlacementStatus PLACED
+    lappend ::schedule_cells $gate
+    lappend gates $gate
   }
 
-  # Stage that feeds the end buffers
-  set best_stage 0
+  # Chain length, set by the latest pin, since an early one can be delayed at its gate and a late one can't be
+  # made faster
+  set best_stages 2
   set best_error 1e9
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set net [[[$::block findInst skew_${group}_$stage] findITerm Y] getNet]
-    foreach inst $ends {
-      [$inst findITerm A] disconnect
-      connect_cell $inst A $net
+  for {set stages 2} {$stages <= $longest} {incr stages} {
+    set net [build_gate_chain skew_${group} $tap_net $tap_x $tap_y $x $y $stages]
+    foreach gate $gates {
+      connect_cell $gate CLK $net
     }
     settle
-    set error [expr {abs([mean_offset $pins] - $offset)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best_stage $stage
+    set late [expr {[tcl::mathfunc::max {*}[lmap pin $pins { mean_offset [list $pin] }]] - $offset}]
+    foreach gate $gates {
+      [$gate findITerm CLK] disconnect
     }
+    destroy_chain skew_${group}
+    if {abs($late) < $best_error} {
+      set best_error [expr {abs($late)}]
+      set best_stages $stages
+    }
+    if {$late > 0} break
   }
-  set net [[[$::block findInst skew_${group}_$best_stage] findITerm Y] getNet]
-  foreach inst $ends {
-    [$inst findITerm A] disconnect
-    connect_cell $inst A $net
-  }
-  for {set stage [expr {$stages - 1}]} {$stage > $best_stage} {incr stage -1} {
-    destroy_cell [$::block findInst skew_${group}_$stage]
+  set net [build_gate_chain skew_${group} $tap_net $tap_x $tap_y $x $y $best_stages]
+  foreach gate $gates {
+    connect_cell $gate CLK $net
   }
   settle
 
   set worst 0.0
-  foreach inst $ends entry $placed {
+  foreach gate $gates entry $placed {
     set pin [lindex $entry 0]
-    dict lappend ::tuned [dict get $::members [get_full_name $pin]] [list $inst [list $pin]]
-    set worst [expr {max($worst, [tune_cell $inst [list $pin] $offset])}]
+    dict lappend ::tuned [dict get $::members [get_full_name $pin]] [list $gate [list $pin]]
+    set worst [expr {max($worst, [tune_gate $gate $pin $offset])}]
   }
-  utl::info FLW 941 [format "%s: %d macro pins behind %d chain stages, worst %.1f ps from plan" $group \
-    [llength $pins] [expr {$best_stage + 1}] $worst]
+  utl::info FLW 941 [format "%s: %d macro pins behind %d chain stages and their gates, worst %.1f ps from plan" \
+    $group [llength $pins] $best_stages $worst]
 }
 
 # Registers behind each leaf buffer get a delay buffer of their own
@@ -266,12 +334,11 @@ utl::info FLW 943 [format "core_clk mean arrival after the tree %.1f ps at the s
 
 foreach entry $skew_schedule {
   lassign $entry group query offset
-  if {$offset == 0} continue
   set pins [get_pins $query]
   set macro [dict exists $::macro_pins [get_full_name [lindex $pins 0]]]
   if {$macro} {
     schedule_macros $group $offset $pins
-  } else {
+  } elseif {$offset != 0} {
     schedule_registers $group $offset $pins
   }
 }
@@ -284,7 +351,12 @@ foreach entry $skew_schedule {
   set pins [get_pins $query]
   if {abs([mean_offset $pins] - $offset) > 5.0 && [dict exists $::tuned $group]} {
     foreach pair [dict get $::tuned $group] {
-      tune_cell {*}$pair $offset
+      lassign $pair inst pins
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        tune_gate $inst [lindex $pins 0] $offset
+      } else {
+        tune_cell $inst $pins $offset
+      }
     }
   }
   utl::info FLW 944 [format "%s: %+.1f ps against %+d ps planned" $group [mean_offset $pins] $offset]

@@ -21,3 +21,22 @@ foreach port {core_clk smp_clk hclk scan_clk} {
       -net_name ${port}_port
   }
 }
+
+# Macro clock gates of the scheduled groups leave the tree. The clock scripts hang each on a chain of its own after
+# the tree is built, so the tree builder would only balance them against the registers for nothing.
+source flow/skew_schedule.tcl
+set detached 0
+foreach entry $skew_schedule {
+  lassign $entry group query
+  foreach pin [get_pins $query] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 948 "[get_full_name $pin] is not driven by its clock gate"
+    }
+    [[$driver getInst] findITerm CLK] disconnect
+    incr detached
+  }
+}
+utl::info FLW 949 "$detached macro clock gates taken off the tree for their chains"

@@ -83,15 +83,37 @@ foreach entry $skew_schedule {
   dict set ::offsets $group $offset
 }
 # Sizes whose edge at the pins is slower than 70 ps at the slow corner are passed over, since sign-off allows
-# 60 ps at the typical one.
+# 60 ps at the typical one. A macro's clock gate is the tap of its pin, and has sizes of its own.
 set ::slew_limit 70.0
 set ::ladder {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set ::gate_ladder {ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_L
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+
+proc is_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+proc clock_input {inst} {
+  $inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]
+}
+
+# Taps that the clock scripts placed: end buffers, lane buffers and the macros' gates on their chains
+proc is_tap {inst} {
+  if {[regexp {^skew_.*_end_\d+$|^skew_lanes_\d+$} [$inst getName]]} {
+    return 1
+  }
+  if {![is_gate $inst]} {
+    return 0
+  }
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  expr {$driver ne "NULL" && [string match skew_* [[$driver getInst] getName]]}
+}
 
 # Scheduled sinks behind a tap cell, and their mean distance from plan at the slow corner
 proc tap_pins {inst} {
   set pins {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
     set pin [sta::db_to_sta_pin $iterm]
     if {[dict exists $::members [get_full_name $pin]]} {
@@ -115,7 +137,7 @@ proc trim_taps {} {
     $::macro_pins]
   set trimmed 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^skew_.*_end_\d+$|^skew_lanes_\d+$} [$inst getName]]} continue
+    if {![is_tap $inst]} continue
     set pins [tap_pins $inst]
     if {![llength $pins]} continue
     set error [tap_error $pins]
@@ -123,7 +145,7 @@ proc trim_taps {} {
 
     # Late by more than the sizes can mend: the tap moves one stage up its chain, and is sized in the next
     # round once its new wire is routed.
-    set input [$inst findITerm A]
+    set input [clock_input $inst]
     set driver [[$input getNet] getFirstOutput]
     set stage [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
     if {$error > 15.0 && $stage ne "NULL" && [regexp {^skew_.*_\d+$} [$stage getName]] &&
@@ -148,7 +170,7 @@ proc trim_taps {} {
     set original [[$inst getMaster] getName]
     set best $original
     set best_error $error
-    foreach name $::ladder {
+    foreach name [expr {[is_gate $inst] ? $::gate_ladder : $::ladder}] {
       $inst swapMaster [[ord::get_db] findMaster $name]
       set trial [tap_error $pins]
       set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
@@ -166,9 +188,8 @@ proc trim_taps {} {
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set box [$inst getBBox]
       set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 0.27}]]
-      set input [get_pins -of_objects $cell -filter "direction==input"]
-      set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $input -location $location \
-        -buffer_name [$inst getName]_trim -net_name [$inst getName]_trim_clk]
+      set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [sta::db_to_sta_pin $input] \
+        -location $location -buffer_name [$inst getName]_trim -net_name [$inst getName]_trim_clk]
     }
     set_dont_touch $cell
     if {$changed} {

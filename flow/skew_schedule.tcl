@@ -4,8 +4,8 @@
 set skew_schedule {
   {posterior_read
     {u_decoder.u_posterior.g_set*.g_macro*.u_ram.u_macro/rclk}
-    -100
-    "the macro's 240 ps clock-to-output starts the read path into the lane registers"}
+    -80
+    "the macro's 240 ps clock-to-output starts the read path into the lane registers; behind its gate the west pair's chain reaches -73 ps at the compact level, and the read data keeps some 600 ps"}
   {posterior_write
     {u_decoder.u_posterior.g_set*.g_macro*.u_ram.u_macro/wclk}
     -80
@@ -27,6 +27,10 @@ set skew_schedule {
     {u_decoder.read_lane_q*/CLK}
     0
     "the read path into the lanes keeps over 600 ps at 1.0 GHz, so they take the mean clock, held to it for the rotate-and-subtract stage behind them"}
+  {fifo_read
+    {u_fifo.u_ring.u_macro/rclk}
+    0
+    "the read clock's gate and end buffer hang on a chain of their own, which brings the pin to the mean clock that the registers after it take"}
 }
 
 # Plan and tolerance of a routed group, in ps

@@ -6,6 +6,10 @@ source flow/timing_session.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin_um [expr {[info exists ::env(GATE_MARGIN_UM)] ? $::env(GATE_MARGIN_UM) : 10.0}]
+
+# A macro's gate stands in the nearest row to the macro's clock pin. Rows are cut out of the pin channels, up to
+# 12 um wide at the difference macros, so it may stand that much farther away.
+set macro_margin_um [expr {$margin_um + 12.0}]
 set failures {}
 
 proc inst_center {inst} {
@@ -13,7 +17,16 @@ proc inst_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# Registers behind a gate, through the buffers and inverters of its branch
+# A macro's clock pin stands at its edge, far from the macro's center
+proc sink_center {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  }
+  inst_center [$iterm getInst]
+}
+
+# Clock pins of the registers and macros behind a gate, through the buffers and inverters of its branch
 proc gate_sinks {gate} {
   set sinks {}
   set nets [list [[$gate findITerm GCLK] getNet]]
@@ -29,7 +42,7 @@ proc gate_sinks {gate} {
       if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         lappend nets [[$inst getFirstOutput] getNet]
       } else {
-        lappend sinks $inst
+        lappend sinks $iterm
       }
     }
   }
@@ -66,7 +79,7 @@ foreach gate $gates {
   set xs {}
   set ys {}
   foreach sink $sinks {
-    lassign [inst_center $sink] x y
+    lassign [sink_center $sink] x y
     lappend xs $x
     lappend ys $y
   }
@@ -85,7 +98,8 @@ foreach gate $gates {
     lappend failures "[$gate getName] has an untimed enable"
     continue
   }
-  if {$outside > $margin_um} {
+  set macro [expr {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]}]
+  if {$outside > ($macro ? $macro_margin_um : $margin_um)} {
     lappend failures [format "%s stands %.1f um outside its registers" [$gate getName] $outside]
   }
   if {$setup < 0 || $hold < 0} {
@@ -113,4 +127,4 @@ if {[llength $failures]} {
   puts "FAIL clock gates: [llength $failures] faults"
   exit 1
 }
-puts "PASS clock gates: every gate within $margin_um um of its registers, every enable met"
+puts "PASS clock gates: every gate within $margin_um um of its registers ($macro_margin_um um of its macro clock pin), every enable met"

@@ -100,6 +100,39 @@ if {!$gate_count} {
   }
 }
 
+# Load of the root net, which the macro chains share with the tree
+set root_mux [[ord::get_db_block] findInst u_core_clock_mux.u_mux]
+if {$root_mux eq "NULL"} {
+  lappend failures "the root multiplexer u_core_clock_mux.u_mux is missing"
+} else {
+  set root_net [[$root_mux getFirstOutput] getNet]
+  sta::redirect_string_begin
+  report_net -digits 2 [get_nets [$root_net getName]]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: *([0-9.]+)-([0-9.]+)} $text -> root_low root_high]} {
+    lappend failures "no capacitance for the root net [$root_net getName]"
+  } else {
+    puts [format "root net %s: %d loads, %.2f fF" [$root_net getName] [expr {[llength [$root_net getITerms]] - 1}] \
+      $root_high]
+  }
+}
+
+# Macro clock pins, behind their gates, are held to the same 70 ps
+set pin_slew 0.0
+set pin_worst ""
+foreach name [dict keys $macro_pins] {
+  set slew [get_property [get_pins $name] slew_max]
+  if {$slew > $pin_slew} {
+    set pin_slew $slew
+    set pin_worst $name
+  }
+}
+puts [format "macro clock pins: %d, slowest clock edge %.1f ps at the slow corner, at %s" [dict size $macro_pins] \
+  $pin_slew $pin_worst]
+if {$pin_slew > $gate_slew_limit} {
+  lappend failures [format "macro clock pin %s: slew %.1f ps over %.0f ps" $pin_worst $pin_slew $gate_slew_limit]
+}
+
 # The other trees, for the record. Each has a root multiplexer like core_clk's, and sign-off limits their skew.
 puts ""
 puts [format "%-8s %-6s %7s %9s %9s %8s" clock corner sinks earliest latest skew]
@@ -129,4 +162,4 @@ if {[llength $failures]} {
   }
   utl::error FLW 951 "core_clk tree misses its limits"
 }
-puts "core_clk tree within ${insertion_limit} ps insertion and ${skew_limit} ps skew, clock gates within ${gate_slew_limit} ps slew"
+puts "core_clk tree within ${insertion_limit} ps insertion and ${skew_limit} ps skew, clock gates and macro clock pins within ${gate_slew_limit} ps slew"
