@@ -221,7 +221,9 @@ proc tune_gate {gate pin offset} {
     return $error
   }
   set name skew_delay_[string trim [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _] _]
-  set inst [$::block findInst $name]
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  set inst [expr {$driver ne "NULL" && [string match skew_delay_* [[$driver getInst] getName]] ? \
+    [$driver getInst] : "NULL"}]
   if {$inst eq "NULL"} {
     set box [$gate getBBox]
     set inst [new_cell [insert_buffer -buffer_cell [lindex $::delay_ladder 0] \

@@ -89,6 +89,7 @@ set ::ladder {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_
   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set ::gate_ladder {ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_L
   ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set ::delay_ladder {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 proc is_gate {inst} {
   string match ICG* [[$inst getMaster] getName]
@@ -98,7 +99,7 @@ proc clock_input {inst} {
   $inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]
 }
 
-# Taps that the clock scripts placed: end buffers, lane buffers and the macros' gates on their chains
+# Taps that the clock scripts placed: end buffers, lane buffers and the macros' gates, which drive scheduled pins
 proc is_tap {inst} {
   if {[regexp {^skew_.*_end_\d+$|^skew_lanes_\d+$} [$inst getName]]} {
     return 1
@@ -106,8 +107,39 @@ proc is_tap {inst} {
   if {![is_gate $inst]} {
     return 0
   }
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  expr {$driver ne "NULL" && [string match skew_* [[$driver getInst] getName]]}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::members [get_full_name [sta::db_to_sta_pin $iterm]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Delay buffer ahead of a tap taken out again, the tap's clock input back on the buffer's input net
+proc remove_delay {buffer inst} {
+  set net [[$buffer findITerm A] getNet]
+  set input [clock_input $inst]
+  set tap [sta::db_to_sta_inst $inst]
+  unset_dont_touch $tap
+  unset_dont_touch [sta::db_to_sta_inst $buffer]
+  $input disconnect
+  $input connect $net
+  set_dont_touch $tap
+  set output [[$buffer findITerm Y] getNet]
+  dict set ::removed $buffer 1
+  odb::dbInst_destroy $buffer
+  if {![llength [$output getITerms]]} {
+    odb::dbNet_destroy $output
+  }
+}
+
+# Delay buffer that the clock scripts or an earlier round put ahead of a tap, or ""
+proc delay_ahead {inst} {
+  set driver [[[clock_input $inst] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^skew_delay_|_trim\d*$} [[$driver getInst] getName]]} {
+    return ""
+  }
+  $driver getInst
 }
 
 # Scheduled sinks behind a tap cell, and their mean distance from plan at the slow corner
@@ -136,12 +168,41 @@ proc trim_taps {} {
   set ::reference [reference_arrival [sink_arrivals [clock_sinks core_clk] slow core_clk] $::members \
     $::macro_pins]
   set trimmed 0
+  set ::removed {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_tap $inst]} continue
+    # A delay buffer taken out earlier in this round is still on the list of instances
+    if {[dict exists $::removed $inst] || ![is_tap $inst]} continue
     set pins [tap_pins $inst]
     if {![llength $pins]} continue
     set error [tap_error $pins]
     if {abs($error) <= 5.0} continue
+
+    # Late behind a delay buffer: the buffer is sized first, and goes where no size brings the tap within 5 ps
+    set ahead [delay_ahead $inst]
+    if {$error > 5.0 && $ahead ne ""} {
+      set cell [sta::db_to_sta_inst $ahead]
+      unset_dont_touch $cell
+      set best [[$ahead getMaster] getName]
+      set best_error $error
+      foreach name $::delay_ladder {
+        $ahead swapMaster [[ord::get_db] findMaster $name]
+        set trial [tap_error $pins]
+        if {abs($trial) < abs($best_error)} {
+          set best $name
+          set best_error $trial
+        }
+      }
+      $ahead swapMaster [[ord::get_db] findMaster $best]
+      if {$best_error > 5.0} {
+        puts [format "trim %s: %+.1f ps, delay buffer %s removed" [$inst getName] $error [$ahead getName]]
+        remove_delay $ahead $inst
+      } else {
+        set_dont_touch $cell
+        puts [format "trim %s: %+.1f ps, delay buffer %s, %+.1f ps expected" [$inst getName] $error $best $best_error]
+      }
+      incr trimmed
+      continue
+    }
 
     # Late by more than the sizes can mend: the tap moves one stage up its chain, and is sized in the next
     # round once its new wire is routed.
@@ -182,14 +243,34 @@ proc trim_taps {} {
     set changed [expr {$best ne $original}]
     $inst swapMaster [[ord::get_db] findMaster $best]
 
-    # Still early: a delay buffer ahead of the tap
+    # Still early: a delay buffer ahead of the tap, sized on the present wires and kept only where it brings the
+    # tap nearer its plan. The smallest adds some 20 ps, more than an early tap of 10 ps can take.
     if {$best_error < -10.0} {
-      set changed 1
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set box [$inst getBBox]
       set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 0.27}]]
-      set_dont_touch [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [sta::db_to_sta_pin $input] \
-        -location $location -buffer_name [$inst getName]_trim -net_name [$inst getName]_trim_clk]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $::delay_ladder 0] \
+        -load_pins [sta::db_to_sta_pin $input] -location $location -buffer_name [$inst getName]_trim \
+        -net_name [$inst getName]_trim_clk]]
+      set kept ""
+      set kept_error $best_error
+      foreach name $::delay_ladder {
+        $buffer swapMaster [[ord::get_db] findMaster $name]
+        set trial [tap_error $pins]
+        if {abs($trial) < abs($kept_error)} {
+          set kept $name
+          set kept_error $trial
+        }
+      }
+      if {$kept eq ""} {
+        remove_delay $buffer $inst
+      } else {
+        $buffer swapMaster [[ord::get_db] findMaster $kept]
+        set_dont_touch [sta::db_to_sta_inst $buffer]
+        set changed 1
+        set best "$best behind $kept"
+        set best_error $kept_error
+      }
     }
     set_dont_touch $cell
     if {$changed} {

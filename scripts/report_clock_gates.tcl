@@ -7,9 +7,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin_um [expr {[info exists ::env(GATE_MARGIN_UM)] ? $::env(GATE_MARGIN_UM) : 10.0}]
 
-# A macro's gate stands in the nearest row to the macro's clock pin. Rows are cut out of the pin channels, up to
-# 12 um wide at the difference macros, so it may stand that much farther away.
-set macro_margin_um [expr {$margin_um + 12.0}]
+# A macro's gate stands in the nearest row to the macro's clock pin. Rows are cut out of the pin channels along
+# whole macro edges, so that row can lie half an edge away (28.2 um at a sample buffer of level vmg_1ghz). The
+# pin's edge, which the clock-tree report holds to 70 ps, is what limits the distance.
+set macro_margin_um 40.0
 set failures {}
 
 proc inst_center {inst} {
