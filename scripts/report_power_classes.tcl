@@ -308,11 +308,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [sta::db_to_sta_pin $iterm]
     if {![get_property $pin is_clock]} continue
-    set activity [get_property $pin activity]
-    if {[lindex $activity 2] ne "saif"} {
-      fail "[get_full_name $pin] takes its activity from [lindex $activity 2], not from the simulation"
+    set pin_activity [get_property $pin activity]
+    if {[lindex $pin_activity 2] ne "saif"} {
+      fail "[get_full_name $pin] takes its activity from [lindex $pin_activity 2], not from the simulation"
     }
-    dict set rates [[$iterm getMTerm] getName] [lindex $activity 0]
+    dict set rates [[$iterm getMTerm] getName] [lindex $pin_activity 0]
   }
   set total_rate [tcl::mathop::+ {*}[dict values $rates]]
   set sides [dict size $rates]
@@ -328,10 +328,10 @@ foreach inst [$block getInsts] {
     if {$group eq ""} {
       fail "macro clock pin $name/$pin_name belongs to no group"
     }
-    set share [expr {$total_rate > 0 ? double($rate) / $total_rate : 1.0 / $sides}]
+    set side_share [expr {$total_rate > 0 ? double($rate) / $total_rate : 1.0 / $sides}]
     lassign $values internal switching leakage
     lassign [dict get $macro_rows $group] count rate_sum group_internal group_leakage group_total
-    set part_internal [expr {($internal + $switching) * $share}]
+    set part_internal [expr {($internal + $switching) * $side_share}]
     set part_leakage [expr {$leakage / $sides}]
     dict set macro_rows $group [list [expr {$count + 1}] [expr {$rate_sum + $rate}] \
       [expr {$group_internal + $part_internal}] [expr {$group_leakage + $part_leakage}] \
