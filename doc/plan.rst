@@ -235,8 +235,10 @@ with 184 gates gave 323 ps of insertion and 36 ps of skew at the slow corner aft
 for release 1.0 at the same step, and the first routed layout of release 1.1 gave 337 and 40 ps. Insertion delay must stay within 350 ps, excluding scheduled offsets, and skew
 within 80 ps outside the scheduled groups. smp_clk and hclk are small local trees.
 
-Each macro clock pin of a scheduled group gets a buffer of its own, fed by a chain of BUFx12 from the root buffer
-(or, for the earliest groups, from the root multiplexer's output), whose length sets the offset. Up to release 1.3
+Each macro clock pin of a scheduled group gets a driver of its own, fed by a chain of buffers from the root buffer
+(or, for the earliest groups, from the root multiplexer's output), whose length sets the offset. Up to release 3.0
+the driver was a buffer. From release 3.1 it is the pin's clock gate, sized up, and the chain's last stage stands
+among the gates (section Release 3.1). Up to release 1.3
 the script took the port buffer's output for the root, so the chains started ahead of the multiplexer and 24 macro
 clock pins took core_clk in shift mode instead of scan_clk. Release 1.4 starts them behind it, and ``make
 clock-roots`` fails if a clock port reaches a macro or register before its root multiplexer. Up to release 1.4
@@ -260,8 +262,9 @@ Hold below). The table:
      - reason
    * - posterior read
      - rclk of the 8 posterior macros
-     - -100 ps
-     - the macro's 240 ps clock-to-output starts the read-rotate-subtract path
+     - -80 ps (-100 ps up to release 3.0)
+     - the macro's 240 ps clock-to-output starts the read-rotate-subtract path, which keeps some 600 ps; behind its
+       gate the west pair reaches no earlier than -73 ps at level ``vmg_compact`` (section Release 3.1)
    * - posterior write
      - wclk of the 8 posterior macros
      - -80 ps
@@ -283,6 +286,11 @@ Hold below). The table:
      - 0 ps
      - the read path into them keeps over 600 ps, and the rotate-and-subtract stage behind them is the decoder's
        tightest (+40 ps up to release 1.4)
+   * - FIFO read
+     - rclk of the sample FIFO (from release 3.1)
+     - 0 ps
+     - its gate hangs on a chain like the other macros' gates, since behind the balanced tree it would add its delay
+       past the insertion limit
 
 Clock gating
 ------------
@@ -365,10 +373,12 @@ a gate of their own for a few bits:
 * fields under 8 bits without a gate of the same enable (add_column, the packers' word_column, taken_generation,
   buffer_track).
 
-The SRAMs' clock pins are not gated by the block: each macro has its own enable, and the scheduled groups hang
-them on chains of their own.
+Up to release 3.0 the SRAMs' clock pins were not gated: each macro has its own enable, and the scheduled groups hang
+them on chains of their own. From release 3.1 each macro clock pin but the sample FIFO's write clock has a gate of
+its own, enabled by the macro's own enable (section Release 3.1).
 
-Every gate hangs directly off its clock root, the multiplexer's output, and none stands behind another. The
+Every register bank's gate hangs directly off its clock root, the multiplexer's output, and none stands behind
+another. The macros' gates stand at the ends of the skew schedule's chains instead (section Release 3.1). The
 packers run on the root clock and take the detector's enable into each of their gates: a first layout with the
 packers on the detector's clock, behind two gates in series, put their lanes 351 ps after the port at the slow
 corner, past the insertion limit. The placer puts each gate with its bank, pulled there by the gated clock net,
@@ -1440,6 +1450,225 @@ GDS, netlist, SPEF, the timing models and constraints in the three modes, the cl
 description and the spare list. The budgets, modes, test rules and register map are release 2.1's (integration
 notes).
 
+Release 3.1: gated macro clocks
+-------------------------------
+
+Release 3.1 recovers power at both levels. The function, ports, pin positions, outlines, modes and register map of
+release 2.1 (level ``vmg_1ghz``) and release 3.0 (level ``vmg_compact``) stay, and each level's abstract remains a
+drop-in for its release. What changes is that the SRAM macros' clock pins are gated.
+
+On the workload's steady-traffic window, ``make power-classes`` gave the 17 macros 70.4 mW at TT in runs r22 and
+r26, against 18.9 mW for the standard cells. Almost all of it is clock-pin energy. The views charge each clock pin
+(clk, rclk, wclk) 1.345 pJ on each edge whether or not the macro is enabled, which is 2.69 mW a pin at 1.0 GHz, and
+each macro leaks 0.129 mW. Yet most macros are idle most of the time, so release 3.1 clocks each pin only in the
+cycles that access it, as section Clock gating does for the register banks. Every macro figure in this section
+rests on the macros' typical-only views and is an estimate. A compiled SRAM that gates its own clock behind its
+enable already spends less on a disabled edge than these views say, so it will gain less from the gate: the tree's
+last branch, the macro's clock input and whatever its datasheet gives for a disabled cycle.
+
+Enabled edges
+~~~~~~~~~~~~~
+
+``make macro-clock-count`` builds the testbench on the RTL with a monitor bound into each macro model, runs the
+workload and counts, for every clock pin over the steady-traffic window (24,576 core cycles, 12 slots), the cycles
+in which the pin's enable is high. In that window 13 of the 24 codewords take the decoder's second pass. The bound,
+with a second pass on every codeword, is not simulated: it follows from the decoder's schedule below, since a second
+pass repeats the first one's accesses and the slot keeps its 2,048 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - enabled edges a pin per slot, workload
+     - share of cycles
+     - mW, workload
+     - enabled edges a pin per slot, second pass on every codeword
+     - mW, bound
+   * - sample buffers
+     - 4
+     - 256
+     - 12.5%
+     - 1.345
+     - 256
+     - 1.345
+   * - sample FIFO, read
+     - 1
+     - 512
+     - 25.0%
+     - 0.673
+     - 512
+     - 0.673
+   * - sample FIFO, write (sample clock, free)
+     - 1
+     - 512 of 512
+     - 100%
+     - 0.673
+     - 512 of 512
+     - 0.673
+   * - posterior read
+     - 8
+     - 424
+     - 20.7%
+     - 4.455
+     - 512
+     - 5.380
+   * - posterior write
+     - 8
+     - 458.7
+     - 22.4%
+     - 4.820
+     - 576
+     - 6.053
+   * - differences
+     - 2
+     - 817.8
+     - 39.9%
+     - 2.148
+     - 1,024
+     - 2.690
+   * - signs
+     - 2
+     - 424
+     - 20.7%
+     - 1.114
+     - 512
+     - 1.345
+   * - leakage, 17 macros
+     -
+     -
+     -
+     - 2.191
+     -
+     - 2.191
+   * - all macros
+     - 26
+     -
+     -
+     - 17.42
+     -
+     - 20.35
+
+The bound follows from the decoder's schedule. A pass reads and writes back each of a codeword's 64 columns in
+each of 4 layers, so every macro of the decoding set sees 256 reads and 256 write-backs a pass, and the detectors
+write 64 words a codeword into each macro of the filling set. The difference macro of a layer's parity takes 64
+writes in the read phase and 64 reads in the add-write phase. The sign macros are written in the first pass and read
+in the second, 128 times a pass each. A codeword that ends clean after one pass still starts its second pass
+until the count is known, which costs up to 64 posterior reads, 64 sign reads and 62 difference writes.
+
+The posterior figures in the table are averages over the two sets, which swap roles every slot. Per slot and pin,
+a macro of the decoding set takes 640 to 1,024 read edges and 512 to 1,024 write edges for the slot's two
+codewords (one pass each and a started second pass, against two full passes), and a macro of the filling set
+takes 128 write edges and no read edge. With two passes on every codeword that averages to 512 read and 576 write
+edges, the bound's figures; with one, to 320 and 320. The workload's counted figures lie between the two, as do
+the differences' and signs' (from 512 and 256 with one pass and no second pass started, to 1,024 and 512 with two
+passes). The macro-clock check takes the counted
+edges from the netlist's own workload run, not from this arithmetic.
+
+The expected macro power on the workload is therefore 17.4 mW, plus the switching of the read data outputs
+(0.25 mW in run r26). The target is 25.0 mW. It leaves room for the bound of 20.4 mW with a second pass on every
+codeword and for the few edges a pin takes outside the window's steady state. The 25 gates add their clock pins
+to the tree. They replace release 3.0's end buffers, which drove the macro pins on every edge, so the standard
+cells' clock power is expected to fall rather than rise. Run r28 measured it on the routed netlists: the macros take
+17.737 mW at level ``vmg_1ghz`` and 17.702 mW at ``vmg_compact``, against the expected 17.67 mW, and the standard
+cells 18.484 and 18.738 mW (clock network 3.468 and 3.440 mW), against release 2.1's 18.821 and release 3.0's
+18.897 mW.
+
+Granularity and the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There is one gate for each macro clock pin, inside the wrapper (``u_clock_gate`` in a single-port wrapper,
+``u_read_clock_gate`` and ``g_write_gate.u_write_clock_gate`` in the two-port one), with the macro's own enable
+(ce_in, ren_in or wen_in) as the gate's enable. The four macros of a posterior set share their read and write
+enables, so one gate a set would do, but the set's pins stand in pairs up to 50 um apart and each pin needs a strong
+driver of its own. A gate at each pin gives that for 0.7 um2.
+
+The sample FIFO's write clock is the one pin left free. At full rate a beat is written on every sample clock edge
+(512 of 512 in the window), so a gate there would always be open and would only add its delay, against the 50 ps
+hold of the 72 write inputs, on the sample clock's small tree, which has no chains. Its pin takes 0.67 mW at the
+sample clock's full rate whether samples arrive or not, so between records, while the sample clock runs with no
+valid beat, that power buys nothing. The specification gives the sample clock no idle duty, so the figure is not
+counted down for it; a top that stops the sample clock between records saves it.
+
+The wrapper's gate is ICGx1. Into a macro clock pin's 25 fF it would take some 220 ps with a 430 ps edge at the
+slow corner. Release 3.1 lets the clock scripts size the gate instead of putting a buffer behind it. ICGx1 into a
+buffer and the buffer into the pin take about 90 ps, against 41 ps for an ICGx8DC driving the pin, and the early
+groups have no room for the difference. The sizes used range from ICGx5 to ICGx8DC in LVT and RVT, chosen per pin
+for its offset with the pin's edge within 70 ps at the slow corner.
+
+Gate placement in the skew schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the tree, the flow takes the scheduled macros' gates off the clock net, so that the tree builder neither
+sees nor balances them. After the tree, the clock scripts treat each cluster of pins within 50 um as before, with
+these changes:
+
+* each pin's gate moves to the pin and drives it directly;
+* the chain's first stage is a BUFx12 at the tap, the root buffer's output or, for the early groups, the root
+  multiplexer's output, so the root net keeps release 3.0's nine loads and its wires stay short;
+* the later stages are BUFx16f, whose last stands among the cluster's gates, so that the gates' clock pins see a
+  short net and a sharp edge;
+* chains of two stages and more are tried, and the length that brings the cluster's latest pin nearest its offset
+  stays, since an early pin can be delayed and a late one can't be made faster;
+* each gate is then sized for its pin, and a pin still more than 8 ps early gets a delay buffer ahead of its gate.
+
+A gate at the head of a chain would stand on the root net. It would add load there, see the root net's slow edge
+and take its enable some 230 ps ahead of the registers, so no macro gate stands there. The macro gates are the
+exception to the rule of section Clock gating that every gate hangs directly off its root. Each hangs off its
+chain, which starts at the root.
+
+The gate adds its delay to the chain, so the offsets were tried again at the tree (run r27). Posterior write,
+decoder macros and sample buffers keep -80, -80 and -60 ps. Posterior read moves from -100 to -80 ps. At the
+compact level, two stages and the fastest gate from the root multiplexer brought the west pair's farthest read pins
+only to -73 ps, because that pair stands 189 um from the root. The later read clock costs little: the read data kept
+639.7 ps of setup in run r26, and the read address and enable 80.1 ps of hold at the fast corner. The FIFO's read
+clock joins the schedule as group ``fifo_read`` at 0 ps. On the tree, its gate would add its delay behind a
+balanced branch, past the 350 ps insertion limit, so it hangs on a chain of its own like the others.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A macro's enable now has two endpoints: the macro's enable pin, as before, and the gate's ENA. The gate's clock
+arrives ahead of the pin by the gate's delay, 40 to 60 ps at the slow corner, on top of the group's offset. The
+gate's setup at the slow corner is 45 to 110 ps, depending on its size, against the macro's own 50 ps. The enables
+are decoded from registers through a few gates. In run r26 the macro enable pins kept 234 ps (a sign macro's) to
+505 ps of setup, so at least some 120 ps should remain at the gates. ``make clock-gates`` lists every gate's enable
+slack at the slow and fast corners. In run r28 the least enable setup slack of all 143 gates was 192.4 ps at level
+``vmg_1ghz`` and 181.1 ps at ``vmg_compact``, both at a posterior read gate, so no enable had to move a cycle earlier
+in the RTL.
+
+The macros' own enables
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep their enables, and the models act only on an enabled edge, so the gates change no function. A gate
+held open only wastes power. ``make macro-clocks`` catches it as edges without an access, and the gate-mutant run
+as a gate above its activity bound. A gate held shut loses accesses, which the testbench sees in the records and
+``make macro-clocks`` as accesses without an edge. ``make macro-clocks`` also fails when a pin of the routed
+netlist is not reached through its own gate, or when the gate's enable and the macro's enable come from different
+drivers.
+
+Test modes
+~~~~~~~~~~
+
+The gates take scan_en as their test enable, like every gate. In shift they are open, and each macro pin takes
+every scan_clk edge as in release 3.0, with whatever the shifting state sets on its inputs. In capture the gates
+follow their enables, so a macro is clocked only where the captured state enables it, which is what its own enable
+did before.
+
+The two power figures
+~~~~~~~~~~~~~~~~~~~~~
+
+``make power-classes`` simulates the routed netlist on the testbench's workload and counts its activity over the
+steady-traffic window (24,576 ns). It takes the macros' power from their views, so its macro figure falls with the
+gates, and it now splits that figure by group. Sign-off's power is another sum. Its own activity covers the whole
+workload run (35,927 ns in run r26), and its macro figure was 119.4 of 136.8 mW in run r26: the views' dynamic power
+plus the fixed 2.3 mW for each single-port and 3.4 mW for each two-port macro that the limits give for the drop
+analysis, 49.0 mW in all. That fixed part does not fall with the gates; the views' part does. In run r28
+sign-off's power was 82.35 mW at ``vmg_1ghz`` and 82.54 mW at ``vmg_compact``, of which the macros 65.36 and
+65.33 mW (the views' 16.4 mW over the whole run, and the fixed 49.0 mW). The drop analysis loads the grid with that
+same total (its report gives 82.3 mW at ``vmg_1ghz``), so its drop fell with it, to 1.15% on VDD at both levels
+against release 2.1's 2.21% and release 3.0's 2.22%.
+
 Budgets
 -------
 
@@ -1472,4 +1701,6 @@ its change was a patch applied to a copy (section Release 1.3 above). Release 1.
 instantiates the root multiplexers' cells, and changes nothing else. Release 2.0 changes only the posterior set
 select, for the reason that run r18 gave (section Release 2.0). The outline frozen with it is a die of 221.184 x
 139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized for 53% starting utilization. Release 3.0 leaves the RTL unchanged, and its level ``vmg_compact`` has the slot's outline, a die of 187.920 x
-139.860 um (26,282.5 um2) around a core of 183.600 x 135.540 um (section Release 3.0).
+139.860 um (26,282.5 um2) around a core of 183.600 x 135.540 um (section Release 3.0). Release 3.1 changes only the
+SRAM wrappers, which gain the macros' clock gates, and the ports that bring scan_en to them, for the macro power
+that run r26 reported (section Release 3.1).
