@@ -47,7 +47,8 @@ proc measure_reference {} {
 }
 
 # Net of the tree from which a chain to a target arrival starts: the root buffer's output where the chain has
-# room for two stages and its end buffers, else the root net itself, whose driver is the clock multiplexer.
+# room for two stages and its last cells (end buffers, or the macros' gates), else the root net itself, whose
+# driver is the clock multiplexer.
 # Either way the chain adds one buffer input there.
 proc tree_tap {target} {
   set mux [$::block findInst u_core_clock_mux.u_mux]

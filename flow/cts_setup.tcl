@@ -23,7 +23,7 @@ foreach port {core_clk smp_clk hclk scan_clk} {
 }
 
 # Macro clock gates of the scheduled groups leave the tree. The clock scripts hang each on a chain of its own after
-# the tree is built, so the tree builder would only balance them against the registers for nothing.
+# the tree is built, so balancing them against the registers here would be undone.
 source flow/skew_schedule.tcl
 set detached 0
 foreach entry $skew_schedule {

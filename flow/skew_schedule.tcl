@@ -30,7 +30,7 @@ set skew_schedule {
   {fifo_read
     {u_fifo.u_ring.u_macro/rclk}
     0
-    "the read clock's gate and end buffer hang on a chain of their own, which brings the pin to the mean clock that the registers after it take"}
+    "the read clock's gate hangs on a chain of its own, which brings the pin to the mean clock that the registers after it take"}
 }
 
 # Plan and tolerance of a routed group, in ps
