@@ -87,20 +87,6 @@ proc connect_cell {inst pin net} {
   [$inst findITerm $pin] connect $net
 }
 
-# A chain of buffers from a tree net at (x0 y0) to (x1 y1), returning the net at its end
-proc build_chain {name net x0 y0 x1 y1 stages} {
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set share [expr {($stage + 0.5) / $stages}]
-    set inst [place_cell $::chain_cell ${name}_$stage [expr {$x0 + $share * ($x1 - $x0)}] \
-      [expr {$y0 + $share * ($y1 - $y0)}]]
-    connect_cell $inst A $net
-    set net [odb::dbNet_create $::block ${name}_${stage}_clk]
-    $net setSigType CLOCK
-    connect_cell $inst Y $net
-  }
-  return $net
-}
-
 proc destroy_cell {inst} {
   set net [[$inst findITerm Y] getNet]
   set ::schedule_cells [lsearch -all -inline -not -exact $::schedule_cells $inst]

@@ -164,6 +164,20 @@ proc tap_error {pins} {
   expr {$sum / [llength $pins]}
 }
 
+# Each size of a ladder tried on an instance ahead of the pins, against the best so far: the best size and its
+# error. The instance is left at the ladder's last size.
+proc ladder_best {inst pins ladder best best_error} {
+  foreach name $ladder {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    set trial [tap_error $pins]
+    if {abs($trial) < abs($best_error)} {
+      set best $name
+      set best_error $trial
+    }
+  }
+  return [list $best $best_error]
+}
+
 proc trim_taps {} {
   set ::reference [reference_arrival [sink_arrivals [clock_sinks core_clk] slow core_clk] $::members \
     $::macro_pins]
@@ -182,16 +196,7 @@ proc trim_taps {} {
     if {$error > 5.0 && $ahead ne ""} {
       set cell [sta::db_to_sta_inst $ahead]
       unset_dont_touch $cell
-      set best [[$ahead getMaster] getName]
-      set best_error $error
-      foreach name $::delay_ladder {
-        $ahead swapMaster [[ord::get_db] findMaster $name]
-        set trial [tap_error $pins]
-        if {abs($trial) < abs($best_error)} {
-          set best $name
-          set best_error $trial
-        }
-      }
+      lassign [ladder_best $ahead $pins $::delay_ladder [[$ahead getMaster] getName] $error] best best_error
       $ahead swapMaster [[ord::get_db] findMaster $best]
       if {$best_error > 5.0} {
         puts [format "trim %s: %+.1f ps, delay buffer %s removed" [$inst getName] $error [$ahead getName]]
@@ -252,16 +257,7 @@ proc trim_taps {} {
       set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $::delay_ladder 0] \
         -load_pins [sta::db_to_sta_pin $input] -location $location -buffer_name [$inst getName]_trim \
         -net_name [$inst getName]_trim_clk]]
-      set kept ""
-      set kept_error $best_error
-      foreach name $::delay_ladder {
-        $buffer swapMaster [[ord::get_db] findMaster $name]
-        set trial [tap_error $pins]
-        if {abs($trial) < abs($kept_error)} {
-          set kept $name
-          set kept_error $trial
-        }
-      }
+      lassign [ladder_best $buffer $pins $::delay_ladder "" $best_error] kept kept_error
       if {$kept eq ""} {
         remove_delay $buffer $inst
       } else {
