@@ -62,22 +62,31 @@ $(HANDOFF_DIR)/vmg.lef: $(HANDOFF_DB) flow/handoff_lef.tcl flow/check_lef.tcl co
 	LEF=$@ $(LEF_CHECK) > $(HANDOFF_WORK)/lef_check.log 2>&1 || { tail $(HANDOFF_WORK)/lef_check.log; rm -f $@; false; }
 	@grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/lef_check.log
 
-# Release 2.0 drops in for release 1.4, and release 2.1 for 2.0: at level vmg_1ghz the abstract's outline and pins
-# are those of release 1.4's, kept as a pin table written from its abstract. At level vmg_compact the outline is
-# the level's, and each pin keeps release 2.1's layer, shape, edge and place in the order. At both, the model times
-# the two port bits that release 1.4 connected.
+# Release 2.0 drops in for release 1.4, and releases 2.1 and 3.1 for 2.0: at level vmg_1ghz the abstract's outline
+# and pins are those of release 1.4's, kept as a pin table written from its abstract. At level vmg_compact the
+# outline is the level's, each pin keeps release 2.1's layer, shape, edge and place in the order, and from release
+# 3.1 the abstract drops in for release 3.0's, kept as a pin table too. At both, the model times the two port bits
+# that release 1.4 connected.
 HANDOFF_LEF_CHECK_vmg_1ghz = lef_release_1_4
-HANDOFF_LEF_CHECK_vmg_compact = lef_outline
-HANDOFF_RELEASE_CHECKS = $(HANDOFF_WORK)/$(HANDOFF_LEF_CHECK_$(LEVEL)).log \
+HANDOFF_LEF_CHECK_vmg_compact = lef_outline lef_release_3_0
+HANDOFF_RELEASE_CHECKS = $(foreach check,$(HANDOFF_LEF_CHECK_$(LEVEL)),$(HANDOFF_WORK)/$(check).log) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/liberty_pins_$(corner).log)
 HANDOFF_CHANGED_PINS = hwdata[31]:hclk:setup_rising,hold_rising hrdata[31]:hclk:rising_edge
 RELEASE_1_4_PINS = flow/release_1_4_pins.json
+RELEASE_3_0_PINS = flow/release_3_0_pins.json
 
 handoff: $(HANDOFF_RELEASE_CHECKS)
 
 $(HANDOFF_WORK)/lef_release_1_4.log: $(RELEASE_1_4_PINS) $(HANDOFF_DIR)/vmg.lef flow/compare_lef.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/compare_lef.py $(RELEASE_1_4_PINS) $(HANDOFF_DIR)/vmg.lef > $@.tmp 2>&1 \
+		|| { tail $@.tmp; false; }
+	mv $@.tmp $@
+	@tail -1 $@
+
+$(HANDOFF_WORK)/lef_release_3_0.log: $(RELEASE_3_0_PINS) $(HANDOFF_DIR)/vmg.lef flow/compare_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/compare_lef.py $(RELEASE_3_0_PINS) $(HANDOFF_DIR)/vmg.lef > $@.tmp 2>&1 \
 		|| { tail $@.tmp; false; }
 	mv $@.tmp $@
 	@tail -1 $@
