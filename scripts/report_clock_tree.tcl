@@ -6,6 +6,9 @@ source flow/skew_schedule.tcl
 
 set insertion_limit 350.0
 set skew_limit 80.0
+# The root net's load may not rise above release 3.0's (17.40 fF on run r26's layout), since every register's
+# insertion delay grows with it
+set root_load_limit 17.40
 
 set sinks [clock_sinks core_clk]
 set members [schedule_members $skew_schedule]
@@ -114,6 +117,9 @@ if {$root_mux eq "NULL"} {
   } else {
     puts [format "root net %s: %d loads, %.2f fF" [$root_net getName] [expr {[llength [$root_net getITerms]] - 1}] \
       $root_high]
+    if {$root_high > $root_load_limit} {
+      lappend failures [format "root net %s: %.2f fF over %.2f fF" [$root_net getName] $root_high $root_load_limit]
+    }
   }
 }
 
@@ -162,4 +168,4 @@ if {[llength $failures]} {
   }
   utl::error FLW 951 "core_clk tree misses its limits"
 }
-puts "core_clk tree within ${insertion_limit} ps insertion and ${skew_limit} ps skew, clock gates and macro clock pins within ${gate_slew_limit} ps slew"
+puts "core_clk tree within ${insertion_limit} ps insertion and ${skew_limit} ps skew, root net within ${root_load_limit} fF, clock gates and macro clock pins within ${gate_slew_limit} ps slew"
