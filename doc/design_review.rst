@@ -706,3 +706,136 @@ plan held.
      - minor
      - Corrected in the plan.
      - None needed
+
+Release 3.1
+-----------
+
+Release 3.1 gates the SRAM macros' clock pins at both levels, which changes the clock architecture and the power
+figures. The work order's own reading of the plan, the clock scripts and the macros' views gave rows 75 to 79
+before the design work. A reviewer who saw only the requirements and the changed plan then tried to break it, and
+its findings are rows 80 to 87. The plan's section Release 3.1 carries each fix that changed the plan. The runs
+named are r28 (the dev run of both levels) and r29 to r31 (runs from clean checkouts of 3d4c899, 94244c2 and
+b779f53, the last the release run), which gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 75
+     - The clock scripts disconnect each scheduled macro clock pin and reconnect it to an end buffer on a chain from
+       the root, so 24 of the 26 macro clock pins would run ungated while the gates in the wrappers drive nothing.
+       Only the routed netlist's power would show it.
+     - serious
+     - Before the tree the flow takes the scheduled macros' gates off the clock net (an error if a pin is not
+       driven by its gate); after it, the clock scripts move each gate to its pin and hang its clock pin on the
+       chain, so the order is chain, gate, pin. ``make macro-clocks`` fails on a pin of the routed netlist that is
+       not reached through its own wrapper's gate.
+     - ``make macro-clocks`` in ``make signoff`` (seen to fail on release 3.0's netlist, 25 pins without a gate,
+       and on a copy with a pin rewired ahead of its gate); runs r28 to r31 at both levels
+   * - 76
+     - A target of 35 mW would be too kind: counted from the access rates the gated macros come to about 13 to
+       21 mW with leakage, and gating the posterior macros alone gives about 33 mW.
+     - serious
+     - The target is 25.0 mW. The plan counts the enabled edges of every pin on the RTL's workload run (17.42 mW
+       expected) and derives the bound with a second pass on every codeword from the decoder's schedule
+       (20.35 mW). The one pin left free, the FIFO's write clock, is listed with its duty and reason.
+     - ``make power-classes`` with its 25.0 mW macro limit (seen to fail at 70.401 mW on run r26's layout):
+       17.737 mW at ``vmg_1ghz`` and 17.702 mW at ``vmg_compact`` in runs r28 to r31; ``make macro-clock-count``
+   * - 77
+     - The kit's ICGx1 at SS into a macro clock pin's 25 fF gives about 167 ps of delay and over 300 ps of
+       transition, against the views' 227 ps and the tree's 70 ps. The FIFO's two clocks are in no scheduled group
+       and would get none of the chains' end buffers.
+     - serious
+     - The clock scripts size each macro gate to drive its pin directly (ICGx5 to ICGx8DC, LVT or RVT), which
+       takes about 41 ps against about 90 ps for ICGx1 and a buffer. The FIFO's read clock joins the schedule as
+       group ``fifo_read`` at 0 ps on a chain of its own; its write clock stays free on the sample clock's tree.
+       Every macro clock pin, the free one included, is held to 70 ps at SS.
+     - ``make clock-tree``: macro clock pins within 59.5 ps at ``vmg_1ghz`` and 59.0 ps at ``vmg_compact``, gates'
+       clock pins within 57.6 and 50.4 ps (run r28)
+   * - 78
+     - A gate at the head of an early chain stands on the root multiplexer's net. It adds load there (about 2 ps
+       on every register, past 350 ps at ``vmg_compact``), sees the root net's edge of about 115 ps against the
+       gates' 70 ps, and takes its enable about 230 ps ahead of the registers.
+     - serious
+     - The macro gates stand at the chains' ends, and the chain's first stage is a BUFx12 at the tap, so the root
+       net keeps release 3.0's nine loads. The plan's section Clock gating exempts the macro gates from its rule
+       that every gate hangs off its root. Run r27 tried five structures at the tree before this one.
+     - ``make clock-tree``: root net 13.59 fF at ``vmg_1ghz`` and 14.62 fF at ``vmg_compact``, held to release
+       3.0's 17.40 fF (release 2.1's layout fails at 17.79 fF); insertion 329.7 and 335.2 ps (runs r28 to r31)
+   * - 79
+     - The specification aims CI at 20 minutes, and release 3.0's took 16.5.
+     - moderate
+     - The macro clock check runs in ``make signoff``, not in CI. CI keeps release 3.0's steps; its gate-mutant
+       run now also holds each macro gate open and closed (103 mutants, against 93).
+     - CI on a clean clone with an empty HOME (time in run r31's record and the README)
+   * - 80
+     - At ``vmg_compact`` a posterior write gate behind a delay buffer stayed 20 ps late after the ECO, because the
+       ECO trimmed a gate only when a chain stage drove it, so the plan's claim that every group meets its offset
+       did not hold.
+     - serious
+     - The ECO takes a gate for a tap whenever it drives a scheduled pin, sizes or takes out a late tap's delay
+       buffer, and adds one ahead of a tap still early by 10 ps (commit 145b002).
+     - ``make skew-schedule``: every group within 6.7 ps of plan at ``vmg_1ghz``, and at ``vmg_compact`` within
+       11.9 ps (the lanes), the macro groups within 9.2 ps (runs r28 to r31)
+   * - 81
+     - The plan estimated the gates' enable slack ("at least some 120 ps") from the macro enable pins' slack of
+       release 3.0, but a gate's clock arrives ahead of its pin by the gate's delay and its setup is up to 110 ps,
+       so the estimate could hide an enable that needs a cycle earlier in the RTL.
+     - moderate
+     - The plan gives the measured figures: the least enable setup slack of the 143 gates was 192.4 ps at
+       ``vmg_1ghz`` and 181.1 ps at ``vmg_compact``, both at a posterior read gate, so no enable moved.
+     - ``make clock-gates`` (enable slack of every gate at SS and FF on extracted wires), run r28
+   * - 82
+     - The posterior macros' edge counts were averages over the two sets, which swap roles every slot, so a
+       reader could take a decoding set's macro for one clocked 20% of the time, where it takes 640 to 1,024 read
+       edges a slot.
+     - moderate
+     - The plan gives the per-role figures (a decoding-set macro 640 to 1,024 read and 512 to 1,024 write edges
+       a slot, a filling-set macro 128 write edges and no read), and says the averages are over both sets.
+     - ``make macro-clocks`` counts each pin's edges and accesses on the netlist's own workload run
+   * - 83
+     - The check that a gate's enable and its macro's enable come from one driver compared the nets only, so a
+       buffer that synthesis or repair puts on either enable would fail it, and a rule that stopped at the first
+       cell could pass two different drivers behind buffers.
+     - moderate
+     - The check traces both enables back through buffers and inverters to the first other cell output, port or
+       constant, counting the inversions, and compares those.
+     - ``make macro-clocks`` (``scripts/check_macro_clocks.py``) on the routed netlists, runs r28 to r31
+   * - 84
+     - The plan's insertion figures were estimates from the tree trials, not the routed layouts' figures, and the
+       compact level's margin to 350 ps was the work order's open question.
+     - moderate
+     - The plan and the README give the routed figures: 329.7 ps at ``vmg_1ghz`` and 335.2 ps at ``vmg_compact``
+       (margin 14.8 ps, against 0.3 ps in release 3.0), whose latest sinks are now half 0's packer lanes.
+     - ``make clock-tree``, run r28
+   * - 85
+     - The FIFO's write clock stays free with a duty of 100% at full rate, but the sample clock runs between
+       records with no valid beat, and the plan did not say what that costs.
+     - minor
+     - The plan states that the pin takes 0.67 mW at the sample clock's full rate whether samples arrive or not,
+       that the specification gives no idle duty to count it down, and that a top that stops the sample clock
+       between records saves it. The integration notes repeat it.
+     - ``scripts/macro_clock_exceptions.txt`` lists the pin with its reason; ``make macro-clocks`` fails if it is
+       reached through a gate
+   * - 86
+     - The bound with a second pass on every codeword read as if simulated, but the workload has 13 second passes
+       in 24 codewords and no run gives all 24.
+     - minor
+     - The plan derives the bound from the decoder's schedule (a second pass repeats the first one's accesses
+       within the slot's 2,048 cycles) and says it is not simulated.
+     - The plan's section Release 3.1, table Enabled edges
+   * - 87
+     - The hand-off and test notes still said 118 clock gates, release 2.1's skew schedule and the old power
+       figures, so a top would budget the macro clocks and the supply from release 2.1's or 3.0's notes.
+     - moderate
+     - The integration notes gain a section on release 3.1: the 143 gates (118 and 25), all with scan_en as test
+       enable, the skew schedule with posterior read at -80 ps and ``fifo_read`` at 0 ps, the power of each level
+       and the bound, and what a top that replaces release 2.1 or 3.0 takes again. The verification notes list
+       the new checks.
+     - ``make handoff`` copies ``flow/skew_schedule.tcl`` as ``skew_schedule.tcl`` and holds each level's abstract
+       to its release's pins; the integration notes' section Release 3.1
