@@ -163,12 +163,15 @@ so the checks of the gates stand beside it:
   ports and the read and write streams give, and fails if a stage clock pulses while the decoder idles. Copies with
   a stage gate held open, one with its enable widened, one held closed and one on the wrong valid each failed it.
   The other units' testbenches compare their outputs with reference data, gates in place.
-* ``make gate-mutants`` holds each of the RTL's 45 gate instantiations (118 gates once the generate loops are
-  unrolled) open and then closed, one at a time, and runs every test of the top-level testbench on the copy. A mutant
+* ``make gate-mutants`` holds each of the RTL's 45 register-bank gate instantiations (118 gates once the generate
+  loops are unrolled) and, from release 3.1, the wrappers' 5 macro gate instantiations (25 gates) open and then
+  closed, one at a time, and runs every test of the top-level testbench on the copy. A mutant
   is caught when a run fails, or when a gate passes more of the workload's clock edges than its bound in
   ``tests/gating/activity.txt``, about two points above the share measured on the RTL. The bound is needed because a
   gate held open changes no output where its bank's extra loads are never read: before it, 25 of the 45 held-open
-  mutants survived the testbench. With it, all 90 are caught, and 93 with the three hand-written mutants. The bounds
+  mutants survived the testbench. With it, all 90 are caught, and 93 with the three hand-written mutants. From
+  release 3.1 the run also draws the macro gates' 10 mutants. A macro gate held open changes no output either,
+  since the macro's own enable still acts, so its bound catches it, and all 103 are caught. The bounds
   follow the workload, so a change of the RTL that moves a gate's share by more than two points needs them measured
   again. Each gate counts the pulses of its gated clock, so a test enable held high shows as well, and
   ``tests/gating/extra_mutants.txt`` adds hand-written mutants that no output shows, each switched on by a plusarg in
@@ -203,9 +206,12 @@ Each was seen to fail once on a deliberately broken input.
      - core_clk insertion within 350 ps and skew within 80 ps outside the scheduled groups, slow and fast corners,
        and every clock gate's clock pin within 70 ps at the slow corner. Sign-off's clock slew check covers only the
        registers' clock pins, and the clock scripts keep 70 ps at the slow corner as a stand-in for its 60 ps at
-       the typical corner
+       the typical corner. From release 3.1 every macro clock pin is held to the same 70 ps, and the core root
+       net's load to release 3.0's 17.40 fF
      - the tree without the schedule (390 ps insertion), 50 registers moved onto the root net (247 ps skew), and a
-       placed database with the leaf driver of the detector's gate swapped to BUFx2 (212.1 ps)
+       placed database with the leaf driver of the detector's gate swapped to BUFx2 (212.1 ps); a database after
+       the tree with a sample buffer's macro gate swapped to ICGx1 (353.5 ps at the macro pin), and release 2.1's
+       layout (root net 17.79 fF)
    * - ``scripts/report_skew_schedule.tcl``
      - every scheduled group within 20 ps of plan and every offset within 120 ps
      - the tree without the schedule, and an earlier routed run with four groups 23 to 38 ps off
@@ -240,9 +246,12 @@ Each was seen to fail once on a deliberately broken input.
        DESIGN line on
      - release 2.0's layout against a working layout of the same RTL (22 layers and the DEF differ)
    * - ``scripts/report_clock_gates.tcl``
-     - every clock gate within 10 um of the bounding box of the registers it drives, and its enable met at the slow
+     - every register bank's clock gate within 10 um of the bounding box of the registers it drives, every macro
+       clock gate within 40 um of its macro's clock pin (from release 3.1; the rows along a macro's edge are cut out
+       of the pin channels, so a gate can stand along the whole edge), and every gate's enable met at the slow
        corner (setup) and the fast corner (hold) on extracted wires
-     - a placed database with one gate moved 48 um from its registers
+     - a placed database with one gate moved 48 um from its registers; the macro gates' first limit of 22 um, on
+       run r28's layout at ``vmg_1ghz`` (a sample buffer's gate 28.2 um from its pin)
    * - ``scripts/check_clock_gating.py``
      - every bank of 8 bits or more whose bits have a load enable sits behind a clock gate, unless
        ``scripts/clock_gating_exceptions.txt`` lists it with a reason, and no entry there is stale
@@ -295,8 +304,11 @@ Each was seen to fail once on a deliberately broken input.
    * - ``flow/compare_lef.py``
      - the hand-off abstract has release 1.4's outline, every pin its direction, use and shapes, and the same
        obstructed layers (``flow/release_1_4_pins.json``, written once from release 1.4's abstract, whose outline
-       and pins equal release 1.3's)
-     - the abstract with hwdata[31] moved by 40 nm
+       and pins equal release 1.3's). From release 3.1 the abstract of level ``vmg_compact`` is also held to
+       release 3.0's in the same way (``flow/release_3_0_pins.json``, written once from release 3.0's abstract at
+       75e1c4a)
+     - the abstract with hwdata[31] moved by 40 nm; against release 3.0's table, level ``vmg_1ghz``'s abstract
+       (size) and run r30's compact abstract with smp_data[5] moved 40 nm, which the outline check alone passed
    * - ``flow/check_liberty_pins.py``
      - the timing model of each corner has hwdata[31]'s setup and hold checks and hrdata[31]'s arc against hclk
      - release 1.2's model
@@ -313,6 +325,26 @@ Each was seen to fail once on a deliberately broken input.
      - standard-cell power at most 19.3 mW (release 1.4's 16.874 mW scaled to 1.0 GHz, plus 3%), with at least 99%
        of the driven nets annotated
      - the limit set to 16.0 mW on release 1.4's layout (16.874 mW), and a missing SPEF
+   * - ``scripts/report_power_classes.tcl`` with its macro limit
+     - the 17 macros' power on the workload at most 25.0 mW (``POWER_MACRO_LIMIT``, the plan's section Release
+       3.1), with the figure split by group and the two-port macros' dynamic power split between their sides by
+       their clock rates
+     - run r26's layout of release 3.0, ungated (70.401 mW)
+   * - ``scripts/check_macro_clocks.py`` (``make macro-clocks``)
+     - in the routed netlist, every macro clock pin reached from its clock root through its own wrapper's gate and
+       no other, the gate's enable and the macro's enable from the same driver (traced through buffers and
+       inverters, inversions counted), and the pins that ``scripts/macro_clock_exceptions.txt`` lists as free
+       (the FIFO's write clock) reached through no gate; on the netlist's workload run that ``make power-classes``
+       makes, every pin's edges and accesses counted by a monitor bound into the macro models, with no access
+       without an edge and no edge without an access beyond the listed allowances (none). All 26 pins must
+       report, and the run must end in BENCH PASS
+     - release 3.0's routed netlist (25 pins without a gate); copies with a pin rewired ahead of its gate, a gate
+       held open (18,432 edges without an access) and a gate held shut (3,072 accesses without an edge); a log
+       with a pin missing, with an unparsable line and without BENCH PASS; missing files
+   * - ``make macro-clock-count``
+     - the enabled edges of every macro clock pin per slot on the RTL's workload run, for the plan's table; it
+       fails like the check above on a missing pin, an unparsable line, a failed run or a time-out
+     - the same parser as ``make macro-clocks``, seen to fail on the inputs above
    * - ``make bench-period``
      - every run of design.json passes on the RTL at each core period of ``BENCH_PERIODS`` (1.0 and 1.111 ns), and
        the workload gives 2,048 cycles a pair at each
@@ -642,17 +674,60 @@ The 1.0 GHz grade's checks that hold for a level (scan shift, four-state, clock 
 roots, spares, power classes, hold classes, mode paths, stage slack and equivalence) run unchanged at
 ``vmg_compact`` as part of ``make signoff LEVEL=vmg_compact``.
 
+Release 3.1
+-----------
+
+Release 3.1 gates the SRAM macros' clock pins in the RTL's wrappers (``vmg_ram_sp256x64``, ``vmg_ram_sp64x256``,
+``vmg_ram_sp256x32`` and ``vmg_ram_tp128x64``), each gate enabled by its macro's own enable and with scan_en as its
+test enable. The testbench, its cases and the model are release 1.4's, unchanged. What was run on it:
+
+* The testbench on the gated RTL: every run passed at 1.0 and 1.111 ns, and the workload gave
+  ``FIGURE cycles_per_pair 2048`` at both (``make bench-period``, in CI). The sign-off command ran the function
+  checks, coverage and mutants on the gated RTL and netlists at both levels (runs r28 to r31): 99.75% of lines
+  and 98.72% of branches, 26 of 30 mutants and 16 of 20 control mutants (bars 85% and 70%), as in release 3.0.
+* ``make gate-mutants`` holds each macro gate instantiation open and closed like the register banks' gates (section
+  Clock gates above): 103 of 103 caught. Each macro gate's bound lies about two points over its share of the
+  workload's clock edges on the gated RTL (sample buffers 13%, FIFO read 25%, differences 40%, signs 22%, posterior
+  read 22% and write 23%).
+* ``make macro-clock-count`` counted the enabled edges of each pin on the RTL's workload run for the plan's table
+  (section Release 3.1 of the plan).
+* ``make macro-clocks`` runs in ``make signoff`` on each level's routed netlist, on the workload run that ``make
+  power-classes`` makes: all 26 pins reached as required, and every pin clocked in exactly its accesses (the FIFO's
+  write clock free on the sample clock, as listed).
+* ``make power-classes`` holds the macros to 25.0 mW and the standard cells to 19.3 mW on that run: 17.737 and
+  18.484 mW at ``vmg_1ghz``, 17.702 and 18.738 mW at ``vmg_compact`` (run r28; runs r29 to r31 gave the same).
+* ``make equivalence`` proves the gated synthesis netlist and each level's routed netlist equal to the RTL in
+  functional mode, in ``make signoff``; the sign-off command's own equivalence check passed at both levels.
+* ``make clock-tree`` holds every macro clock pin to 70 ps at SS, and ``make clock-gates`` gives each macro gate's
+  distance to its pin and its enable slack: at least 192.4 ps of setup at ``vmg_1ghz`` and 181.1 ps at
+  ``vmg_compact`` (run r28).
+* ``make scan-shift`` shifts every chain of both levels' final netlists; scan_en holds the macro gates open, as it
+  holds the others.
+
+No simulation clocks a macro through a gate with delays: the power run is a netlist simulation without cell
+delays, so ``make macro-clocks`` counts edges in order, not their widths. The sign-off command's gate-level
+simulation runs the netlists with the gates in place at both levels.
+
 Known weaknesses
 ----------------
 
-* The hand-off's exit test fails at level ``vmg_1ghz`` in mode func at the slow corner on one reset arc (run r21):
-  the timing model gives hresetn's setup check against hclk 10.3 ps more pessimistically than flat timing, against
-  the test's 10 ps. The worst end is the enable of the settings commit's clock gate, near hclk's root. Three
-  attempts in run r20 left it at 10.3 or 10.4 ps, and it stays open for release 2.1. Level ``vmg_compact``'s layout
-  puts the two within 0.5 ps (run r24).
-* At level ``vmg_compact`` core_clk's insertion delay is 349.7 ps at SS, 0.3 ps inside the 350 ps limit, and the
-  worst setup path (+23.0 ps) runs from the difference macros' read data, whose channel mouth is narrower than in
-  release 2.1 (run r24). Both pass, with little margin for a later change of the layout.
+* Release 2.1's hand-off fails its exit test at level ``vmg_1ghz`` in mode func at the slow corner on one reset
+  arc (run r21): the timing model gives hresetn's setup check against hclk 10.3 ps more pessimistically than flat
+  timing, against the test's 10 ps. The worst end is the enable of the settings commit's clock gate, near hclk's
+  root. Three attempts in run r20 left it at 10.3 or 10.4 ps, and it stays open for release 2.1. Release 3.1's
+  layouts put the two within 1.0 ps at ``vmg_1ghz`` and 1.2 ps at ``vmg_compact`` (runs r28 to r31), and release
+  3.0's within 0.5 ps (run r24). The layout moved the arc; no change aimed at it.
+* At release 3.0 (level ``vmg_compact``) core_clk's insertion delay is 349.7 ps at SS, 0.3 ps inside the 350 ps
+  limit, and the worst setup path (+23.0 ps) runs from the difference macros' read data, whose channel mouth is
+  narrower than in release 2.1 (run r24). Release 3.1's layout of the level has 335.2 ps and +121.5 ps.
+* ``make gate-mutants`` holds a macro gate at its wrapper's instantiation, so every macro of that wrapper is held
+  together: the two-port wrapper's read gate serves the FIFO's read clock and the eight posterior read clocks in
+  one mutant. A fault in one macro's gate alone is drawn by no mutant; ``make macro-clocks`` would see it on the
+  netlist, pin by pin.
+* ``make macro-clocks`` counts the edges of one workload run (one seed, 13 second passes in 24 codewords). The
+  bound with a second pass on every codeword is derived, not simulated.
+* The macro power figures, and the saving, rest on the macros' typical-only views, which charge a disabled edge
+  as much as an enabled one. A compiled SRAM that gates its own clock saves less from the gates.
 
 * Marginal grades are rare in realistic data, because a successful decode drives almost every magnitude to 127.
   The generator finds them with two dropouts of 18 to 28 bits. A rewrite caused by bin0 alone, with every check
