@@ -2,8 +2,9 @@ Integration notes
 =================
 
 VMG is delivered as one hard block with top module ``vmg_top``, in two outlines: level ``vmg_1ghz`` for the
-full-width slot (release 2.1) and level ``vmg_compact`` for the narrower slot (release 3.0, next section). Both
-name their views ``vmg``. All 266 signal pins sit on the north edge, so the three neighbours (read channel, rewrite
+full-width slot (release 2.1) and level ``vmg_compact`` for the narrower slot (release 3.0, section Release 3.0).
+Release 3.1 rebuilds both levels with the SRAM macros' clocks gated (next section), and each level's abstract
+stays a drop-in for its release. Both levels name their views ``vmg``. All 266 signal pins sit on the north edge, so the three neighbours (read channel, rewrite
 controller and fabric) abut along that edge only. Beyond the interface specification, a top needs the views, the
 pin order and the port budgets below, and it must clock, supply and test the block as described here.
 
@@ -14,6 +15,234 @@ level ``vmg_1ghz`` in modes func, shift and capture (29 checks, and the project'
 hand-off's exit test fails on one reset arc, which is release 2.0's open item below. Every timing and power figure
 that involves an SRAM rests on the macros' typical-only views (timing derated by 10%), so such figures are
 estimates.
+
+Release 3.1: gated macro clocks
+-------------------------------
+
+Release 3.1 puts a clock gate in front of every SRAM macro clock pin but the sample FIFO's write clock, enabled by
+the macro's own enable, and lays out both levels again from one commit with the same scripts: level ``vmg_1ghz``
+replaces release 2.1 and level ``vmg_compact`` replaces release 3.0. The function, the register map, the ports,
+the pin positions, the outlines, the modes, the clocks and every port budget are unchanged, and so are the supply
+pins. ``make handoff`` holds each level's abstract to its release's pins and outline (``vmg_1ghz`` to release 2.1's,
+which equal release 1.4's, and ``vmg_compact`` to release 3.0's), and both passed. Figures in this section come
+from run r31, release 3.1's release run from a clean checkout, unless another run is named. Every macro figure
+rests on the macros' typical-only views and is an estimate.
+
+The gated macro clocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 25 macro gates (ICGx5 to ICGx8DC, one a pin, sized for the pin) stand beside their pins, at the ends of the
+skew schedule's chains, so the block now holds 143 clock gates: release 2.1's 118 in front of the register banks,
+and these. Like the others, each takes scan_en as its test enable. In shift every macro pin therefore takes every
+scan_clk edge, as in releases 2.1 and 3.0; in capture each gate follows its macro's enable, so a macro is clocked
+only where the captured state enables it, which is what its own enable did before. A top's test rules do not
+change. The sample FIFO's write clock stays free on the sample clock: at full rate a beat is written on every
+sample clock edge.
+
+The skew schedule file changes in two groups: the posterior macros' read clocks move from -100 to -80 ps, and the
+FIFO's read clock becomes a group of its own (``fifo_read``) at 0 ps, on a chain of its own. The other groups keep
+their offsets. As before, the offsets are the block's own business, and a top must not retime the block's clock
+pins relative to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - members
+     - plan (SS), release 2.1 and 3.0
+     - plan (SS), release 3.1
+     - routed mean at SS, ``vmg_1ghz``
+     - routed mean at SS, ``vmg_compact``
+   * - posterior read
+     - rclk of the 8 posterior macros
+     - -100 ps
+     - -80 ps
+     - -80.4 ps
+     - -75.7 ps
+   * - posterior write
+     - wclk of the 8 posterior macros
+     - -80 ps
+     - -80 ps
+     - -81.2 ps
+     - -84.0 ps
+   * - decoder macros
+     - clk of the 2 difference and 2 sign macros
+     - -80 ps
+     - -80 ps
+     - -82.2 ps
+     - -85.0 ps
+   * - sample buffers
+     - clk of the 4 sample buffers
+     - -60 ps
+     - -60 ps
+     - -60.0 ps
+     - -58.0 ps
+   * - ACS
+     - path-metric, decision and metric-difference registers of both detectors (272)
+     - 0 ps
+     - 0 ps
+     - -3.1 ps
+     - -4.0 ps
+   * - lanes
+     - decoder registers that capture posterior read data (256)
+     - 0 ps
+     - 0 ps
+     - +2.5 ps
+     - +8.5 ps
+   * - FIFO read
+     - rclk of the sample FIFO
+     - none (on the tree)
+     - 0 ps
+     - -2.5 ps
+     - +0.7 ps
+
+The mean arrival outside the groups at the slow corner is 311.0 ps at ``vmg_1ghz`` and 314.8 ps at ``vmg_compact``.
+Every pin of every group lies within 6.7 ps of plan at ``vmg_1ghz`` and within 11.9 ps at ``vmg_compact`` (a lane
+register; the macro pins within 9.2 ps), against the 20 ps that the report allows.
+
+Power for each level
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-classes`` simulates the routed netlist on the testbench's workload and gives the power at TT over
+its steady-traffic window (24,576 ns, both halves streaming, 13 of 24 codewords taking a second pass). Release
+2.1's and 3.0's figures by macro group were measured by the same script on their layouts rebuilt at commit
+75e1c4a, with the kit's extraction rules (run r31's record); their totals agree with runs r22 and r26 within
+0.02 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT on the workload (``make power-classes``), mW
+     - release 2.1
+     - release 3.1, ``vmg_1ghz``
+     - release 3.0
+     - release 3.1, ``vmg_compact``
+   * - sample buffers (4 macros)
+     - 11.316
+     - 1.899
+     - 11.302
+     - 1.886
+   * - sample FIFO, write clock (free)
+     - 0.739
+     - 0.742
+     - 0.739
+     - 0.742
+   * - sample FIFO, read clock
+     - 2.762
+     - 0.742
+     - 2.762
+     - 0.742
+   * - posterior macros, write clocks (8)
+     - 22.080
+     - 5.380
+     - 22.074
+     - 5.373
+   * - posterior macros, read clocks (8)
+     - 22.080
+     - 5.013
+     - 22.074
+     - 5.006
+   * - difference macros (2)
+     - 5.816
+     - 2.575
+     - 5.817
+     - 2.574
+   * - sign macros (2)
+     - 5.655
+     - 1.388
+     - 5.643
+     - 1.379
+   * - all 17 macros
+     - 70.448 (run r22: 70.436)
+     - 17.737
+     - 70.411 (run r26: 70.401)
+     - 17.702
+   * - standard cells (clock network in it)
+     - 18.821 (run r22)
+     - 18.484 (3.468)
+     - 18.897 (run r26)
+     - 18.738 (3.440)
+   * - sign-off's power_mw over the whole workload run (its macros)
+     - 136.7 (119.4)
+     - 82.35 (65.36)
+     - 136.8 (119.4)
+     - 82.54 (65.33)
+   * - the block's own static drop, VDD and VSS (sign-off)
+     - 2.21%, 2.12%
+     - 1.15%, 1.10%
+     - 2.22%, 2.13%
+     - 1.15%, 1.09%
+   * - drop left to the top within 3%, VDD and VSS
+     - 0.79%, 0.88%
+     - 1.85%, 1.90%
+     - 0.78%, 0.87%
+     - 1.85%, 1.91%
+
+The macro groups of releases 2.1 and 3.0 come from this release's script run on their rebuilt layouts; their
+standard-cell figures are those of runs r22 and r26, since the rebuilt layouts' own extraction is not sign-off's.
+The worst drop of release 3.1 lies at a posterior macro at both levels (8.06 mV on VDD).
+
+For a power budget, the workload's figure is not the bound. With a second pass on every codeword the decoder's
+macros take more edges: the plan's count of the schedule gives 20.35 mW for the 17 macros (with leakage, before
+the read data's switching of about 0.3 mW), against 17.4 mW counted on the workload. That bound is derived from the
+decoder's schedule and the counted edges, not simulated. Three more points for the budget:
+
+* The FIFO's write clock takes 0.67 mW at the sample clock's full rate whether samples arrive or not. A top that
+  stops the sample clock between records saves it; the specification gives the sample clock no idle duty, so no
+  figure here counts it down.
+* The saving rests on the macros' views, which charge 1.345 pJ for every clock edge, enabled or not. A compiled
+  SRAM that gates its own clock behind its enable already spends less on a disabled edge, so on silicon with such
+  macros the gates save less: the tree's last branch, the macro's clock input and what its datasheet gives for a
+  disabled cycle.
+* Sign-off's power is another sum. It covers the whole workload run and adds the limits' fixed 2.3 mW for each
+  single-port and 3.4 mW for each two-port macro (49.0 mW in all) for the drop analysis. That fixed part does not
+  fall with the gates; the views' part does. The drop analysis loads the grid with the same total, so the block's
+  own drop fell with it.
+
+What a top takes again
+~~~~~~~~~~~~~~~~~~~~~~
+
+A top that takes release 3.1 in place of release 2.1 (level ``vmg_1ghz``) or release 3.0 (level ``vmg_compact``)
+keeps its floorplan, the block's place, its pin connections and its supply straps: the abstract has the same
+outline, pins and obstructed layers. It takes again every view of the layout: the GDS, the netlist and SPEF of
+each corner, the Liberty models and their latency files in the three modes at three corners, the stand-alone
+constraints, the skew schedule file, the scan chain description (the chains keep their flops, but their order
+follows the new placement) with every scan pattern, and the spare list. The mean insertion delays in the latency
+files change (table below), so a top's tree targets for the block's clock pins move with them. Its power budget
+takes the figures above, and its drop budget the block's new drop. The neighbours' budgets, the port drivers and
+loads, the pin order and the clock and reset rules do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean insertion delay in the latency files, SS / TT / FF
+     - release 2.1
+     - release 3.1, ``vmg_1ghz``
+     - release 3.1, ``vmg_compact``
+   * - core_clk
+     - 325.6 / 234.8 / 183.4 ps
+     - 305.6 / 220.2 / 172.6 ps
+     - 309.2 / 222.4 / 173.7 ps
+   * - smp_clk
+     - 195.2 / 142.3 / 111.8 ps
+     - 196.5 / 142.5 / 111.5 ps
+     - 196.2 / 143.7 / 113.5 ps
+   * - hclk
+     - 173.9 / 125.7 / 98.3 ps
+     - 169.1 / 122.4 / 96.0 ps
+     - 171.9 / 124.6 / 97.7 ps
+   * - scan_clk (shift)
+     - 353.4 / 257.3 / 202.4 ps
+     - 333.8 / 243.0 / 191.8 ps
+     - 337.1 / 244.6 / 192.2 ps
+
+Release 3.0's figures at SS were 328.2 ps (core_clk), 191.6 ps (smp_clk) and 169.7 ps (hclk). core_clk's mean
+arrives about 20 ps earlier than in releases 2.1 and 3.0: the flow takes the scheduled macros' gates off the clock
+net before the tree is built, so the tree builder no longer balances the registers against them (run r27).
+
+The hand-off's exit test passed in all nine runs at both levels. hresetn's setup arc against hclk in func at SS
+lies within 1.0 ps of flat timing at ``vmg_1ghz`` and within 1.2 ps at ``vmg_compact``, so release 2.1's open
+item (10.3 ps) does not recur in release 3.1's ``vmg_1ghz``. The layout moved the arc; no change aimed at it.
 
 Release 3.0: the compact derivative
 -----------------------------------
@@ -467,7 +696,7 @@ that times the block flat, from ``vmg.v`` and ``vmg_<corner>.spef``, reads ``con
 of that corner instead.
 
 The block's clock pins feed 118 clock gates inside the block, which stand in front of 10,071 of its 10,333
-registers. Every gate takes scan_en on its test enable, so shift needs scan_en high to open every gate. In capture
+registers (release 3.1 adds 25 in front of the macro clock pins, section Release 3.1). Every gate takes scan_en on its test enable, so shift needs scan_en high to open every gate. In capture
 scan_en is low and each gate follows its functional enable. func and shift hold scan_en constant, and only the
 capture views give it arcs, against scan_clk (section Modes and scan). The insertion delays above include the
 gates.
@@ -590,7 +819,8 @@ scan_en into a scan enable, timed on the same budget.
 The skew schedule
 -----------------
 
-Inside the block, core_clk arrives at six groups of clock pins on a schedule. The four macro groups are early on
+Inside the block, core_clk arrives at six groups of clock pins on a schedule (seven from release 3.1, whose
+offsets and figures are in section Release 3.1; this section gives release 2.1's). The four macro groups are early on
 purpose, and the ACS and lane registers are held at the mean arrival. The offsets count from the mean arrival at
 the other core_clk registers, are set by the clock scripts from the table in ``flow/skew_schedule.tcl`` (handed off
 as ``skew_schedule.tcl``), and are checked on the routed design by ``scripts/report_skew_schedule.tcl``. They are
@@ -658,7 +888,8 @@ mesh of the same width and pitch lies under them, and M7, M6 and M5 straps and t
 grid. A top joins the block by landing its own supply on these M9 straps. Its signal routing must not cross the
 block on M8 or M9.
 
-On the workload run of the testbench the block takes 136.7 mW at TT, of which the macros take 119.4 mW. This is an
+On the workload run of the testbench the block takes 136.7 mW at TT, of which the macros take 119.4 mW (release
+2.1; release 3.1's lower figures and drop are in section Release 3.1). This is an
 estimate, since the macros' power is only what their views and the sign-off configuration state. The drop analysis
 takes 2.3 mW per single-port macro and 3.4 mW per two-port macro. Fed at every one of its M9 straps, the block's own
 static drop is 2.21% on VDD (15.5 mV) and 2.12% on VSS (14.8 mV), both worst at the posterior macro

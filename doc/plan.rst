@@ -1455,7 +1455,7 @@ Release 3.1: gated macro clocks
 
 Release 3.1 recovers power at both levels. The function, ports, pin positions, outlines, modes and register map of
 release 2.1 (level ``vmg_1ghz``) and release 3.0 (level ``vmg_compact``) stay, and each level's abstract remains a
-drop-in for its release. What changes is that the SRAM macros' clock pins are gated.
+drop-in for its release: ``make handoff`` compares it with a pin table written from that release's abstract. What changes is that the SRAM macros' clock pins are gated.
 
 On the workload's steady-traffic window, ``make power-classes`` gave the 17 macros 70.4 mW at TT in runs r22 and
 r26, against 18.9 mW for the standard cells. Almost all of it is clock-pin energy. The views charge each clock pin
@@ -1615,7 +1615,8 @@ these changes:
 A gate at the head of a chain would stand on the root net. It would add load there, see the root net's slow edge
 and take its enable some 230 ps ahead of the registers, so no macro gate stands there. The macro gates are the
 exception to the rule of section Clock gating that every gate hangs directly off its root. Each hangs off its
-chain, which starts at the root.
+chain, which starts at the root. The clock-tree report fails if the root net's load rises above release 3.0's
+17.40 fF.
 
 The gate adds its delay to the chain, so the offsets were tried again at the tree (run r27). Posterior write,
 decoder macros and sample buffers keep -80, -80 and -60 ps. Posterior read moves from -100 to -80 ps. At the
