@@ -3,7 +3,10 @@ Runs
 
 One row per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) in ps. Placed
 runs are timed with placement wire estimates and ideal clocks, before the clock tree. Macro timing rests on the
-typical-only SRAM views with a 10% derate, so every slack here is an estimate.
+typical-only SRAM views with a 10% derate, so every slack here is an estimate. From run r28 a row gives both
+levels as ``vmg_1ghz`` / ``vmg_compact``; overflow counts the gcell edges above the router's adjusted capacity at
+the end of global route (at ``vmg_compact`` in runs r28 to r31, two edges by two tracks, each with free tracks
+left).
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +324,62 @@ typical-only SRAM views with a 10% derate, so every slack here is an estimate.
      - 48,660
      - 7,755
      - :doc:`r25_release_3_0`
+   * - r27
+     - 4db46b1 to 9b72243
+     - five ways of hanging the macro clock gates on the skew chains, at both levels, judged after the tree on
+       placement estimates; the fifth (gates at the chains' ends, sized, posterior read at -80 ps) stayed
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+     - :doc:`r27_macro_gates_tree`
+   * - r28
+     - 145b002
+     - release 3.1's layouts of both levels, routed and signed off in a dev run that recorded their figures:
+       SIGNOFF PASS at both, every own script and every hand-off check passed (vmg_1ghz / vmg_compact)
+     - +137.0 / +121.5
+     - 0 / 0
+     - +17.1 / +15.9
+     - 0 / 2
+     - 0 / 0
+     - 47,936 / 48,820
+     - 7,716 / 7,768
+     - :doc:`r28_release_3_1`
+   * - r29
+     - 3d4c899
+     - release 3.1 from a clean checkout: run r28's layouts rebuilt, SIGNOFF PASS under the release bars at both
+       levels, every own script and every hand-off check passed
+     - +137.0 / +121.5
+     - 0 / 0
+     - +17.1 / +15.9
+     - 0 / 2
+     - 0 / 0
+     - 47,936 / 48,820
+     - 7,716 / 7,768
+     - :doc:`r28_release_3_1`
+   * - r30
+     - 94244c2
+     - the same from a clean checkout after changes to comments and one procedure's shape: the same figures
+     - +137.0 / +121.5
+     - 0 / 0
+     - +17.1 / +15.9
+     - 0 / 2
+     - 0 / 0
+     - 47,936 / 48,820
+     - 7,716 / 7,768
+     - :doc:`r28_release_3_1`
+   * - r31
+     - b779f53
+     - release 3.1's release run from a clean checkout, with the abstract held to release 3.0's and the root
+       net's load to 17.40 fF: the same figures and final DEF as run r30, SIGNOFF PASS under the release bars at both levels, every own script and every hand-off check passed
+     - +137.0 / +121.5
+     - 0 / 0
+     - +17.1 / +15.9
+     - 0 / 2
+     - 0 / 0
+     - 47,936 / 48,820
+     - 7,716 / 7,768
+     - :doc:`r28_release_3_1`
