@@ -192,6 +192,16 @@ Checks seen to fail
 * The compact abstract against release 3.0's pin table: the ``vmg_1ghz`` abstract failed on its size, and run
   r30's compact abstract with smp_data[5] moved 40 nm failed on that pin, which the outline check alone passed.
 
+Masks and CI
+------------
+
+``make mask-compare`` at each level of run r31's checkout, with run r30's layout as the base, gave ``PASS masks
+equal: 40 layers of vmg_top with an empty XOR, and the same DEF`` at both levels.
+
+CI (``.ci/run``) on a clean clone of d13ce7e (release 3.1's documents on b779f53) with an empty HOME and no other
+environment than PATH passed in 10.8 minutes (647 s): ``ci: every step passed, layout at vmg_1ghz vmg_compact``.
+Its gate-mutant run caught 103 of 103. Release 3.0's CI took 16.5 minutes.
+
 Not checked
 -----------
 
