@@ -220,21 +220,37 @@ module smp_fifo (
     );
   end
 
+  // A reset steps the write state from RUN to HOLD, both bits at once, and a core edge between the two bits'
+  // arrivals reads ACKNOWLEDGE. We take a write state only when two successive samples agree. The crossing
+  // constraints keep the two bits' skew under half a core period, so a mixed code is never sampled twice.
+  logic [1:0] write_state_before;
+  logic       hold_seen;
+  logic       acknowledge_seen;
+  logic       run_seen;
+
+  always_ff @(posedge clk) begin
+    write_state_before <= write_state_at_read;
+  end
+
+  assign hold_seen = (write_state_at_read == WRITE_HOLD) && (write_state_before == WRITE_HOLD);
+  assign acknowledge_seen = (write_state_at_read == WRITE_ACKNOWLEDGE) && (write_state_before == WRITE_ACKNOWLEDGE);
+  assign run_seen = (write_state_at_read == WRITE_RUN) && (write_state_before == WRITE_RUN);
+
   // handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_state <= READ_REQUEST;
     end else begin
       case (read_state)
-        READ_REQUEST: if (write_state_at_read == WRITE_ACKNOWLEDGE) read_state <= READ_RELEASE;
+        READ_REQUEST: if (acknowledge_seen) read_state <= READ_RELEASE;
         READ_RELEASE: begin
-          if (write_state_at_read == WRITE_RUN) begin
+          if (run_seen) begin
             read_state <= READ_RUN;
-          end else if (write_state_at_read == WRITE_HOLD) begin
+          end else if (hold_seen) begin
             read_state <= READ_REQUEST;
           end
         end
-        default:      if (write_state_at_read == WRITE_HOLD) read_state <= READ_REQUEST;
+        default:      if (hold_seen) read_state <= READ_REQUEST;
       endcase
     end
   end

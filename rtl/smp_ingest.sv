@@ -206,7 +206,9 @@ module smp_ingest (
     assign codeword_count[h] = 2'(buffer_full[h][0]) + 2'(buffer_full[h][1]);
     assign oldest_buffer[h] = read_index[h];
     assign oldest_track[h] = buffer_track[read_index[h]];
-    assign half_empty[h] = !ring_occupied[h] && !in_flight[h] && !in_progress[h] && buffer_full[h] == 2'b00;
+    // A codeword in progress does not count, so a partial codeword whose beats stopped can't hold back a lone slot
+    // of the other half.
+    assign half_empty[h] = !ring_occupied[h] && !in_flight[h] && buffer_full[h] == 2'b00;
   end
 
   // buffer write
@@ -235,9 +237,16 @@ module smp_ingest (
   end
 
   // framing error count, saturating
-  logic error_enable;
-  logic error_clk;
+  //
+  // A beat with smp_sof and smp_eof while its half has a codeword in progress counts two errors: one for the
+  // codeword it discards and one for its own, which ends at its first beat.
+  logic       double_error;
+  logic [8:0] error_sum;
+  logic       error_enable;
+  logic       error_clk;
 
+  assign double_error = beat_error && restart_error != 2'b00;
+  assign error_sum = {1'b0, framing_errors} + (double_error ? 9'd2 : 9'd1);
   assign error_enable = !rst_n || ((beat_error || stray_error != 2'b00 || restart_error != 2'b00)
                                    && framing_errors != 8'hFF);
 
@@ -252,7 +261,7 @@ module smp_ingest (
     if (!rst_n) begin
       framing_errors <= 8'd0;
     end else begin
-      framing_errors <= framing_errors + 8'd1;
+      framing_errors <= error_sum[8] ? 8'hFF : error_sum[7:0];
     end
   end
 
