@@ -5,6 +5,12 @@
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 
+# The write state's step from RUN to HOLD in a reset changes both bits, and the read side takes a state only
+# when two successive samples agree. Half a core period bounds the two bits, so a mixed code can't be sampled at
+# two core edges.
+set_max_delay 500 -ignore_clock_latency -from [get_cells {u_fifo.write_state*}] \
+  -to [get_cells {u_fifo.u_state_sync.first_stage*}]
+
 # The read pointer and reset handshake return to the sample side through synchronizers, bounded alike.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]

@@ -223,18 +223,18 @@ module smp_fifo (
   // A reset steps the write state from RUN to HOLD, both bits at once, and a core edge between the two bits'
   // arrivals reads ACKNOWLEDGE. We take a write state only when two successive samples agree. The crossing
   // constraints keep the two bits' skew under half a core period, so a mixed code is never sampled twice.
-  logic [1:0] write_state_before;
+  logic [1:0] sampled_write_state;
   logic       hold_seen;
   logic       acknowledge_seen;
   logic       run_seen;
 
   always_ff @(posedge clk) begin
-    write_state_before <= write_state_at_read;
+    sampled_write_state <= write_state_at_read;
   end
 
-  assign hold_seen = (write_state_at_read == WRITE_HOLD) && (write_state_before == WRITE_HOLD);
-  assign acknowledge_seen = (write_state_at_read == WRITE_ACKNOWLEDGE) && (write_state_before == WRITE_ACKNOWLEDGE);
-  assign run_seen = (write_state_at_read == WRITE_RUN) && (write_state_before == WRITE_RUN);
+  assign hold_seen = (write_state_at_read == WRITE_HOLD) && (sampled_write_state == WRITE_HOLD);
+  assign acknowledge_seen = (write_state_at_read == WRITE_ACKNOWLEDGE) && (sampled_write_state == WRITE_ACKNOWLEDGE);
+  assign run_seen = (write_state_at_read == WRITE_RUN) && (sampled_write_state == WRITE_RUN);
 
   // handshake
   always_ff @(posedge clk) begin
