@@ -173,8 +173,9 @@ Slots
 The core grades codewords in slots of 2,048 core cycles, one codeword of each half. A pair slot starts when each
 half holds a complete codeword and the posterior set that the slot fills is free (its previous pair is decoded and
 its records are taken). A lone slot, with one codeword, starts when one half holds two complete codewords, or one
-complete codeword while the other half has held no beat in its ring, no partial and no complete codeword for 4,096
-consecutive core cycles. Codewords of one half are graded in the order they arrived. Back-pressure on rec_ready
+complete codeword while the other half has held no beat in its ring and no complete codeword for 4,096
+consecutive core cycles. A partial codeword of the other half whose beats have stopped does not hold it back.
+Codewords of one half are graded in the order they arrived. Back-pressure on rec_ready
 reaches smp_ready through the posterior sets, the sample buffers and the FIFO.
 
 Records

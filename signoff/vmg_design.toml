@@ -54,7 +54,7 @@ reason = "Gray-coded ring pointers of the sample FIFO, one bit changing per step
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_state", "u_fifo.read_state"]
-reason = "the FIFO's reset handshake; each state code differs from the next in one bit"
+reason = "the FIFO's reset handshake. The far side takes a state only when two successive samples agree, and the state's one two-bit step (RUN to HOLD in a reset) has a bound of half a core period, so its mixed code is never taken"
 
 [[crossing]]
 scheme = "synchroniser"
