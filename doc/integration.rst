@@ -188,8 +188,9 @@ the read data's switching of about 0.3 mW), against 17.4 mW counted on the workl
 decoder's schedule and the counted edges, not simulated. Three more points for the budget:
 
 * The FIFO's write clock takes 0.67 mW at the sample clock's full rate whether samples arrive or not. A top that
-  stops the sample clock between records saves it; the specification gives the sample clock no idle duty, so no
-  figure here counts it down.
+  stops the sample clock between records saves it. The clock must then give at least one rising edge after the edge
+  that takes a burst's last beat, or that beat never reaches the FIFO and its codeword is not graded while the
+  clock stands still. The specification gives the sample clock no idle duty, so no figure here counts it down.
 * The saving rests on the macros' views, which charge 1.345 pJ for every clock edge, enabled or not. A compiled
   SRAM that gates its own clock behind its enable already spends less on a disabled edge, so on silicon with such
   macros the gates save less: the tree's last branch, the macro's clock input and what its datasheet gives for a

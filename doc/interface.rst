@@ -29,7 +29,8 @@ All ports stand on the north edge. The pin order is held in ``constraints/pin_or
      - in
      - 1
      -
-     - recovered sample clock, at most 250 MHz (at most 225 MHz up to release 1.4)
+     - recovered sample clock, at most 250 MHz (at most 225 MHz up to release 1.4). It must give at least one
+       rising edge after the edge that takes a burst's last beat.
    * - smp_rst_n
      - in
      - 1
@@ -94,7 +95,7 @@ All ports stand on the north edge. The pin order is held in ``constraints/pin_or
      - in
      - 1
      -
-     - 200 MHz fabric clock
+     - fabric clock, at most 200 MHz
    * - hresetn
      - in
      - 1
@@ -163,26 +164,31 @@ Back-pressure
 
 smp_ready is driven from flops. It is low while either side of the sample FIFO is in reset and while either half's
 ring has too few free words to take four more beats. A beat offered while smp_ready is low is not taken and must be held.
-Nothing is lost at any input rate. The sustained rate is one codeword pair every 2,048 core cycles when the two
-halves' codeword starts lie at most 120 beats apart, counted in beats of the interleaved stream (the leading half's
-ring absorbs about half the offset). A larger offset slows the stream through smp_ready and loses nothing.
+Nothing is lost at any input rate. The sustained rate is one codeword pair every 2,048 core cycles while neither
+half runs more than 60 of its own beats ahead of the other (codeword starts up to 120 beats apart when the halves
+alternate beat by beat). A larger lead slows the stream through smp_ready and loses nothing.
 
 Slots
 -----
 
-The core grades codewords in slots of 2,048 core cycles, one codeword of each half. A pair slot starts when each
-half holds a complete codeword and the posterior set that the slot fills is free (its previous pair is decoded and
-its records are taken). A lone slot, with one codeword, starts when one half holds two complete codewords, or one
-complete codeword while the other half has held no beat in its ring and no complete codeword for 4,096
-consecutive core cycles. A partial codeword of the other half whose beats have stopped does not hold it back.
-Codewords of one half are graded in the order they arrived. Back-pressure on rec_ready
-reaches smp_ready through the posterior sets, the sample buffers and the FIFO.
+The core grades codewords in slots of 2,048 core cycles, one codeword of each half. A pair slot starts when each half
+holds a complete codeword and the posterior set that the slot fills is free (its previous pair is decoded and its
+records are taken). When both halves hold a complete codeword, the slot is a pair. A lone slot, with one codeword,
+starts when one half holds two complete codewords, or one complete codeword while the other half has held no beat in
+its ring and no complete codeword for 4,096 consecutive core cycles. A partial codeword of the other half whose beats
+have stopped does not hold it back. Every beat taken is held in its half's ring, a dropped one included, and a
+codeword is held until its slot has read it, about 2,048 core cycles after the slot starts. A slot starts as soon as
+its condition holds and no slot is running, or when the running slot ends. Codewords of one half are graded in the
+order they arrived. Back-pressure on rec_ready reaches smp_ready through the posterior sets, the sample buffers and
+the FIFO.
 
 Records
 -------
 
 One record is sent for every complete codeword, with rec_valid held until rec_ready is seen high. The records of one
-slot are sent in the order half 0, half 1. rec_data is stable while rec_valid is high.
+slot are sent in the order half 0, half 1, and slots send their records in the order the slots start. With
+rec_ready high, a slot's records are offered within 3,300 core cycles of its start. rec_data is stable while
+rec_valid is high.
 
 .. list-table::
    :header-rows: 1
@@ -285,19 +291,20 @@ Every transfer completes with no wait state unless it errs. Reset values apply a
    * - 0x018
      - STATUS
      - RO
-     - generation[6:0] last taken by the core, pending[8], core_ready[9]
+     - generation[6:0] of the set the core holds, pending[8], core_ready[9]
      -
    * - 0x01C
      - GRADED
      - RO
-     - records[15:0] sent since the core reset, framing_errors[23:16] (saturating at 255)
+     - records[15:0] sent since the core reset, framing_errors[23:16] since the core reset (saturating at 255)
      -
 
 THRESH.second_pass_marginal and the grading rule that reads it are new in release 1.3. Bit 31 of hwdata is read
 only at THRESH, and bit 31 of hrdata reads the staged bit at THRESH and 0 at every other address.
 
 Unlisted bits read 0 and are ignored on write. STATUS.core_ready is 1 while the core is out of reset and holds a
-set. GRADED is a snapshot of the core's counts that trails them by a few hclk cycles.
+set. While pending is 1 after hresetn, generation reads 0 or the core's previous generation. GRADED is a snapshot
+of the core's counts that trails them by at most 8 hclk cycles. After hresetn it reads 0 until its first snapshot.
 
 Settings
 ~~~~~~~~
@@ -317,9 +324,12 @@ Reset
 
 * core_rst_n alone: every codeword in flight in the core (sample buffers, detectors, decoder, records not yet
   taken) is dropped, rec_valid falls within two core cycles of the reset's assertion, and the sample FIFO is reset
-  as a whole. The core requests the committed settings again. The sequence numbers and the record count restart at 0.
-* smp_rst_n alone: the sample FIFO is reset as a whole and each half drops its partly received codeword. Codewords
-  already complete in a sample buffer are graded.
+  as a whole. The core requests the committed settings again and holds them within 16 hclk cycles of core_rst_n
+  rising, and STATUS.core_ready falls within 4 hclk cycles of core_rst_n falling. The sequence numbers, the record
+  count and the framing count restart at 0.
+* smp_rst_n alone: the sample FIFO is reset as a whole and each half drops its partly received codeword, without a
+  framing error. A codeword whose last beat was taken more than one smp_clk period and 10 core cycles before
+  smp_rst_n falls is graded, and a later one may be dropped.
 * hresetn alone: the registers return to their reset values and the default set reaches the core as generation 0.
   STATUS.pending reads 1 until the core holds it. Slots already started keep their copy.
 
@@ -347,8 +357,9 @@ Add-compare-select
   signed 10-bit number. All path metrics are 0 after the core reset.
 
 Survivors and reliabilities
-  Each state keeps ``W = RELIABILITY_WINDOW`` decisions ``H[0..W-1]`` and 6-bit reliabilities ``R[0..W-1]``, where
-  position ``j`` after step ``k`` holds bit ``k-3-j``. With winner ``w`` and loser ``l`` of state ``s``:
+  Each state keeps ``W`` decisions ``H[0..W-1]`` and 6-bit reliabilities ``R[0..W-1]``, where position ``j`` after
+  step ``k`` holds bit ``k-3-j``. ``W = RELIABILITY_WINDOW``, 24 in this design. With winner ``w`` and loser ``l``
+  of state ``s``:
 
   * ``H_s[0] = d_w`` and ``R_s[0] = delta``
   * for ``j >= 1``: ``H_s[j] = H_w[j-1]``, and ``R_s[j] = min(R_w[j-1], delta)`` where ``H_w[j-1] != H_l[j-1]``,

@@ -41,7 +41,8 @@ gives them that way.
      - sustained traffic with smp_clk at four core periods (250 MHz in sign-off), both halves interleaved beat by
        beat, prints ``FIGURE cycles_per_pair`` (2,048)
    * - offset
-     - halves' codeword starts 8 and 120 beats apart, 2,048 cycles per pair with smp_ready high
+     - halves alternating beat by beat with codeword starts 8 and 120 stream beats apart (the leading half 4 and
+       60 of its own beats ahead), 2,048 cycles per pair with smp_ready high
    * - resets
      - each reset alone in mid-traffic, an smp_rst_n pulse of 0.45 sample periods (1.8 ns at 250 MHz) just after
        an smp_clk edge, a core reset with smp_clk stopped, and an access in the first cycle after each reset
@@ -453,14 +454,14 @@ New tests
   A, and pair 0's records are taken, which frees a set. Pair 2's slot starts with A, B lands 28 core cycles into
   that slot (read at 1.111 ns from a probe on the slot start in a copy of the bench), and pair 3's slot starts
   with B. Each pair must carry exactly its generation and grade by its bit, both with A at 1 and with A at 0.
-* The phase sweep ends slow_channel. The sample period is four core periods less 1 ps, so the sample edge slides
-  1 ps a beat against the core edge, and the 32 workload codewords pass through every phase of the core clock about
-  15 times. A probe in a copy of the bench found every 10 ps step of the core period hit about 80 times at both
-  periods. The halves' starts lie 120 beats apart, the most at which the specification still gives one pair every
-  2,048 cycles, so the rings run fuller than elsewhere and the lagging half ends with 120 beats back to back. The
-  channel is then faster than four core periods (above 225 MHz at 1.111 ns), where the specification lets smp_ready
-  fall but loses nothing. The run therefore checks every record and exactly 2,048 cycles a pair over pairs 3 to 14,
-  and does not require smp_ready to stay high.
+* The phase sweep ends slow_channel. The sample period is four core periods less 1 ps, so the sample edge slides 1 ps
+  a beat against the core edge, and the 32 workload codewords pass through every phase of the core clock about 15
+  times. A probe in a copy of the bench found every 10 ps step of the core period hit about 80 times at both periods.
+  The halves alternate beat by beat with their starts 120 beats apart, so the leading half runs 60 of its own beats
+  ahead, the most at which the specification still gives one pair every 2,048 cycles, and the rings run fuller than
+  elsewhere and the lagging half ends with 120 beats back to back. The channel is then faster than four core periods
+  (above 225 MHz at 1.111 ns), where the specification lets smp_ready fall but loses nothing. The run therefore checks
+  every record and exactly 2,048 cycles a pair over pairs 3 to 14, and does not require smp_ready to stay high.
 
 Each test was checked against a fault written by hand into a copy of the RTL outside the repository. The bench as
 committed before these changes (release 1.3's) and the new one both ran all twelve runs on each copy at 1.111 ns.
