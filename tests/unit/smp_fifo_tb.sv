@@ -1,26 +1,40 @@
 // Unit testbench of the two-clock sample FIFO: order per ring, back-pressure and resets of either side
+//
+// Run with no plusarg for traffic and resets, or with +test=reset-skew for restarts of a stopped sample clock with
+// wire delays on the handshake crossings.
 `timescale 1ps / 1ps
 
 module smp_fifo_tb;
-
-  localparam int CORE_PERIOD = 1111;
 
   logic core_clk = 1'b0;
   logic smp_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic smp_rst_n = 1'b0;
-  int   smp_period = 4444;
+  int   core_period;
+  int   smp_period;
   bit   smp_clock_on = 1'b1;
-
-  always #(CORE_PERIOD / 2) core_clk = !core_clk;
+  bit   reset_skew;
 
   initial begin
+    reset_skew = $test$plusargs("test=reset-skew");
+    core_period = reset_skew ? 1000 : 1111;
+    smp_period = reset_skew ? 4000 : 4444;
     forever begin
-      #(smp_period / 2);
+      #(core_period / 2);
+      core_clk = !core_clk;
+    end
+  end
+
+  // A stopped sample clock gives its next rising edge half a period after it is switched on again.
+  initial begin
+    #1;
+    forever begin
       if (smp_clock_on) begin
-        smp_clk = !smp_clk;
+        #(smp_period / 2);
+        smp_clk = smp_clock_on ? !smp_clk : 1'b0;
       end else begin
         smp_clk = 1'b0;
+        @(posedge smp_clock_on);
       end
     end
   end
@@ -74,9 +88,60 @@ module smp_fifo_tb;
     .scan_en       (1'b0)
   );
 
-  // Words taken by the FIFO, per ring. A reset of either side empties the FIFO, so the queues are cleared when a raw
-  // reset is asserted.
-  logic [54:0] expected [2][$];
+  // Wire delays of the handshake crossings, in the skew run only. Bit 1 of the write state reaches the core's
+  // synchronizer 0.25 ns after its flop changes and bit 0 only 0.95 ns after, so a core edge between the two arrivals
+  // can see a state that the write side never held. Bit 0 of the read state takes 0.9 ns to the sample side.
+  logic [1:0] write_state_at_sync = 2'b00;
+  logic       read_state_at_sync = 1'b0;
+  int         skewed_samples = 0;
+
+  always @(dut.write_state[1]) write_state_at_sync[1] <= #250 dut.write_state[1];
+  always @(dut.write_state[0]) write_state_at_sync[0] <= #950 dut.write_state[0];
+  always @(dut.read_state[0]) read_state_at_sync <= #900 dut.read_state[0];
+
+  // The simulator does not follow a forced variable, so each change is forced again.
+  initial begin
+    if ($test$plusargs("test=reset-skew")) begin
+      force dut.u_state_sync.async_in = 2'b00;
+      force dut.u_request_sync.async_in = 1'b0;
+    end
+  end
+
+  always @(write_state_at_sync) begin
+    if (reset_skew) force dut.u_state_sync.async_in = write_state_at_sync;
+  end
+
+  always @(read_state_at_sync) begin
+    if (reset_skew) force dut.u_request_sync.async_in = read_state_at_sync;
+  end
+
+  // The delays must reach the synchronizers without delaying the state flops themselves.
+  always @(posedge core_clk) begin
+    if (reset_skew && dut.u_state_sync.async_in !== write_state_at_sync) begin
+      $fatal(1, "ERROR %0t: the state synchronizer reads %b, not the delayed write state %b", $time,
+             dut.u_state_sync.async_in, write_state_at_sync);
+    end
+    if (reset_skew && dut.u_state_sync.async_in !== dut.write_state) begin
+      skewed_samples++;
+    end
+  end
+
+  always @(posedge smp_clk) begin
+    if (reset_skew && dut.u_request_sync.async_in !== read_state_at_sync) begin
+      $fatal(1, "ERROR %0t: the request synchronizer reads %b, not the delayed read state %b", $time,
+             dut.u_request_sync.async_in, read_state_at_sync);
+    end
+  end
+
+  // Words taken by the FIFO, per ring, with the time each was taken. A reset of either side empties the FIFO, so the
+  // queues are cleared when a raw reset is asserted.
+  typedef struct {
+    logic [54:0] word;
+    longint      time_taken;
+  } taken_t;
+
+  taken_t      expected [2][$];
+  logic [54:0] script [$];
   int          taken = 0;
   int          checked = 0;
   int          errors = 0;
@@ -99,16 +164,20 @@ module smp_fifo_tb;
 
   // writer
   always @(posedge smp_clk) begin
-    if (!core_rst_n || !smp_rst_n) begin
+    if (!core_rst_n || !smp_rst_n || !write_rst_n || !read_rst_n) begin
       if (smp_ready) begin
         ready_in_reset++;
+        $display("ERROR %0t: smp_ready high at a sample edge while a side of the FIFO is in reset", $time);
       end
     end
     if (smp_valid && smp_ready) begin
-      expected[smp_track[4]].push_back({smp_eof, smp_sof, smp_track, smp_data});
+      expected[smp_track[4]].push_back('{{smp_eof, smp_sof, smp_track, smp_data}, $time});
       taken++;
     end
-    if (!(smp_valid && !smp_ready)) begin
+    if (!(smp_valid && !smp_ready) && script.size() != 0) begin
+      {smp_eof, smp_sof, smp_track, smp_data} <= script.pop_front();
+      smp_valid <= 1'b1;
+    end else if (!(smp_valid && !smp_ready)) begin
       smp_valid <= ($urandom_range(99) < valid_percent);
       serial <= serial + 1;
       smp_data <= {16'hA5C3, serial};
@@ -140,12 +209,26 @@ module smp_fifo_tb;
         $display("ERROR %0t: ring %0d read %h with nothing expected", $time, data_half, read_data[54:0]);
         errors++;
       end else begin
-        logic [54:0] want_word;
-        want_word = expected[data_half].pop_front();
-        if (read_data[54:0] !== want_word || read_data[63:55] !== 9'd0) begin
-          $display("ERROR %0t: ring %0d read %h, expected %h", $time, data_half, read_data, want_word);
+        int match;
+
+        // A word that was taken and never came out is reported once, and the check goes on from the word read.
+        match = -1;
+        for (int i = 0; i < expected[data_half].size() && match < 0; i++) begin
+          if (read_data[54:0] === expected[data_half][i].word) match = i;
+        end
+        for (int i = 0; i < match; i++) begin
+          taken_t lost;
+          lost = expected[data_half].pop_front();
+          $display("ERROR %0t: ring %0d lost the word taken at %0t (sof %b, eof %b, track %0d, data %h)", $time,
+                   data_half, lost.time_taken, lost.word[53], lost.word[54], lost.word[52:48], lost.word[47:0]);
           errors++;
         end
+        if (match < 0 || read_data[63:55] !== 9'd0) begin
+          $display("ERROR %0t: ring %0d read %h, expected %h", $time, data_half, read_data,
+                   expected[data_half][0].word);
+          errors++;
+        end
+        void'(expected[data_half].pop_front());
         checked++;
       end
     end
@@ -173,6 +256,12 @@ module smp_fifo_tb;
     run_core_cycles(20);
     if (expected[0].size() != 0 || expected[1].size() != 0) begin
       $display("ERROR %0t: %0d and %0d words never came out", $time, expected[0].size(), expected[1].size());
+      for (int h = 0; h < 2; h++) begin
+        if (expected[h].size() != 0) begin
+          $display("ERROR %0t: ring %0d still owes the word taken at %0t (sof %b)", $time, h,
+                   expected[h][0].time_taken, expected[h][0].word[53]);
+        end
+      end
       errors++;
       expected[0].delete();
       expected[1].delete();
@@ -210,14 +299,141 @@ module smp_fifo_tb;
     end
   endtask
 
-  int stale_before;
+  // smp_ready after a reset, at sample edges
+  int     ready_rises = 0;
+  int     ready_falls = 0;
+  longint ready_first_rise = 0;
+  longint ready_first_fall = 0;
+  bit     ready_before = 1'b0;
 
-  initial begin
-    smp_valid = 1'b0;
-    #10000;
+  always @(posedge smp_clk) begin
+    if (smp_ready && !ready_before) begin
+      if (ready_rises == 0) ready_first_rise = $time;
+      ready_rises++;
+    end
+    if (!smp_ready && ready_before) begin
+      if (ready_falls == 0) ready_first_fall = $time;
+      ready_falls++;
+    end
+    ready_before = smp_ready;
+  end
+
+  // A raw reset of one domain while the sample clock is stopped and both sides run. The reset lasts 100 ns, and a
+  // codeword's first beat then waits at the port until the sample clock restarts, with its first rising edge the
+  // given phase before a core edge. The rings stay far from full, so once smp_ready rises it must stay high, and
+  // every beat taken must come out of its ring.
+  task automatic restart_with_codeword(bit core_side, int phase, int number);
+    string  reset_name;
+    int     taken_before;
+    int     checked_before;
+    int     errors_before;
+    int     skewed_before;
+    int     guard;
+    logic   half;
+    logic [47:0] first_data;
+
+    reset_name = core_side ? "core_rst_n" : "smp_rst_n";
+    errors_before = errors;
+    skewed_before = skewed_samples;
+
+    // traffic, then a quiet port
+    valid_percent = 100;
+    read_percent = 100;
+    run_core_cycles(200);
+    valid_percent = 0;
+    guard = 0;
+    while (smp_valid && guard < 100) begin
+      @(posedge smp_clk);
+      guard++;
+    end
+    @(negedge smp_clk);
+    smp_clock_on = 1'b0;
+    run_core_cycles(20);
+
+    if (core_side) begin
+      core_rst_n = 1'b0;
+    end else begin
+      smp_rst_n = 1'b0;
+    end
+    #100000;
     core_rst_n = 1'b1;
     smp_rst_n = 1'b1;
+    run_core_cycles(20);
 
+    // a codeword of 256 beats, its first beat waiting at the port
+    half = 1'(number);
+    for (int b = 0; b < 256; b++) begin
+      script.push_back({b == 255, b == 0, half, 4'(number), 16'h5EC0, 8'(number), 8'(b), 16'(phase)});
+    end
+    first_data = script[0][47:0];
+    {smp_eof, smp_sof, smp_track, smp_data} <= script.pop_front();
+    smp_valid <= 1'b1;
+    taken_before = taken;
+    checked_before = checked;
+    ready_rises = 0;
+    ready_falls = 0;
+    ready_before = 1'b0;
+
+    @(posedge core_clk);
+    #(core_period - phase);
+    smp_clock_on = 1'b1;
+
+    guard = 0;
+    while ((script.size() != 0 || smp_valid) && guard < 4000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    drain();
+
+    if (ready_rises == 0) begin
+      $display("ERROR %0t: %s restart, phase %0d ps: smp_ready never rose", $time, reset_name, phase);
+      errors++;
+    end else if (ready_rises != 1 || ready_falls != 0) begin
+      $display("ERROR %0t: %s restart, phase %0d ps: smp_ready rose at %0t and fell at %0t with the rings empty %s",
+               $time, reset_name, phase, ready_first_rise, ready_first_fall,
+               "(it was high before both sides had finished the handshake)");
+      errors++;
+    end
+    if (taken - taken_before != 256) begin
+      $display("ERROR %0t: %s restart, phase %0d ps: %0d of 256 beats taken", $time, reset_name, phase,
+               taken - taken_before);
+      errors++;
+    end
+    if (checked - checked_before != taken - taken_before) begin
+      $display("ERROR %0t: %s restart, phase %0d ps: %0d beats taken and %0d came out of the ring (first beat %h)",
+               $time, reset_name, phase, taken - taken_before, checked - checked_before, first_data);
+      errors++;
+    end
+    $display("restart %s phase %0d ps: %0d beats taken, %0d out, %0d skewed state samples, %0d errors", reset_name,
+             phase, taken - taken_before, checked - checked_before, skewed_samples - skewed_before,
+             errors - errors_before);
+  endtask
+
+  task automatic run_reset_skew();
+    int number;
+
+    // start-up handshake and traffic
+    run_core_cycles(2000);
+    drain();
+
+    // Every phase of the first sample edge against the core clock, in steps of 100 ps, after a reset of each side
+    number = 0;
+    for (int side = 1; side >= 0; side--) begin
+      for (int phase = 50; phase < 1000; phase += 100) begin
+        restart_with_codeword(1'(side), phase, number);
+        number++;
+      end
+    end
+
+    if (skewed_samples == 0) begin
+      $fatal(1, "ERROR: the delayed write state never differed from the write state at a core edge");
+    end
+    $display("FIGURE fifo_skewed_state_samples %0d", skewed_samples);
+  endtask
+
+  int stale_before;
+
+  task automatic run_traffic_and_resets();
     // steady traffic at 225 MHz, then with a slow reader so that both rings fill
     run_core_cycles(8000);
     read_percent = 20;
@@ -288,6 +504,19 @@ module smp_fifo_tb;
     read_percent = 50;
     run_core_cycles(4000);
     drain();
+  endtask
+
+  initial begin
+    smp_valid = 1'b0;
+    #10000;
+    core_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+
+    if (reset_skew) begin
+      run_reset_skew();
+    end else begin
+      run_traffic_and_resets();
+    end
 
     if (ready_in_reset != 0) begin
       $display("ERROR: smp_ready high at %0d sample edges during a reset", ready_in_reset);
@@ -299,7 +528,9 @@ module smp_fifo_tb;
     end
     $display("FIGURE fifo_words_checked %0d", checked);
     $display("FIGURE fifo_most_words_in_a_ring %0d", max_level);
-    if (errors == 0) begin
+    if (errors == 0 && reset_skew) begin
+      $display("PASS smp_fifo_tb reset-skew");
+    end else if (errors == 0) begin
       $display("PASS smp_fifo_tb");
     end else begin
       $display("FAIL smp_fifo_tb: %0d errors", errors);

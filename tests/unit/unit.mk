@@ -48,6 +48,7 @@ UNIT_BUILD_sova16 = sova16
 UNIT_BUILD_sova24 = sova24
 UNIT_BUILD_ldpc = ldpc
 UNIT_BUILD_fifo = fifo
+UNIT_BUILD_fifo-reset-skew = fifo
 UNIT_BUILD_slot-workload = slot
 UNIT_BUILD_slot-burst = slot
 UNIT_BUILD_slot-hold = slot
@@ -62,6 +63,7 @@ UNIT_ARGS_sova12 = +vectors=$(UNIT_DIR)/sova12/vectors
 UNIT_ARGS_sova16 = +vectors=$(UNIT_DIR)/sova16/vectors
 UNIT_ARGS_sova24 = +vectors=$(UNIT_DIR)/sova24/vectors
 UNIT_ARGS_ldpc = +vectors=$(UNIT_DIR)/ldpc/vectors/vectors.txt +verilator+error+limit+20
+UNIT_ARGS_fifo-reset-skew = +test=reset-skew
 UNIT_ARGS_slot-workload = +test=workload
 UNIT_ARGS_slot-burst = +test=burst
 UNIT_ARGS_slot-hold = +test=hold
@@ -74,6 +76,7 @@ UNIT_PASS_sova16 = PASS
 UNIT_PASS_sova24 = PASS
 UNIT_PASS_ldpc = PASS ldpc_decoder_tb
 UNIT_PASS_fifo = PASS smp_fifo_tb
+UNIT_PASS_fifo-reset-skew = PASS smp_fifo_tb reset-skew
 UNIT_PASS_slot-workload = PASS slot_control_tb workload
 UNIT_PASS_slot-burst = PASS slot_control_tb burst
 UNIT_PASS_slot-hold = PASS slot_control_tb hold
@@ -85,14 +88,15 @@ UNIT_PASS_scan-mode = PASS vmg_scan_mode_tb
 UNIT_PASS_scan-mode-high = PASS vmg_scan_mode_tb functional_high
 
 UNIT_RUNS_sova = sova16 sova12 sova24
+UNIT_RUNS_fifo = fifo fifo-reset-skew
 UNIT_RUNS_slot = slot-workload slot-burst slot-hold slot-framing slot-lone
-UNIT_RUNS = $(UNIT_RUNS_sova) ldpc fifo $(UNIT_RUNS_slot) config grade scan-mode scan-mode-high
+UNIT_RUNS = $(UNIT_RUNS_sova) ldpc $(UNIT_RUNS_fifo) $(UNIT_RUNS_slot) config grade scan-mode scan-mode-high
 
 unit-run-sova12: $(UNIT_DIR)/sova12/obj/sim $(UNIT_DIR)/sova12/vectors/settings.txt
 unit-run-sova16: $(UNIT_DIR)/sova16/obj/sim $(UNIT_DIR)/sova16/vectors/settings.txt
 unit-run-sova24: $(UNIT_DIR)/sova24/obj/sim $(UNIT_DIR)/sova24/vectors/settings.txt
 unit-run-ldpc: $(UNIT_DIR)/ldpc/obj/sim $(UNIT_DIR)/ldpc/vectors/vectors.txt
-unit-run-fifo: $(UNIT_DIR)/fifo/obj/sim
+$(addprefix unit-run-,$(UNIT_RUNS_fifo)): $(UNIT_DIR)/fifo/obj/sim
 $(addprefix unit-run-,$(UNIT_RUNS_slot)): $(UNIT_DIR)/slot/obj/sim
 unit-run-config: $(UNIT_DIR)/config/obj/sim
 unit-run-grade: $(UNIT_DIR)/grade/obj/sim
@@ -146,10 +150,13 @@ unit: $(addprefix unit-run-,$(UNIT_RUNS))
 unit-sova: $(addprefix unit-run-,$(UNIT_RUNS_sova))
 	$(call unit_summary,unit-sova,$(UNIT_RUNS_sova))
 
+unit-fifo: $(addprefix unit-run-,$(UNIT_RUNS_fifo))
+	$(call unit_summary,unit-fifo,$(UNIT_RUNS_fifo))
+
 unit-slot: $(addprefix unit-run-,$(UNIT_RUNS_slot))
 	$(call unit_summary,unit-slot,$(UNIT_RUNS_slot))
 
-unit-ldpc unit-fifo unit-config unit-grade unit-scan-mode: unit-%: unit-run-%
+unit-ldpc unit-config unit-grade unit-scan-mode: unit-%: unit-run-%
 	$(call unit_summary,$@,$*)
 
 # Keep the default goal of the including Makefile
