@@ -1,8 +1,8 @@
 // Unit testbench of the sample side and slot controller, with behavioural detectors, decoder and grader
 //
 // The detectors are delay lines that return each sample as its LLR, so every posterior set can be compared with the
-// codewords that were sent. Run with +test=workload (with +offset=K), +test=burst, +test=hold, +test=framing or
-// +test=lone.
+// codewords that were sent. Run with +test=workload (with +offset=K), +test=burst, +test=hold, +test=framing,
+// +test=lone, +test=stalled-partial or +test=double-framing.
 `timescale 1ps / 1ps
 
 module slot_control_tb;
@@ -331,12 +331,30 @@ module slot_control_tb;
     end
   endtask
 
+  // One beat of a codeword with the given flags
+  task automatic push_flagged(int codeword, int beat, logic sof, logic eof);
+    beat_t flagged;
+    flagged.codeword = codeword;
+    flagged.beat = beat;
+    flagged.sof = sof;
+    flagged.eof = eof;
+    stream.push_back(flagged);
+  endtask
+
   int ready_low = 0;
   bit sending = 1'b0;
+
+  // last beat of each half taken at the port, in core cycles and in time
+  int     last_taken_cycle [2] = '{0, 0};
+  longint last_taken_time [2] = '{0, 0};
 
   always @(posedge smp_clk) begin
     if (smp_valid && !smp_ready && sending) begin
       ready_low++;
+    end
+    if (smp_valid && smp_ready) begin
+      last_taken_cycle[smp_track[4]] = cycle;
+      last_taken_time[smp_track[4]] = $time;
     end
     if (!smp_valid || smp_ready) begin
       if (stream.size() != 0) begin
@@ -433,31 +451,48 @@ module slot_control_tb;
   assign grade_idle = !busy && records_waiting == 0 && decode_left == 0;
 
   // lone slots
-  int         empty_run [2] = '{0, 0};
-  int         empty_before [2] = '{0, 0};
+  int         free_run [2] = '{0, 0};
+  int         free_before [2] = '{0, 0};
   logic [1:0] count_before [2] = '{2'd0, 2'd0};
   int         lone_slots = 0;
 
   // A lone slot that does not hold a second codeword of its half must follow 4,096 consecutive cycles in which the
-  // other half held nothing. Its first buffer read comes one cycle after the start, so the counts are taken from
-  // the cycle before.
+  // other half took no beat at the port and held no complete codeword. Its first buffer read comes one cycle after
+  // the start, so the counts are taken from the cycle before. The core sees a beat some cycles after the port takes
+  // it, so the quiet time counted from the port is a lower bound for every design.
   always @(posedge core_clk) begin
     if (rst_n && buffer_read_address == 8'd0 && (buffer_read == 2'b01 || buffer_read == 2'b10)) begin
-      int half;
+      int     half;
+      longint quiet;
       half = buffer_read[1] ? 1 : 0;
       if (count_before[half] < 2'd2) begin
         lone_slots++;
-        if (empty_before[1 - half] < 4096) begin
-          $display("ERROR %0t: lone slot of half %0d after only %0d empty cycles of half %0d", $time, half,
-                   empty_before[1 - half], 1 - half);
+        quiet = ($time - CORE_PERIOD - last_taken_time[1 - half]) / CORE_PERIOD;
+        if (quiet < 4096) begin
+          $display("ERROR %0t: lone slot of half %0d only %0d cycles after half %0d took a beat", $time, half, quiet,
+                   1 - half);
+          errors++;
+        end
+        if (free_before[1 - half] < 4096) begin
+          $display("ERROR %0t: lone slot of half %0d after only %0d cycles without a complete codeword in half %0d",
+                   $time, half, free_before[1 - half], 1 - half);
           errors++;
         end
       end
     end
     for (int h = 0; h < 2; h++) begin
-      empty_before[h] = empty_run[h];
+      free_before[h] = free_run[h];
       count_before[h] = codeword_count[h];
-      empty_run[h] = (rst_n && half_empty[h]) ? empty_run[h] + 1 : 0;
+      free_run[h] = (rst_n && codeword_count[h] == 2'd0) ? free_run[h] + 1 : 0;
+    end
+  end
+
+  // decoder starts of each half
+  int graded_cycle [2] = '{0, 0};
+
+  always @(posedge core_clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (rst_n && start && start_active[h]) graded_cycle[h] = cycle;
     end
   end
 
@@ -466,6 +501,7 @@ module slot_control_tb;
   string test_name;
   int    lead;
   int    pairs;
+  int    framing_before = 0;
 
   task automatic wait_sent();
     while (stream.size() != 0 || smp_valid) begin
@@ -484,6 +520,42 @@ module slot_control_tb;
       $display("ERROR %0t: %0d and %0d codewords never graded", $time, expected[0].size(), expected[1].size());
       errors++;
     end
+  endtask
+
+  // Waits until the stream is sent, then until the oldest expected codeword of the half is graded. The bound counts
+  // from the later of the two halves' last beats: the time-out, one slot and the pipeline.
+  localparam int GRADE_BOUND = 4096 + 2048 + 256;
+
+  task automatic wait_graded(int half, string what);
+    int last;
+    wait_sent();
+    last = (last_taken_cycle[0] > last_taken_cycle[1]) ? last_taken_cycle[0] : last_taken_cycle[1];
+    while (expected[half].size() != 0 && cycle - last <= GRADE_BOUND) begin
+      @(posedge core_clk);
+    end
+    if (expected[half].size() != 0) begin
+      $display("ERROR %0t: %s: half %0d's complete codeword was not graded within %0d cycles of the last beat", $time,
+               what, half, GRADE_BOUND);
+      errors++;
+    end else begin
+      $display("FIGURE cycles_last_beat_to_grading %0d (%s)", graded_cycle[half] - last, what);
+    end
+  endtask
+
+  // Waits until the framing count settles and checks that it rose by the given number of errors, saturating at 255
+  task automatic check_framing(int added, string what);
+    int previous;
+    int want;
+    previous = framing_before;
+    wait_sent();
+    repeat (64) @(posedge core_clk);
+    want = (previous + added > 255) ? 255 : previous + added;
+    if (int'(framing_errors) != want) begin
+      $display("ERROR %0t: %s: framing_errors went from %0d to %0d, expected %0d", $time, what, previous,
+               framing_errors, want);
+      errors++;
+    end
+    framing_before = int'(framing_errors);
   endtask
 
   initial begin
@@ -535,7 +607,7 @@ module slot_control_tb;
         int first;
 
         // Half 1 starts a codeword after both halves idled past the time-out, and half 0 completes one while half
-        // 1's is still open. Half 0 must wait for the pair.
+        // 1 pauses for less than the time-out. Half 0 must wait for the pair.
         repeat (5000) @(posedge core_clk);
         first = sent.size();
         sent.push_back(make_codeword(1, 0));
@@ -543,7 +615,7 @@ module slot_control_tb;
         push_beats(first, 1, 0, 99, 1'b0);
         push_beats(first + 1, 0, 0, 255, 1'b0);
         wait_sent();
-        repeat (6000) @(posedge core_clk);
+        repeat (2000) @(posedge core_clk);
         push_beats(first, 1, 100, 255, 1'b0);
         wait_done(20000);
 
@@ -567,6 +639,115 @@ module slot_control_tb;
           $display("ERROR: %0d lone slots, expected 2", lone_slots);
           errors++;
         end
+      end
+      "stalled-partial": begin
+        int first;
+
+        // Half 1 loses a codeword cut short after 31 beats while half 0 sends a whole one, so half 0 is graded
+        // alone after the time-out. This sets the latency that the cases below must meet.
+        repeat (5000) @(posedge core_clk);
+        first = sent.size();
+        sent.push_back(make_codeword(1, 0));
+        sent.push_back(make_codeword(0, 0));
+        push_beats(first, 1, 0, 30, 1'b1);
+        push_beats(first + 1, 0, 0, 255, 1'b0);
+        wait_graded(0, "half 1 cut short after 31 beats");
+
+        // One half sends 31 beats of a codeword and stops, with the other half's whole codeword beat by beat with
+        // it, then after it. The whole codeword must be graded alone after the time-out, and the stalled one once
+        // its rest arrives.
+        for (int stalled = 1; stalled >= 0; stalled--) begin
+          for (int after = 0; after < 2; after++) begin
+            string what;
+            repeat (5000) @(posedge core_clk);
+            first = sent.size();
+            sent.push_back(make_codeword(stalled, 1 + after));
+            sent.push_back(make_codeword(1 - stalled, 1 + after));
+            if (after == 1) begin
+              push_beats(first, stalled, 0, 30, 1'b0);
+              push_beats(first + 1, 1 - stalled, 0, 255, 1'b0);
+            end else begin
+              for (int b = 0; b < 256; b++) begin
+                if (b <= 30) push_beats(first, stalled, b, b, 1'b0);
+                push_beats(first + 1, 1 - stalled, b, b, 1'b0);
+              end
+            end
+            what = $sformatf("half %0d stalled after 31 beats, half %0d", stalled, 1 - stalled);
+            what = {what, (after == 1) ? " after it" : " beat by beat with it"};
+            wait_graded(1 - stalled, what);
+            push_beats(first, stalled, 31, 255, 1'b0);
+            wait_done(20000);
+          end
+        end
+
+        if (framing_errors != 8'd1) begin
+          $display("ERROR: framing_errors %0d, expected 1", framing_errors);
+          errors++;
+        end
+      end
+      "double-framing": begin
+        int first;
+        int junk [2];
+        int count;
+        int lengths [3] = '{0, 100, 254};
+
+        // A start and an end on one beat with no codeword in progress
+        first = sent.size();
+        sent.push_back(make_codeword(0, 0));
+        push_flagged(first, 0, 1'b1, 1'b1);
+        check_framing(1, "start and end on one beat with no codeword in progress");
+
+        // A start, 0 to 254 more beats, then a start and an end on one beat: the first codeword is discarded by the
+        // start and the second by the early end.
+        for (int i = 0; i < 3; i++) begin
+          first = sent.size();
+          sent.push_back(make_codeword(i % 2, 1));
+          sent.push_back(make_codeword(i % 2, 2));
+          push_beats(first, i % 2, 0, lengths[i], 1'b0);
+          push_flagged(first + 1, 0, 1'b1, 1'b1);
+          check_framing(2, $sformatf("half %0d: a start and %0d more beats, then a start and an end on one beat",
+                                     i % 2, lengths[i]));
+        end
+
+        // The same on half 1 with half 0's whole codeword beat by beat with it
+        first = sent.size();
+        sent.push_back(make_codeword(1, 3));
+        sent.push_back(make_codeword(1, 4));
+        sent.push_back(make_codeword(0, 3));
+        for (int b = 0; b < 256; b++) begin
+          if (b <= 20) push_beats(first, 1, b, b, 1'b0);
+          if (b == 21) push_flagged(first + 1, 0, 1'b1, 1'b1);
+          push_beats(first + 2, 0, b, b, 1'b0);
+        end
+        check_framing(2, "half 1: a start and 20 more beats, then a start and an end on one beat, with half 0");
+        wait_done(20000);
+
+        // later codewords
+        build_stream(2, 0, 1'b0);
+        wait_done(2048 * 10);
+        check_framing(0, "good pairs");
+
+        // Saturation, from 252 by two double errors and one of each kind after
+        junk[0] = sent.size();
+        sent.push_back(make_codeword(0, 5));
+        junk[1] = sent.size();
+        sent.push_back(make_codeword(1, 5));
+        count = 252 - int'(framing_errors);
+        for (int i = 0; i < count; i++) begin
+          push_flagged(junk[i % 2], 0, 1'b1, 1'b1);
+        end
+        check_framing(count, $sformatf("%0d starts and ends on one beat", count));
+        for (int i = 0; i < 3; i++) begin
+          push_flagged(junk[i % 2], 0, 1'b1, 1'b0);
+          push_flagged(junk[i % 2], 1, 1'b1, 1'b1);
+          check_framing(2, $sformatf("a start, then a start and an end on one beat, from %0d", framing_errors));
+        end
+        push_flagged(junk[0], 0, 1'b1, 1'b1);
+        check_framing(1, "a start and an end on one beat at 255");
+
+        build_stream(1, 0, 1'b0);
+        wait_done(2048 * 8);
+        check_framing(0, "a good pair at 255");
       end
       default: begin
         $display("ERROR: unknown test %s", test_name);
