@@ -1,7 +1,8 @@
 // Unit testbench of the two-clock sample FIFO: order per ring, back-pressure and resets of either side
 //
-// Run with no plusarg for traffic and resets, or with +test=reset-skew for restarts of a stopped sample clock with
-// wire delays on the handshake crossings.
+// Run with no plusarg for traffic and resets, with +test=reset-skew for restarts of a stopped sample clock with wire
+// delays on the handshake crossings, or with +test=stale-acknowledge for resets while a stopped sample clock holds
+// the write side in its acknowledge state.
 `timescale 1ps / 1ps
 
 module smp_fifo_tb;
@@ -14,9 +15,11 @@ module smp_fifo_tb;
   int   smp_period;
   bit   smp_clock_on = 1'b1;
   bit   reset_skew;
+  bit   stale_acknowledge;
 
   initial begin
     reset_skew = $test$plusargs("test=reset-skew");
+    stale_acknowledge = $test$plusargs("test=stale-acknowledge");
     core_period = reset_skew ? 1000 : 1111;
     smp_period = reset_skew ? 4000 : 4444;
     forever begin
@@ -318,19 +321,99 @@ module smp_fifo_tb;
     ready_before = smp_ready;
   end
 
-  // A raw reset of one domain while the sample clock is stopped and both sides run. The reset lasts 100 ns, and a
-  // codeword's first beat then waits at the port until the sample clock restarts, with its first rising edge the
-  // given phase before a core edge. The rings stay far from full, so once smp_ready rises it must stay high, and
-  // every beat taken must come out of its ring.
-  task automatic restart_with_codeword(bit core_side, int phase, int number);
-    string  reset_name;
+  int ready_edges = 0;
+  int ready_most_edges = 0;
+
+  // A codeword of 256 beats waits at the port with its first beat while the sample clock is stopped and both resets
+  // are released. The clock then restarts with its first rising edge the given phase before a core edge. The rings
+  // stay far from full, so once smp_ready rises it must stay high, and every beat taken must come out of its ring.
+  // A ready bound above 0 also requires smp_ready high within that many sample edges of the restart.
+  task automatic restart_with_waiting_codeword(string reset_name, int phase, int number, int ready_bound,
+                                               output int beats_taken, output int beats_out);
     int     taken_before;
     int     checked_before;
+    int     guard;
+    int     edges;
+    logic   half;
+    logic [47:0] first_data;
+
+    // a codeword of 256 beats, its first beat waiting at the port
+    half = 1'(number);
+    for (int b = 0; b < 256; b++) begin
+      script.push_back({b == 255, b == 0, half, 4'(number), 16'h5EC0, 8'(number), 8'(b), 16'(phase)});
+    end
+    first_data = script[0][47:0];
+    {smp_eof, smp_sof, smp_track, smp_data} <= script.pop_front();
+    smp_valid <= 1'b1;
+    taken_before = taken;
+    checked_before = checked;
+    ready_rises = 0;
+    ready_falls = 0;
+    ready_before = 1'b0;
+
+    @(posedge core_clk);
+    #(core_period - phase);
+    smp_clock_on = 1'b1;
+
+    // A missed bound is reported once, and the codeword is withdrawn so that the next case starts on time.
+    if (ready_bound > 0) begin
+      edges = 0;
+      while (!smp_ready && edges < ready_bound) begin
+        @(negedge smp_clk);
+        edges++;
+      end
+      ready_edges = edges;
+      if (edges > ready_most_edges) ready_most_edges = edges;
+      if (!smp_ready) begin
+        $display("ERROR %0t: %s restart, phase %0d ps: smp_ready still low %0d sample edges after the restart", $time,
+                 reset_name, phase, ready_bound);
+        errors++;
+        script.delete();
+        smp_valid <= 1'b0;
+        beats_taken = taken - taken_before;
+        beats_out = checked - checked_before;
+        return;
+      end
+    end
+
+    guard = 0;
+    while ((script.size() != 0 || smp_valid) && guard < 4000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    drain();
+
+    if (ready_rises == 0) begin
+      $display("ERROR %0t: %s restart, phase %0d ps: smp_ready never rose", $time, reset_name, phase);
+      errors++;
+    end else if (ready_rises != 1 || ready_falls != 0) begin
+      $display("ERROR %0t: %s restart, phase %0d ps: smp_ready rose at %0t and fell at %0t with the rings empty %s",
+               $time, reset_name, phase, ready_first_rise, ready_first_fall,
+               "(it was high before both sides had finished the handshake)");
+      errors++;
+    end
+    if (taken - taken_before != 256) begin
+      $display("ERROR %0t: %s restart, phase %0d ps: %0d of 256 beats taken", $time, reset_name, phase,
+               taken - taken_before);
+      errors++;
+    end
+    if (checked - checked_before != taken - taken_before) begin
+      $display("ERROR %0t: %s restart, phase %0d ps: %0d beats taken and %0d came out of the ring (first beat %h)",
+               $time, reset_name, phase, taken - taken_before, checked - checked_before, first_data);
+      errors++;
+    end
+    beats_taken = taken - taken_before;
+    beats_out = checked - checked_before;
+  endtask
+
+  // A raw reset of one domain for 100 ns while the sample clock is stopped and both sides run
+  task automatic restart_with_codeword(bit core_side, int phase, int number);
+    string  reset_name;
     int     errors_before;
     int     skewed_before;
     int     guard;
-    logic   half;
-    logic [47:0] first_data;
+    int     beats_taken;
+    int     beats_out;
 
     reset_name = core_side ? "core_rst_n" : "smp_rst_n";
     errors_before = errors;
@@ -360,53 +443,9 @@ module smp_fifo_tb;
     smp_rst_n = 1'b1;
     run_core_cycles(20);
 
-    // a codeword of 256 beats, its first beat waiting at the port
-    half = 1'(number);
-    for (int b = 0; b < 256; b++) begin
-      script.push_back({b == 255, b == 0, half, 4'(number), 16'h5EC0, 8'(number), 8'(b), 16'(phase)});
-    end
-    first_data = script[0][47:0];
-    {smp_eof, smp_sof, smp_track, smp_data} <= script.pop_front();
-    smp_valid <= 1'b1;
-    taken_before = taken;
-    checked_before = checked;
-    ready_rises = 0;
-    ready_falls = 0;
-    ready_before = 1'b0;
-
-    @(posedge core_clk);
-    #(core_period - phase);
-    smp_clock_on = 1'b1;
-
-    guard = 0;
-    while ((script.size() != 0 || smp_valid) && guard < 4000) begin
-      @(posedge core_clk);
-      guard++;
-    end
-    drain();
-
-    if (ready_rises == 0) begin
-      $display("ERROR %0t: %s restart, phase %0d ps: smp_ready never rose", $time, reset_name, phase);
-      errors++;
-    end else if (ready_rises != 1 || ready_falls != 0) begin
-      $display("ERROR %0t: %s restart, phase %0d ps: smp_ready rose at %0t and fell at %0t with the rings empty %s",
-               $time, reset_name, phase, ready_first_rise, ready_first_fall,
-               "(it was high before both sides had finished the handshake)");
-      errors++;
-    end
-    if (taken - taken_before != 256) begin
-      $display("ERROR %0t: %s restart, phase %0d ps: %0d of 256 beats taken", $time, reset_name, phase,
-               taken - taken_before);
-      errors++;
-    end
-    if (checked - checked_before != taken - taken_before) begin
-      $display("ERROR %0t: %s restart, phase %0d ps: %0d beats taken and %0d came out of the ring (first beat %h)",
-               $time, reset_name, phase, taken - taken_before, checked - checked_before, first_data);
-      errors++;
-    end
+    restart_with_waiting_codeword(reset_name, phase, number, 0, beats_taken, beats_out);
     $display("restart %s phase %0d ps: %0d beats taken, %0d out, %0d skewed state samples, %0d errors", reset_name,
-             phase, taken - taken_before, checked - checked_before, skewed_samples - skewed_before,
-             errors - errors_before);
+             phase, beats_taken, beats_out, skewed_samples - skewed_before, errors - errors_before);
   endtask
 
   task automatic run_reset_skew();
@@ -429,6 +468,105 @@ module smp_fifo_tb;
       $fatal(1, "ERROR: the delayed write state never differed from the write state at a core edge");
     end
     $display("FIGURE fifo_skewed_state_samples %0d", skewed_samples);
+  endtask
+
+  // The sample clock stops at the first falling edge with the write side in ACKNOWLEDGE, part way through the
+  // handshake that a reset of one domain started, and the read side takes that state and moves to RELEASE. A reset of
+  // one domain alone with the clock still stopped takes the read side back to REQUEST, and since the write side can't
+  // leave ACKNOWLEDGE without its clock, the read side sees the stale state and moves to RELEASE again. When the clock
+  // restarts the write side resets to HOLD, and the read side must see HOLD and request again, or the write side waits
+  // in HOLD and smp_ready never rises. At these clocks smp_ready is high after the 7th sample edge from the restart
+  // (the write side leaves HOLD at the 4th and reaches RUN at the 7th), and 24 edges is the bound.
+  localparam int STALE_READY_EDGES = 24;
+
+  task automatic restart_from_stale_acknowledge(bit core_side, int phase, int number);
+    string  reset_name;
+    int     errors_before;
+    int     guard;
+    int     beats_taken;
+    int     beats_out;
+
+    reset_name = core_side ? "core_rst_n" : "smp_rst_n";
+    errors_before = errors;
+
+    // traffic, then a quiet port
+    valid_percent = 100;
+    read_percent = 100;
+    run_core_cycles(200);
+    valid_percent = 0;
+    guard = 0;
+    while (smp_valid && guard < 100) begin
+      @(posedge smp_clk);
+      guard++;
+    end
+
+    // handshake from a reset with the clock running, stopped in ACKNOWLEDGE
+    if (core_side) begin
+      pulse_core_reset();
+    end else begin
+      pulse_smp_reset();
+    end
+    guard = 0;
+    do begin
+      @(negedge smp_clk);
+      guard++;
+    end while (dut.write_state != 2'b01 && guard < 100);
+    smp_clock_on = 1'b0;
+    if (dut.write_state != 2'b01) begin
+      $fatal(1, "ERROR %0t: %s, phase %0d ps: the write side never reached ACKNOWLEDGE after the reset", $time,
+             reset_name, phase);
+    end
+    run_core_cycles(20);
+    if (dut.read_state != 2'b01) begin
+      $fatal(1, "ERROR %0t: %s, phase %0d ps: the read side did not take ACKNOWLEDGE (read state %b)", $time,
+             reset_name, phase, dut.read_state);
+    end
+
+    // reset of one domain alone with the clock stopped
+    if (core_side) begin
+      core_rst_n = 1'b0;
+    end else begin
+      smp_rst_n = 1'b0;
+    end
+    #20000;
+    if (dut.read_state != 2'b00) begin
+      $fatal(1, "ERROR %0t: %s, phase %0d ps: the read side is in state %b during the reset, not REQUEST", $time,
+             reset_name, phase, dut.read_state);
+    end
+    core_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+    run_core_cycles(20);
+    if (dut.read_state != 2'b01 || dut.write_state != 2'b01) begin
+      $fatal(1, "ERROR %0t: %s, phase %0d ps: read state %b and write state %b after the reset, not 01 and 01",
+             $time, reset_name, phase, dut.read_state, dut.write_state);
+    end
+    if (smp_ready) begin
+      $display("ERROR %0t: %s, phase %0d ps: smp_ready high with the sample clock stopped after the reset", $time,
+               reset_name, phase);
+      errors++;
+    end
+
+    restart_with_waiting_codeword(reset_name, phase, number, STALE_READY_EDGES, beats_taken, beats_out);
+    $display("stale acknowledge %s phase %0d ps: smp_ready low for %0d sample edges, %0d beats taken, %0d out, %0d %s",
+             reset_name, phase, ready_edges, beats_taken, beats_out, errors - errors_before, "errors");
+  endtask
+
+  task automatic run_stale_acknowledge();
+    int number;
+
+    // start-up handshake and traffic
+    run_core_cycles(2000);
+    drain();
+
+    // each reset alone, with the first sample edge at ten phases against the core clock
+    number = 0;
+    for (int side = 1; side >= 0; side--) begin
+      for (int phase = 55; phase < core_period; phase += 111) begin
+        restart_from_stale_acknowledge(1'(side), phase, number);
+        number++;
+      end
+    end
+    $display("FIGURE fifo_stale_acknowledge_most_ready_edges %0d", ready_most_edges);
   endtask
 
   int stale_before;
@@ -514,6 +652,8 @@ module smp_fifo_tb;
 
     if (reset_skew) begin
       run_reset_skew();
+    end else if (stale_acknowledge) begin
+      run_stale_acknowledge();
     end else begin
       run_traffic_and_resets();
     end
@@ -530,6 +670,8 @@ module smp_fifo_tb;
     $display("FIGURE fifo_most_words_in_a_ring %0d", max_level);
     if (errors == 0 && reset_skew) begin
       $display("PASS smp_fifo_tb reset-skew");
+    end else if (errors == 0 && stale_acknowledge) begin
+      $display("PASS smp_fifo_tb stale-acknowledge");
     end else if (errors == 0) begin
       $display("PASS smp_fifo_tb");
     end else begin

@@ -49,6 +49,7 @@ UNIT_BUILD_sova24 = sova24
 UNIT_BUILD_ldpc = ldpc
 UNIT_BUILD_fifo = fifo
 UNIT_BUILD_fifo-reset-skew = fifo
+UNIT_BUILD_fifo-stale-acknowledge = fifo
 UNIT_BUILD_slot-workload = slot
 UNIT_BUILD_slot-burst = slot
 UNIT_BUILD_slot-hold = slot
@@ -66,6 +67,7 @@ UNIT_ARGS_sova16 = +vectors=$(UNIT_DIR)/sova16/vectors
 UNIT_ARGS_sova24 = +vectors=$(UNIT_DIR)/sova24/vectors
 UNIT_ARGS_ldpc = +vectors=$(UNIT_DIR)/ldpc/vectors/vectors.txt +verilator+error+limit+20
 UNIT_ARGS_fifo-reset-skew = +test=reset-skew
+UNIT_ARGS_fifo-stale-acknowledge = +test=stale-acknowledge
 UNIT_ARGS_slot-workload = +test=workload
 UNIT_ARGS_slot-burst = +test=burst
 UNIT_ARGS_slot-hold = +test=hold
@@ -81,6 +83,7 @@ UNIT_PASS_sova24 = PASS
 UNIT_PASS_ldpc = PASS ldpc_decoder_tb
 UNIT_PASS_fifo = PASS smp_fifo_tb
 UNIT_PASS_fifo-reset-skew = PASS smp_fifo_tb reset-skew
+UNIT_PASS_fifo-stale-acknowledge = PASS smp_fifo_tb stale-acknowledge
 UNIT_PASS_slot-workload = PASS slot_control_tb workload
 UNIT_PASS_slot-burst = PASS slot_control_tb burst
 UNIT_PASS_slot-hold = PASS slot_control_tb hold
@@ -94,7 +97,7 @@ UNIT_PASS_scan-mode = PASS vmg_scan_mode_tb
 UNIT_PASS_scan-mode-high = PASS vmg_scan_mode_tb functional_high
 
 UNIT_RUNS_sova = sova16 sova12 sova24
-UNIT_RUNS_fifo = fifo fifo-reset-skew
+UNIT_RUNS_fifo = fifo fifo-reset-skew fifo-stale-acknowledge
 UNIT_RUNS_slot = slot-workload slot-burst slot-hold slot-framing slot-lone slot-stalled-partial slot-double-framing
 UNIT_RUNS = $(UNIT_RUNS_sova) ldpc $(UNIT_RUNS_fifo) $(UNIT_RUNS_slot) config grade scan-mode scan-mode-high
 
