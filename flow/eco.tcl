@@ -254,9 +254,9 @@ proc trim_taps {} {
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set box [$inst getBBox]
       set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 0.27}]]
+      set name [string trim [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] _]_trim
       set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $::delay_ladder 0] \
-        -load_pins [sta::db_to_sta_pin $input] -location $location -buffer_name [$inst getName]_trim \
-        -net_name [$inst getName]_trim_clk]]
+        -load_pins [sta::db_to_sta_pin $input] -location $location -buffer_name $name -net_name ${name}_clk]]
       lassign [ladder_best $buffer $pins $::delay_ladder "" $best_error] kept kept_error
       if {$kept eq ""} {
         remove_delay $buffer $inst
