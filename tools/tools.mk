@@ -5,6 +5,9 @@ LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT = $(LAYOUT_EXE) -no_init -threads $(CORES) -exit
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# Setting sourced by the hand-off's timing sessions in the router
+VIEWS_TIMER_SETUP = tools/views_timer.tcl
+
 # Every tool of the team must be on PATH; continuous integration stops here when one is missing
 TEAM_TOOLS = gatesyn laypnr poppy eqcheck
 
