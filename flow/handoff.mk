@@ -133,7 +133,7 @@ $(HANDOFF_WORK)/vmg_views_%.sdc: constraints/vmg_%.sdc $(HANDOFF_WORK)/vmg_views
 # $(1) mode, $(2) corner, $(3) Liberty
 handoff_timing = CORNER=$(2) MODE=$(1) ODB=$(HANDOFF_DB) SDC=$(HANDOFF_WORK)/vmg_views_$(1).sdc LIBERTY=$(3) \
 		PORTS_SDC=$(HANDOFF_WORK)/vmg_views_ports.sdc SPEF=$(HANDOFF_DIR)/vmg_$(2).spef \
-		LATENCY=$(HANDOFF_DIR)/constraints/vmg_model_$(1)_$(2).sdc \
+		LATENCY=$(HANDOFF_DIR)/constraints/vmg_model_$(1)_$(2).sdc TIMER_SETUP=$(VIEWS_TIMER_SETUP) \
 		PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; false; }; \
 	grep -E '^(worst slack|mean insertion|reset check|derated|WARNING)' $(HANDOFF_WORK)/timing_$(1)_$(2).log \
@@ -147,7 +147,7 @@ handoff_timing = CORNER=$(2) MODE=$(1) ODB=$(HANDOFF_DB) SDC=$(HANDOFF_WORK)/vmg
 HANDOFF_FUNCTIONAL = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(corner).lib)
 
 $(HANDOFF_FUNCTIONAL): $(HANDOFF_DIR)/vmg_%.lib: $(HANDOFF_DB) $(HANDOFF_WORK)/vmg_views_func.sdc \
-		flow/handoff_timing.tcl flow/model_liberty.tcl flow/check_liberty.tcl
+		flow/handoff_timing.tcl flow/model_liberty.tcl flow/check_liberty.tcl $(VIEWS_TIMER_SETUP)
 	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/constraints
 	rm -f $@ $(HANDOFF_DIR)/vmg_$*.spef
 	@EXTRACT=1 $(call handoff_timing,func,$*,$@)
@@ -157,7 +157,7 @@ $(HANDOFF_FUNCTIONAL): $(HANDOFF_DIR)/vmg_%.lib: $(HANDOFF_DB) $(HANDOFF_WORK)/v
 define handoff_test_mode
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vmg_$(1)_$(corner).lib): $(HANDOFF_DIR)/vmg_$(1)_%.lib: \
 		$(HANDOFF_DB) $(HANDOFF_DIR)/vmg_%.lib $(HANDOFF_WORK)/vmg_views_$(1).sdc flow/handoff_timing.tcl \
-		flow/model_liberty.tcl flow/check_liberty.tcl
+		flow/model_liberty.tcl flow/check_liberty.tcl $(VIEWS_TIMER_SETUP)
 	rm -f $$@
 	@$$(call handoff_timing,$(1),$$*,$$@)
 

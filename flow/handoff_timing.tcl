@@ -9,6 +9,9 @@ set kind [dict get {slow SS fast FF typical TT} $corner]
 # Cell views of this corner alone
 read_kit_liberty $kind
 
+# Gates whose inputs carry one signal are timed as sign-off times them
+source $::env(TIMER_SETUP)
+
 read_db $::env(ODB)
 
 # Every cell that is not a filler, decap or tap needs a timing view, or the model loses its paths
