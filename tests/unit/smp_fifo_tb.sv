@@ -406,20 +406,9 @@ module smp_fifo_tb;
     beats_out = checked - checked_before;
   endtask
 
-  // A raw reset of one domain for 100 ns while the sample clock is stopped and both sides run
-  task automatic restart_with_codeword(bit core_side, int phase, int number);
-    string  reset_name;
-    int     errors_before;
-    int     skewed_before;
-    int     guard;
-    int     beats_taken;
-    int     beats_out;
-
-    reset_name = core_side ? "core_rst_n" : "smp_rst_n";
-    errors_before = errors;
-    skewed_before = skewed_samples;
-
-    // traffic, then a quiet port
+  // Traffic, then a quiet port
+  task automatic traffic_then_quiet();
+    int guard;
     valid_percent = 100;
     read_percent = 100;
     run_core_cycles(200);
@@ -429,6 +418,21 @@ module smp_fifo_tb;
       @(posedge smp_clk);
       guard++;
     end
+  endtask
+
+  // A raw reset of one domain for 100 ns while the sample clock is stopped and both sides run
+  task automatic restart_with_codeword(bit core_side, int phase, int number);
+    string  reset_name;
+    int     errors_before;
+    int     skewed_before;
+    int     beats_taken;
+    int     beats_out;
+
+    reset_name = core_side ? "core_rst_n" : "smp_rst_n";
+    errors_before = errors;
+    skewed_before = skewed_samples;
+
+    traffic_then_quiet();
     @(negedge smp_clk);
     smp_clock_on = 1'b0;
     run_core_cycles(20);
@@ -489,16 +493,7 @@ module smp_fifo_tb;
     reset_name = core_side ? "core_rst_n" : "smp_rst_n";
     errors_before = errors;
 
-    // traffic, then a quiet port
-    valid_percent = 100;
-    read_percent = 100;
-    run_core_cycles(200);
-    valid_percent = 0;
-    guard = 0;
-    while (smp_valid && guard < 100) begin
-      @(posedge smp_clk);
-      guard++;
-    end
+    traffic_then_quiet();
 
     // handshake from a reset with the clock running, stopped in ACKNOWLEDGE
     if (core_side) begin
