@@ -8,6 +8,10 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # Setting sourced by the hand-off's timing sessions in the router
 VIEWS_TIMER_SETUP = tools/views_timer.tcl
 
+# Option of the router's tree builder that builds a tree balanced without regard to the data paths, which level
+# vmg_compact's settings ask for
+export BALANCED_TREE_OPTION = -no_timing
+
 # Every tool of the team must be on PATH; continuous integration stops here when one is missing
 TEAM_TOOLS = gatesyn laypnr poppy eqcheck
 
