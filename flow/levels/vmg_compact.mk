@@ -8,3 +8,10 @@ export MACRO_ARRANGEMENT = samples_split
 # The placer swells cells until the routing demand it estimates is at most 85% of capacity, not 100%. At the
 # default the band between the posterior row and the sample buffers left the global route a few tracks over.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
+
+# The tree builder weighs the data paths by default and spends skew on them. In this outline that skew took more
+# hold buffers than the budget allows, while setup had margin to spare, so the tree is built balanced (run r32).
+ifeq ($(BALANCED_TREE_OPTION),)
+$(error BALANCED_TREE_OPTION is not set; it comes from tools/tools.mk)
+endif
+export CTS_ARGS = -buf_list "$(CTS_BUF_LIST)" $(BALANCED_TREE_OPTION)
