@@ -3,10 +3,11 @@ Integration notes
 
 VMG is delivered as one hard block with top module ``vmg_top``, in two outlines: level ``vmg_1ghz`` for the
 full-width slot (release 2.1) and level ``vmg_compact`` for the narrower slot (release 3.0, section Release 3.0).
-Release 3.1 rebuilds both levels with the SRAM macros' clocks gated (next section), and each level's abstract
-stays a drop-in for its release. Both levels name their views ``vmg``. All 266 signal pins sit on the north edge, so the three neighbours (read channel, rewrite
-controller and fabric) abut along that edge only. Beyond the interface specification, a top needs the views, the
-pin order and the port budgets below, and it must clock, supply and test the block as described here.
+Release 3.1 rebuilds both levels with the SRAM macros' clocks gated (section Release 3.1), and release 3.2 lays them
+out again with three fixes of the sample side (next section). Each level's abstract stays a drop-in for its release.
+Both levels name their views ``vmg``. All 266 signal pins sit on the north edge, so the three neighbours (read
+channel, rewrite controller and fabric) abut along that edge only. Beyond the interface specification, a top needs
+the views, the pin order and the port budgets below, and it must clock, supply and test the block as described here.
 
 Release 2.1 is release 2.0, the block's 1.0 GHz speed grade, signed off in a third mode, stuck-at capture, with the
 same masks (next section). Figures here come from run r22 unless another run is named. Run r22 is release 2.1's
@@ -15,6 +16,82 @@ level ``vmg_1ghz`` in modes func, shift and capture (29 checks, and the project'
 hand-off's exit test fails on one reset arc, which is release 2.0's open item below. Every timing and power figure
 that involves an SRAM rests on the macros' typical-only views (timing derated by 10%), so such figures are
 estimates.
+
+Release 3.2: sample-side fixes
+------------------------------
+
+Release 3.2 changes three rules of the sample side, each stated in the interface specification. After a FIFO
+reset the read side takes a state of the write side only when two successive samples agree, so smp_ready can no
+longer rise for one sample cycle before the handshake ends and lose a waiting first beat (section Reset). A lone
+slot no longer waits for a partial codeword of the other half whose beats have stopped (section Slots). A beat with
+smp_sof and smp_eof while its half has a codeword in progress counts two framing errors (section Samples). The
+ports, the pin positions, the outlines, the modes, the clocks, the register map, the port budgets and the supply
+pins are unchanged, and each level's abstract passed its comparison with its release's pins and outline. Figures in
+this section come from run r33, release 3.2's release run from a clean checkout, unless another run is named.
+Every macro figure rests on the macros' typical-only views and is an estimate.
+
+A top that takes release 3.2 in place of release 3.1 keeps its floorplan, the block's place, its pin connections
+and its supply straps, and takes again every view of the layout, as listed for release 3.1 below: the GDS, the
+netlist and SPEF of each corner, the Liberty models and their latency files, the stand-alone constraints, the skew
+schedule file, the scan chain description with every scan pattern, and the spare list. The skew schedule's groups
+and offsets are release 3.1's. At level ``vmg_compact`` the block's clock tree is now built balanced, without
+regard to the data paths, which takes hold buffers off the layout. The mean insertion delays change as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean insertion delay in the latency files, SS / TT / FF
+     - release 3.1, ``vmg_1ghz``
+     - release 3.2, ``vmg_1ghz``
+     - release 3.1, ``vmg_compact``
+     - release 3.2, ``vmg_compact``
+   * - core_clk
+     - 305.6 / 220.2 / 172.6 ps
+     - 311.1 / 224.5 / 176.1 ps
+     - 309.2 / 222.4 / 173.7 ps
+     - 313.9 / 229.8 / 182.1 ps
+   * - smp_clk
+     - 196.5 / 142.5 / 111.5 ps
+     - 203.0 / 149.0 / 118.1 ps
+     - 196.2 / 143.7 / 113.5 ps
+     - 222.9 / 162.5 / 127.4 ps
+   * - hclk
+     - 169.1 / 122.4 / 96.0 ps
+     - 168.4 / 122.0 / 95.8 ps
+     - 171.9 / 124.6 / 97.7 ps
+     - 167.8 / 121.6 / 95.4 ps
+   * - scan_clk (shift)
+     - 333.8 / 243.0 / 191.8 ps
+     - 361.4 / 263.8 / 208.5 ps
+     - 337.1 / 244.6 / 192.2 ps
+     - 341.0 / 251.7 / 200.3 ps
+
+Every scheduled group lies within 6.5 ps of plan at ``vmg_1ghz`` (an ACS register) and within 11.3 ps at
+``vmg_compact`` (a posterior read pin), against the 20 ps that the report allows. The hand-off's exit test passed
+in all nine runs at both levels, with every reset arc within 2.7 ps of flat timing. hresetn's setup arc against
+hclk in func at SS lies 1.0 ps from flat timing at ``vmg_1ghz`` and 1.2 ps at ``vmg_compact``. The views time a
+gate whose inputs carry one signal one input at a time, as flat timing does. The layout tool's own timer takes such
+inputs as switching together, and on this ``vmg_1ghz`` layout it reads the AO32x1 on hresetn's path to the
+settings commit's clock gate 10.8 ps slower at SS, which flat timing does not count either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (release 3.2)
+     - ``vmg_1ghz``
+     - ``vmg_compact``
+   * - macros on the workload at TT (estimate)
+     - 17.736 mW
+     - 17.705 mW
+   * - standard cells on the workload at TT (estimate), clock network
+     - 18.437 mW, 3.395 mW
+     - 19.095 mW, 3.697 mW
+   * - sign-off power_mw (macros in it)
+     - 82.31 (65.36) mW
+     - 82.89 (65.34) mW
+   * - static IR drop, VDD and VSS
+     - 1.15%, 1.10%
+     - 1.15%, 1.09%
 
 Release 3.1: gated macro clocks
 -------------------------------

@@ -152,7 +152,8 @@ Clocks and modes
 
 The three functional clocks are asynchronous to each other. The crossings are the FIFO's Gray pointers and its reset
 handshake, the settings transfer from hclk to core_clk, the status snapshot back, and the resets. Each crossing is
-bounded by one core period (set_max_delay with -ignore_clock_latency, hold cut), never by a clock group. The scan
+bounded by one core period (set_max_delay with -ignore_clock_latency, hold cut), never by a clock group. The
+handshake's write state is bounded at half a core period (section Release 3.2). The scan
 clock's uncertainty is not given by the requirements, so the worst functional figure is used. scan_clk meets the
 functional clocks only at the root multiplexers, which pass one of them at a time, so the flow's constraints make it
 logically exclusive with them. That is no crossing bound, since no register passes data between them.
@@ -1691,17 +1692,45 @@ Budgets
    * - throughput
      - 2,048 core cycles per codeword pair, printed by the workload run as ``FIGURE cycles_per_pair N``
 
+Release 3.2: sample-side fixes
+------------------------------
+
+Release 3.2 mends three faults of the sample side and lays out both levels again with release 3.1's scripts. The
+ports, pin positions, outlines, modes, clocks and register map stay, and each level's abstract is held to its
+release's pins as before.
+
+* The FIFO's reset handshake. A reset steps the write state from RUN (11) to HOLD (00), both bits at once, and a
+  core edge between the two bits' arrivals read ACKNOWLEDGE (01). The read side then passed through RELEASE for
+  one cycle, the write side could run for one sample cycle with smp_ready high, and a waiting first beat was taken
+  and lost. Three states can't all lie one bit apart in two bits, so the read side now takes a state only when two
+  successive synchronized samples agree, and the two bits are bounded at 500 ps, so that a mixed code lasts less
+  than a core period at the synchronizer and is never sampled twice.
+* The lone slot. A half counted as busy while it had a codeword in progress, so a partial codeword whose beats
+  had stopped held the other half's complete codeword back without bound. The 4,096-cycle count now runs while the
+  half holds no beat in its ring and no complete codeword.
+* The framing count. A beat with smp_sof and smp_eof while its half has a codeword in progress raises two errors
+  in one cycle, and the saturating counter added one. It now adds two, saturating at 255.
+
+The layout inputs change in three places besides the RTL. At level ``vmg_compact`` the clock tree is built balanced,
+without regard to the data paths: on release 3.2's netlist the default tree left 28.8 ps of skew at FF and hold
+repair took 172.7 um2 of buffers, over the 157.8 um2 budget (run r32). The routed ECO names its trim buffers from
+the gate's name with brackets and dots replaced, since a bus index in a net name left the sign-off parasitics
+unreadable. The hand-off's timing sessions time gates whose inputs carry one signal as flat timing does, one input
+at a time. The targets are release 3.1's.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit 9ac3d90, the last change that a sign-off run called for (the FIFO's request
 synchronizer, run r04). From then on an RTL change needs a reason from a report, a review or a failing test. Release
 1.1 changed it only for the clock gating that the specification asks for, and each of those commits says so. Release
-1.2 left it unchanged: the spare cells and the hold fixes are the flow's. Release 1.3 left it unchanged too, and
-its change was a patch applied to a copy (section Release 1.3 above). Release 1.4 takes that patch into the RTL and
+1.2 left it unchanged: the spare cells and the hold fixes are the flow's. Release 1.3 left it unchanged too, and its
+change was a patch applied to a copy (section Release 1.3 above). Release 1.4 takes that patch into the RTL and
 instantiates the root multiplexers' cells, and changes nothing else. Release 2.0 changes only the posterior set
 select, for the reason that run r18 gave (section Release 2.0). The outline frozen with it is a die of 221.184 x
-139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized for 53% starting utilization. Release 3.0 leaves the RTL unchanged, and its level ``vmg_compact`` has the slot's outline, a die of 187.920 x
-139.860 um (26,282.5 um2) around a core of 183.600 x 135.540 um (section Release 3.0). Release 3.1 changes only the
-SRAM wrappers, which gain the macros' clock gates, and the ports that bring scan_en to them, for the macro power
-that run r26 reported (section Release 3.1).
+139.860 um (30,935 um2) around a core of 216.864 x 135.540 um, sized for 53% starting utilization. Release 3.0 leaves
+the RTL unchanged, and its level ``vmg_compact`` has the slot's outline, a die of 187.920 x 139.860 um (26,282.5 um2)
+around a core of 183.600 x 135.540 um (section Release 3.0). Release 3.1 changes only the SRAM wrappers, which gain
+the macros' clock gates, and the ports that bring scan_en to them, for the macro power that run r26 reported (section
+Release 3.1). Release 3.2 changes the sample FIFO's read-side handshake and the ingest unit's empty flags and framing
+count, for three faults against the interface specification (section Release 3.2).

@@ -94,10 +94,18 @@ the RTL.
      - effect
      - answered by
    * - ``slot_control``: ``!half_empty[h]`` stuck at 0 in the enable of half 1's empty counter
-     - the counter keeps its count while half 1 holds data, so half 0 starts a lone slot early, even while half 1
-       has a codeword open
-     - slot controller unit test: every lone slot must follow 4,096 empty cycles of the other half
-       (``+test=lone`` fails after 0 and 1,024 cycles, ``+test=burst`` after 4,064)
+     - the counter keeps its count while half 1 takes beats, so half 0 starts a lone slot early
+     - slot controller unit test: every lone slot must follow 4,096 cycles in which the other half took no beat
+       and held no complete codeword (on release 3.2's RTL ``+test=lone`` fails after 1,033 cycles and
+       ``+test=burst`` after 2,789)
+   * - ``smp_fifo``: ``sampled_write_state == WRITE_HOLD`` stuck at 0 in ``hold_seen`` (release 3.2)
+     - the read side never returns to its request state when the write side is reset. Every FIFO reset resets
+       both sides, so it shows only when the sample clock stops in the handshake's acknowledge state and a reset
+       follows: the read side takes the stale acknowledge again, and once the clock restarts each side waits for
+       the other with smp_ready low
+     - FIFO unit test ``+test=stale-acknowledge``: smp_ready must rise within 24 sample edges of the restart and
+       the waiting codeword must pass whole (the mutant fails all 20 cases, and both sides still wait 5,000 edges
+       later)
    * - ``status_cdc``: the acknowledge compare stuck at 1 in ``snapshot_taken``
      - hclk takes the snapshot one cycle after requesting it, without waiting for the acknowledge, so the core can
        be writing it at that edge and GRADED can be torn
@@ -144,15 +152,16 @@ Unit testbenches and own checks
 
 ``make unit`` runs the unit testbenches of the detector (windows 12, 16 and 24), the decoder, the FIFO, the slot
 controller, the register slave and the grade unit, each against its own reference data. The slot controller's bench
-also checks that every lone slot follows 4,096 empty cycles of the other half, and its lone run idles each half near
-the time-out before a partial or discarded codeword. The register slave's bench checks that the status snapshot
-holds still for at least two hclk periods before GRADED takes it, since a zero-delay simulation never shows a torn
-word. A last run holds the whole top in scan mode with only scan_clk toggling. It reads ID and TAPS and then waits
-for STATUS.core_ready and smp_ready, so each of the three clock roots must take scan_clk. ``make fourstate`` checks
-in four-state simulation that no control output is unknown after reset. ``make equivalence`` proves the placed
-netlist equal to the RTL in CI, and ``make signoff`` runs it again on the synthesis netlist and on the routed,
-scan-stitched netlist (2,716 points each, in 14 and 15 s, in run r10), and ``make scan-shift`` shifts patterns through every scan chain of
-a layout's netlist. Each of these was seen to fail on a deliberately broken input.
+also checks that every lone slot follows 4,096 cycles in which the other half took no beat at the port and held no
+complete codeword, and its lone run idles each half below the time-out before a partial or discarded codeword. The
+register slave's bench checks that the status snapshot holds still for at least two hclk periods before GRADED takes
+it, since a zero-delay simulation never shows a torn word. A last run holds the whole top in scan mode with only
+scan_clk toggling. It reads ID and TAPS and then waits for STATUS.core_ready and smp_ready, so each of the three
+clock roots must take scan_clk. ``make fourstate`` checks in four-state simulation that no control output is unknown
+after reset. ``make equivalence`` proves the placed netlist equal to the RTL in CI, and ``make signoff`` runs it
+again on the synthesis netlist and on the routed, scan-stitched netlist (2,716 points each, in 14 and 15 s, in run
+r10), and ``make scan-shift`` shifts patterns through every scan chain of a layout's netlist. Each of these was seen
+to fail on a deliberately broken input.
 
 Clock gates
 -----------
@@ -709,6 +718,45 @@ No simulation clocks a macro through a gate with delays: the power run is a netl
 delays, so ``make macro-clocks`` counts edges in order, not their widths. The sign-off command's gate-level
 simulation runs the netlists with the gates in place at both levels.
 
+Release 3.2
+-----------
+
+Release 3.2 changes three points of the sample side: the FIFO's read side takes a write state only when two
+successive samples agree, a partial codeword whose beats have stopped no longer holds back the other half's lone
+slot, and a beat with smp_sof and smp_eof while its half has a codeword in progress counts two framing errors. The
+top-level testbench, its cases and the model are unchanged. Four unit runs were added, each seen to fail on
+release 3.1's RTL or on a mutant of release 3.2's:
+
+* ``fifo-reset-skew`` gives the handshake's crossings delays in the bench (the write state's bit 1 0.25 ns, bit 0
+  0.95 ns, the request 0.9 ns). After each reset alone with the sample clock stopped, it restarts the clock with a
+  codeword's first beat waiting, at 20 phases of a 1.0 GHz core clock against 250 MHz. Every beat taken must leave
+  its ring, and smp_ready must stay low while a reset is low and must not fall again while the rings are empty.
+  Release 3.1's RTL loses the first beat in 14 of the 20 restarts. A copy of the bench without the delays passes
+  release 3.1's RTL, so the run depends on them.
+* ``fifo-stale-acknowledge`` stops the sample clock while the write side acknowledges, pulses each reset alone and
+  restarts the clock. smp_ready must rise within 24 sample edges and the waiting codeword must pass whole. It
+  answers the new mutant in the table above.
+* ``slot-stalled-partial``: one half stops after 31 beats of a codeword while the other sends a whole one, beat by
+  beat with it or after it, each half in turn. The whole codeword must be graded within 6,400 cycles (the
+  time-out, a slot and 256 cycles) of the later last beat. Release 3.2 grades it after 5,168 to 5,289 cycles, and
+  release 3.1's RTL not at all.
+* ``slot-double-framing``: a start, then 0, 100 or 254 beats and a beat with smp_sof and smp_eof must add two
+  framing errors, on either half and beside the other half's traffic, and the same beat with no codeword in
+  progress one. From 252 the count must read 254, 255 and 255. Release 3.1's RTL adds one each time.
+
+The lone run's first case paused half 1 for 6,000 cycles in mid-codeword and required half 0 to wait for the pair,
+which the new rule no longer asks. It now pauses for 2,000 cycles, below the time-out, and the bench's lone-slot
+check counts the other half's quiet time at the port. The lone-slot counters now run whenever their half holds no
+beat in its ring and no complete codeword, so their gates pass 7.4 and 7.6% of the workload's clock edges. Their
+bound in ``make gate-mutants`` rose from 5 to 10%, and the run catches 103 of 103 mutants, the gates held open among
+them.
+
+The sign-off command's function checks ran on release 3.2's RTL at both levels (run r32): every testbench run
+passed, with 99.75% of lines and 98.41% of branches, 26 of 30 mutants and 15 of 20 control mutants (bars 85% and
+70%). Of the nine survivors, eight are in the table above from earlier releases, and one lies in the new handshake
+logic. The sign-off timer holds the write state's two bits to their 500 ps bound with 277.8 and 292.4 ps of slack
+at SS at ``vmg_1ghz`` (run r32).
+
 Known weaknesses
 ----------------
 
@@ -729,6 +777,18 @@ Known weaknesses
   bound with a second pass on every codeword is derived, not simulated.
 * The macro power figures, and the saving, rest on the macros' typical-only views, which charge a disabled edge
   as much as an enabled one. A compiled SRAM that gates its own clock saves less from the gates.
+* The sample FIFO's handshake is safe against the mixed code of its one two-bit step only while the two bits
+  arrive less than about a core period apart, which the 500 ps bound gives. Only the timer checks that bound.
+  ``fifo-reset-skew`` simulates 0.7 ns of skew, and no simulation shows a synchronizer resolving late.
+* The framing count's step of two is checked at the ingest unit's output by the unit bench. The top-level bench's
+  framing run sends no beat with smp_sof and smp_eof while a codeword is in progress, so GRADED's step of two is
+  not checked at the ports.
+* ``slot-stalled-partial`` has no slot running when the stall begins. Where the stalled half's last beat is the
+  later one, the codeword is graded about 210 cycles inside the run's bound of 6,400 cycles.
+* The hand-off's views time the inputs of a gate that carry one signal one at a time, as flat timing in OpenSTA
+  does. The router's timer takes them as switching together, and on release 3.2's ``vmg_1ghz`` layout it reads
+  the AO32x1 on hresetn's path to the settings commit's clock gate 10.8 ps slower at SS. Neither the views nor
+  flat timing count that.
 
 * Marginal grades are rare in realistic data, because a successful decode drives almost every magnitude to 127.
   The generator finds them with two dropouts of 18 to 28 bits. A rewrite caused by bin0 alone, with every check
