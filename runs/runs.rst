@@ -383,3 +383,28 @@ left).
      - 47,936 / 48,820
      - 7,716 / 7,768
      - :doc:`r28_release_3_1`
+   * - r32
+     - df52a3d
+     - release 3.2's dev run at both levels: record runs, SIGNOFF PASS (28 checks each); the compact level first
+       failed on parasitics it could not read (ECO net names) and then on its hold-buffer budget (172.7 um2, tree
+       built balanced); the ``vmg_1ghz`` hand-off first failed its exit test (views' timer setting)
+     - +99.6 / +97.4
+     - 0 / 0
+     - +17.4 / +17.9
+     - 0 / 0
+     - 0 / 0
+     - 47,921 / 49,685
+     - 7,724 / 7,843
+     - :doc:`r32_release_3_2`
+   * - r33
+     - df52a3d
+     - release 3.2's release run from a clean checkout: SIGNOFF PASS under the release bars at both levels, every
+       own script and every hand-off check passed, the same figures as run r32
+     - +99.6 / +97.4
+     - 0 / 0
+     - +17.4 / +17.9
+     - 0 / 0
+     - 0 / 0
+     - 47,921 / 49,685
+     - 7,724 / 7,843
+     - :doc:`r32_release_3_2`
