@@ -1,7 +1,7 @@
 # Crossings between the functional clocks
 
 # The FIFO's write pointer and reset handshake reach the core through synchronizers. One core period bounds
-# their skew, so no Gray code step is seen out of order.
+# the pointer bits' skew, so no Gray code step is seen out of order.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]
 
