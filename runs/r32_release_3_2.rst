@@ -189,6 +189,9 @@ run r32's.
      - 1,986.1 against 1,985.2 ps, 1.0 ps
      - 1,963.7 against 1,962.4 ps, 1.2 ps
 
+Commit dcf9745 changed only a comment in the crossing constraints. The synthesis netlist stayed the same, and ``make
+finish`` at both levels rebuilt the whole flow to final DEFs equal to run r33's.
+
 Mutants read 26 of 30 and control mutants 15 of 20 (bars 85% and 70%), and coverage 99.75% of lines and 98.41% of
 branches, at both levels. Global route ended with no gcell edge over capacity at either level, and detailed
 routing with no violation.
