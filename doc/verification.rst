@@ -731,8 +731,8 @@ release 3.1's RTL or on a mutant of release 3.2's:
   0.95 ns, the request 0.9 ns). After each reset alone with the sample clock stopped, it restarts the clock with a
   codeword's first beat waiting, at 20 phases of a 1.0 GHz core clock against 250 MHz. Every beat taken must leave
   its ring, and smp_ready must stay low while a reset is low and must not fall again while the rings are empty.
-  Release 3.1's RTL loses the first beat in 14 of the 20 restarts. A copy of the bench without the delays passes
-  release 3.1's RTL, so the run depends on them.
+  Release 3.1's RTL loses the first beat in 14 of the 20 restarts. Without the delays (a scratch copy of the bench)
+  release 3.1's RTL loses no beat, and the run stops on its own guard that no skewed state was ever sampled.
 * ``fifo-stale-acknowledge`` stops the sample clock while the write side acknowledges, pulses each reset alone and
   restarts the clock. smp_ready must rise within 24 sample edges and the waiting codeword must pass whole. It
   answers the new mutant in the table above.
