@@ -285,7 +285,9 @@ module smp_fifo (
 
     assign read_pointer[h] = pointer;
 
-    assign ring_occupied[h] = (write_gray_at_read[h] != read_gray[h]);
+    // The write side clears its pointers only at a sample clock edge, which may not come for a long time after a
+    // reset. A reset empties the rings, so we show a ring occupied only while the FIFO runs.
+    assign ring_occupied[h] = running && (write_gray_at_read[h] != read_gray[h]);
   end
 
   // Ring memory. Its write clock stays free, since at full rate a beat is written on every sample clock edge.
