@@ -14,7 +14,7 @@ set ::tap_ladder {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_AS
 
 # A chain stage (buffer and up to 40 um of wire) at the slow corner, for the first choice of its length only. The
 # later stages' BUFx16f drive the long wires to the macros some 10 ps faster than the tree's BUFx12, whose input
-# load the first stage keeps, because it hangs on a net of the tree.
+# load the first stage keeps, because it hangs on a net that every chain shares.
 set ::stage_ps 28.0
 set ::chain_cell BUFx12_ASAP7_75t_L
 set ::chain_drive_cell BUFx16f_ASAP7_75t_L
@@ -46,33 +46,23 @@ proc measure_reference {} {
   set ::reference [reference_arrival $arrivals $::members $::macro_pins]
 }
 
-# Net of the tree from which a chain to a target arrival starts: the root buffer's output where the chain has
-# room for two stages and its last cells (end buffers, or the macros' gates), else the root net itself, whose
-# driver is the clock multiplexer.
-# Either way the chain adds one buffer input there.
-proc tree_tap {target} {
-  set mux [$::block findInst u_core_clock_mux.u_mux]
-  if {$mux eq "NULL"} {
-    utl::error FLW 962 "the core clock's root multiplexer u_core_clock_mux.u_mux is missing"
+# Nets from which a chain to a target arrival may start, in the order they are tried: the chain root's output where
+# the chain has room for two stages and its last cells (end buffers, or the macros' gates), then the root net
+# itself, whose driver is the clock multiplexer. Every chain on the root net loads the multiplexer, an AO22x2, and
+# slows the whole tree, so it is used only where a chain from the chain root lands late.
+proc tree_taps {target} {
+  set drivers {}
+  set output [$::chain_root getFirstOutput]
+  set time [clock_arrival [sta::db_to_sta_pin $output] slow core_clk]
+  if {$time ne "" && $target - $time >= 4 * $::stage_ps} {
+    lappend drivers $output
   }
-  set root [[$mux getFirstOutput] getNet]
-  set best ""
-  foreach iterm [$root getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]] || [lsearch -exact $::schedule_cells $inst] >= 0} continue
-    set output [$inst getFirstOutput]
-    set time [clock_arrival [sta::db_to_sta_pin $output] slow core_clk]
-    if {$time ne "" && $target - $time >= 4 * $::stage_ps} {
-      set best $output
-    }
+  lappend drivers [[[$::chain_root findITerm A] getNet] getFirstOutput]
+  lmap driver $drivers {
+    set box [[$driver getInst] getBBox]
+    list [$driver getNet] [clock_arrival [sta::db_to_sta_pin $driver] slow core_clk] \
+      [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]
   }
-  if {$best eq ""} {
-    set best [$root getFirstOutput]
-  }
-  set box [[$best getInst] getBBox]
-  list [$best getNet] [clock_arrival [sta::db_to_sta_pin $best] slow core_clk] [expr {[$box xMin] / double($::dbu)}] \
-    [expr {[$box yMin] / double($::dbu)}]
 }
 
 proc place_cell {master name x y} {
@@ -235,11 +225,9 @@ proc schedule_macros {group offset pins} {
 }
 
 proc schedule_cluster {group offset pins} {
-  lassign [tree_tap [expr {$::reference + $offset}]] tap_net tap_time tap_x tap_y
   set placed [lmap pin $pins { list $pin {*}[pin_location $pin] }]
   set x [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 1 }]] / [llength $placed]}]
   set y [expr {[tcl::mathop::+ {*}[lmap entry $placed { lindex $entry 2 }]] / [llength $placed]}]
-  set longest [expr {max(2, int(ceil(($::reference + $offset - $tap_time) / $::stage_ps)) + 1)}]
 
   set gates {}
   foreach entry $placed {
@@ -254,25 +242,37 @@ proc schedule_cluster {group offset pins} {
   }
 
   # Chain length, set by the latest pin, since an early one can be delayed at its gate and a late one can't be
-  # made faster
-  set best_stages 2
-  set best_error 1e9
-  for {set stages 2} {$stages <= $longest} {incr stages} {
-    set net [build_gate_chain skew_${group} $tap_net $tap_x $tap_y $x $y $stages]
-    foreach gate $gates {
-      connect_cell $gate CLK $net
+  # made faster. A stage more can make a long chain faster, as its wires get shorter, so the search ends only
+  # once a late chain grows later. The next tap is tried where the best chain still lands more than 5 ps late.
+  foreach tap [tree_taps [expr {$::reference + $offset}]] {
+    lassign $tap tap_net tap_time tap_x tap_y
+    set longest [expr {max(2, int(ceil(($::reference + $offset - $tap_time) / $::stage_ps)) + 1)}]
+    set best_stages 2
+    set best_error 1e9
+    set best_late 1e9
+    set previous 1e9
+    for {set stages 2} {$stages <= $longest} {incr stages} {
+      set net [build_gate_chain skew_${group} $tap_net $tap_x $tap_y $x $y $stages]
+      foreach gate $gates {
+        connect_cell $gate CLK $net
+      }
+      settle
+      set late [expr {[tcl::mathfunc::max {*}[lmap pin $pins { mean_offset [list $pin] }]] - $offset}]
+      foreach gate $gates {
+        [$gate findITerm CLK] disconnect
+      }
+      destroy_chain skew_${group}
+      set fits [expr {$late <= 5.0}]
+      set best_fits [expr {$best_late <= 5.0}]
+      if {$fits && (!$best_fits || abs($late) < $best_error) || !$fits && !$best_fits && $late < $best_late} {
+        set best_error [expr {abs($late)}]
+        set best_stages $stages
+        set best_late $late
+      }
+      if {$late > 0 && $late >= $previous} break
+      set previous $late
     }
-    settle
-    set late [expr {[tcl::mathfunc::max {*}[lmap pin $pins { mean_offset [list $pin] }]] - $offset}]
-    foreach gate $gates {
-      [$gate findITerm CLK] disconnect
-    }
-    destroy_chain skew_${group}
-    if {abs($late) < $best_error} {
-      set best_error [expr {abs($late)}]
-      set best_stages $stages
-    }
-    if {$late > 0} break
+    if {$best_late <= 5.0} break
   }
   set net [build_gate_chain skew_${group} $tap_net $tap_x $tap_y $x $y $best_stages]
   foreach gate $gates {
@@ -286,8 +286,9 @@ proc schedule_cluster {group offset pins} {
     dict lappend ::tuned [dict get $::members [get_full_name $pin]] [list $gate [list $pin]]
     set worst [expr {max($worst, [tune_gate $gate $pin $offset])}]
   }
-  utl::info FLW 941 [format "%s: %d macro pins behind %d chain stages and their gates, worst %.1f ps from plan" \
-    $group [llength $pins] $best_stages $worst]
+  set tap_cell [[[$tap_net getFirstOutput] getInst] getName]
+  utl::info FLW 941 [format "%s: %d macro pins, %d chain stages from %s, worst %.1f ps from plan" \
+    $group [llength $pins] $best_stages $tap_cell $worst]
 }
 
 # Registers behind each leaf buffer get a delay buffer of their own
@@ -315,6 +316,29 @@ proc schedule_registers {group offset pins} {
 # extracted mean arrival, where the M5 values that the tree builder used fell 10% short.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The tree builder may place its root buffer far from the root multiplexer, an AO22x2 that then drives the way to
+# it and slows the whole tree (38 um and 35 ps in run r34). The buffer moves next to the multiplexer. The macros'
+# chains start at a chain root of their own on the other side, so their loads stay off the tree's nets.
+set mux [$::block findInst u_core_clock_mux.u_mux]
+if {$mux eq "NULL"} {
+  utl::error FLW 962 "the core clock's root multiplexer u_core_clock_mux.u_mux is missing"
+}
+set root [[$mux getFirstOutput] getNet]
+set box [$mux getBBox]
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  $inst setLocation [$box xMax] [$box yMin]
+  utl::info FLW 939 "root buffer [$inst getName] moved next to [$mux getName]"
+}
+set ::chain_root [place_cell $::chain_cell skew_chain_root [expr {[$box xMin] / double($::dbu) - 2.0}] \
+  [expr {[$box yMin] / double($::dbu)}]]
+connect_cell $::chain_root A $root
+set net [odb::dbNet_create $::block skew_chain_root_clk]
+$net setSigType CLOCK
+connect_cell $::chain_root Y $net
+settle
+
 # Planned arrivals by group
 set ::members [schedule_members $skew_schedule]
 set ::macro_pins [macro_clock_pins]
@@ -330,6 +354,10 @@ foreach entry $skew_schedule {
   } elseif {$offset != 0} {
     schedule_registers $group $offset $pins
   }
+}
+
+if {[llength [[[$::chain_root getFirstOutput] getNet] getITerms]] < 2} {
+  destroy_cell $::chain_root
 }
 
 # The taps load the tree a little, which moves the mean arrival. Groups that drifted are sized once more.

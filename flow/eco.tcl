@@ -133,6 +133,13 @@ proc remove_delay {buffer inst} {
   }
 }
 
+proc cell_distance {first second} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set a [$first getBBox]
+  set b [$second getBBox]
+  expr {(abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])) / double($dbu)}
+}
+
 # Delay buffer that the clock scripts or an earlier round put ahead of a tap, or ""
 proc delay_ahead {inst} {
   set driver [[[clock_input $inst] getNet] getFirstOutput]
@@ -210,7 +217,8 @@ proc trim_taps {} {
     }
 
     # Late by more than the sizes can mend: the tap moves one stage up its chain, and is sized in the next
-    # round once its new wire is routed.
+    # round once its new wire is routed. Only a stage within 40 um can take it, since a longer wire ahead of the
+    # tap and its neighbours' loads on it slowed the gates' clock edges to 230 ps in run r34.
     set input [clock_input $inst]
     set driver [[$input getNet] getFirstOutput]
     set stage [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
@@ -218,7 +226,8 @@ proc trim_taps {} {
         ![regexp {_end_\d+$} [$stage getName]]} {
       set upstream [[$stage findITerm A] getNet]
       set upstream_driver [$upstream getFirstOutput]
-      if {$upstream_driver ne "NULL" && [string match skew_* [[$upstream_driver getInst] getName]]} {
+      if {$upstream_driver ne "NULL" && [string match skew_* [[$upstream_driver getInst] getName]] &&
+          [cell_distance [$upstream_driver getInst] $inst] <= 40.0} {
         set cell [sta::db_to_sta_inst $inst]
         unset_dont_touch $cell
         $input disconnect
@@ -286,12 +295,15 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$trimmed} break
 }
 
-# Hold to the flow's margin, then setup to the ECO's, each at both corners
+# Hold to the flow's margin, then setup to the ECO's, each at both corners. The repair prices its new buffers'
+# wires before they are routed, and once routed they left hold 0.1 ps under the margin in run r35, so a second
+# round repairs what the first left short.
 report_corners "after the skew trim"
-set setup_miss [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}]
-set hold_miss [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}]
-if {$setup_miss || $hold_miss} {
-  eco_round "timing repair" {
+for {set round 1} {$round <= 2} {incr round} {
+  set setup_miss [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}]
+  set hold_miss [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}]
+  if {!$setup_miss && !$hold_miss} break
+  eco_round "timing repair $round" {
     set_dont_use $::env(DONT_USE_CELLS)
     if {$hold_miss} {
       repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
