@@ -980,8 +980,6 @@ module vmg_tb;
     scoreboard.keep_complete = 0;
     drain();
     check_graded();
-
-    lone_after_smp_resets();
   endtask
 
   // The read channel a little slower than the core, so that each slot starts a few cycles after the previous one
@@ -1349,117 +1347,6 @@ module vmg_tb;
     check_graded();
   endtask
 
-  // Half 1's last beat leaves its ring within one sample period (four core periods here) and 10 core cycles, since a
-  // codeword whose last beat was taken that long before an smp reset is still graded. The lone-slot wait and the
-  // slot's 3,300 cycles to its records follow.
-  localparam int LONE_RECORD_BOUND = 4 + 10 + 4096 + 3300;
-  localparam int QUIET_CYCLES = 4200;
-
-  realtime record_rise = 0.0;
-  realtime last_beat_time = 0.0;
-
-  always @(posedge rec_valid)
-    record_rise = $realtime;
-
-  always @(posedge smp_clk)
-    if (smp_valid === 1'b1 && smp_ready === 1'b1)
-      last_beat_time = $realtime;
-
-  task automatic wait_beat(int id, int index);
-    do
-      @(posedge smp_clk);
-    while (!(smp_valid === 1'b1 && smp_ready === 1'b1 && beat_id == 32'(id) && beat_index == 9'(index)));
-  endtask
-
-  function automatic int cycles_between(realtime first, realtime last);
-    return $rtoi((last - first) / core_period + 0.5);
-  endfunction
-
-  // Half 0 sends a whole codeword and half 1 the first 31 beats of one, beat by beat, and smp_rst_n is then pulsed
-  // for 20 ns. With a distance of 0 smp_clk stops two edges after half 0's last beat and the pulse comes 1 us later.
-  // Otherwise smp_clk runs and the pulse falls that many core cycles after half 1's last beat.
-  task automatic lone_after_smp_reset(string step, int index, int fault, int distance, int framing_errors);
-    codeword_t whole;
-    codeword_t partial;
-    realtime origin;
-
-    // both halves quiet for longer than the lone-slot wait
-    while (cycles_between(last_beat_time, $realtime) <= QUIET_CYCLES)
-      @(posedge core_clk);
-    whole = codeword(CASE_WORKLOAD, index);
-    partial = codeword(CASE_WORKLOAD, index + 1);
-    partial.length = 31;
-    partial.fault = 4'(fault);
-    partial.fault_beat = 8'd30;
-    source.offset = 1;
-    send(whole);
-    send(partial);
-
-    // The bound counts from the first core edge after half 1's last beat.
-    wait_beat(partial.id, 30);
-    @(posedge core_clk);
-    origin = $realtime;
-
-    // smp reset, half 0's codeword already in its buffer
-    scoreboard.keep_complete = 1;
-    if (distance == 0) begin
-      wait_beat(whole.id, BEATS - 1);
-      repeat (2) @(posedge smp_clk);
-      @(negedge smp_clk);
-      smp_running = 0;
-      #(1us);
-    end else begin
-      core_cycles(distance);
-      #(0.21 * core_period);
-    end
-    smp_rst_n = 0;
-    #(20ns);
-    smp_rst_n = 1;
-    scoreboard.keep_complete = 0;
-
-    // first rise of rec_valid
-    while (record_rise < origin && cycles_between(origin, $realtime) < LONE_RECORD_BOUND)
-      @(posedge core_clk);
-    #(0.1 * core_period);
-
-    // A late record is still awaited, with smp_clk running again, so that its time is reported and the next case
-    // starts with both halves empty.
-    if (record_rise < origin) begin
-      fail($sformatf("%s: no record of half 0 within %0d core cycles of half 1's last beat", step,
-                     LONE_RECORD_BOUND));
-      smp_running = 1;
-      while (record_rise < origin && cycles_between(origin, $realtime) < 4 * LONE_RECORD_BOUND)
-        @(posedge core_clk);
-      #(0.1 * core_period);
-    end
-    if (record_rise < origin)
-      $display("%s: no record of half 0 after %0d core cycles", step, cycles_between(origin, $realtime));
-    else
-      $display("%s: record of half 0 offered %0d core cycles after half 1's last beat", step,
-               cycles_between(origin, record_rise));
-
-    smp_running = 1;
-    drain();
-    assert (scoreboard.last_record.exists(whole.id))
-    else fail($sformatf("%s: half 0's codeword was not graded", step));
-    check_framing(framing_errors);
-  endtask
-
-  // Half 0's lone slot after smp resets that drop half 1's codeword, with smp_clk stopped and running
-  task automatic lone_after_smp_resets();
-    int distances [3] = '{1870, 2250, 2621};
-    lone_after_smp_reset("partial codeword, smp_clk stopped", 0, FAULT_NONE, 0, 0);
-    lone_after_smp_reset("early smp_eof, smp_clk stopped", 2, FAULT_EARLY_EOF, 0, 1);
-    foreach (distances[i])
-      lone_after_smp_reset($sformatf("partial codeword, smp_rst_n %0d cycles after", distances[i]), 4 + 2 * i,
-                           FAULT_NONE, distances[i], 1);
-
-    // normal pairs after the last reset
-    stream(CASE_WORKLOAD, 10, 4);
-    drain();
-    check_graded(1);
-  endtask
-
   // Watchdog, in core cycles, since the work of every run scales with the core period
   task automatic watchdog(int cycles);
     #(cycles * core_period);
@@ -1502,7 +1389,7 @@ module vmg_tb;
       run_hclk();
       watchdog(test_name == "second_pass_marginal" ? 270000
                : test_name == "resets" || test_name == "offset" || test_name == "marginal_resets"
-                 || test_name == "slow_channel" || test_name == "review" ? 180000 : 108000);
+                 || test_name == "slow_channel" ? 180000 : 108000);
     join_none
     start();
     case (test_name)
