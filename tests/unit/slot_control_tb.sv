@@ -2,7 +2,7 @@
 //
 // The detectors are delay lines that return each sample as its LLR, so every posterior set can be compared with the
 // codewords that were sent. Run with +test=workload (with +offset=K), +test=burst, +test=hold, +test=framing,
-// +test=lone, +test=stalled-partial or +test=double-framing.
+// +test=lone, +test=stalled-partial, +test=double-framing or +test=stopped-reset.
 `timescale 1ps / 1ps
 
 module slot_control_tb;
@@ -18,9 +18,11 @@ module slot_control_tb;
   logic smp_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic smp_rst_n = 1'b0;
+  bit   smp_clock_on = 1'b1;
 
+  // A stopped sample clock stays low and restarts in phase with its old edges.
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
-  always #(SMP_PERIOD / 2) smp_clk = !smp_clk;
+  always #(SMP_PERIOD / 2) smp_clk = smp_clock_on && !smp_clk;
 
   logic rst_n;
   logic write_rst_n;
@@ -455,6 +457,7 @@ module slot_control_tb;
   int         free_before [2] = '{0, 0};
   logic [1:0] count_before [2] = '{2'd0, 2'd0};
   int         lone_slots = 0;
+  longint     lone_start_time [2] = '{0, 0};
 
   // A lone slot that does not hold a second codeword of its half must follow 4,096 consecutive cycles in which the
   // other half took no beat at the port and held no complete codeword. Its first buffer read comes one cycle after
@@ -467,6 +470,7 @@ module slot_control_tb;
       half = buffer_read[1] ? 1 : 0;
       if (count_before[half] < 2'd2) begin
         lone_slots++;
+        lone_start_time[half] = $time - CORE_PERIOD;
         quiet = ($time - CORE_PERIOD - last_taken_time[1 - half]) / CORE_PERIOD;
         if (quiet < 4096) begin
           $display("ERROR %0t: lone slot of half %0d only %0d cycles after half %0d took a beat", $time, half, quiet,
@@ -556,6 +560,80 @@ module slot_control_tb;
       errors++;
     end
     framing_before = int'(framing_errors);
+  endtask
+
+  // Half 1's last beat may take one sample period and 10 core cycles to leave its ring, the margin that the smp
+  // reset rule gives the last beat of a codeword that is still graded.
+  localparam int LONE_START_BOUND = 4096 + SMP_PERIOD / CORE_PERIOD + 10;
+
+  // Half 1 sends 31 beats of a codeword, cut short by smp_eof on the last one if cut is set, beat by beat with a
+  // whole codeword of half 0, and smp_rst_n is then pulsed for 20 ns. With a distance of 0 smp_clk stops low two
+  // edges after half 0's last beat and the pulse comes 1 us later. Otherwise smp_clk runs and the pulse falls that
+  // many core cycles after half 1's last beat.
+  task automatic lone_after_reset(int number, bit cut, int distance, string what);
+    int     first;
+    longint origin;
+    longint latency;
+    bit     restarted;
+
+    repeat (5000) @(posedge core_clk);
+    first = sent.size();
+    sent.push_back(make_codeword(1, number));
+    sent.push_back(make_codeword(0, number));
+    for (int b = 0; b < 256; b++) begin
+      if (b <= 30) push_beats(first, 1, b, b, cut && b == 30);
+      push_beats(first + 1, 0, b, b, 1'b0);
+    end
+    wait_sent();
+
+    // first core edge after half 1's last beat
+    origin = last_taken_time[1] + CORE_PERIOD - (last_taken_time[1] - CORE_PERIOD / 2) % CORE_PERIOD;
+
+    // smp reset
+    if (distance == 0) begin
+      while ($time < last_taken_time[0] + 2 * SMP_PERIOD) begin
+        @(posedge smp_clk);
+      end
+      @(negedge smp_clk);
+      smp_clock_on = 1'b0;
+      #1_000_000;
+    end else begin
+      #(origin + distance * CORE_PERIOD + CORE_PERIOD / 4 - $time);
+    end
+    smp_rst_n = 1'b0;
+    #20_000;
+    smp_rst_n = 1'b1;
+
+    // Half 0's lone slot. A late one is still awaited, with smp_clk running again, so that its latency is reported.
+    restarted = 1'b0;
+    while (lone_start_time[0] < origin && $time < origin + 4 * LONE_START_BOUND * CORE_PERIOD) begin
+      @(posedge core_clk);
+      if (!smp_clock_on && $time > origin + (LONE_START_BOUND + 1) * CORE_PERIOD) begin
+        $display("ERROR %0t: %s: no lone slot of half 0 within %0d cycles of half 1's last beat, restarting smp_clk",
+                 $time, what, LONE_START_BOUND);
+        errors++;
+        restarted = 1'b1;
+        smp_clock_on = 1'b1;
+      end
+    end
+    if (lone_start_time[0] < origin) begin
+      $display("ERROR %0t: %s: no lone slot of half 0 within %0d cycles of half 1's last beat", $time, what,
+               4 * LONE_START_BOUND);
+      errors++;
+    end else begin
+      latency = (lone_start_time[0] - origin) / CORE_PERIOD;
+      if (restarted) what = {what, ", smp_clk restarted"};
+      $display("FIGURE cycles_last_beat_to_lone_slot %0d (%s)", latency, what);
+      if (latency > LONE_START_BOUND && !restarted) begin
+        $display("ERROR %0t: %s: half 0's lone slot started %0d cycles after half 1's last beat, more than %0d", $time,
+                 what, latency, LONE_START_BOUND);
+        errors++;
+      end
+    end
+
+    wait_done(20000);
+    smp_clock_on = 1'b1;
+    check_framing(int'(cut), what);
   endtask
 
   initial begin
@@ -748,6 +826,26 @@ module slot_control_tb;
         build_stream(1, 0, 1'b0);
         wait_done(2048 * 8);
         check_framing(0, "a good pair at 255");
+      end
+      "stopped-reset": begin
+        int distances [3] = '{1870, 2250, 2621};
+
+        // half 1's codeword dropped by the reset, or cut short before it
+        lone_after_reset(0, 1'b0, 0, "half 1 partial, smp_clk stopped");
+        lone_after_reset(1, 1'b1, 0, "half 1 cut short by smp_eof, smp_clk stopped");
+        foreach (distances[i]) begin
+          lone_after_reset(2 + i, 1'b0, distances[i],
+                           $sformatf("half 1 partial, smp_rst_n %0d cycles after its last beat", distances[i]));
+        end
+
+        // a good pair after the resets
+        build_stream(1, 0, 1'b0);
+        wait_done(2048 * 8);
+        check_framing(0, "a good pair after the resets");
+        if (lone_slots != 5) begin
+          $display("ERROR: %0d lone slots, expected 5", lone_slots);
+          errors++;
+        end
       end
       default: begin
         $display("ERROR: unknown test %s", test_name);

@@ -57,6 +57,7 @@ UNIT_BUILD_slot-framing = slot
 UNIT_BUILD_slot-lone = slot
 UNIT_BUILD_slot-stalled-partial = slot
 UNIT_BUILD_slot-double-framing = slot
+UNIT_BUILD_slot-stopped-reset = slot
 UNIT_BUILD_config = config
 UNIT_BUILD_grade = grade
 UNIT_BUILD_scan-mode = scanmode
@@ -75,6 +76,7 @@ UNIT_ARGS_slot-framing = +test=framing
 UNIT_ARGS_slot-lone = +test=lone
 UNIT_ARGS_slot-stalled-partial = +test=stalled-partial
 UNIT_ARGS_slot-double-framing = +test=double-framing
+UNIT_ARGS_slot-stopped-reset = +test=stopped-reset
 UNIT_ARGS_scan-mode-high = +functional_high
 
 UNIT_PASS_sova12 = PASS
@@ -91,6 +93,7 @@ UNIT_PASS_slot-framing = PASS slot_control_tb framing
 UNIT_PASS_slot-lone = PASS slot_control_tb lone
 UNIT_PASS_slot-stalled-partial = PASS slot_control_tb stalled-partial
 UNIT_PASS_slot-double-framing = PASS slot_control_tb double-framing
+UNIT_PASS_slot-stopped-reset = PASS slot_control_tb stopped-reset
 UNIT_PASS_config = vmg_config_tb PASS
 UNIT_PASS_grade = grade_unit_tb PASS
 UNIT_PASS_scan-mode = PASS vmg_scan_mode_tb
@@ -98,7 +101,8 @@ UNIT_PASS_scan-mode-high = PASS vmg_scan_mode_tb functional_high
 
 UNIT_RUNS_sova = sova16 sova12 sova24
 UNIT_RUNS_fifo = fifo fifo-reset-skew fifo-stale-acknowledge
-UNIT_RUNS_slot = slot-workload slot-burst slot-hold slot-framing slot-lone slot-stalled-partial slot-double-framing
+UNIT_RUNS_slot = slot-workload slot-burst slot-hold slot-framing slot-lone slot-stalled-partial slot-double-framing \
+	slot-stopped-reset
 UNIT_RUNS = $(UNIT_RUNS_sova) ldpc $(UNIT_RUNS_fifo) $(UNIT_RUNS_slot) config grade scan-mode scan-mode-high
 
 unit-run-sova12: $(UNIT_DIR)/sova12/obj/sim $(UNIT_DIR)/sova12/vectors/settings.txt
