@@ -12,6 +12,11 @@ VIEWS_TIMER_SETUP = tools/views_timer.tcl
 # vmg_compact's settings ask for
 export BALANCED_TREE_OPTION = -no_timing
 
+# Option of the router's hold repair that adds delay only at the ends that miss the hold margin. Without it the
+# repair also pads ends that meet the margin narrowly, which on the routed database of run r35 gave 1,408 of level
+# vmg_compact's 2,668 hold buffers, most of them at ends that met 15 ps by 1 to 5 ps. The ECO asks for it.
+export HOLD_REPAIR_OPTION = -hold_missed_only
+
 # Every tool of the team must be on PATH; continuous integration stops here when one is missing
 TEAM_TOOLS = gatesyn laypnr poppy eqcheck
 
