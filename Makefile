@@ -65,7 +65,8 @@ stamp_inputs_place = flow/spare_plan.tcl flow/spare_cells.tcl flow/scan_stitch.t
 stamp_inputs_cts = flow/cts_setup.tcl flow/stage_slack.tcl flow/clock_schedule.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl \
 	flow/spare_plan.tcl
 stamp_inputs_route = flow/route_setup.tcl flow/route_done.tcl flow/stage_slack.tcl
-stamp_inputs_eco = flow/eco.tcl flow/stage_slack.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl flow/extract_wires.tcl
+stamp_inputs_eco = flow/eco.tcl flow/stage_slack.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl flow/extract_wires.tcl \
+	tools/tools.mk
 stamp_inputs_final = flow/final_setup.tcl
 stamp_inputs_clock_reports = scripts/report_clock_tree.tcl scripts/report_skew_schedule.tcl flow/timing_session.tcl \
 	flow/kit_views.tcl flow/extract_wires.tcl flow/clock_arrivals.tcl flow/skew_schedule.tcl constraints/vmg_flow.sdc \

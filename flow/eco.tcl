@@ -295,21 +295,73 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$trimmed} break
 }
 
-# Hold to the flow's margin, then setup to the ECO's, each at both corners. The repair prices its new buffers'
-# wires before they are routed, and once routed they left hold 0.1 ps under the margin in run r35, so a second
-# round repairs what the first left short.
+# Hold endpoints under the margin whose pin is driven by a delay cell that drives nothing else: the cell is sized
+# up, one size at a time, while setup keeps its margin. A size up costs a quarter to three quarters of the area
+# of another delay cell, and most of the misses left on routed wires are a few ps (run r35).
+set ::delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc endpoint_slack {pin kind corner} {
+  set paths [find_timing_paths -to $pin -path_delay $kind -corner $corner]
+  expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}
+}
+
+proc size_delay_cells {} {
+  set sized 0
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_MARGIN) \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach end [lmap path $ends { get_property $path endpoint }] {
+    set iterm [sta::sta_to_db_pin $end]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+    set cell [$driver getInst]
+    set step [lsearch -exact $::delay_cells [[$cell getMaster] getName]]
+    if {![regexp {^hold[0-9]+$} [$cell getName]] || $step < 0} continue
+    set original [[$cell getMaster] getName]
+    set best $original
+    foreach name [lrange $::delay_cells [expr {$step + 1}] end] {
+      $cell swapMaster [[ord::get_db] findMaster $name]
+      if {[endpoint_slack $end max slow] < $::env(ECO_SETUP_MARGIN)} break
+      set best $name
+      if {[endpoint_slack $end min fast] >= $::env(ECO_HOLD_MARGIN)} break
+    }
+    $cell swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $original} {
+      incr sized
+    }
+  }
+  utl::info FLW 981 "delay cells sized up at $sized hold endpoints"
+  return $sized
+}
+
+# Hold to the flow's margin, then setup to the ECO's, each at both corners. Delay cells already in place are sized
+# before the repair adds any, and once more after it, since the repair prices its new cells' wires before they are
+# routed and left hold 0.1 ps under the margin in run r35. The hold repair takes the option in HOLD_REPAIR_OPTION,
+# which limits it to the ends that miss the margin.
+if {![info exists ::env(HOLD_REPAIR_OPTION)]} {
+  utl::error FLW 982 "HOLD_REPAIR_OPTION is not set; it comes from tools/tools.mk"
+}
 report_corners "after the skew trim"
-for {set round 1} {$round <= 2} {incr round} {
+set steps {sizing repair sizing}
+foreach step $steps {
   set setup_miss [expr {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)}]
   set hold_miss [expr {[worst_slack -min] < $::env(ECO_HOLD_MARGIN)}]
-  if {!$setup_miss && !$hold_miss} break
-  eco_round "timing repair $round" {
-    set_dont_use $::env(DONT_USE_CELLS)
+  if {$step eq "sizing"} {
     if {$hold_miss} {
-      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+      eco_round "delay cell sizing" {
+        size_delay_cells
+      }
     }
-    if {$setup_miss} {
-      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  } elseif {$setup_miss || $hold_miss} {
+    eco_round "timing repair" {
+      set_dont_use $::env(DONT_USE_CELLS)
+      if {$hold_miss} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTION) -verbose
+      }
+      if {$setup_miss} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+      }
     }
   }
 }
