@@ -75,4 +75,8 @@ export SKIP_REPORT_METRICS = 1
 # Timing ECO on the routed database, in the first finishing step. That step drops the fill cell list.
 export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/eco.tcl
 export ECO_FILL_CELLS = $(FILL_CELLS)
-export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The ECO repairs hold 2 ps above the flow's margin. Its hold repair adds delay only where an end misses the margin,
+# so the worst ends sit at it, and sign-off's extraction read hold on the ends between 14 and 20 ps up to 2.7 ps
+# lower than the flow's (1.6 ps at the 99th percentile), which left sign-off's worst hold at FF at 14.3 ps (run
+# r36).
+export ECO_HOLD_MARGIN = 17
