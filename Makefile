@@ -260,7 +260,7 @@ clock-tree: $(FLOW_DIR)/clock_tree_6_final.rpt
 	@tail -1 $<
 
 # Worst slack as each stage of the layout left it, from the stages' logs. Every stage must have reported, and the
-# ECO must leave setup and hold at or above its margins.
+# ECO must leave setup at or above its own margin and hold at or above the flow's (the ECO aims 2 ps higher).
 STAGE_SLACK = placed:4 tree:4 "tree repaired":4 "global route":5 routed:6 ECO:6
 ECO_SETUP_FLOOR = $(shell sed -n 's/^export ECO_SETUP_MARGIN ?= //p' flow/config.mk)
 ECO_HOLD_FLOOR = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
@@ -288,9 +288,9 @@ stage-slack: $(RESULTS)/6_1_fill.odb
 		low = ($$2 + 0 < setup || $$4 + 0 < hold); worst = $$2; hold_worst = $$4 } \
 		END { if (setup == "" || hold == "") { print "stage-slack: FAIL, no margins read from flow/config.mk"; exit 1 } \
 			if (!found) { print "stage-slack: FAIL, no ECO row"; exit 1 } \
-			if (low) { printf "stage-slack: FAIL, the ECO left setup %s and hold %s ps, below its margins of %s and %s ps\n", \
+			if (low) { printf "stage-slack: FAIL, the ECO left setup %s and hold %s ps, below the floors of %s and %s ps\n", \
 				worst, hold_worst, setup, hold; exit 1 } \
-			printf "stage-slack: PASS, the ECO left setup and hold at or above its margins of %s and %s ps\n", setup, hold }' \
+			printf "stage-slack: PASS, the ECO left setup and hold at or above the floors of %s and %s ps\n", setup, hold }' \
 		$(FLOW_DIR)/stage_slack.rpt
 
 clean-flow:
