@@ -14,33 +14,33 @@ vmg,synth_cells,40817
 vmg,timed_endpoints,44812
 vmg,wire_length_um,366098
 vmg_1ghz,bench_cycles_per_pair,2048
-vmg_1ghz,cell_area_um2,7723.96
+vmg_1ghz,cell_area_um2,7652.01
 vmg_1ghz,core_area_um2,22074.6
 vmg_1ghz,die_area_um2,30934.8
 vmg_1ghz,excepted_endpoints,321
 vmg_1ghz,exceptions,22
-vmg_1ghz,hold_slack_ns,0.017352
+vmg_1ghz,hold_slack_ns,0.016113
 vmg_1ghz,max_delays_ns,1.5
 vmg_1ghz,period_ns,1
-vmg_1ghz,power_mw,82.3091
-vmg_1ghz,setup_slack_ns,0.099602
-vmg_1ghz,synth_cells,41497
+vmg_1ghz,power_mw,82.201
+vmg_1ghz,setup_slack_ns,0.091371
+vmg_1ghz,synth_cells,41056
 vmg_1ghz,timed_endpoints,77711
-vmg_1ghz,wire_length_um,361976
+vmg_1ghz,wire_length_um,368226
 vmg_compact,bench_cycles_per_pair,2048
-vmg_compact,cell_area_um2,7842.96
+vmg_compact,cell_area_um2,7713.96
 vmg_compact,core_area_um2,24885.1
 vmg_compact,die_area_um2,26282.5
-vmg_compact,excepted_endpoints,333
+vmg_compact,excepted_endpoints,329
 vmg_compact,exceptions,22
-vmg_compact,hold_slack_ns,0.017945
+vmg_compact,hold_slack_ns,0.015462
 vmg_compact,max_delays_ns,1.5
 vmg_compact,period_ns,1
-vmg_compact,power_mw,82.8903
-vmg_compact,setup_slack_ns,0.097393
-vmg_compact,synth_cells,41497
-vmg_compact,timed_endpoints,77729
-vmg_compact,wire_length_um,377155
+vmg_compact,power_mw,82.5603
+vmg_compact,setup_slack_ns,0.125785
+vmg_compact,synth_cells,41056
+vmg_compact,timed_endpoints,77723
+vmg_compact,wire_length_um,369681
 vmg_eco1,bench_cycles_per_pair,2048
 vmg_eco1,cell_area_um2,7671.09
 vmg_eco1,core_area_um2,22074.6
