@@ -148,9 +148,12 @@ Second round
        slot starts and no lone slot either, so the record never appears.
      - serious
      - A FIFO reset or a framing error discards the half's partial codeword and marks its buffer empty, and each
-       half waits for its own start of codeword.
+       half waits for its own start of codeword. A ring shows occupied only while the FIFO runs, so the lone-slot
+       count is not held by the write side's pointers while a stopped smp_clk keeps them from clearing.
      - ``review`` (smp_rst_n during a partial codeword of half 1, then one codeword of half 0, whose record must
-       appear)
+       appear), and the unit run ``slot-stopped-reset`` (smp_rst_n after half 1's partial or cut-short codeword
+       beside half 0's whole one, with smp_clk stopped or running, where half 0's lone slot must start within 4,110
+       cycles of half 1's last beat)
 
 Clock gating
 ------------

@@ -3,8 +3,8 @@ Integration notes
 
 VMG is delivered as one hard block with top module ``vmg_top``, in two outlines: level ``vmg_1ghz`` for the
 full-width slot (release 2.1) and level ``vmg_compact`` for the narrower slot (release 3.0, section Release 3.0).
-Release 3.1 rebuilds both levels with the SRAM macros' clocks gated (section Release 3.1), and release 3.2 lays them
-out again with three fixes of the sample side (next section). Each level's abstract stays a drop-in for its release.
+Release 3.1 rebuilds both levels with the SRAM macros' clocks gated (section Release 3.1), release 3.2 lays them
+out again with three fixes of the sample side (section Release 3.2), and release 3.3 with one more (next section). Each level's abstract stays a drop-in for its release.
 Both levels name their views ``vmg``. All 266 signal pins sit on the north edge, so the three neighbours (read
 channel, rewrite controller and fabric) abut along that edge only. Beyond the interface specification, a top needs
 the views, the pin order and the port budgets below, and it must clock, supply and test the block as described here.
@@ -16,6 +16,82 @@ level ``vmg_1ghz`` in modes func, shift and capture (29 checks, and the project'
 hand-off's exit test fails on one reset arc, which is release 2.0's open item below. Every timing and power figure
 that involves an SRAM rests on the macros' typical-only views (timing derated by 10%), so such figures are
 estimates.
+
+Release 3.3: ring occupancy after a FIFO reset
+----------------------------------------------
+
+Release 3.3 mends one rule of the sample side, stated in the interface specification (sections Reset and Slots):
+after a reset of the sample side alone, a half whose codeword the reset dropped no longer holds back the other
+half's lone slot while smp_clk stands still, and with smp_clk running the 4,096-cycle count starts at that half's
+last beat, not at the reset. A top may stop the sample clock between records and reset the sample side alone at
+any time, as before. The ports, the pin positions, the outlines, the modes, the clocks, the register map, the port
+budgets and the supply pins are unchanged, and each level's abstract passed its comparison with its release's pins
+and outline. Figures in this section come from run r38, release 3.3's release run from a clean checkout, unless
+another run is named. Every macro figure rests on the macros' typical-only views and is an estimate.
+
+A top that takes release 3.3 in place of release 3.2 keeps its floorplan, the block's place, its pin connections
+and its supply straps, and takes again every view of the layout, as for release 3.2: the GDS, the netlist and SPEF
+of each corner, the Liberty models and their latency files, the stand-alone constraints, the skew schedule file,
+the scan chain description with every scan pattern, and the spare list. The skew schedule's groups and offsets are
+release 3.2's. core_clk's root buffer now stands beside the root multiplexer at both levels, with a second buffer
+beside it that drives the macro clock chains alone, and the ECO adds hold buffers only where an end misses its
+margin, so each level carries about half of release 3.2's hold buffers. The mean insertion delays change as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mean insertion delay in the latency files, SS / TT / FF
+     - release 3.2, ``vmg_1ghz``
+     - release 3.3, ``vmg_1ghz``
+     - release 3.2, ``vmg_compact``
+     - release 3.3, ``vmg_compact``
+   * - core_clk
+     - 311.1 / 224.5 / 176.1 ps
+     - 301.4 / 220.6 / 174.9 ps
+     - 313.9 / 229.8 / 182.1 ps
+     - 300.0 / 219.0 / 172.6 ps
+   * - smp_clk
+     - 203.0 / 149.0 / 118.1 ps
+     - 211.9 / 150.8 / 116.9 ps
+     - 222.9 / 162.5 / 127.4 ps
+     - 230.2 / 163.6 / 126.0 ps
+   * - hclk
+     - 168.4 / 122.0 / 95.8 ps
+     - 174.6 / 126.2 / 98.6 ps
+     - 167.8 / 121.6 / 95.4 ps
+     - 170.2 / 121.4 / 93.6 ps
+   * - scan_clk (shift)
+     - 361.4 / 263.8 / 208.5 ps
+     - 355.3 / 257.8 / 202.8 ps
+     - 341.0 / 251.7 / 200.3 ps
+     - 350.5 / 253.7 / 198.9 ps
+
+Every scheduled group lies within 9.5 ps of plan at ``vmg_1ghz`` (a posterior read pin) and within 9.4 ps at
+``vmg_compact`` (a lane register), against the 20 ps that the report allows. The hand-off's exit test passed in all
+nine runs at both levels, with every reset arc within 2.6 ps of flat timing. hresetn's setup arc against hclk in
+func at SS lies 1.0 ps from flat timing at ``vmg_1ghz`` and 0.5 ps at ``vmg_compact``. Hold at FF, +16.1 ps at
+``vmg_1ghz`` and +15.5 ps at ``vmg_compact``, lies closer to the flow's 15 ps margin than release 3.2's (+17.4 and
++17.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (release 3.3)
+     - ``vmg_1ghz``
+     - ``vmg_compact``
+   * - macros on the workload at TT (estimate)
+     - 17.733 mW
+     - 17.698 mW
+   * - standard cells on the workload at TT (estimate), clock network
+     - 18.320 mW, 3.382 mW
+     - 18.754 mW, 3.389 mW
+   * - sign-off power_mw (macros in it)
+     - 82.20 (65.36) mW
+     - 82.56 (65.33) mW
+   * - static IR drop, VDD and VSS
+     - 1.15%, 1.10%
+     - 1.15%, 1.09%
 
 Release 3.2: sample-side fixes
 ------------------------------

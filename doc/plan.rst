@@ -1718,6 +1718,35 @@ the gate's name with brackets and dots replaced, since a bus index in a net name
 unreadable. The hand-off's timing sessions time gates whose inputs carry one signal as flat timing does, one input
 at a time. The targets are release 3.1's.
 
+Release 3.3: ring occupancy after a FIFO reset
+----------------------------------------------
+
+Release 3.3 mends one fault of the sample side and lays out both levels again, with release 3.2's targets. The
+ports, pin positions, outlines, modes, clocks and register map stay, and each level's abstract is held to its
+release's pins as before.
+
+A FIFO reset clears the read pointers at once on core_clk, but the write pointers only at a sample clock edge. The
+read side showed a ring occupied while its pointer differed from the synchronized write pointer, so after a reset
+it took a half's beats since the previous reset (modulo 128) as words in the ring until the write side's zero had
+crossed. That never happens while smp_clk stands still, as it does when the tape stops at the end of a write. A
+half that had left a partial codeword then held the other half's lone slot back until the sample clock ran again,
+and with smp_clk running the 4,096-cycle count started at the reset instead of at the half's last beat. A reset
+empties both rings and the ingest unit reads only while the FIFO runs, so a ring now shows occupied only while the
+FIFO runs.
+
+The layout scripts change in two places. On release 3.3's netlist the tree builder placed core_clk's root buffer
+38 um from the root multiplexer at level ``vmg_compact``, and the chains to the macro clock gates, which started at
+that buffer, left the clock edge at a posterior read gate at 230 ps against the 70 ps limit (run r34). The root
+buffer now stands beside the multiplexer, and a chain root of its own drives the macro chains from the other side;
+a chain starts at the root net only where it would land more than 5 ps late from the chain root. The ECO moves a
+late tap up its chain only to a stage that drives from within 40 um. Second, the ECO's hold repair padded ends that
+met the 15 ps margin by a few ps, which gave 2,668 hold buffers (162.5 um2) at ``vmg_compact`` against the 157.8
+um2 budget (run r35). It now adds delay only at the ends that miss its margin, and delay cells already in place at
+such an end are sized up before the repair and again after it. The worst ends then sit at the margin, and
+sign-off's extraction read them up to 2.7 ps lower than the flow's, which left hold at FF at +14.3 ps (run r36), so
+the ECO's margin is 17 ps, 2 ps above the flow's 15 ps, which stays the floor of ``make stage-slack``. The targets
+are release 3.2's, hold at FF at the 15 ps margin among them.
+
 RTL freeze
 ----------
 
@@ -1733,4 +1762,5 @@ the RTL unchanged, and its level ``vmg_compact`` has the slot's outline, a die o
 around a core of 183.600 x 135.540 um (section Release 3.0). Release 3.1 changes only the SRAM wrappers, which gain
 the macros' clock gates, and the ports that bring scan_en to them, for the macro power that run r26 reported (section
 Release 3.1). Release 3.2 changes the sample FIFO's read-side handshake and the ingest unit's empty flags and framing
-count, for three faults against the interface specification (section Release 3.2).
+count, for three faults against the interface specification (section Release 3.2). Release 3.3 changes only the
+sample FIFO's ring occupancy, for one more (section Release 3.3).

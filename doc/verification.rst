@@ -757,6 +757,32 @@ passed, with 99.75% of lines and 98.41% of branches, 26 of 30 mutants and 15 of 
 logic. The sign-off timer holds the write state's two bits to their 500 ps bound with 277.8 and 292.4 ps of slack
 at SS at ``vmg_1ghz`` (run r32).
 
+Release 3.3
+-----------
+
+Release 3.3 changes one point of the sample side: a ring of the sample FIFO shows occupied only while the FIFO
+runs, so a FIFO reset no longer leaves the read side taking the write side's old pointer as words in the ring. The
+top-level testbench, its cases and the model are unchanged. One unit run was added, seen to fail on release 3.2's
+RTL:
+
+* ``slot-stopped-reset``: half 1 sends 31 beats of a codeword, left partial or cut short by smp_eof on the last,
+  beat by beat with a whole codeword of half 0, and smp_rst_n is then pulsed for 20 ns: twice 1 us after smp_clk
+  stops two edges after half 0's last beat (half 1 partial, then cut short), and three times with smp_clk running,
+  1,870, 2,250 and 2,621 core cycles after half 1's last beat. Half 0's lone slot must start within 4,110 cycles of
+  half 1's last beat (4,096 cycles, one sample period of four core cycles, and 10 cycles), every codeword sent
+  whole must be graded, and the cut-short codeword must add one framing error. Release 3.3 starts the slot 4,105
+  cycles after the last beat in all five cases. On release 3.2's RTL the run fails with 5 errors: with smp_clk
+  stopped no slot starts until the bench runs smp_clk again (8,212 cycles), and with it running the slot starts
+  5,970, 6,350 and 6,722 cycles after the last beat, 4,096 cycles after each reset.
+
+``make -j4 unit`` passes 19 of 19 runs on release 3.3's RTL.
+
+The sign-off command's function checks ran on release 3.3's RTL at both levels (run r37): every testbench run
+passed, with 99.75% of lines and 98.41% of branches, 26 of 30 mutants and 15 of 20 control mutants (bars 85% and
+70%). All nine survivors are in the table above. Hold at FF is +16.1 ps at ``vmg_1ghz`` and +15.5 ps at
+``vmg_compact`` (run r37), against +17.4 and +17.9 ps in release 3.2, since the ECO now adds hold buffers only where
+an end misses its margin.
+
 Known weaknesses
 ----------------
 
@@ -783,6 +809,10 @@ Known weaknesses
 * The framing count's step of two is checked at the ingest unit's output by the unit bench. The top-level bench's
   framing run sends no beat with smp_sof and smp_eof while a codeword is in progress, so GRADED's step of two is
   not checked at the ports.
+* ``slot-stopped-reset`` runs at one clock ratio (a 900 MHz core clock, the sample clock at a quarter of it), with
+  the bench's sample clock stopped low, and checks the slot's start, not the record at the ports: the rule's
+  bound of 3,300 cycles from a slot's start to its records is not checked by this run. Its bound of 4,110 cycles
+  leaves 5 cycles over the 4,105 measured.
 * ``slot-stalled-partial`` has no slot running when the stall begins. Where the stalled half's last beat is the
   later one, the codeword is graded about 210 cycles inside the run's bound of 6,400 cycles.
 * The hand-off's views time the inputs of a gate that carry one signal one at a time, as flat timing in OpenSTA

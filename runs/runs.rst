@@ -408,3 +408,66 @@ left).
      - 47,921 / 49,685
      - 7,724 / 7,843
      - :doc:`r32_release_3_2`
+   * - r34
+     - 0819e91
+     - release 3.3's RTL with release 3.2's scripts, record runs: ``vmg_1ghz`` SIGNOFF PASS; ``vmg_compact``
+       failed the clock-tree check (a posterior read gate's clock edge 230 ps, core_clk insertion 347.7 ps), its
+       root buffer placed 38 um from the root multiplexer; other figures not kept (the build folder was lost
+       with its machine)
+     - +50.6 / not kept
+     - 0 / not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - :doc:`r34_release_3_3`
+   * - r35
+     - 1ef1e0c
+     - the new clock scripts, both layouts to GDS: every clock check passed, hold buffers over budget at
+       ``vmg_compact`` (162.5 um2) and hold after the ECO 14.9 ps at ``vmg_1ghz``; delay cell sizing in a
+       rebuild left both; figures from the flow's extraction after the ECO of the rebuild
+     - +84.2 / +110.4
+     - 0 / 0
+     - +15.3 / +15.2
+     - not kept
+     - not kept
+     - not kept
+     - 7,723 / 7,782
+     - :doc:`r34_release_3_3`
+   * - r36
+     - f4c8847
+     - the ECO's hold repair at 15 ps on missed ends only: record run at ``vmg_compact``, SIGNOFF PASS (28
+       checks, 19 own scripts) with hold at FF +14.3 ps, under the 15 ps target; ``vmg_1ghz`` to GDS only
+     - not signed off / +125.8
+     - not signed off / 0
+     - not signed off / +14.3
+     - not kept
+     - not kept / 0
+     - not kept
+     - 7,641 / 7,701
+     - :doc:`r34_release_3_3`
+   * - r37
+     - ef5e2a7
+     - release 3.3's record runs with the ECO at 17 ps: SIGNOFF PASS (28 checks each), every own script and
+       every hand-off check passed
+     - +91.4 / +125.8
+     - 0 / 0
+     - +16.1 / +15.5
+     - 0 / 6
+     - 0 / 0
+     - 46,769 / 47,919
+     - 7,652 / 7,714
+     - :doc:`r34_release_3_3`
+   * - r38
+     - ef5e2a7
+     - release 3.3's release run from a clean checkout: SIGNOFF PASS under the release bars at both levels, every
+       own script and every hand-off check passed, the same figures, final DEFs and masks as run r37
+     - +91.4 / +125.8
+     - 0 / 0
+     - +16.1 / +15.5
+     - 0 / 6
+     - 0 / 0
+     - 46,769 / 47,919
+     - 7,652 / 7,714
+     - :doc:`r34_release_3_3`
