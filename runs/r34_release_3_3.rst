@@ -207,7 +207,9 @@ run r37's.
      - 1,929.1 against 1,928.0 ps, 1.0 ps
      - 1,921.4 against 1,920.9 ps, 0.5 ps
 
-CI_PLACEHOLDER
+CI on a clean clone of 658838b, which adds only documents after ef5e2a7, passed in 10.0 minutes (600 s) with an
+empty HOME: ``ci: every step passed, layout at vmg_1ghz vmg_compact``. Its unit testbenches passed 19 of 19, and
+``make gate-mutants`` caught 103 of 103.
 
 Checks seen to fail
 -------------------
