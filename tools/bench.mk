@@ -4,6 +4,8 @@
 NETLIST_BENCH_BUILD = poppy verilate --binary -j 4 --timing --x-assign unique --x-initial unique --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style --top-module vmg_tb -Mdir $(1) $(2)
 NETLIST_BENCH_RUN = $(1)/Vvmg_tb +verilator+rand+reset+2 +verilator+seed+1
+# $(call NETLIST_BENCH_SEED_RUN,folder,seed) runs it from the random power-up state that the seed gives
+NETLIST_BENCH_SEED_RUN = $(1)/Vvmg_tb +verilator+rand+reset+2 +verilator+seed+$(2)
 
 # Every run of design.json on the RTL at each core period of BENCH_PERIODS (make bench-period): the grade's own
 # period and release 1.4's. A run passes only with exit status 0 and the line BENCH PASS, and the workload run must
