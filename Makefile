@@ -318,6 +318,7 @@ ci:
 	$(MAKE) fourstate
 	$(MAKE) bench
 	$(MAKE) bench-period
+	$(MAKE) powerup
 	$(MAKE) gate-mutants
 	$(MAKE) synth
 	$(MAKE) clock-roots CLOCK_ROOTS_NETLIST=$(NETLIST)
@@ -352,6 +353,7 @@ include scripts/spares.mk
 include scripts/speed.mk
 include tools/gating.mk
 include tests/gating/gating.mk
+include tests/powerup/powerup.mk
 
 # Standard-cell power of a layout by class, at the activity of the testbench's workload run. The netlist is simulated
 # with cell models written from Liberty, and switching activity is recorded over the steady-traffic window.
