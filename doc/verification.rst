@@ -718,6 +718,32 @@ No simulation clocks a macro through a gate with delays: the power run is a netl
 delays, so ``make macro-clocks`` counts edges in order, not their widths. The sign-off command's gate-level
 simulation runs the netlists with the gates in place at both levels.
 
+Power-up runs
+-------------
+
+``make powerup`` runs the top-level testbench's twelve runs on the RTL from eight random power-up states, those
+that seeds 2 to 9 draw: before time 0 the simulator gives every register, every macro word and every variable of
+the testbench a random value. The runs at each core period (``make bench-period``) start from seed 1's state. A
+monitor bound into the slot controller (``tests/powerup/vmg_powerup_monitor.sv``) prints each run's power-up state:
+whether a slot ran, or was starting, at some core clock edge before reset ended, and the step counter's value at
+power-up.
+
+The slot schedule's step counter is clocked only while a slot runs or reset is on, so its reset acts through its
+clock gate, and a fault that lets only a running slot open that gate during reset shows only after a power-up in
+which no slot runs. Seed 1's state has slot_active high, so a slot is running when reset comes. The power-up runs
+pass only if every run passes and the seeds include both kinds of power-up, the idle one with the counter off zero.
+Seeds 8 and 9 power up idle with the counter at 400 and 605, and seeds 2 to 7 with a slot running. On commit
+1f151a1 all 96 runs passed, in 66 s on 4 jobs (run r39).
+
+The runs were seen to fail three ways. On a copy of the RTL whose step counter gate enable reads ``!rst_n && slot_start
+|| slot_active`` in place of ``!rst_n || slot_start || slot_active``, 24 of the 96 runs fail, every run of seeds 8 and
+9, at vmg_top's ports: the first slot keeps the counter's power-up value, and the scoreboard reports a record mismatch
+for codeword 1 in eleven runs and no record in time for it in the bursts run. The same copy passes ``make -j4 unit``,
+``make fourstate``, ``make bench-period`` (seed 1's state, at both core periods), ``make gate-mutants`` and the sign-off
+command's function checks (design, coverage, bench and mutants at level ``vmg_1ghz``). With seed 2 alone the power-up
+runs fail on the rule that both kinds of power-up must occur, and on a testbench built without the monitor every run
+fails for its missing POWERUP line. ``make fourstate`` sends no traffic, so no slot runs in it.
+
 Release 3.2
 -----------
 
@@ -819,6 +845,13 @@ Known weaknesses
   does. The router's timer takes them as switching together, and on release 3.2's ``vmg_1ghz`` layout it reads
   the AO32x1 on hresetn's path to the settings commit's clock gate 10.8 ps slower at SS. Neither the views nor
   flat timing count that.
+
+* The power-up runs draw eight power-up states, and only the slot controller's step counter has a rule that the
+  states must reach. Any other register whose reset acts through a clock gate is exercised only in the states that
+  the seeds happen to draw. A change of the RTL or of the simulator may change what a seed draws; the rule then
+  fails and the seeds have to be chosen again.
+* The power-up runs are two-state: every bit starts at 0 or 1, never unknown, and the four-state check runs no
+  traffic.
 
 * Marginal grades are rare in realistic data, because a successful decode drives almost every magnitude to 127.
   The generator finds them with two dropouts of 18 to 28 bits. A rewrite caused by bin0 alone, with every check

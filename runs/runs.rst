@@ -471,3 +471,15 @@ left).
      - 46,769 / 47,919
      - 7,652 / 7,714
      - :doc:`r34_release_3_3`
+   * - r39
+     - 1f151a1
+     - release 3.3's block with the power-up runs added, rebuilt in an empty build folder: SIGNOFF PASS under the
+       release bars at both levels, every own script and every hand-off check passed, the same figures as run r38
+     - +91.4 / +125.8
+     - 0 / 0
+     - +16.1 / +15.5
+     - 0 / 6
+     - 0 / 0
+     - 46,769 / 47,919
+     - 7,652 / 7,714
+     - :doc:`r39_power_up_runs`
