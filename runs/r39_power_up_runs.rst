@@ -38,6 +38,10 @@ new commits. The layout and the sign-off command used 8 cores, and the two hand-
    * - ``make powerup POWERUP_SEEDS=2`` on commit 1f151a1
      - FAIL, no seed starts the step counter off zero with no slot running before reset ends
      - 10 s
+   * - CI (``.ci/run``) in a clean clone of commit dc2953d with an empty HOME, the layout steps on 6 cores at
+       each level
+     - ``ci: every step passed, layout at vmg_1ghz vmg_compact``, the power-up runs 96 of 96
+     - 10.6 minutes (638 s)
 
 The same copy passed ``make -j4 unit`` (19 of 19), ``make fourstate``, ``make bench-period`` (12 of 12 runs at
 both core periods), ``make gate-mutants`` (103 of 103 caught) and the sign-off command's function checks at level
